@@ -370,12 +370,13 @@ partition 3, and leaves on the east edge. Each node delays every byte by exactly
    * - 4
      - status: bit 7 ``ack``, bit 6 ``err``, others zero. The sender sends zero.
 
-The node named in byte 0 acts on the frame and sets ``ack``. It sets ``err`` instead when the
-address is not in its map, or the register belongs to the core side while the core is in
-reset or still busy with the previous core-side write. A write with ``err`` has no effect. A
-read returns its data in bytes 2 and 3. Other nodes pass the frame unchanged. A frame that
-comes back without ``ack`` named no node of this block. A frame shorter than five bytes is
-passed on and ignored.
+The node named in byte 0 acts on the frame and sets ``ack``. It sets ``err`` instead, with
+``ack`` clear, when the address is not in its map for that access (a read of a write-only
+register or a write of a read-only one counts as unmapped), or the register belongs to the
+core side while the core is in reset or still busy with the previous core-side write. A write
+with ``err`` has no effect. A read returns its data in bytes 2 and 3. Other nodes pass the
+frame unchanged. A frame that comes back with neither ``ack`` nor ``err`` named no node of
+this block. A frame shorter than five bytes is passed on and ignored.
 
 Top registers (node 4)
 ----------------------

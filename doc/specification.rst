@@ -339,3 +339,39 @@ There are 20 scan chains. Each partition has four, on its own shift phase, and t
 four, one on each phase. No chain crosses a phase or a level, so shift never crosses phases,
 and capture uses ``clk`` at every level. The scan ports stand in the RTL, with the outputs tied
 low until the flow stitches the chains.
+
+Floorplan
+=========
+
+The block is a strip between the receive front end on the south and the packet interface on
+the north. From west to east it holds partitions 0 and 1, the top's own logic and SRAMs, and
+partitions 2 and 3, so that the merger and the ``coded_`` port sit in the middle of the north
+edge and each pixel stream enters the south edge under its own partition. The ring enters on
+the west edge and leaves on the east edge, in the order of its nodes.
+
+A partition is about three times as wide as it is high. Its four banks form two stacked pairs,
+one pair at each end. In each pair the upper bank is placed R0 and the lower one MX, so the
+pins of both, which lie along one long edge of the macro, face a channel between them that
+opens toward the middle. The read capture and write data registers sit in those channels.
+The pixel pins are on the south edge and the ``code_``, ``mot_`` and ``mbist_`` pins on the
+north edge, both in the middle, where the logic is. Ring and scan pins are on the short edges.
+
+The outline follows from the cell area. Utilization is the final standard-cell area (after
+scan, the clock tree and repair, fill excluded) over the core area less the SRAM footprints.
+The outline is set from the first synthesis at 54%, with about 25% growth from the
+synthesized netlist to the final one.
+
+Layers and supply
+=================
+
+A partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails, Metal5 straps over
+the logic and across the banks' Metal4 supply pins, and TopMetal1 straps that are its supply
+pins. The top routes signals up to TopMetal1 and keeps TopMetal2 for power. TopMetal2 straps
+run the length of the strip and are fed at six taps per rail, three on each long edge at about
+1/6, 1/2 and 5/6 of the length. They drop onto each partition's TopMetal1 pins.
+
+Static IR drop must stay within 2% per rail at 1.25 times the power, for the full-rate
+functional workload and for shift at 50% data toggle. Static drop is linear in current, so
+the limit at the simulated power is 2% / 1.25 = 1.6%. The drops of the two levels add, so it
+is split 1.0% to the partition (its pins to its cells) and 0.6% to the top (the taps to the
+partition pins).

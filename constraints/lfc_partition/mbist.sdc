@@ -1,0 +1,17 @@
+# Partition memory BIST mode
+
+# Clocks
+create_clock -name clk -period 9.708 [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+source constraints/lfc_partition/margins.sdc
+
+# Keep the ring flops on ring_clk and the resets synchronized, as BIST runs in functional mode
+set_case_analysis 0 [get_ports test_mode]
+
+# Select the flops' functional data inputs, as BIST runs in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Ports and crossings
+set ring_port_clocks ring_clk
+source constraints/lfc_partition/ports.sdc
+source constraints/lfc_partition/crossings.sdc

@@ -1,0 +1,81 @@
+# Functional mode
+
+# Hold scan off, so that every phase gate passes the core clock and the ring clock mux passes ring_clk
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Core clock
+create_clock -name clk -period 9.708 [get_ports clk]
+
+# Register ring clock
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# JTAG test clock
+create_clock -name jtag_tck -period 40.0 [get_ports jtag_tck]
+
+# Margins
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Pixel streams, coded stream and motion words
+set core_clock [at_mean_arrival clk]
+set core_inputs [get_ports {pix*_valid pix*_data[*] pix*_first coded_ready motion_valid motion_data[*]}]
+set core_outputs [get_ports {pix*_ready coded_valid coded_data[*] coded_last motion_ready}]
+set_input_delay {*}$core_clock -max 3.9 $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max 4.4 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# Scan phase, a core clock output in every mode
+set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_phase[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_phase[*]}]
+
+# Scan chains, still timed here because the partition's timing model does not see scan_en held low
+set_input_delay {*}$core_clock -max 3.9 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# Register ring
+set ring_clock [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_clock -max 20.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_clock -max 20.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# JTAG, with jtag_tdo launched on the falling edge of jtag_tck and sampled on the rising one
+set jtag_clock [at_mean_arrival jtag_tck]
+set_input_delay {*}$jtag_clock -max 16.0 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay {*}$jtag_clock -min 0.0 [get_ports {jtag_tdi jtag_tms}]
+set_output_delay {*}$jtag_clock -max 16.0 [get_ports jtag_tdo]
+set_output_delay {*}$jtag_clock -min 0.0 [get_ports jtag_tdo]
+
+# Asynchronous resets
+# Bound each reset from its port to one core period: they are asserted at any time and released through synchronizers
+set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+# Drop hold on the resets, whose release is synchronized at every register that it reaches
+set_false_path -hold -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+
+# Ring and core crossings
+# Bound ring to core paths to one core period, since they pass two-flop synchronizers or handshakes held stable
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Drop hold between the asynchronous ring and core clocks, which the bound above replaces
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# JTAG and core crossings
+# Bound JTAG to core paths to one core period, since they pass two-flop synchronizers or handshakes held stable
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck]
+# Drop hold between the asynchronous JTAG and core clocks, which the bound above replaces
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]

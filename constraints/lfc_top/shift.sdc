@@ -1,0 +1,84 @@
+# Scan shift mode
+
+# Shift: the phase gates pass one core cycle in four, and the ring clock mux takes phase 3
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold ring_clk still: in test mode every ring flop runs on the core clock or its phase, and the partitions' ring clock pins would otherwise be unclocked
+set_case_analysis 0 [get_ports ring_clk]
+
+# Core clock, which runs the phase counter
+create_clock -name clk -period 9.708 [get_ports clk]
+
+# Shift phases
+# Gate k passes the core clock when the counter equals k, so phase k rises k core cycles after phase 0,
+# with the high time of clk. The gate's only arc to GCLK is from CLK, so the latency follows the clock.
+for {set k 0} {$k < 4} {incr k} {
+  set first [expr {1 + 2 * $k}]
+  create_generated_clock -name shift_clk$k -source [get_ports clk] -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] \
+    [get_pins "u_scan_clocks.g_phase\\\[$k\\\].u_gate.u_gate/GCLK"]
+}
+
+# JTAG test clock
+create_clock -name jtag_tck -period 40.0 [get_ports jtag_tck]
+
+# Margins
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Pixel streams, coded stream, motion words and the register ring, driven and sampled on the core clock
+set core_clock [at_mean_arrival clk]
+set core_inputs [get_ports {pix*_valid pix*_data[*] pix*_first coded_ready motion_valid motion_data[*] ring_in_data[*] ring_in_valid}]
+set core_outputs [get_ports {pix*_ready coded_valid coded_data[*] coded_last motion_ready ring_out_data[*] ring_out_valid}]
+set_input_delay {*}$core_clock -max 3.9 $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max 4.4 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# Scan phase, which tells the tester the phase of the next core clock edge
+set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_phase[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_phase[*]}]
+
+# Scan chains, each against its own phase: chains 4k to 4k+3 (partition k) and chain 16+k (top)
+# A scan input may change from the phase edge on and settles 3.9 ns after the core clock edge two cycles later,
+# since it must not change in the cycle before the phase's next edge. A scan output is strobed 4.4 ns before the
+# end of the cycle before that edge, one core cycle ahead of the next shift clock edge.
+for {set k 0} {$k < 4} {incr k} {
+  set phase [at_mean_arrival shift_clk$k]
+  set chains [list [expr {4 * $k}] [expr {4 * $k + 1}] [expr {4 * $k + 2}] [expr {4 * $k + 3}] [expr {16 + $k}]]
+  set inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
+  set outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
+  set_input_delay {*}$phase -max [expr {2 * 9.708 + 3.9}] $inputs
+  set_input_delay {*}$phase -min 0.0 $inputs
+  set_output_delay {*}$phase -max [expr {9.708 + 4.4}] $outputs
+  set_output_delay {*}$phase -min 0.0 $outputs
+}
+
+# JTAG, with jtag_tdo launched on the falling edge of jtag_tck and sampled on the rising one
+set jtag_clock [at_mean_arrival jtag_tck]
+set_input_delay {*}$jtag_clock -max 16.0 [get_ports {jtag_tdi jtag_tms}]
+set_input_delay {*}$jtag_clock -min 0.0 [get_ports {jtag_tdi jtag_tms}]
+set_output_delay {*}$jtag_clock -max 16.0 [get_ports jtag_tdo]
+set_output_delay {*}$jtag_clock -min 0.0 [get_ports jtag_tdo]
+
+# Asynchronous resets
+# Bound each reset from its port to one core period: the tester drives them directly, since test mode bypasses the synchronizers
+set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+# Drop hold on the resets, which the tester changes only with the shift clocks stopped
+set_false_path -hold -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+
+# JTAG and BIST controller crossings, the controller being on phase 3
+# Bound JTAG to controller paths to one core period, since they pass two-flop synchronizers or handshakes held stable
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks shift_clk3]
+set_max_delay 9.708 -ignore_clock_latency -from [get_clocks shift_clk3] -to [get_clocks jtag_tck]
+# Drop hold between the asynchronous JTAG clock and phase 3, which the bound above replaces
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks shift_clk3]
+set_false_path -hold -from [get_clocks shift_clk3] -to [get_clocks jtag_tck]

@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan. Each finding is a failing case worked through the plan. A second set of cases came from
+a later reading of the plan and the requirements (S1 to S6). The table gives the fix that the
+design now has, or the reason for none, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pixels queued in a two-column input buffer, and the four pixels of a beat went to one
+       lane. Channel 4j+3 reached its lane 14 to 17 cycles after the port, against 10.
+     - high
+     - ``pixK_ready`` paced to one beat every 16/LANES cycles. Channel c goes to lane c mod
+       LANES. The input buffer only assembles the column.
+     - the port-to-lane latency assertion in ``lfc_partition``, active in every bench run
+   * - R2
+     - LANES = 3 splits a column 6, 5 and 5, so the busiest lane needs 24 cycles against 64/3.
+     - high
+     - LANES is 2 or 4 only.
+     - ``test=workload`` prints ``column_cycles``, held to 16 by the locked goal
+   * - R3
+     - Temporal prediction enabled at azimuth 0 of the second revolution read addresses 1020
+       to 1023 before they were written (s = -32).
+     - high
+     - Enabled after 1,028 consecutive columns, which is azimuth 4 of the second revolution
+       after a reset.
+     - ``test=motion`` (s = -32 over azimuths 0 to 4 of revolution 1), gate-level simulation
+       with random SRAM contents
+   * - R4
+     - One motion word per revolution, taken when each partition asked, let back-pressure
+       decide which revolution a word applied to.
+     - high
+     - Two words held; word n applies to revolution n+1; a partition waits at azimuth 0 for
+       its word.
+     - ``test=motion`` and ``test=stalls`` against the model
+   * - R5
+     - Flops of the scan clock control on the phase chains load pattern bits and stop the
+       phases.
+     - high
+     - ``scan_clock_control`` runs on ``clk`` in every mode and is not scanned.
+     - scan shift simulation of the final netlist (not built yet)
+   * - R6
+     - The partition's logic region was packed at about 70% at 54% overall.
+     - high
+     - Outline sized on the final cell area; bank-side registers in the bank channels.
+     - placement run of ``lfc_partition`` and ``scripts/check_floorplan.py``
+   * - R7
+     - A top region of 820 um could not hold the FIFO pair, the cosine table and 13,000 cells.
+     - high
+     - Top region about 1,200 um; strip about 11.8 by 0.96 mm.
+     - placement run of ``lfc_top``
+   * - R8
+     - One prefetch register after the FIFO's capture register loses a word when
+       ``coded_ready`` falls, or limits the port to two words in three cycles.
+     - high
+     - Two prefetch registers; a read is issued only when every word in flight has room.
+     - ``test=stalls`` (random ``coded_ready``, every word compared)
+   * - R9
+     - ``coded_last`` had no bit in the 64-bit FIFO.
+     - medium
+     - The header carries the length; the read side counts words.
+     - every bench run checks ``coded_last`` against the model
+   * - R10
+     - The coded port carries exactly the raw input rate at full throughput, so
+       incompressible columns stall the inputs.
+     - medium
+     - Throughput stated for packets within 16 words an azimuth; back-pressure to the pixel
+       ports without loss above it.
+     - ``test=workload`` and ``test=heavy``
+   * - R11
+     - A core reset in mid-column made the next beat beat 0 and misframed channels.
+     - medium
+     - Beats dropped after reset until ``pixK_first``.
+     - ``test=resets`` (release at each beat of a column)
+   * - R12
+     - BIST started in mid-traffic broke the SRAM's A_BIST_EN rule and left temporal
+       prediction on March data.
+     - medium
+     - BIST only on an idle block, MEN low around A_BIST_EN changes, every partition restarts
+       after BIST.
+     - ``test=bist_traffic``
+   * - R13
+     - The SRAM data and mask hold is 1.05 ns at the slow corner; a 0.5 ns clock advance
+       missed it.
+     - medium
+     - SRAM clock 0.8 to 1.0 ns early at the slow corner, at least 0.35 ns at the fast one.
+     - routed timing of every SRAM pin at both corners (not built yet)
+   * - R14
+     - The cell settings of 34,000 and 26,000 looked looser than the size check.
+     - medium
+     - None. The setting is twice the estimate on purpose; the planned size stays the
+       estimate, and LANES is set against it.
+     - the cell count at the first synthesis
+   * - S1
+     - BIST overwrote the cosine table and the output FIFO while the plan waited only for the
+       column in progress. Queued words were sent as test data, and temporal prediction came
+       back on with offsets from March data.
+     - high
+     - BIST starts only when every packer and the output FIFO are empty. ``cos_valid`` is
+       cleared at the end of a run, and temporal prediction stays off until it is set again.
+     - ``test=bist_traffic``
+   * - S2
+     - A core reset alone loses the held motion words. The source's next word then applies
+       one revolution late, for good, and partitions that restart on different revolutions
+       disagree.
+     - high
+     - None yet. The interface document makes the source restart its count with the reset.
+       A revolution tag in the motion word and beside ``pixK_first`` is the planned fix.
+     - open
+   * - S3
+     - No block port gave the shift phase, and the divider's start state was unknown, so the
+       tester could change ``scan_in`` on a shift edge.
+     - high
+     - ``scan_phase[1:0]`` output; ``rst_n`` resets the phase counter in every mode; the scan
+       ports are constrained against their own phases.
+     - the shift mode constraints, and the scan shift simulation (not built yet)
+   * - S4
+     - The packet gave only the total length, so a decoder could not separate the lane codes.
+     - high
+     - Each lane closes its code at the end of the column. The header gives each lane's
+       length, and the payload order is fixed.
+     - the reference model's independent decoder, run on every generated scene
+   * - S5
+     - After BIST in mid-revolution, temporal prediction at azimuth 4 of the next revolution
+       read March data.
+     - high
+     - Temporal prediction needs 1,028 consecutive columns, and every partition restarts at
+       ``pixK_first`` after BIST.
+     - ``test=bist_traffic``
+   * - S6
+     - Ring writes were accepted and lost while the core alone was in reset, and a short
+       ``rst_n`` pulse could clear only one side of a handshake.
+     - medium
+     - Core-side writes are answered with ``err`` while the core is in reset or busy. The
+       ring side sees the core reset through a synchronizer that any pulse sets. The minimum
+       reset lengths cover the slower clock.
+     - ``test=reset_min`` and ``test=ring``

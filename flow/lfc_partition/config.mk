@@ -1,0 +1,71 @@
+# Partition flow settings
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LEVEL_DIR := $(PROJECT)/flow/lfc_partition
+export COMMON_DIR := $(PROJECT)/flow/common
+
+export DESIGN_NAME = lfc_partition
+export DESIGN_NICKNAME = lfc_partition
+export PLATFORM = ihp-sg13g2
+
+# Bank macro, read from the kit where it lies
+export BANK_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK_MASTER).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK_MASTER).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK_MASTER)_typ_1p20V_25C.lib
+
+# Repair setup at the slow corner and hold at the fast one
+export CORNERS = slow fast
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT)/constraints/lfc_partition/flow.sdc
+
+# The same file under a name of its own: ORFS unsets SDC_FILE after synthesis
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export ABC_AREA = 1
+
+# Map against the slow corner, which sign-off times
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+#
+# Outline from the first synthesis: 1.25 times the synthesized cell area at 54% of
+# the core less the four banks, about 3:1. Margins keep whole sites and rows.
+export DIE_AREA = 0 0 2846.40 948.78
+export CORE_AREA = 9.60 7.56 2836.80 941.22
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepout.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Keep-out around each bank: on the sides that face logic, and narrower on the
+# pin side, where the read capture and write data registers sit in the channel
+export BANK_HALO = 20
+export BANK_PIN_HALO = 5
+
+# Placement. Scan chains are stitched after global placement, by the flops' places.
+# Timing-driven global placement is left off, since it fails with scan flops on this kit.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing and fill: decap cells break Metal1 spacing here
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

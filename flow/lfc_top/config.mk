@@ -1,0 +1,85 @@
+# Top flow settings
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT)/flow/lfc_top
+COMMON_DIR := $(PROJECT)/flow/common
+
+export DESIGN_NAME = lfc_top
+export DESIGN_NICKNAME = lfc_top
+export PLATFORM = ihp-sg13g2
+
+# Hardened partition: its abstract, written by the top's rules from the partition's placed database
+export PARTITION_VIEWS ?= $(PROJECT)/build/lfc_top/partition
+PARTITION_LEF = $(PARTITION_VIEWS)/lfc_partition.lef
+
+# Cosine table and output buffer macros, read from the kit where they lie
+export COSINE_MASTER = RM_IHPSG13_1P_1024x16_c2_bm_bist
+export FIFO_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = $(COSINE_MASTER) $(FIFO_MASTER)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_LEF)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(wildcard $(PARTITION_VIEWS)/lfc_partition.gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(PARTITION_VIEWS)/lfc_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(PARTITION_VIEWS)/lfc_partition_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(PARTITION_VIEWS)/lfc_partition_typ.lib
+
+# Repair setup at the slow corner and hold at the fast one
+export CORNERS = slow fast
+
+# Synthesis: the partition and the SRAMs are black boxes, known by their Liberty alone,
+# so the partition's RTL is left out
+TOP_UNITS = lfc_pkg lfc_top scan_clock_control motion_unit stream_merger \
+  output_fifo ring_node jtag_tap mbist_controller lfc_clock_gate lfc_clock_mux \
+  lfc_reset_sync lfc_sync lfc_sram_1p1024x16 lfc_sram_2p512x32
+export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT)/rtl/$(unit).sv)
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export SDC_FILE = $(PROJECT)/constraints/lfc_top/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export ABC_AREA = 1
+
+# Map against the slow corner, which sign-off times
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+#
+# The die is derived from the partition outline in the order of the data flow, west
+# to east: a 39.84 um margin for the ring and scan pins, partitions 0 and 1 with a
+# 39.84 um channel, the top's own region of 1,200 um, partitions 2 and 3 with the
+# same channel, and the east margin. Below the partitions, 18.90 um (five rows) take
+# the pixel pins; above them, 71.82 um (19 rows) carry the links to the top region.
+PARTITION_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_LEF) 2>/dev/null)
+export PARTITION_CHANNEL = 39.84
+export TOP_REGION_WIDTH = 1200.00
+export SOUTH_CHANNEL = 18.90
+export NORTH_CHANNEL = 71.82
+DIE_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{ printf "%.2f", 4 * $$1 + 4 * $(PARTITION_CHANNEL) + $(TOP_REGION_WIDTH) }')
+DIE_HEIGHT := $(shell echo $(PARTITION_SIZE) | awk '{ printf "%.2f", $$2 + $(SOUTH_CHANNEL) + $(NORTH_CHANNEL) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 4.80 3.78 $(shell echo $(DIE_WIDTH) | awk '{ printf "%.2f", $$1 - 4.80 }') $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.2f", $$1 - 3.78 }')
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Keep-out around the SRAMs, narrower on the pin side where the capture registers sit
+export SRAM_HALO = 20
+export SRAM_PIN_HALO = 5
+export SRAM_PIN_CHANNEL = 80
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing and fill: decap cells break Metal1 spacing here
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

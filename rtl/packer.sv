@@ -1,0 +1,497 @@
+// Column packer
+
+module packer (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     restart,
+  input  logic [1:0]                               part_id,
+  input  logic                                     column_valid,
+  input  logic [9:0]                               column_azimuth,
+  input  logic                                     column_temporal,
+  input  logic                                     raw_valid,
+  input  logic [4:0]                               raw_count,
+  input  logic [17:0]                              raw_bits,
+  input  lfc_pkg::lane_code_t [lfc_pkg::LANES-1:0] lane_code,
+  output logic                                     column_credit,
+  output logic                                     empty,
+  output logic                                     code_valid,
+  input  logic                                     code_ready,
+  output logic [63:0]                              code_data,
+  output logic                                     code_last
+);
+
+  localparam int LANES = lfc_pkg::LANES;
+  localparam int CODE_BITS = lfc_pkg::CODE_BITS;
+  localparam int CHUNKS = (CODE_BITS + 63) / 64;
+  localparam int RAW_WORDS = 5;
+  localparam int SOURCES = LANES * CHUNKS + RAW_WORDS;
+  localparam int SLOTS = 2;
+  localparam int QUEUE_DEPTH = LANES + 4;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // The first raw field of a column comes at least RAW_LEAD cycles after its column_valid. A raw
+  // word is first written to the slot by the fourth field at the earliest, since a field has at
+  // most 18 bits, and fields come at most one a cycle.
+  localparam int RAW_LEAD = 3;
+  localparam int SLOT_LEAD = RAW_LEAD + 3;
+
+  // Column slots
+  logic [SLOTS-1:0][9:0]                        slot_azimuth;
+  logic [SLOTS-1:0]                             slot_temporal;
+  logic [SLOTS-1:0][LANES-1:0][CODE_BITS-1:0]   slot_code;
+  logic [SLOTS-1:0][LANES-1:0][7:0]             slot_code_length;
+  logic [SLOTS-1:0][LANES-1:0]                  slot_code_done;
+  logic [SLOTS-1:0][RAW_WORDS-1:0][63:0]        slot_raw;
+  logic [SLOTS-1:0][8:0]                        slot_raw_length;
+  logic [SLOTS-1:0]                             slot_raw_done;
+
+  // Slot pointers and occupancy
+  logic                  column_slot;
+  logic                  raw_slot;
+  logic [LANES-1:0]      lane_slot;
+  logic                  send_slot;
+  logic [1:0]            columns_held;
+  logic                  packet_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      columns_held <= '0;
+    end else if (restart) begin
+      columns_held <= '0;
+    end else begin
+      columns_held <= columns_held + 2'(column_valid) - 2'(packet_done);
+    end
+  end
+
+  // Take the header fields
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_slot <= '0;
+      slot_azimuth <= '0;
+      slot_temporal <= '0;
+    end else if (restart) begin
+      column_slot <= '0;
+    end else if (column_valid) begin
+      slot_azimuth[column_slot] <= column_azimuth;
+      slot_temporal[column_slot] <= column_temporal;
+      column_slot <= !column_slot;
+    end
+  end
+
+  // Take the lane codes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_slot <= '0;
+      slot_code <= '0;
+      slot_code_length <= '0;
+      slot_code_done <= '0;
+    end else if (restart) begin
+      lane_slot <= '0;
+      slot_code_done <= '0;
+    end else begin
+      if (packet_done) begin
+        slot_code_done[send_slot] <= '0;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_code[k].valid) begin
+          slot_code[lane_slot[k]][k] <= lane_code[k].bits;
+          slot_code_length[lane_slot[k]][k] <= lane_code[k].length;
+          slot_code_done[lane_slot[k]][k] <= 1'b1;
+          lane_slot[k] <= !lane_slot[k];
+        end
+      end
+    end
+  end
+
+  // Raw bit assembly
+  logic [8:0]  raw_fill;
+  logic [3:0]  raw_field;
+  logic [63:0] raw_partial;
+  logic        raw_tail;
+  logic        tail_slot;
+  logic [2:0]  tail_word;
+
+  // Rotate the field to the fill position; bits past the word end wrap to the next word's top
+  logic [63:0]  field_aligned;
+  logic [63:0]  field_rotated;
+  logic [63:0]  fill_mask;
+  logic [63:0]  raw_merged;
+  logic [63:0]  raw_spill;
+  logic [8:0]   raw_fill_next;
+  logic         raw_crossing;
+
+  assign field_aligned = {18'({13'd0, raw_bits} << (5'd18 - raw_count)), 46'd0};
+  assign field_rotated = 64'({field_aligned, field_aligned} >> raw_fill[5:0]);
+  assign fill_mask = {64{1'b1}} >> raw_fill[5:0];
+  assign raw_merged = (raw_tail ? 64'd0 : raw_partial) | (field_rotated & fill_mask);
+  assign raw_spill = field_rotated & ~fill_mask;
+  assign raw_fill_next = raw_fill + {4'd0, raw_count};
+  assign raw_crossing = ({1'b0, raw_fill[5:0]} + {2'd0, raw_count}) >= 7'd64;
+
+  // The last field of a column can leave a full word and a partial one, so the partial word is
+  // written one cycle later, when the first field of the next column cannot fill a word.
+  logic        raw_write;
+  logic        raw_write_slot;
+  logic [2:0]  raw_write_word;
+  logic [63:0] raw_write_data;
+
+  assign raw_write = raw_tail || (raw_valid && raw_crossing);
+  assign raw_write_slot = raw_tail ? tail_slot : raw_slot;
+  assign raw_write_word = raw_tail ? tail_word : raw_fill[8:6];
+  assign raw_write_data = raw_tail ? raw_partial : raw_merged;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_slot <= '0;
+      raw_fill <= '0;
+      raw_field <= '0;
+      raw_partial <= '0;
+      raw_tail <= 1'b0;
+      tail_slot <= '0;
+      tail_word <= '0;
+    end else if (restart) begin
+      raw_slot <= '0;
+      raw_fill <= '0;
+      raw_field <= '0;
+      raw_partial <= '0;
+      raw_tail <= 1'b0;
+    end else begin
+      raw_tail <= 1'b0;
+      if (raw_valid) begin
+        raw_partial <= raw_crossing ? raw_spill : raw_merged;
+        if (raw_field == 4'd15) begin
+          raw_fill <= '0;
+          raw_field <= '0;
+          raw_slot <= !raw_slot;
+          raw_tail <= 1'b1;
+          tail_slot <= raw_slot;
+          tail_word <= raw_fill_next[8:6];
+        end else begin
+          raw_fill <= raw_fill_next;
+          raw_field <= raw_field + 4'd1;
+        end
+      end else if (raw_tail) begin
+        raw_partial <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_raw <= '0;
+      slot_raw_length <= '0;
+      slot_raw_done <= '0;
+    end else if (restart) begin
+      slot_raw_done <= '0;
+    end else begin
+      if (packet_done) begin
+        slot_raw_done[send_slot] <= 1'b0;
+      end
+      if (raw_write) begin
+        slot_raw[raw_write_slot][raw_write_word] <= raw_write_data;
+      end
+      if (raw_valid && raw_field == 4'd15) begin
+        slot_raw_length[raw_slot] <= raw_fill_next;
+      end
+      if (raw_tail) begin
+        slot_raw_done[tail_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Packet of the oldest slot
+  logic [LANES-1:0][7:0] send_length;
+  logic [8:0]            send_raw_length;
+  logic [9:0]            send_code_total;
+  logic [9:0]            send_total;
+  logic [4:0]            send_words;
+  logic [4:0]            send_chunks;
+  logic [2:0]            send_partials;
+  logic [3:0][7:0]       header_length;
+  logic [63:0]           header;
+  logic                  send_ready;
+
+  assign send_length = slot_code_length[send_slot];
+  assign send_raw_length = slot_raw_length[send_slot];
+  assign send_ready = slot_raw_done[send_slot] && (&slot_code_done[send_slot]);
+
+  always_comb begin
+    send_code_total = '0;
+    send_chunks = '0;
+    send_partials = '0;
+    header_length = '0;
+    for (int k = 0; k < LANES; k++) begin
+      send_code_total = send_code_total + {2'd0, send_length[k]};
+      send_chunks = send_chunks + 5'(({1'b0, send_length[k]} + 9'd63) >> 6);
+      send_partials = send_partials + 3'(send_length[k][5:0] != 6'd0);
+      header_length[k] = send_length[k];
+    end
+  end
+
+  assign send_total = send_code_total + {1'b0, send_raw_length};
+  assign send_words = 5'd1 + 5'((send_total + 10'd63) >> 6);
+  assign header = {part_id, slot_azimuth[send_slot], slot_temporal[send_slot], send_words,
+                   header_length[0], header_length[1], header_length[2], header_length[3], 14'd0};
+
+  // Chunk sources of each slot: the lane codes in 64-bit pieces, then the raw words
+  logic [SLOTS-1:0][SOURCES-1:0][63:0] sources;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int j = 0; j < CHUNKS; j++) begin
+          sources[s][k * CHUNKS + j] = 64'({64'd0, slot_code[s][k]} >> (64 * j));
+        end
+      end
+      for (int w = 0; w < RAW_WORDS; w++) begin
+        sources[s][LANES * CHUNKS + w] = slot_raw[s][w];
+      end
+    end
+  end
+
+  // Push steps
+  typedef enum logic [1:0] {
+    PUSH_IDLE,
+    PUSH_CODE,
+    PUSH_RAW,
+    PUSH_FLUSH
+  } push_state_t;
+
+  push_state_t                  push_state;
+  logic [$clog2(LANES)-1:0]     push_lane;
+  logic [1:0]                   push_chunk;
+  logic [2:0]                   push_word;
+  logic [4:0]                   packet_words;
+  logic [4:0]                   packet_emitted;
+  logic [4:0]                   pushes_left;
+  logic [2:0]                   partials_left;
+  logic [63:0]                  hold;
+  logic [5:0]                   hold_count;
+
+  // Queue in front of the port
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]       queue_last;
+  logic [QUEUE_BITS-1:0]        queue_read;
+  logic [QUEUE_BITS-1:0]        queue_write;
+  logic [QUEUE_BITS-1:0]        queue_count;
+  logic [2:0]                   queue_packets;
+
+  // Select the chunk of this step
+  logic [1:0]           top_chunk;
+  logic [6:0]           top_size;
+  logic [2:0]           raw_words_used;
+  logic [4:0]           source;
+  logic [63:0]          chunk;
+  logic [6:0]           chunk_size;
+
+  assign top_chunk = 2'((send_length[push_lane] - 8'd1) >> 6);
+  assign top_size = {1'b0, send_length[push_lane][5:0] - 6'd1} + 7'd1;
+  assign raw_words_used = 3'((send_raw_length + 9'd63) >> 6);
+  assign source = (push_state == PUSH_RAW) ? 5'(LANES * CHUNKS) + {2'd0, push_word}
+                                           : 5'(push_lane) * 5'(CHUNKS) + {3'd0, push_chunk};
+
+  always_comb begin
+    chunk = sources[send_slot][source];
+    chunk_size = 7'd64;
+    case (push_state)
+      PUSH_IDLE: begin
+        chunk = header;
+      end
+      PUSH_CODE: begin
+        if (push_chunk == top_chunk) begin
+          chunk_size = top_size;
+        end
+      end
+      PUSH_FLUSH: begin
+        chunk = '0;
+        chunk_size = 7'd0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Join the chunk to the held bits
+  // The chunk, right-aligned, is rotated so that its part for the held word lies below the held
+  // bits and the rest at the top of the next word.
+  logic [6:0]   joined_count;
+  logic [63:0]  chunk_rotated;
+  logic [63:0]  hold_mask;
+  logic [63:0]  joined_high;
+  logic [63:0]  joined_low;
+  logic         full;
+  logic         push;
+  logic         emit;
+  logic [63:0]  emit_word;
+  logic         emit_last;
+
+  assign joined_count = 7'(hold_count) + chunk_size;
+  assign chunk_rotated = 64'({chunk, chunk} >> joined_count[5:0]);
+  assign hold_mask = {64{1'b1}} >> hold_count;
+  assign joined_high = hold | (chunk_rotated & hold_mask);
+  assign joined_low = chunk_rotated & ~hold_mask;
+  assign full = push_state == PUSH_FLUSH || joined_count[6];
+
+  // A step that gives a word needs room in the queue
+  assign push = (push_state != PUSH_IDLE || send_ready) && (!full || queue_count != QUEUE_BITS'(QUEUE_DEPTH));
+  assign emit = push && full;
+  assign emit_word = (push_state == PUSH_FLUSH) ? hold : joined_high;
+  assign emit_last = emit && (packet_emitted + 5'd1 == packet_words) && push_state != PUSH_IDLE;
+
+  // Step to the next chunk
+  logic [4:0]  emitted_after;
+  logic        final_chunk;
+
+  assign emitted_after = packet_emitted + 5'(emit);
+
+  always_comb begin
+    final_chunk = 1'b0;
+    if (push_state == PUSH_CODE && push_chunk == 2'd0 && push_lane == $clog2(LANES)'(LANES - 1)) begin
+      final_chunk = raw_words_used == 3'd0;
+    end
+    if (push_state == PUSH_RAW && push_word == raw_words_used - 3'd1) begin
+      final_chunk = 1'b1;
+    end
+  end
+
+  assign packet_done = push && ((final_chunk && emitted_after == packet_words) || push_state == PUSH_FLUSH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_state <= PUSH_IDLE;
+      push_lane <= '0;
+      push_chunk <= '0;
+      push_word <= '0;
+      packet_words <= '0;
+      packet_emitted <= '0;
+      pushes_left <= '0;
+      partials_left <= '0;
+      hold <= '0;
+      hold_count <= '0;
+      send_slot <= '0;
+    end else if (restart) begin
+      push_state <= PUSH_IDLE;
+      pushes_left <= '0;
+      partials_left <= '0;
+      hold <= '0;
+      hold_count <= '0;
+      send_slot <= '0;
+    end else if (push) begin
+      hold <= full ? joined_low : joined_high;
+      hold_count <= joined_count[5:0];
+      packet_emitted <= emitted_after;
+      pushes_left <= pushes_left - 5'd1;
+      case (push_state)
+        PUSH_IDLE: begin
+          push_state <= PUSH_CODE;
+          push_lane <= '0;
+          push_chunk <= 2'((send_length[0] - 8'd1) >> 6);
+          packet_words <= send_words;
+          packet_emitted <= 5'd1;
+          pushes_left <= send_chunks + send_words - 5'd1 - 5'(send_code_total >> 6);
+          partials_left <= send_partials;
+        end
+        PUSH_CODE: begin
+          if (push_chunk == top_chunk && top_size != 7'd64) begin
+            partials_left <= partials_left - 3'd1;
+          end
+          if (push_chunk != 2'd0) begin
+            push_chunk <= push_chunk - 2'd1;
+          end else if (push_lane != $clog2(LANES)'(LANES - 1)) begin
+            push_lane <= push_lane + 1'b1;
+            push_chunk <= 2'((send_length[push_lane + 1'b1] - 8'd1) >> 6);
+          end else if (!final_chunk) begin
+            push_state <= PUSH_RAW;
+            push_word <= '0;
+          end else begin
+            push_state <= (emitted_after == packet_words) ? PUSH_IDLE : PUSH_FLUSH;
+          end
+        end
+        PUSH_RAW: begin
+          push_word <= push_word + 3'd1;
+          if (final_chunk) begin
+            push_state <= (emitted_after == packet_words) ? PUSH_IDLE : PUSH_FLUSH;
+          end
+        end
+        default: begin
+          push_state <= PUSH_IDLE;
+        end
+      endcase
+      if (packet_done) begin
+        hold <= '0;
+        hold_count <= '0;
+        send_slot <= !send_slot;
+      end
+    end
+  end
+
+  // Accept a third column while the oldest slot is still pushed out when that is sure to end
+  // before the new column's first raw word is written to the slot.
+  logic [4:0]            emits_left;
+  logic [QUEUE_BITS-1:0] queue_free;
+
+  assign emits_left = packet_words - packet_emitted;
+  assign queue_free = QUEUE_BITS'(QUEUE_DEPTH) - queue_count;
+  assign column_credit = columns_held < 2'(SLOTS) ||
+                         (columns_held == 2'(SLOTS) && push_state != PUSH_IDLE &&
+                          pushes_left <= 5'(SLOT_LEAD) && 32'(emits_left) <= 32'(queue_free));
+
+  // Send a packet only when no word of it can be late: each partial lane chunk still to come
+  // can cost one word, so the queue must be that far ahead of the port.
+  logic sending;
+  logic start;
+  logic pop;
+  logic head_last;
+
+  assign head_last = queue_last[queue_read];
+  assign start = queue_count != '0 && (queue_packets != 3'd0 || 32'(queue_count) > 32'(partials_left));
+  assign code_valid = queue_count != '0 && (sending || start);
+  assign code_data = queue_data[queue_read];
+  assign code_last = head_last;
+  assign pop = code_valid && code_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      queue_data <= '0;
+      queue_last <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      queue_packets <= '0;
+    end else if (restart) begin
+      sending <= 1'b0;
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      queue_packets <= '0;
+    end else begin
+      sending <= pop ? !head_last : code_valid;
+      if (emit) begin
+        queue_data[queue_write] <= emit_word;
+        queue_last[queue_write] <= emit_last;
+        queue_write <= (queue_write == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
+      end
+      if (pop) begin
+        queue_read <= (queue_read == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
+      end
+      queue_count <= queue_count + QUEUE_BITS'(emit) - QUEUE_BITS'(pop);
+      queue_packets <= queue_packets + 3'(emit_last) - 3'(pop && head_last);
+    end
+  end
+
+  assign empty = columns_held == 2'd0 && queue_count == '0;
+
+  // Slot and queue bounds
+  assert property (@(posedge clk) !rst_n || !column_valid || column_credit);
+  assert property (@(posedge clk) !rst_n || !raw_valid || raw_count <= 5'd18);
+  assert property (@(posedge clk) !rst_n || !raw_write || columns_held != 2'd3 || raw_write_slot != send_slot);
+  assert property (@(posedge clk) !rst_n || !sending || queue_count != '0);
+  assert property (@(posedge clk) !rst_n || !packet_done || pushes_left == 5'd1);
+
+  for (genvar k = 0; k < LANES; k++) begin : lane_check
+    assert property (@(posedge clk) !rst_n || !lane_code[k].valid || !slot_code_done[lane_slot[k]][k]);
+    assert property (@(posedge clk) !rst_n || !lane_code[k].valid || columns_held != 2'd3 || lane_slot[k] != send_slot);
+  end
+
+endmodule

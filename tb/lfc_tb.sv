@@ -1,0 +1,1788 @@
+// Markdale-LFC block testbench
+`timescale 1ns / 1ps
+
+module lfc_tb;
+
+  // Scene limits
+  localparam int SLOTS = 2;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_WORDS = 262144;
+  localparam int MAX_MOTION = 256;
+  localparam int MAX_COLUMNS = 4096;
+  localparam int TABLE_SIZE = 1024;
+
+  // Register map
+  localparam int TOP_NODE = 4;
+  localparam logic [7:0] ID_REGISTER = 8'h00;
+  localparam logic [7:0] CTRL_REGISTER = 8'h01;
+  localparam logic [7:0] STATUS_REGISTER = 8'h02;
+  localparam logic [7:0] COS_ADDR_REGISTER = 8'h03;
+  localparam logic [7:0] COS_DATA_REGISTER = 8'h04;
+  localparam logic [7:0] COS_VALID_REGISTER = 8'h05;
+
+  // JTAG instructions
+  localparam logic [3:0] IDCODE = 4'b0001;
+  localparam logic [3:0] MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] BYPASS = 4'b1111;
+
+  // Minimum reset low times
+  localparam real CORE_RESET_MINIMUM = 200.0;
+  localparam real RING_RESET_MINIMUM = 200.0;
+  localparam real JTAG_RESET_MINIMUM = 160.0;
+
+  // Ring answers
+  localparam logic [7:0] ACK = 8'h80;
+  localparam logic [7:0] ERR = 8'h40;
+  localparam int RESULT_SLOTS = 4096;
+
+  // Clocks
+  localparam real RING_PERIOD = 50.0;
+  localparam real JTAG_PERIOD = 40.0;
+
+  // Columns of the first revolution left out of the throughput figure while the pipeline fills
+  localparam int STARTUP_COLUMNS = 16;
+
+  // Columns after which the temporal predictor may be used
+  localparam int TEMPORAL_COLUMNS = 1028;
+
+  // Core cycles after a core reset in which ready may stay low, plus one for the edge on which
+  // the release is seen; a pixel port may then wait 16/LANES cycles more for its pacing slot
+  localparam int RELEASE_CYCLES = 4;
+
+  // Core cycles for a BIST request to cross from the TAP and close the pixel ports
+  localparam int BIST_CLOSE_CYCLES = 20;
+
+  // Source, sink and motion modes
+  localparam int IDLE = 0;
+  localparam int SCENE = 1;
+  localparam int JUNK = 2;
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Settings
+  real    clk_period = 9.708;
+  string  test_name = "workload";
+  string  cases_folder = "tests/cases";
+  int     seed = 1;
+  real    watchdog_ns = 1.0e6;
+  int     errors = 0;
+  int     printed = 0;
+
+  // Clocks, with start offsets that share no period
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic jtag_tck = 1'b0;
+  longint cycle = 0;
+  real last_clk_edge = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 9.708;
+    end
+    #1.37;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #7.77;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    #13.13;
+    forever begin
+      #(JTAG_PERIOD / 2.0);
+      jtag_tck = ~jtag_tck;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    last_clk_edge <= $realtime;
+  end
+
+  // Block ports
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic        jtag_trst_n = 1'b1;
+  logic [3:0]  pix_valid = 4'h0;
+  logic [63:0] pix_data [4];
+  logic [3:0]  pix_first = 4'h0;
+  wire  [3:0]  pix_ready;
+  wire         coded_valid;
+  logic        coded_ready = 1'b0;
+  wire  [63:0] coded_data;
+  wire         coded_last;
+  logic        motion_valid = 1'b0;
+  wire         motion_ready;
+  logic [31:0] motion_data = 32'h0;
+  wire  [7:0]  ring_in_data;
+  wire         ring_in_valid;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_valid;
+  wire         jtag_tms;
+  wire         jtag_tdi;
+  wire         jtag_tdo;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = 20'h0;
+  wire  [19:0] scan_out;
+  wire  [1:0]  scan_phase;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      pix_data[k] = 64'h0;
+    end
+  end
+
+  lfc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pix0_valid     (pix_valid[0]),
+    .pix0_ready     (pix_ready[0]),
+    .pix0_data      (pix_data[0]),
+    .pix0_first     (pix_first[0]),
+    .pix1_valid     (pix_valid[1]),
+    .pix1_ready     (pix_ready[1]),
+    .pix1_data      (pix_data[1]),
+    .pix1_first     (pix_first[1]),
+    .pix2_valid     (pix_valid[2]),
+    .pix2_ready     (pix_ready[2]),
+    .pix2_data      (pix_data[2]),
+    .pix2_first     (pix_first[2]),
+    .pix3_valid     (pix_valid[3]),
+    .pix3_ready     (pix_ready[3]),
+    .pix3_data      (pix_data[3]),
+    .pix3_first     (pix_first[3]),
+    .coded_valid    (coded_valid),
+    .coded_ready    (coded_ready),
+    .coded_data     (coded_data),
+    .coded_last     (coded_last),
+    .motion_valid   (motion_valid),
+    .motion_ready   (motion_ready),
+    .motion_data    (motion_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .jtag_tck       (jtag_tck),
+    .jtag_trst_n    (jtag_trst_n),
+    .jtag_tms       (jtag_tms),
+    .jtag_tdi       (jtag_tdi),
+    .jtag_tdo       (jtag_tdo),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_phase     (scan_phase)
+  );
+
+  lfc_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  lfc_tb_tap u_tap (
+    .jtag_tck (jtag_tck),
+    .jtag_tms (jtag_tms),
+    .jtag_tdi (jtag_tdi),
+    .jtag_tdo (jtag_tdo)
+  );
+
+  // Report one failed check
+  function automatic void fail(input string message);
+    errors++;
+    if (printed < 40) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+      printed++;
+    end
+  endfunction
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  // Scenes
+  logic [67:0] beat_store   [SLOTS * 4 * MAX_BEATS];
+  logic [67:0] word_store   [SLOTS * MAX_WORDS];
+  logic [31:0] motion_store [SLOTS * MAX_MOTION];
+  logic [15:0] cos_store    [SLOTS * TABLE_SIZE];
+  logic [67:0] beat_stage   [MAX_BEATS + 1];
+  logic [67:0] word_stage   [MAX_WORDS + 1];
+  logic [32:0] motion_stage [MAX_MOTION + 1];
+  logic [16:0] cos_stage    [TABLE_SIZE + 1];
+  logic [32:0] meta_stage   [16];
+
+  string scene_name        [SLOTS];
+  int    scene_columns     [SLOTS];
+  int    scene_motion      [SLOTS];
+  int    scene_words       [SLOTS];
+  int    scene_zero_motion [SLOTS];
+  int    scene_load_cos    [SLOTS];
+  int    scene_lanes       [SLOTS];
+  int    scene_cos_valid   [SLOTS];
+  int    scene_junk        [SLOTS];
+  int    lanes = 4;
+
+  function automatic int scene_beats(input int slot);
+    return 4 * scene_columns[slot] + scene_junk[slot];
+  endfunction
+
+  function automatic int beat_interval();
+    return 16 / lanes;
+  endfunction
+
+  // Stop the run when a scene cannot be read, since no later check would mean anything
+  task automatic scene_error(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // Read one scene from its folder
+  task automatic load_scene(input int slot, input string name);
+    string folder;
+    int beats;
+    folder = {cases_folder, "/", name};
+    scene_name[slot] = name;
+    $display("scene %s: reading %s", name, folder);
+
+    // Read meta.hex
+    for (int i = 0; i < 16; i++) begin
+      meta_stage[i] = {1'b1, 32'h0};
+    end
+    $readmemh({folder, "/meta.hex"}, meta_stage);
+    for (int i = 0; i < 8; i++) begin
+      if (meta_stage[i][32]) begin
+        scene_error($sformatf("scene %s: meta.hex has fewer than 8 values", name));
+      end
+    end
+    scene_columns[slot] = meta_stage[0][31:0];
+    scene_motion[slot] = meta_stage[1][31:0];
+    scene_words[slot] = meta_stage[2][31:0];
+    scene_zero_motion[slot] = meta_stage[3][31:0];
+    scene_load_cos[slot] = meta_stage[4][31:0];
+    scene_lanes[slot] = meta_stage[5][31:0];
+    scene_cos_valid[slot] = meta_stage[6][31:0];
+    scene_junk[slot] = meta_stage[7][31:0];
+    beats = scene_beats(slot);
+    $display("scene %s: %0d columns, %0d motion words, %0d words, zero_motion %0d, table %0d, LANES %0d, cos_valid %0d, %0d junk beats",
+             name, scene_columns[slot], scene_motion[slot], scene_words[slot], scene_zero_motion[slot],
+             scene_load_cos[slot], scene_lanes[slot], scene_cos_valid[slot], scene_junk[slot]);
+    if (scene_columns[slot] < 1 || scene_columns[slot] > MAX_COLUMNS || beats > MAX_BEATS) begin
+      scene_error($sformatf("scene %s: %0d columns do not fit the bench", name, scene_columns[slot]));
+    end
+    if (scene_words[slot] < 2 || scene_words[slot] > MAX_WORDS || scene_motion[slot] > MAX_MOTION) begin
+      scene_error($sformatf("scene %s: word or motion count out of range", name));
+    end
+    if (scene_lanes[slot] != 2 && scene_lanes[slot] != 4) begin
+      scene_error($sformatf("scene %s: LANES %0d is neither 2 nor 4", name, scene_lanes[slot]));
+    end
+    lanes = scene_lanes[slot];
+
+    // Read pix0.hex to pix3.hex
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i <= MAX_BEATS; i++) begin
+        beat_stage[i] = {1'b1, 67'h0};
+      end
+      $readmemh($sformatf("%s/pix%0d.hex", folder, k), beat_stage);
+      for (int i = 0; i < beats; i++) begin
+        if (beat_stage[i][67:65] != 3'b000) begin
+          scene_error($sformatf("scene %s: pix%0d.hex has %0d beats, expected %0d", name, k, i, beats));
+        end
+        beat_store[(slot * 4 + k) * MAX_BEATS + i] = beat_stage[i];
+      end
+      if (beat_stage[beats][67] == 1'b0) begin
+        scene_error($sformatf("scene %s: pix%0d.hex has more than %0d beats", name, k, beats));
+      end
+      if (beat_stage[scene_junk[slot]][64] != 1'b1) begin
+        scene_error($sformatf("scene %s: beat %0d of pix%0d.hex does not carry first", name, scene_junk[slot], k));
+      end
+    end
+
+    // Read expect.hex
+    for (int i = 0; i <= MAX_WORDS; i++) begin
+      word_stage[i] = {1'b1, 67'h0};
+    end
+    $readmemh({folder, "/expect.hex"}, word_stage);
+    for (int i = 0; i < scene_words[slot]; i++) begin
+      if (word_stage[i][67:65] != 3'b000) begin
+        scene_error($sformatf("scene %s: expect.hex has %0d words, expected %0d", name, i, scene_words[slot]));
+      end
+      word_store[slot * MAX_WORDS + i] = word_stage[i];
+    end
+    if (word_stage[scene_words[slot]][67] == 1'b0) begin
+      scene_error($sformatf("scene %s: expect.hex has more than %0d words", name, scene_words[slot]));
+    end
+    if (word_stage[scene_words[slot] - 1][64] != 1'b1) begin
+      scene_error($sformatf("scene %s: the last word of expect.hex does not carry last", name));
+    end
+
+    // Read motion.hex
+    if (scene_motion[slot] > 0) begin
+      for (int i = 0; i <= MAX_MOTION; i++) begin
+        motion_stage[i] = {1'b1, 32'h0};
+      end
+      $readmemh({folder, "/motion.hex"}, motion_stage);
+      for (int i = 0; i < scene_motion[slot]; i++) begin
+        if (motion_stage[i][32]) begin
+          scene_error($sformatf("scene %s: motion.hex has %0d words, expected %0d", name, i, scene_motion[slot]));
+        end
+        motion_store[slot * MAX_MOTION + i] = motion_stage[i][31:0];
+      end
+    end
+
+    // Read cos.hex
+    if (scene_load_cos[slot] != 0) begin
+      for (int i = 0; i <= TABLE_SIZE; i++) begin
+        cos_stage[i] = {1'b1, 16'h0};
+      end
+      $readmemh({folder, "/cos.hex"}, cos_stage);
+      for (int i = 0; i < TABLE_SIZE; i++) begin
+        if (cos_stage[i][16]) begin
+          scene_error($sformatf("scene %s: cos.hex has %0d entries, expected 1024", name, i));
+        end
+        cos_store[slot * TABLE_SIZE + i] = cos_stage[i][15:0];
+      end
+    end
+  endtask
+
+  // Pixel sources
+  // An index below zero stands for a junk beat that the bench adds ahead of the scene.
+  int          source_mode          [4];
+  int          source_slot          [4];
+  int          source_index         [4];
+  int          source_next_slot     [4];
+  int          source_restart_after [4];
+  int          source_extra         [4];
+  int          source_gap           [4];
+  int          source_chain_gap     [4];
+  bit          source_drop          [4];
+  bit          source_random_first  [4];
+  logic [31:0] source_random        [4];
+  int          offered_mode         [4];
+  int          offered_slot         [4];
+  int          offered_index        [4];
+  longint      last_accept          [4];
+  bit          accepted_any         [4];
+  int          accepted_beats       [4];
+  int          new_columns          [4];
+  int          scene_column         [4];
+  longint      column_start         [4][MAX_COLUMNS];
+  int          figure_slot = -1;
+  real         last_accept_time = -1.0;
+  real         last_column_time = -1.0;
+  real         last_coded_valid_time = -1.0;
+  longint      release_cycle = -1;
+  bit          release_pending [4];
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = IDLE;
+      source_slot[k] = 0;
+      source_index[k] = 0;
+      source_next_slot[k] = -1;
+      source_restart_after[k] = -1;
+      source_extra[k] = 0;
+      source_gap[k] = 0;
+      source_chain_gap[k] = 0;
+      source_drop[k] = 1'b0;
+      source_random_first[k] = 1'b0;
+      source_random[k] = 32'h1234_5678 + k;
+      offered_mode[k] = IDLE;
+      offered_slot[k] = 0;
+      offered_index[k] = 0;
+      last_accept[k] = 0;
+      accepted_any[k] = 1'b0;
+      accepted_beats[k] = 0;
+      new_columns[k] = 0;
+      scene_column[k] = -1;
+      release_pending[k] = 1'b0;
+      for (int c = 0; c < MAX_COLUMNS; c++) begin
+        column_start[k][c] = 0;
+      end
+    end
+  end
+
+  // Note a beat taken by partition k
+  task automatic accept_beat(input int k);
+    int position;
+    int column;
+    if (accepted_any[k] && cycle - last_accept[k] < beat_interval() && rst_n) begin
+      fail($sformatf("pix%0d took beats %0d cycles apart, pacing allows one every %0d", k, cycle - last_accept[k],
+                     beat_interval()));
+    end
+    if (release_pending[k]) begin
+      release_pending[k] = 1'b0;
+      if (cycle - release_cycle >= RELEASE_CYCLES + beat_interval()) begin
+        fail($sformatf("pix%0d took its first beat %0d cycles after the core reset ended", k, cycle - release_cycle));
+      end
+    end
+    last_accept[k] = cycle;
+    accepted_any[k] = 1'b1;
+    accepted_beats[k]++;
+    last_accept_time = $realtime;
+    if (offered_mode[k] == SCENE && offered_index[k] >= scene_junk[offered_slot[k]]) begin
+      position = (offered_index[k] - scene_junk[offered_slot[k]]) % 4;
+      column = (offered_index[k] - scene_junk[offered_slot[k]]) / 4;
+      if (position == 0) begin
+        new_columns[k]++;
+        scene_column[k] = column;
+        last_column_time = $realtime;
+        if (offered_slot[k] == figure_slot && column < MAX_COLUMNS) begin
+          column_start[k][column] = cycle;
+        end
+      end
+    end
+  endtask
+
+  // Put the next beat of partition k on its port
+  task automatic offer_beat(input int k);
+    int slot;
+    logic [67:0] beat;
+    source_random[k] = next_random(source_random[k]);
+    if (source_mode[k] == IDLE) begin
+      pix_valid[k] <= 1'b0;
+      return;
+    end
+    if (source_random[k] % 1000 < source_gap[k]) begin
+      pix_valid[k] <= 1'b0;
+      return;
+    end
+    if (source_mode[k] == JUNK) begin
+      pix_valid[k] <= 1'b1;
+      pix_data[k] <= {source_random[k], next_random(source_random[k] ^ 32'h5A5A_0F0F)};
+      pix_first[k] <= source_random_first[k] ? source_random[k][20] : 1'b0;
+      offered_mode[k] <= JUNK;
+      return;
+    end
+
+    // Restart the scene after the beats that finish a cut column
+    if (source_restart_after[k] == 0) begin
+      source_restart_after[k] = -1;
+      source_index[k] = -source_extra[k];
+    end
+
+    // Move on to the next scene, leaving out its junk beats so that the first beat lands on beat 0
+    slot = source_slot[k];
+    if (source_index[k] >= scene_beats(slot)) begin
+      if (source_next_slot[k] < 0) begin
+        pix_valid[k] <= 1'b0;
+        return;
+      end
+      slot = source_next_slot[k];
+      source_slot[k] = slot;
+      source_next_slot[k] = -1;
+      source_index[k] = scene_junk[slot];
+      source_gap[k] = source_chain_gap[k];
+    end
+
+    if (source_index[k] < 0) begin
+      beat = {4'h0, source_random[k], next_random(source_random[k] ^ 32'hC3C3_A5A5)};
+    end else begin
+      beat = beat_store[(slot * 4 + k) * MAX_BEATS + source_index[k]];
+    end
+    pix_valid[k] <= 1'b1;
+    pix_data[k] <= beat[63:0];
+    pix_first[k] <= beat[64];
+    offered_mode[k] <= SCENE;
+    offered_slot[k] <= slot;
+    offered_index[k] <= source_index[k];
+    source_index[k]++;
+    if (source_restart_after[k] > 0) begin
+      source_restart_after[k]--;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (pix_valid[k] && pix_ready[k]) begin
+        accept_beat(k);
+        offer_beat(k);
+      end else if (source_drop[k]) begin
+        source_drop[k] = 1'b0;
+        pix_valid[k] <= 1'b0;
+      end else if (!pix_valid[k]) begin
+        offer_beat(k);
+      end
+    end
+  end
+
+  // Start every source at the beginning of a scene, with next_slot to follow by resynchronization
+  task automatic sources_start(input int slot, input int next_slot);
+    for (int k = 0; k < 4; k++) begin
+      scene_column[k] = -1;
+      source_mode[k] = SCENE;
+      source_slot[k] = slot;
+      source_index[k] = -source_extra[k];
+      source_next_slot[k] = next_slot;
+      source_restart_after[k] = -1;
+    end
+  endtask
+
+  // Finish the cut column and one more, then start the scene again
+  task automatic sources_restart_after_column();
+    int position;
+    for (int k = 0; k < 4; k++) begin
+      if (source_mode[k] != SCENE || source_index[k] < scene_junk[source_slot[k]]) begin
+        source_restart_after[k] = 0;
+      end else begin
+        position = (source_index[k] - scene_junk[source_slot[k]]) % 4;
+        source_restart_after[k] = (4 - position) % 4 + 4;
+      end
+    end
+  endtask
+
+  function automatic bit sources_done();
+    for (int k = 0; k < 4; k++) begin
+      if (source_mode[k] == SCENE && (source_index[k] < scene_beats(source_slot[k]) || source_next_slot[k] >= 0
+                                      || pix_valid[k])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Motion source
+  int          motion_mode = IDLE;
+  int          motion_slot = 0;
+  int          motion_index = 0;
+  bit          motion_enable = 1'b0;
+  bit          motion_restart = 1'b0;
+  int          motion_accepted = 0;
+  logic [31:0] motion_random = 32'h0BAD_5EED;
+  longint      motion_release_cycle = -1;
+
+  always @(posedge clk) begin
+    motion_random = next_random(motion_random);
+    if (motion_valid && motion_ready) begin
+      motion_accepted++;
+      if (motion_release_cycle >= 0) begin
+        if (cycle - motion_release_cycle >= RELEASE_CYCLES) begin
+          fail($sformatf("motion word taken %0d cycles after the core reset ended", cycle - motion_release_cycle));
+        end
+        motion_release_cycle = -1;
+      end
+    end
+    if (motion_restart) begin
+      motion_restart = 1'b0;
+      motion_index = 0;
+      motion_valid <= 1'b0;
+    end else if (!motion_valid || motion_ready) begin
+      if (motion_mode == JUNK) begin
+        motion_valid <= 1'b1;
+        motion_data <= motion_random;
+      end else if (motion_mode == SCENE && motion_enable && motion_index < scene_motion[motion_slot]) begin
+        motion_valid <= 1'b1;
+        motion_data <= motion_store[motion_slot * MAX_MOTION + motion_index];
+        motion_index++;
+      end else begin
+        motion_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Coded sink
+  int          ready_mode = READY_HIGH;
+  int          ready_permille = 1000;
+  int          stall_left = 0;
+  logic [31:0] sink_random = 32'h0C0D_ED01;
+  bit          sink_active = 1'b0;
+  int          sink_slot = 0;
+  int          sink_next_slot = -1;
+  int          sink_index = 0;
+  int          sink_chain_ready_mode = READY_HIGH;
+  bit          sink_in_packet = 1'b0;
+  int          sink_packet_left = 0;
+  int          sink_packet_partition = 0;
+  int          sink_packet_azimuth = 0;
+  int          sink_next_partition = 0;
+  int          sink_azimuth [4];
+  int          sink_columns [4];
+  bit          temporal_allowed = 1'b0;
+  bit          waiting_word = 1'b0;
+  logic [63:0] waiting_data = 64'h0;
+  logic        waiting_last = 1'b0;
+  int          words_received = 0;
+  longint      first_word_cycle = -1;
+  longint      last_word_cycle = -1;
+  longint      ready_idle_cycles = 0;
+  bit          count_idle = 1'b0;
+
+  // Start comparing from the first word of a scene
+  task automatic sink_restart(input int slot, input int next_slot);
+    sink_active = 1'b1;
+    sink_slot = slot;
+    sink_next_slot = next_slot;
+    sink_index = 0;
+    sink_in_packet = 1'b0;
+    sink_next_partition = 0;
+    waiting_word = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      sink_azimuth[k] = 0;
+      sink_columns[k] = 0;
+    end
+  endtask
+
+  function automatic bit sink_done();
+    return sink_active && sink_next_slot < 0 && sink_index >= scene_words[sink_slot];
+  endfunction
+
+  // Check a packet header against the rules of the interface
+  task automatic check_header(input logic [63:0] data);
+    int partition;
+    int words;
+    bit temporal;
+    partition = data[63:62];
+    words = data[50:46];
+    temporal = data[51];
+    sink_packet_partition = partition;
+    sink_packet_azimuth = data[61:52];
+    if (partition != sink_next_partition) begin
+      fail($sformatf("packet of partition %0d where partition %0d was due", partition, sink_next_partition));
+    end
+    if (data[61:52] != sink_azimuth[partition]) begin
+      fail($sformatf("partition %0d packet for azimuth %0d where azimuth %0d was due", partition, data[61:52],
+                     sink_azimuth[partition]));
+    end
+    if (temporal != (temporal_allowed && sink_columns[partition] >= TEMPORAL_COLUMNS)) begin
+      fail($sformatf("partition %0d azimuth %0d: temporal bit %0d after %0d columns", partition, data[61:52], temporal,
+                     sink_columns[partition]));
+    end
+    if (words < 2) begin
+      fail($sformatf("partition %0d azimuth %0d: header gives %0d words", partition, data[61:52], words));
+    end
+    if (data[13:0] != 14'h0 || (lanes == 2 && data[29:14] != 16'h0)) begin
+      fail($sformatf("partition %0d azimuth %0d: header bits that must be zero are set: %h", partition, data[61:52], data));
+    end
+    sink_packet_left = words - 1;
+  endtask
+
+  // Compare one word with the model and follow the packet structure
+  task automatic take_word(input logic [63:0] data, input logic last);
+    logic [67:0] expected;
+    words_received++;
+    if (first_word_cycle < 0) begin
+      first_word_cycle = cycle;
+    end
+    last_word_cycle = cycle;
+    if (!sink_active) begin
+      fail($sformatf("coded word %h while no word was due", data));
+      return;
+    end
+
+    // Follow a resynchronization into the next scene
+    if (sink_index >= scene_words[sink_slot] && sink_next_slot >= 0) begin
+      sink_slot = sink_next_slot;
+      sink_next_slot = -1;
+      sink_index = 0;
+      sink_next_partition = 0;
+      ready_mode = sink_chain_ready_mode;
+      for (int k = 0; k < 4; k++) begin
+        sink_azimuth[k] = 0;
+        sink_columns[k] = 0;
+      end
+      $display("scene %s: output follows at %0.1f ns", scene_name[sink_slot], $realtime);
+    end
+    if (sink_index >= scene_words[sink_slot]) begin
+      fail($sformatf("coded word %h beyond the %0d words of scene %s", data, scene_words[sink_slot], scene_name[sink_slot]));
+      return;
+    end
+
+    expected = word_store[sink_slot * MAX_WORDS + sink_index];
+    if (data != expected[63:0] || last != expected[64]) begin
+      fail($sformatf("scene %s word %0d (partition %0d azimuth %0d): got %h last %0d, expected %h last %0d",
+                     scene_name[sink_slot], sink_index, sink_in_packet ? sink_packet_partition : int'(data[63:62]),
+                     sink_in_packet ? sink_packet_azimuth : int'(data[61:52]), data, last, expected[63:0], expected[64]));
+    end
+    sink_index++;
+
+    // Packet structure
+    if (!sink_in_packet) begin
+      check_header(data);
+      sink_in_packet = 1'b1;
+      if (last) begin
+        fail("coded_last on a header word");
+      end
+    end else begin
+      sink_packet_left--;
+      if (last != (sink_packet_left == 0)) begin
+        fail($sformatf("partition %0d azimuth %0d: coded_last %0d with %0d words of the header's count left",
+                       sink_packet_partition, sink_packet_azimuth, last, sink_packet_left));
+      end
+    end
+    if (last) begin
+      sink_in_packet = 1'b0;
+      sink_azimuth[sink_packet_partition] = (sink_packet_azimuth + 1) % 1024;
+      sink_columns[sink_packet_partition]++;
+      sink_next_partition = (sink_packet_partition + 1) % 4;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    sink_random = next_random(sink_random);
+
+    // Hold rule of the coded port
+    if (waiting_word && rst_n) begin
+      if (!coded_valid) begin
+        fail("coded_valid fell before the word was taken");
+      end else if (coded_data != waiting_data || coded_last != waiting_last) begin
+        fail("coded_data changed before the word was taken");
+      end
+    end
+    waiting_word = coded_valid && !coded_ready && rst_n;
+    waiting_data = coded_data;
+    waiting_last = coded_last;
+
+    if (coded_valid && coded_ready) begin
+      take_word(coded_data, coded_last);
+    end else if (coded_ready && count_idle && first_word_cycle >= 0 && !sink_done()) begin
+      ready_idle_cycles++;
+    end
+    if (coded_valid) begin
+      last_coded_valid_time = $realtime;
+    end
+
+    // Drive coded_ready
+    case (ready_mode)
+      READY_HIGH: begin
+        coded_ready <= 1'b1;
+      end
+      READY_LOW: begin
+        coded_ready <= 1'b0;
+      end
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          coded_ready <= 1'b0;
+        end else if (sink_random % 1000 < 4) begin
+          stall_left = 40 + (sink_random >> 12) % 400;
+          coded_ready <= 1'b0;
+        end else begin
+          coded_ready <= ((sink_random >> 16) % 1000) < ready_permille;
+        end
+      end
+    endcase
+  end
+
+  // Reset rules
+  bit reset_checks = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_checks && !rst_n) begin
+      if (pix_ready != 4'h0) begin
+        fail($sformatf("pixK_ready %b during a core reset", pix_ready));
+      end
+      if (motion_ready) begin
+        fail("motion_ready high during a core reset");
+      end
+      if (coded_valid) begin
+        fail("coded_valid high during a core reset");
+      end
+    end
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime >= watchdog_ns) begin
+        $display("ERROR: watchdog at %0.1f ns in test %s: %0d of %0d words of scene %s", $realtime, test_name, sink_index,
+                 scene_words[sink_slot], scene_name[sink_slot]);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // Wait helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Wait until a number of words of the current scene have been compared
+  task automatic wait_words(input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (sink_index < count && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sink_index < count) begin
+      fail($sformatf("only %0d of %0d words of scene %s after %0d cycles", sink_index, count, scene_name[sink_slot],
+                     timeout));
+    end
+  endtask
+
+  // Wait for the whole scene and the quiet after it
+  task automatic wait_scene(input int timeout);
+    int waited;
+    waited = 0;
+    while (!sink_done() && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sink_done()) begin
+      fail($sformatf("scene %s: %0d of %0d words after %0d cycles; beats taken %0d %0d %0d %0d", scene_name[sink_slot],
+                     sink_index, scene_words[sink_slot], timeout, accepted_beats[0], accepted_beats[1],
+                     accepted_beats[2], accepted_beats[3]));
+      return;
+    end
+    if (!sources_done()) begin
+      fail($sformatf("scene %s: every word came out but beats are still waiting", scene_name[sink_slot]));
+    end
+    wait_cycles(200);
+    $display("scene %s: %0d words compared at %0.1f ns", scene_name[sink_slot], sink_index, $realtime);
+  endtask
+
+  function automatic int scene_timeout(input int slot, input int slowdown);
+    return slowdown * (scene_columns[slot] * 64 / scene_lanes[slot] + scene_words[slot]) + 20000;
+  endfunction
+
+  // Place an edge in the middle of a core cycle
+  task automatic mid_cycle();
+    @(posedge clk);
+    #(clk_period * 0.45);
+  endtask
+
+  // Reset helpers
+  task automatic core_reset_assert(input int slot);
+    rst_n = 1'b0;
+    sink_restart(slot, -1);
+    motion_restart = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      accepted_any[k] = 1'b0;
+    end
+  endtask
+
+  // Release the core reset and check that waiting transfers go ahead at once
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    motion_release_cycle = motion_valid ? cycle : -1;
+    for (int k = 0; k < 4; k++) begin
+      release_pending[k] = pix_valid[k];
+    end
+  endtask
+
+  task automatic core_reset_release();
+    mid_cycle();
+    core_reset_end();
+  endtask
+
+  // Assert all resets together and release each after its own time
+  // Assert every reset before the first clock edge and release each after its own time
+  // Flops behind a reset synchronizer that starts low see no reset edge and are cleared on
+  // the first clock edge instead, so the checks start one edge of each clock later.
+  task automatic power_on(input real core_low, input real ring_low, input real jtag_low);
+    real asserted;
+    #0.3;
+    asserted = $realtime;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    sink_restart(0, -1);
+    motion_restart = 1'b1;
+    fork
+      begin
+        @(posedge clk);
+        #0.1;
+        reset_checks = 1'b1;
+        #(asserted + core_low - $realtime);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge ring_clk);
+        #0.1;
+        u_ring.armed = 1'b1;
+        #(asserted + ring_low - $realtime);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(jtag_low);
+        jtag_trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Set up a scene over the ring: motion mode, cosine table and cos_valid
+  task automatic configure(input int slot, input bit table_now);
+    u_ring.write_check(TOP_NODE, CTRL_REGISTER, {15'h0, scene_zero_motion[slot] != 0}, "CTRL zero_motion");
+    if (table_now && scene_load_cos[slot] != 0) begin
+      load_table(slot);
+    end
+    if (table_now && scene_cos_valid[slot] != 0) begin
+      set_cos_valid();
+    end
+    temporal_allowed = scene_zero_motion[slot] != 0 || (table_now && scene_cos_valid[slot] != 0);
+  endtask
+
+  task automatic set_cos_valid();
+    int refused;
+    u_ring.write_retry(TOP_NODE, COS_VALID_REGISTER, 16'h0001, 4, refused);
+    wait_status(TOP_NODE, 16'h0001, 16'h0001, "cos_valid after the COS_VALID write");
+  endtask
+
+  // Read STATUS until it matches, since status bits pass through synchronizers
+  task automatic wait_status(input int node, input logic [15:0] expected, input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    for (int i = 0; i < 8; i++) begin
+      u_ring.read_value(node, STATUS_REGISTER, value);
+      if ((value & mask) == (expected & mask)) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: node %0d STATUS reads %h, expected %h under mask %h", what, node, value, expected, mask));
+  endtask
+
+  // Load the cosine table with back-to-back COS_DATA frames
+  // A frame answered with err had no effect, and the frames after it may have written the
+  // wrong entries, so the load waits for every answer, sets COS_ADDR again and goes on from
+  // the refused entry.
+  task automatic load_table(input int slot);
+    int next;
+    int refused;
+    int busy;
+    int resume;
+    int frames;
+    int ids [$];
+    int entries [$];
+    logic [39:0] content;
+    bit lost;
+    int id;
+    next = 0;
+    busy = 0;
+    frames = 0;
+    resume = -1;
+    $display("table: loading 1024 entries over the ring at %0.1f ns", $realtime);
+    u_ring.write_retry(TOP_NODE, COS_ADDR_REGISTER, 16'h0000, 8, refused);
+    busy += refused;
+    while (next < TABLE_SIZE || ids.size() > 0) begin
+      if (next < TABLE_SIZE && resume < 0) begin
+        u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, COS_DATA_REGISTER, cos_store[slot * TABLE_SIZE + next]), 5, 1'b0,
+                    1'b0, id);
+        ids.push_back(id);
+        entries.push_back(next);
+        next++;
+        frames++;
+      end else begin
+        @(posedge ring_clk);
+      end
+      while (ids.size() > 0 && u_ring.result_done[ids[0] % RESULT_SLOTS]) begin
+        u_ring.wait_result(ids[0], content, lost);
+        if (lost || (content[7:0] != ACK && content[7:0] != ERR)) begin
+          fail($sformatf("table entry %0d: COS_DATA answered %h", entries[0], content[7:0]));
+        end else if (content[7:0] == ERR && resume < 0) begin
+          resume = entries[0];
+          busy++;
+        end
+        void'(ids.pop_front());
+        void'(entries.pop_front());
+      end
+      if (resume >= 0 && ids.size() == 0) begin
+        u_ring.write_retry(TOP_NODE, COS_ADDR_REGISTER, 16'(resume), 8, refused);
+        busy += refused;
+        next = resume;
+        resume = -1;
+      end
+      if (frames > 4 * TABLE_SIZE) begin
+        fail("table: more than 4096 COS_DATA frames needed");
+        return;
+      end
+    end
+    $display("table: loaded at %0.1f ns with %0d frames, %0d answered err while the block was busy", $realtime, frames,
+             busy);
+  endtask
+
+  // Start a scene on every port, with the sink comparing from its first word
+  task automatic start_scene(input int slot, input int next_slot);
+    sink_restart(slot, next_slot);
+    motion_slot = slot;
+    motion_mode = scene_motion[slot] > 0 ? SCENE : IDLE;
+    motion_restart = 1'b1;
+    sources_start(slot, next_slot);
+  endtask
+
+  // Average core cycles per column between two column numbers, leaving out the columns at azimuth 0
+  function automatic real column_cycles(input int first_column, input int last_column);
+    real total;
+    longint sum;
+    int count;
+    total = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      sum = 0;
+      count = 0;
+      for (int c = first_column + 1; c <= last_column; c++) begin
+        if (c % 1024 != 0) begin
+          sum += column_start[k][c] - column_start[k][c - 1];
+          count++;
+        end
+      end
+      total += real'(sum) / real'(count);
+    end
+    return total / 4.0;
+  endfunction
+
+  // Tests
+
+  // Sustained workload with coded_ready high; its column figure is the throughput
+  // The figure is the mean over the four partitions of the cycles between the beat-0 handshakes
+  // of consecutive columns, from column 16 to the last. The first 16 columns are left out as the
+  // start-up of the first revolution, and so is each step into azimuth 0, where a partition may
+  // wait for its motion word.
+  task automatic test_workload();
+    real figure;
+    load_scene(0, "workload");
+    watchdog_ns = 4.0 * scene_timeout(0, 1) * clk_period + 2.0e5;
+    power_on(1000.0, 1000.0, 1000.0);
+    configure(0, 1'b1);
+    figure_slot = 0;
+    ready_mode = READY_HIGH;
+    count_idle = 1'b1;
+    start_scene(0, -1);
+    motion_enable = 1'b1;
+    wait_scene(scene_timeout(0, 2));
+    figure = column_cycles(STARTUP_COLUMNS, scene_columns[0] - 1);
+    $display("workload: coded port idle with ready high in %0d of %0d cycles", ready_idle_cycles,
+             last_word_cycle - first_word_cycle + 1);
+    $display("FIGURE column_cycles %0.3f", figure);
+  endtask
+
+  // Scene above the throughput bound, then a resynchronization into a short scene with stalls
+  task automatic test_heavy();
+    real figure;
+    load_scene(0, "heavy");
+    load_scene(1, "short");
+    watchdog_ns = 4.0 * (scene_timeout(0, 2) + scene_timeout(1, 4)) * clk_period + 2.0e5;
+    if (scene_columns[0] >= TEMPORAL_COLUMNS || scene_columns[1] >= TEMPORAL_COLUMNS) begin
+      fail("the heavy run needs scenes shorter than a revolution, since it sets zero_motion");
+    end
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // Set zero_motion so that the resynchronized revolution never waits for a word
+    u_ring.write_check(TOP_NODE, CTRL_REGISTER, 16'h0001, "CTRL zero_motion");
+    temporal_allowed = 1'b1;
+    figure_slot = 0;
+    ready_mode = READY_HIGH;
+    sink_chain_ready_mode = READY_RANDOM;
+    ready_permille = 700;
+    for (int k = 0; k < 4; k++) begin
+      source_chain_gap[k] = 150;
+    end
+    start_scene(0, 1);
+    wait_scene(scene_timeout(0, 2) + scene_timeout(1, 4));
+    figure = column_cycles(STARTUP_COLUMNS, scene_columns[0] - 1);
+    $display("heavy: %0.3f cycles per column at the pixel ports, %0d words in %0d columns", figure, scene_words[0],
+             scene_columns[0]);
+    if (figure <= real'(64 / lanes)) begin
+      fail($sformatf("heavy: the pixel ports kept %0.3f cycles per column above the bound", figure));
+    end
+  endtask
+
+  // Put the falling or rising edge of a minimum core reset into a given core cycle of a
+  // core-side write that crosses from the ring
+  task automatic reset_across_write(input logic [7:0] address, input int offset, input bit rising);
+    real reference;
+    real start;
+    real edge_time;
+    real fall_time;
+    int id;
+    logic [39:0] content;
+    bit lost;
+    @(posedge ring_clk);
+    #1;
+    reference = $realtime;
+    start = reference + 5.0 * RING_PERIOD;
+
+    // Find the core cycle, counted from the first clk edge after the frame starts
+    edge_time = last_clk_edge;
+    while (edge_time <= start) begin
+      edge_time += clk_period;
+    end
+    edge_time += offset * clk_period + 0.45 * clk_period;
+    fall_time = rising ? edge_time - CORE_RESET_MINIMUM : edge_time;
+    fork
+      begin
+        wait_ring_cycles(5);
+        #1;
+        u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, address, 16'(offset)), 5, 1'b1, 1'b0, id);
+        u_ring.wait_result(id, content, lost);
+      end
+      begin
+        #(fall_time - reference);
+        core_reset_assert(0);
+        #(CORE_RESET_MINIMUM);
+        rst_n = 1'b1;
+      end
+    join
+
+    // The top node takes byte 4 of the frame seven ring edges after the frame starts
+    if (lost || (content[7:0] != ACK && content[7:0] != ERR)) begin
+      fail($sformatf("write of %h with a core reset edge in cycle %0d: answered %h%s", address, offset, content[7:0],
+                     lost ? " (lost)" : ""));
+    end else if (!rising && fall_time > start + 7.5 * RING_PERIOD && content[7:0] != ACK) begin
+      fail($sformatf("write of %h answered err although the core reset came %0.1f ns after the frame", address,
+                     fall_time - start));
+    end
+    wait_ring_cycles(5);
+  endtask
+
+  // Motion scene with the cosine table loaded over the ring during revolution 0, stalls on
+  // every port, after core resets swept across ring-to-core writes
+  task automatic test_motion();
+    int steps;
+    int refused;
+    load_scene(0, "motion");
+    steps = 80;
+    watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + steps * 4000.0 + 2.0e6;
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // Sweep the reset edges with junk offered on the pixel and motion ports
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = JUNK;
+      source_gap[k] = 500;
+    end
+    motion_mode = JUNK;
+    $display("sweep: core reset edges across COS_DATA and COS_ADDR writes, %0d core cycles", steps);
+    for (int offset = 0; offset < steps; offset++) begin
+      u_ring.write_check(TOP_NODE, COS_ADDR_REGISTER, 16'(offset), "COS_ADDR write after a core reset");
+      reset_across_write(COS_DATA_REGISTER, offset, 1'b0);
+      reset_across_write(COS_ADDR_REGISTER, offset, 1'b1);
+    end
+    $display("sweep: done at %0.1f ns", $realtime);
+
+    // Start the scene from a fresh minimum core reset
+    motion_mode = IDLE;
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = IDLE;
+      source_drop[k] = 1'b1;
+      source_gap[k] = 100;
+    end
+    mid_cycle();
+    core_reset_assert(0);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    wait_cycles(10);
+
+    // Hold the motion words back until cos_valid is set, so that every partition waits at
+    // azimuth 0 of revolution 1 and the temporal predictor starts at column 1028 whatever the
+    // ring timing
+    ready_mode = READY_RANDOM;
+    ready_permille = 750;
+    configure(0, 1'b0);
+    motion_enable = 1'b0;
+    start_scene(0, -1);
+    if (scene_load_cos[0] != 0) begin
+      load_table(0);
+    end
+    if (scene_cos_valid[0] != 0) begin
+      set_cos_valid();
+      temporal_allowed = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (scene_column[k] > 1024 && scene_zero_motion[0] == 0) begin
+        fail($sformatf("partition %0d passed azimuth 0 of revolution 1 without a motion word", k));
+      end
+    end
+    motion_enable = 1'b1;
+    wait_scene(scene_timeout(0, 3));
+  endtask
+
+  // Core reset in mid-traffic with its release placed at beat position j of partition 0
+  task automatic core_reset_at_position(input int position, input real length, input bit checks);
+    int waited;
+    waited = 0;
+    while (waited < 2000) begin
+      @(posedge clk);
+      #1;
+      waited++;
+      if (pix_valid[0] && offered_mode[0] == SCENE && offered_index[0] >= scene_junk[offered_slot[0]]
+          && (offered_index[0] - scene_junk[offered_slot[0]]) % 4 == position) begin
+        break;
+      end
+    end
+    $display("resets: core reset with pix0 at beat %0d at %0.1f ns", position, $realtime);
+    core_reset_assert(0);
+    if (checks) begin
+      #100;
+      wait_status(TOP_NODE, 16'h0002, 16'h0003, "top STATUS during a core reset");
+      wait_status(2, 16'h0002, 16'h0002, "partition 2 STATUS during a core reset");
+      u_ring.error_check(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write during a core reset");
+      u_ring.error_check(1'b1, TOP_NODE, COS_DATA_REGISTER, 16'h1234, "COS_DATA write during a core reset");
+      u_ring.write_check(0, CTRL_REGISTER, 16'h0001, "ring-side write during a core reset");
+    end else begin
+      #(length);
+    end
+    core_reset_release();
+
+    // Access the ring in the first cycle after the reset
+    u_ring.write_check(TOP_NODE, scene_cos_valid[0] != 0 ? COS_VALID_REGISTER : COS_ADDR_REGISTER, 16'h0001,
+                       "core-side write in the first ring cycle after a core reset", 1'b1);
+    sources_restart_after_column();
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0001, 16'hFFFF, "top CTRL kept over a core reset");
+    for (int k = 0; k < 4; k++) begin
+      u_ring.read_check(k, CTRL_REGISTER, 16'h0001, 16'hFFFF, "partition CTRL kept over a core reset");
+    end
+    u_tap.bypass_check("TAP instruction kept over a core reset");
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it ends
+  task automatic test_resets();
+    int id;
+    logic [39:0] content;
+    bit lost;
+    load_scene(0, "short");
+    watchdog_ns = 12.0 * scene_timeout(0, 3) * clk_period + 2.0e6;
+    if (scene_columns[0] >= TEMPORAL_COLUMNS) begin
+      fail("the resets run needs a scene shorter than a revolution, since it sets zero_motion and temporal_off");
+    end
+    for (int k = 0; k < 4; k++) begin
+      source_extra[k] = k;
+    end
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // Set ring registers and a TAP instruction that a core reset must keep; none of them
+    // changes the output of a scene shorter than a revolution
+    configure(0, 1'b1);
+    u_ring.write_check(TOP_NODE, CTRL_REGISTER, 16'h0001, "top CTRL");
+    for (int k = 0; k < 4; k++) begin
+      u_ring.write_check(k, CTRL_REGISTER, 16'h0001, "partition CTRL");
+    end
+    temporal_allowed = 1'b0;
+    u_tap.reset_by_tms();
+    u_tap.move(1'b0);
+    u_tap.scan_ir(BYPASS);
+    motion_mode = JUNK;
+    ready_mode = READY_HIGH;
+    start_scene(0, -1);
+    motion_mode = JUNK;
+
+    // Core resets released at each beat position, the scene starting again after each
+    for (int position = 0; position < 4; position++) begin
+      wait_words(20 + 9 * position, scene_timeout(0, 2));
+      core_reset_at_position(position, CORE_RESET_MINIMUM + 37.0 * position, position == 0);
+    end
+
+    // Ring reset in the middle of a frame, and a frame in the first cycle after it
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 300;
+    end
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    wait_words(16, scene_timeout(0, 2));
+    $display("resets: ring reset in the middle of a frame at %0.1f ns", $realtime);
+    fork
+      begin
+        u_ring.send(u_ring.make_frame(1'b0, TOP_NODE, ID_REGISTER, 16'h0), 5, 1'b0, 1'b0, id);
+        u_ring.wait_result(id, content, lost);
+        if (!lost) begin
+          fail("a frame cut by the ring reset came back");
+        end
+      end
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #(RING_PERIOD * 0.6);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_MINIMUM);
+        ring_rst_n = 1'b1;
+      end
+    join
+    u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "read in the first ring cycle after a ring reset", 1'b1);
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL after a ring reset");
+    u_ring.read_check(1, CTRL_REGISTER, 16'h0000, 16'hFFFF, "partition CTRL after a ring reset");
+    if (scene_cos_valid[0] != 0) begin
+      u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0001, 16'h0003, "cos_valid kept over a ring reset");
+    end
+
+    // Frame sent whole during a ring reset, which must be ignored
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b0;
+    u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, CTRL_REGISTER, 16'h0001), 5, 1'b0, 1'b1, id);
+    #(RING_PERIOD * 2.0);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(12);
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "CTRL after a write sent during a ring reset");
+
+    // TAP reset in the middle of a scan, and IDCODE from the first TCK cycle after it
+    $display("resets: TAP reset in the middle of a scan at %0.1f ns", $realtime);
+    u_tap.shift_and_stay(5);
+    #(JTAG_PERIOD * 0.3);
+    jtag_trst_n = 1'b0;
+    #(JTAG_RESET_MINIMUM);
+    jtag_trst_n = 1'b1;
+    u_tap.idcode_check(1'b1, "IDCODE in the first TCK cycle after a TAP reset");
+    u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "ring after a TAP reset");
+
+    wait_scene(scene_timeout(0, 4));
+  endtask
+
+  // Minimum resets from a random start, alone and together, in mid-traffic
+  task automatic test_minimum_resets();
+    load_scene(0, "short");
+    watchdog_ns = 10.0 * scene_timeout(0, 3) * clk_period + 2.0e6;
+
+    // Hold every reset at its minimum from the first instant, with random traffic on every
+    // port; run with +verilator+rand+reset+2 so that every flop and memory starts at random
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = JUNK;
+      source_random_first[k] = 1'b1;
+      source_gap[k] = 400;
+      source_random[k] ^= seed;
+    end
+    motion_mode = JUNK;
+    ready_mode = READY_RANDOM;
+    ready_permille = 500;
+    $display("minimum: all resets together from the start");
+    fork
+      power_on(CORE_RESET_MINIMUM, RING_RESET_MINIMUM, JTAG_RESET_MINIMUM);
+      begin
+        #0.5;
+        u_ring.random_bytes(3, 32'hA5 ^ seed);
+      end
+      begin
+        #0.5;
+        u_tap.random_moves(3, 32'h5A ^ seed);
+      end
+
+      // Withdraw beats that carry pixK_first before the core reset ends, so that no revolution starts on junk
+      begin
+        #(CORE_RESET_MINIMUM - 60.0);
+        for (int k = 0; k < 4; k++) begin
+          source_random_first[k] = 1'b0;
+          source_drop[k] = 1'b1;
+        end
+      end
+    join_none
+    #1;
+    fork
+      begin
+        wait (jtag_trst_n);
+        u_tap.idcode_check(1'b1, "IDCODE in the first TCK cycle after the resets");
+      end
+      begin
+        wait (ring_rst_n);
+        u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "read in the first ring cycle after the resets",
+                          1'b1);
+      end
+      wait (rst_n);
+    join
+    configure(0, 1'b1);
+
+    // Scene from its start, then a core reset alone
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    motion_mode = JUNK;
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 100;
+    end
+    start_scene(0, -1);
+    motion_mode = JUNK;
+    wait_words(30 + seed % 40, scene_timeout(0, 3));
+    $display("minimum: core reset alone at %0.1f ns", $realtime);
+    mid_cycle();
+    #(seed % 5);
+    core_reset_assert(0);
+    #(CORE_RESET_MINIMUM);
+    core_reset_end();
+    u_ring.write_check(TOP_NODE, COS_VALID_REGISTER, {15'h0, scene_cos_valid[0] != 0},
+                       "core-side write in the first ring cycle after a core reset", 1'b1);
+    sources_restart_after_column();
+
+    // Ring reset alone and TAP reset alone in mid-traffic
+    wait_words(20, scene_timeout(0, 3));
+    $display("minimum: ring reset alone at %0.1f ns", $realtime);
+    #(seed % 11);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_MINIMUM);
+    ring_rst_n = 1'b1;
+    u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "read in the first ring cycle after a ring reset", 1'b1);
+    $display("minimum: TAP reset alone at %0.1f ns", $realtime);
+    #(seed % 13);
+    jtag_trst_n = 1'b0;
+    #(JTAG_RESET_MINIMUM);
+    jtag_trst_n = 1'b1;
+    u_tap.idcode_check(1'b1, "IDCODE in the first TCK cycle after a TAP reset");
+
+    // Every reset together in mid-traffic
+    wait_words(60, scene_timeout(0, 3));
+    $display("minimum: all resets together in mid-traffic at %0.1f ns", $realtime);
+    #(seed % 17);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    core_reset_assert(0);
+    fork
+      begin
+        #(JTAG_RESET_MINIMUM);
+        jtag_trst_n = 1'b1;
+        u_tap.idcode_check(1'b1, "IDCODE after the resets in mid-traffic");
+      end
+      begin
+        #(RING_RESET_MINIMUM);
+        ring_rst_n = 1'b1;
+        u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "ring after the resets in mid-traffic", 1'b1);
+      end
+      begin
+        #(CORE_RESET_MINIMUM);
+        core_reset_end();
+      end
+    join
+    sources_restart_after_column();
+    configure(0, 1'b1);
+    wait_scene(scene_timeout(0, 4));
+  endtask
+
+  // Every register of every node, unmapped addresses, frames for no node and short frames
+  task automatic test_ring();
+    logic [15:0] value;
+    logic [7:0] status;
+    bit lost;
+    int ids [8];
+    logic [39:0] content;
+    int refused;
+    int held_before;
+    load_scene(0, "short");
+    watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + 3.0e6;
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // Identification and reset values
+    $display("ring: registers of every node at %0.1f ns", $realtime);
+    u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "top ID");
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL reset value");
+    u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0037, "top STATUS after reset");
+    for (int k = 0; k < 4; k++) begin
+      u_ring.read_check(k, ID_REGISTER, 16'h5000 + 16'(k), 16'hFFFF, "partition ID");
+      u_ring.read_check(k, CTRL_REGISTER, 16'h0000, 16'hFFFF, "partition CTRL reset value");
+      u_ring.read_check(k, STATUS_REGISTER, 16'h0004, 16'h0007, "partition STATUS waiting for pixK_first");
+    end
+
+    // CTRL of every node
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      u_ring.write_check(node, CTRL_REGISTER, 16'h0001, "CTRL write");
+      u_ring.read_check(node, CTRL_REGISTER, 16'h0001, 16'hFFFF, "CTRL after writing 1");
+      u_ring.write_check(node, CTRL_REGISTER, 16'h0000, "CTRL write");
+      u_ring.read_check(node, CTRL_REGISTER, 16'h0000, 16'hFFFF, "CTRL after writing 0");
+    end
+
+    // Unmapped addresses
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      for (int i = 0; i < 5; i++) begin
+        logic [7:0] address;
+        case (i)
+          0: address = node == TOP_NODE ? 8'h06 : 8'h03;
+          1: address = node == TOP_NODE ? 8'h07 : 8'h05;
+          2: address = 8'h10;
+          3: address = 8'h80;
+          default: address = 8'hFF;
+        endcase
+        u_ring.error_check(1'b0, node, address, 16'h0000, "read of an unmapped address");
+        u_ring.error_check(1'b1, node, address, 16'hFFFF, "write of an unmapped address");
+      end
+    end
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL after unmapped writes");
+
+    // Frames for no node of the block
+    for (int node = 5; node < 8; node++) begin
+      u_ring.pass_check(1'b0, node, 8'h00, 16'h0000);
+      u_ring.pass_check(1'b1, node, 8'h01, 16'hA5C3);
+    end
+
+    // Short frames pass unchanged and do nothing
+    for (int length = 1; length < 5; length++) begin
+      int id;
+      u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, CTRL_REGISTER, 16'h0001), length, 1'b0, 1'b0, id);
+      u_ring.wait_result(id, content, lost);
+    end
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL after short frames");
+
+    // Frames one gap cycle apart
+    for (int i = 0; i < 8; i++) begin
+      u_ring.send(u_ring.make_frame(1'b0, i % 5, ID_REGISTER, 16'h0), 5, 1'b0, 1'b0, ids[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      u_ring.wait_result(ids[i], content, lost);
+      if (lost || content[7:0] != ACK || content[23:8] != (i % 5 == TOP_NODE ? 16'h4C46 : 16'h5000 + 16'(i % 5))) begin
+        fail($sformatf("back-to-back read %0d came back as %h", i, content));
+      end
+    end
+
+    // Core-side registers
+    $display("ring: core-side registers at %0.1f ns", $realtime);
+    u_ring.write_check(TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write");
+    wait_status(TOP_NODE, 16'h0001, 16'h0001, "cos_valid set");
+    u_ring.write_check(TOP_NODE, COS_VALID_REGISTER, 16'h0000, "COS_VALID write");
+    wait_status(TOP_NODE, 16'h0000, 16'h0001, "cos_valid clear");
+    u_ring.write_check(TOP_NODE, COS_ADDR_REGISTER, 16'h03FE, "COS_ADDR write");
+    u_ring.write_retry(TOP_NODE, COS_DATA_REGISTER, 16'h7FFF, 4, refused);
+    u_ring.write_retry(TOP_NODE, COS_DATA_REGISTER, 16'h8001, 4, refused);
+    u_ring.write_retry(TOP_NODE, COS_DATA_REGISTER, 16'h1234, 4, refused);
+
+    // Two core-side writes one gap apart: the second is taken or refused, and cos_valid shows which
+    u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0001), 5, 1'b0, 1'b0, ids[0]);
+    u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0000), 5, 1'b0, 1'b0, ids[1]);
+    u_ring.wait_result(ids[0], content, lost);
+    if (lost || content[7:0] != ACK) begin
+      fail($sformatf("first of two COS_VALID writes answered %h", content[7:0]));
+    end
+    u_ring.wait_result(ids[1], content, lost);
+    if (lost || (content[7:0] != ACK && content[7:0] != ERR)) begin
+      fail($sformatf("second of two COS_VALID writes answered %h", content[7:0]));
+    end else begin
+      $display("ring: a COS_VALID write one gap after another answered %s", content[7:0] == ACK ? "ack" : "err");
+      wait_cycles(20);
+      wait_status(TOP_NODE, {15'h0, content[7:0] == ERR}, 16'h0001, "cos_valid after two writes");
+    end
+
+    // Motion words held, and zero_motion
+    motion_slot = 0;
+    motion_mode = JUNK;
+    wait_cycles(40);
+    motion_mode = IDLE;
+    held_before = motion_accepted;
+    if (motion_accepted != 2) begin
+      fail($sformatf("the block took %0d motion words with no revolution started, expected 2", motion_accepted));
+    end
+    wait_status(TOP_NODE, 16'h0020, 16'h0030, "two motion words held");
+    u_ring.write_check(TOP_NODE, CTRL_REGISTER, 16'h0001, "CTRL zero_motion");
+    wait_cycles(10);
+    motion_mode = JUNK;
+    wait_cycles(40);
+    motion_mode = IDLE;
+    if (motion_accepted - held_before < 30) begin
+      fail($sformatf("with zero_motion the block took %0d words in 40 cycles", motion_accepted - held_before));
+    end
+    u_ring.write_check(TOP_NODE, CTRL_REGISTER, 16'h0000, "CTRL zero_motion clear");
+
+    // Core reset: status, refused core-side writes, ring-side writes still taken
+    $display("ring: core reset at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(0);
+    #100;
+    wait_status(TOP_NODE, 16'h0002, 16'h0033, "top STATUS during a core reset");
+    for (int k = 0; k < 4; k++) begin
+      wait_status(k, 16'h0002, 16'h0002, "partition STATUS during a core reset");
+    end
+    u_ring.error_check(1'b1, TOP_NODE, COS_ADDR_REGISTER, 16'h0000, "COS_ADDR write during a core reset");
+    u_ring.error_check(1'b1, TOP_NODE, COS_DATA_REGISTER, 16'h0000, "COS_DATA write during a core reset");
+    u_ring.error_check(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write during a core reset");
+    u_ring.write_check(3, CTRL_REGISTER, 16'h0000, "ring-side write during a core reset");
+    core_reset_release();
+    wait_ring_cycles(5);
+    wait_status(TOP_NODE, 16'h0000, 16'h0033, "top STATUS after a core reset");
+    u_ring.write_check(TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write after a core reset");
+    wait_status(TOP_NODE, 16'h0001, 16'h0001, "cos_valid after a core reset");
+
+    // Traffic: partitions leave the wait for pixK_first and keep the temporal predictor off
+    motion_accepted = 0;
+    temporal_allowed = 1'b1;
+    start_scene(0, -1);
+    wait_words(8, scene_timeout(0, 2));
+    for (int k = 0; k < 4; k++) begin
+      wait_status(k, 16'h0000, 16'h0007, "partition STATUS in traffic");
+    end
+    wait_scene(scene_timeout(0, 2));
+  endtask
+
+  // Wait for the end of a BIST run and check its result
+  // The port checks look back from each status capture: no column may start between the
+  // closing of the ports and a capture that shows the run not done, and no beat or coded word
+  // may pass between the first and the last capture that show it running.
+  task automatic wait_bist(input string what, input real close_time);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    real captured_at;
+    real running_from;
+    bit reported;
+    running_from = -1.0;
+    reported = 1'b0;
+    u_tap.scan_ir(MBIST_STATUS);
+    for (int i = 0; i < 400; i++) begin
+      u_tap.bist_status(running, done, fail_bits, captured_at);
+      if (!done && close_time >= 0.0 && last_column_time > close_time && last_column_time < captured_at && !reported) begin
+        fail($sformatf("%s: a column started at %0.1f ns after the request closed the pixel ports", what,
+                       last_column_time));
+        reported = 1'b1;
+      end
+      if (running && running_from < 0.0) begin
+        running_from = captured_at;
+        wait_status(TOP_NODE, 16'h0004, 16'h0004, "top STATUS while BIST runs");
+      end else if (running && !reported) begin
+        if (last_accept_time > running_from && last_accept_time < captured_at) begin
+          fail($sformatf("%s: a beat was taken at %0.1f ns while BIST ran", what, last_accept_time));
+          reported = 1'b1;
+        end
+        if (last_coded_valid_time > running_from && last_coded_valid_time < captured_at) begin
+          fail($sformatf("%s: coded_valid high at %0.1f ns while BIST ran", what, last_coded_valid_time));
+          reported = 1'b1;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      #1000;
+    end
+    if (running_from < 0.0) begin
+      fail($sformatf("%s: MBIST_STATUS never showed the run", what));
+    end
+    if (!done || running || fail_bits != 19'h0) begin
+      fail($sformatf("%s: MBIST_STATUS running %0d done %0d fail %h", what, running, done, fail_bits));
+    end
+    $display("%s: BIST done at %0.1f ns, fail bits %h", what, $realtime, fail_bits);
+    wait_status(TOP_NODE, 16'h0000, 16'h0005, "top STATUS after BIST");
+    for (int k = 0; k < 4; k++) begin
+      wait_status(k, 16'h0004, 16'h0004, "partition STATUS after BIST");
+    end
+  endtask
+
+  // TAP instructions and BIST, on an idle block and during traffic
+  task automatic test_bist();
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    real captured_at;
+    real close_time;
+    load_scene(0, "short");
+    watchdog_ns = 8.0 * scene_timeout(0, 3) * clk_period + 2.0e6;
+    for (int k = 0; k < 4; k++) begin
+      source_extra[k] = 2 * k;
+    end
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // TAP instructions
+    $display("bist: TAP instructions at %0.1f ns", $realtime);
+    u_tap.idcode_check(1'b1, "IDCODE after the TAP reset");
+    u_tap.idcode_check(1'b0, "IDCODE instruction");
+    u_tap.scan_ir(BYPASS);
+    u_tap.bypass_check("BYPASS instruction");
+    u_tap.scan_ir(4'b0110);
+    u_tap.bypass_check("unlisted instruction");
+    u_tap.reset_by_tms();
+    u_tap.idcode_check(1'b1, "IDCODE after five TMS cycles high");
+
+    // BIST of the idle block, with a second request during the run that must be ignored
+    $display("bist: run on the idle block at %0.1f ns", $realtime);
+    u_tap.bist_request();
+    #3000;
+    u_tap.bist_request();
+    wait_bist("idle BIST", -1.0);
+
+    // Traffic after BIST
+    configure(0, 1'b1);
+    ready_mode = READY_RANDOM;
+    ready_permille = 850;
+    start_scene(0, -1);
+    wait_scene(scene_timeout(0, 3));
+
+    // BIST requested while coded_ready is held low, on the scene started again after a core reset
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 200;
+    end
+    mid_cycle();
+    core_reset_assert(0);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    set_cos_valid_if_needed();
+    start_scene(0, -1);
+    wait_words(40, scene_timeout(0, 3));
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    $display("bist: request with coded_ready low at %0.1f ns", $realtime);
+    u_tap.bist_request();
+    wait_cycles(BIST_CLOSE_CYCLES);
+    close_time = $realtime;
+    wait_cycles(1500);
+    u_tap.scan_ir(MBIST_STATUS);
+    u_tap.bist_status(running, done, fail_bits, captured_at);
+    if (done) begin
+      fail("BIST finished although the output could not drain");
+    end
+    if (last_column_time > close_time) begin
+      fail($sformatf("a column started at %0.1f ns after the BIST request closed the pixel ports", last_column_time));
+    end
+    ready_mode = READY_RANDOM;
+    wait_bist("BIST during traffic", close_time);
+    if (sink_in_packet) begin
+      fail("the output stopped inside a packet before BIST");
+    end
+    $display("bist: %0d words came out before BIST", sink_index);
+
+    // Traffic after BIST, from the start of the scene
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 0;
+    end
+    set_cos_valid_if_needed();
+    start_scene(0, -1);
+    wait_scene(scene_timeout(0, 3));
+  endtask
+
+  task automatic set_cos_valid_if_needed();
+    if (scene_cos_valid[0] != 0) begin
+      set_cos_valid();
+    end
+  endtask
+
+  // End the run with its verdict
+  task automatic finish_run();
+    int total;
+    total = errors + u_ring.errors + u_tap.errors;
+    $display("test %s: %0d words compared, %0d ring frames, %0d errors", test_name, words_received,
+             u_ring.frames_returned, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = "tests/cases";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    sink_random ^= seed;
+    motion_random ^= seed;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    case (test_name)
+      "workload": test_workload();
+      "heavy": test_heavy();
+      "motion": test_motion();
+      "resets": test_resets();
+      "minimum": test_minimum_resets();
+      "ring": test_ring();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,159 @@
+// JTAG master for the block testbench
+`timescale 1ns / 1ps
+
+module lfc_tb_tap (
+  input  logic jtag_tck,
+  output logic jtag_tms,
+  output logic jtag_tdi,
+  input  logic jtag_tdo
+);
+
+  localparam logic [3:0] IDCODE = 4'b0001;
+  localparam logic [3:0] MBIST_START = 4'b1000;
+  localparam logic [3:0] MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14C4_6001;
+
+  int errors = 0;
+  int printed = 0;
+
+  initial begin
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+  end
+
+  // Report one failed check
+  function automatic void fail(input string message);
+    errors++;
+    if (printed < 30) begin
+      $display("ERROR jtag at %0.1f ns: %s", $realtime, message);
+      printed++;
+    end
+  endfunction
+
+  // Drive TMS and TDI after a falling edge and sample TDO at the next rising edge
+  task automatic step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge jtag_tck);
+    jtag_tms <= tms_value;
+    jtag_tdi <= tdi_value;
+    @(posedge jtag_tck);
+    tdo_value = jtag_tdo;
+  endtask
+
+  task automatic move(input bit tms_value);
+    bit unused;
+    step(tms_value, 1'b0, unused);
+  endtask
+
+  // Go to Test-Logic-Reset with TMS alone
+  task automatic reset_by_tms();
+    repeat (5) move(1'b1);
+  endtask
+
+  // Stop in Shift-DR after some bits, as a scan that a reset will cut short
+  task automatic shift_and_stay(input int length);
+    bit unused;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    repeat (length) step(1'b0, 1'b1, unused);
+  endtask
+
+  // Drive random TMS and TDI
+  task automatic random_moves(input int count, input logic [31:0] seed);
+    logic [31:0] state;
+    bit unused;
+    state = seed | 32'h1;
+    repeat (count) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      step(state[3], state[9], unused);
+    end
+  endtask
+
+  // Shift bits from Shift-IR or Shift-DR, leaving in the Exit1 state
+  task automatic shift(input int length, input logic [63:0] value, output logic [63:0] captured);
+    bit tdo_value;
+    captured = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1, value[i], tdo_value);
+      captured[i] = tdo_value;
+    end
+  endtask
+
+  // Load an instruction from Run-Test/Idle and check the captured pattern
+  task automatic scan_ir(input logic [3:0] instruction);
+    logic [63:0] captured;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift(4, {60'h0, instruction}, captured);
+    move(1'b1);
+    move(1'b0);
+    if (captured[3:0] != 4'b0001) begin
+      fail($sformatf("Capture-IR shifted out %b, expected 0001", captured[3:0]));
+    end
+  endtask
+
+  // Scan a data register from Run-Test/Idle
+  task automatic scan_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift(length, value, captured);
+    move(1'b1);
+    move(1'b0);
+  endtask
+
+  // Check the IDCODE register, from Test-Logic-Reset when from_reset is set
+  task automatic idcode_check(input bit from_reset, input string what);
+    logic [63:0] captured;
+    if (from_reset) begin
+      move(1'b0);
+    end else begin
+      scan_ir(IDCODE);
+    end
+    scan_dr(32, 64'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE read %h, expected %h", what, captured[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  // Check that the selected data register is the one-bit bypass register
+  task automatic bypass_check(input string what);
+    logic [63:0] captured;
+    logic [15:0] pattern;
+    pattern = 16'hB38F;
+    scan_dr(16, {48'h0, pattern}, captured);
+    if (captured[15:0] != {pattern[14:0], 1'b0}) begin
+      fail($sformatf("%s: bypass shifted out %h for %h, expected %h", what, captured[15:0], pattern,
+                     {pattern[14:0], 1'b0}));
+    end
+  endtask
+
+  // Request a BIST run
+  task automatic bist_request();
+    logic [63:0] captured;
+    scan_ir(MBIST_START);
+    scan_dr(1, 64'h1, captured);
+  endtask
+
+  // Read the BIST status and the time of its capture; MBIST_STATUS must be the current instruction
+  task automatic bist_status(output bit running, output bit done, output logic [18:0] fail_bits,
+                             output real captured_at);
+    logic [63:0] captured;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    captured_at = $realtime;
+    shift(21, 64'h0, captured);
+    move(1'b1);
+    move(1'b0);
+    running = captured[20];
+    done = captured[19];
+    fail_bits = captured[18:0];
+  endtask
+
+endmodule
