@@ -118,10 +118,10 @@ beat has it low.
 Pacing
 ------
 
-``pixK_ready`` accepts at most one beat every 16/LANES cycles, which is every 4 cycles with the
-four coder lanes built (LANES = 4). A partition therefore takes one column every 64/LANES
-cycles, 16 at four lanes, while its packets leave at that rate. A source that is always valid
-sees ``pixK_ready`` high in one cycle of four. ``pixK_ready`` is low in other cycles, during a
+``pixK_ready`` accepts at most one beat every 16/LANES cycles, which is every 8 cycles with the
+two coder lanes built (LANES = 2). A partition therefore takes one column every 64/LANES
+cycles, 32 at two lanes, while its packets leave at that rate. A source that is always valid
+sees ``pixK_ready`` high in one cycle of eight. ``pixK_ready`` is low in other cycles, during a
 core reset, while the partition waits for its motion word (see `Motion words`_), while BIST is
 requested, and when coded words back up from ``coded_ready``.
 
@@ -341,9 +341,11 @@ interval [L, L + R) of every step, which is what makes the code decodable.
 Throughput bound
 ----------------
 
-A column of one partition takes 64/LANES cycles. The four packets of an azimuth must fit in 16
-words for the coded port to keep up at one word per cycle. That is about 12 bits per pixel
-with the headers. Above the bound, ``pixK_ready`` slows and nothing is lost.
+A column of one partition takes 64/LANES cycles. The four packets of an azimuth must fit in
+64/LANES words for the coded port to keep up at one word per cycle. That is 32 words at two
+lanes, about 28 bits per pixel with the headers, which is more than the 16 raw bits a pixel
+needs, so at two lanes only ``coded_ready`` can slow the block. At four lanes the bound is 16
+words, about 12 bits per pixelwith the headers. Above the bound, ``pixK_ready`` slows and nothing is lost.
 
 Register ring
 =============

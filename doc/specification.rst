@@ -70,13 +70,16 @@ Units
 Pixel path
 ----------
 
-A beat is taken every 16/LANES cycles. The port register holds it, and the column input buffer
-keeps the beats of the current column. The predictor handles one pixel a cycle, so at four
-lanes it takes the four pixels of a beat in the four cycles before the next beat. Channel c
-goes to lane c mod LANES, so the four pixels of a beat go to different lanes. Each pixel has a
-fixed slot of four lane cycles, one for each possible bin, and a bin that is absent leaves its
-cycle idle. Lane k receives channel 4j+k one cycle after channel 4j+k-1, exactly when it has
-finished channel 4j+k-4.
+A beat is taken every 16/LANES cycles, every 8 cycles with the two lanes built. The port
+register holds it, and the column input buffer keeps the beats of the current column. Channel
+c goes to lane c mod LANES, so neighbouring pixels of a beat go to different lanes. Each pixel
+has a fixed slot of four lane cycles, one for each possible bin, and a bin that is absent
+leaves its cycle idle. At two lanes a lane codes two pixels of each beat in its 8 cycles, and
+the predictor, which handles one pixel a cycle, is busy half of the time.
+
+LANES was set to 2 after the first synthesis, which counted 43,313 partition cells at four
+lanes and 39,478 at two, without the buffers that ABC leaves. Two lanes are nearer the
+planned 17,000 cells. A column then takes 32 cycles, against 16 at four lanes.
 
 The latency from the port handshake of a beat to the first bin of its last pixel in a lane is
 at most 10 cycles when nothing stalls. An assertion in ``lfc_partition`` checks it on every

@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import re
 import random
 import sys
 from pathlib import Path
@@ -284,6 +285,14 @@ def scene_settings():
             moves=[],
             motion_words=[],
             spread=0, random_share=0, world=14, furniture=True, noise=24, within_bound=False),
+
+        # Traffic after a BIST run that cleared cos_valid: past column 1028 with the temporal
+        # predictor still off
+        "quiet": dict(
+            columns=1024 + 16, junk=0, zero_motion=0, load_cosine=0, cos_valid=0,
+            moves=[(9, 0.05)],
+            motion_words=[motion_word(9, 0)],
+            spread=0, random_share=0, world=15, furniture=False, noise=25, within_bound=True),
     }
 
 
@@ -333,9 +342,18 @@ def generate(name, settings, lanes, output, cosine):
     write_hex(folder / "expect.hex", [(last << 64) | data for last, data in words], 17)
 
 
+def package_lanes():
+    text = (REPOSITORY / "rtl" / "lfc_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text)
+    if match is None:
+        raise SystemExit("gen_cases: LANES not found in rtl/lfc_pkg.sv")
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the scenes of tests/cases.")
-    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=package_lanes(),
+                        help="coder lanes; default: LANES of rtl/lfc_pkg.sv")
     parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("scenes", nargs="*", help="scene names, all when none")
     arguments = parser.parse_args()

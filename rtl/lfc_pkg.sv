@@ -2,7 +2,7 @@
 
 package lfc_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // Bins of one lane in a column, and the longest code they can give
   localparam int LANE_BINS = 64 / LANES;
