@@ -48,3 +48,28 @@ include $(PROJECT)/flow/lfc_partition/rules.mk
 signoff: partition-final partition-views $(if $(wildcard $(PROJECT)/flow/lfc_top/rules.mk),top-final top-views)
 	signoff run signoff/lfc_partition.toml
 	$(if $(wildcard $(PROJECT)/flow/lfc_top/rules.mk),signoff run signoff/lfc_top.toml)
+
+# Test cases from the reference model
+CASES ?= $(PROJECT)/tests/cases
+
+.PHONY: cases cases-check
+cases:
+	$(PYTHON) $(PROJECT)/model/gen_cases.py --output $(CASES)
+
+# Regenerate the cases in a scratch folder and compare them with the committed ones
+cases-check:
+	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
+	$(PYTHON) $(PROJECT)/model/gen_cases.py --output "$$scratch" >/dev/null; \
+	if diff -r -q -x README.rst "$$scratch" $(CASES); then \
+	  echo "cases-check: $(CASES) matches the generator"; \
+	else \
+	  echo "cases-check: $(CASES) differs from the generator, run make cases"; \
+	  exit 1; \
+	fi
+
+# The test command of every landing; CI_CHECKS picks some of the checks
+CI_CHECKS ?=
+
+.PHONY: ci
+ci:
+	bash $(PROJECT)/scripts/ci_checks.sh $(CI_CHECKS)

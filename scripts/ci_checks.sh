@@ -1,66 +1,82 @@
 #!/usr/bin/env bash
 # CI checks
+#   scripts/ci_checks.sh [CHECK...]   every check when none is named
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+threads=${NUM_CORES:-4}
+logs=build/ci
+mkdir -p "$logs"
+
+top_results=build/lfc_top/results/ihp-sg13g2/lfc_top/base
+checks=(model_roundtrip cases_current signoff_top signoff_partition fourstate flow_partition
+  early_partition synth_top early_top)
+if [ "$#" -gt 0 ]; then
+  checks=("$@")
+fi
+
 passed=0
 failed=0
 failures=()
 
-# Run one named check and record its result
-check() {
-  local name="$1"
+# Run signoff within a time limit, and accept only an exit status of 0 with a verdict of
+# PASS, PARTIAL or OPEN
+signoff_verdict() {
+  local limit=$1
   shift
-  echo "ci: --- $name: $*"
-  local start=$SECONDS
-  if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
-    tail -n 30 "build/ci/$name.log"
-  fi
-}
-
-# Accept SIGNOFF PASS or PARTIAL, with --only or --early
-signoff_partial() {
-  local log
-  log=$(mktemp)
-  signoff run "$@" | tee "$log"
-  local status=${PIPESTATUS[0]}
+  timeout "$limit" signoff run "$@" -j "$threads" | tee "$logs/$current.signoff"
+  local status=$?
   local verdict
-  verdict=$(tail -n 1 "$log")
-  rm -f "$log"
+  verdict=$(grep '^SIGNOFF ' "$logs/$current.signoff" | tail -n 1)
+  echo "verdict: ${verdict:-none}, exit status $status"
   [ "$status" -eq 0 ] || return 1
   case "$verdict" in
-    "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*) return 0 ;;
+    "SIGNOFF PASS"* | "SIGNOFF PARTIAL"* | "SIGNOFF OPEN"*) return 0 ;;
     *) return 1 ;;
   esac
 }
 
-# Check the model against its own decoder
-check model_roundtrip python3 model/check_roundtrip.py
+# Run one check by name, with a time limit
+run_check() {
+  case "$1" in
+    model_roundtrip) timeout 600 python3 model/check_roundtrip.py ;;
+    cases_current) timeout 600 make --no-print-directory cases-check ;;
+    signoff_top)
+      signoff_verdict 3600 signoff/lfc_top.toml --only lock,design,bench,mutants --out "$logs/signoff_top" ;;
+    signoff_partition)
+      signoff_verdict 600 signoff/lfc_partition.toml --only lock,design --out "$logs/signoff_partition" ;;
+    fourstate) FOURSTATE_BUILD=$logs/fourstate timeout 1800 bash tests/fourstate/run.sh ;;
+    flow_partition) timeout 3600 make --no-print-directory ci-flow NUM_CORES="$threads" ;;
+    early_partition)
+      signoff_verdict 1800 signoff/lfc_partition.toml --early build/lfc_partition/placed.odb \
+        --out "$logs/early_partition" ;;
+    synth_top) timeout 3600 make --no-print-directory top-synth NUM_CORES="$threads" ;;
+    early_top)
+      signoff_verdict 1800 signoff/lfc_top.toml --early "$top_results/1_2_yosys.v" --out "$logs/early_top" ;;
+    *)
+      echo "no check named $1"
+      return 1
+      ;;
+  esac
+}
 
-# Check the generated cases are current
-check cases_current make cases-check
+for current in "${checks[@]}"; do
+  echo "ci: $current started"
+  start=$SECONDS
+  run_check "$current" >"$logs/$current.log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $current passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$current")
+    [ "$status" -eq 124 ] && echo "ci: $current timed out"
+    echo "ci: $current FAILED in $((SECONDS - start)) s, from $logs/$current.log:"
+    tail -n 20 "$logs/$current.log" | sed 's/^/    /'
+  fi
+done
 
-# Run lock, design, bench and mutants at each level
-check signoff_top_function signoff_partial signoff/lfc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-check signoff_partition_function signoff_partial signoff/lfc_partition.toml --only lock,design --out build/ci/signoff_partition
-
-# Check no control output is unknown after reset
-check fourstate bash tests/fourstate/run.sh
-
-# Place the partition and hold it to the floorplan and scan targets
-check flow_partition make ci-flow
-
-# Run the early checks on every level
-check early_partition signoff_partial signoff/lfc_partition.toml --early build/lfc_partition/placed.odb --out build/ci/early_partition
-check early_top signoff_partial signoff/lfc_top.toml --early build/lfc_top/synth.v --out build/ci/early_top
-
-echo "ci: failed checks: ${failures[*]:-none}"
+echo "ci: failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

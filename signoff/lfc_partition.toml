@@ -1,0 +1,126 @@
+# Markdale-LFC partition sign-off
+include = "signoff/lfc_partition.limits.toml"
+design = "designs/lfc_partition.json"
+
+# Flow results
+[files]
+synth = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/1_2_yosys.v"
+odb = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.odb"
+gds = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.gds"
+
+# Previous revolution banks
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# SRAMs of the top, which the bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/lfc_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfc_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lfc_partition/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lfc_partition/mbist.sdc"]
+
+# Scan
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0, scan_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "block reset ports, asserted at any time and released through lfc_reset_sync in the core and ring domains"
+
+# Partition number
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied at the top to the partition's number, so it never changes; the ring node decodes its address from it"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ctrl_bit"]
+reason = "the control bit is a level written over the ring and read in the core domain"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.status_core"]
+reason = "status bits are independent levels registered in the core domain and read over the ring"
+
+# Port budgets. Every port is registered inside the partition, which keeps a quarter of the
+# cycle at its pins and leaves three quarters to the wire and the top's own registers.
+[[timing.port]]
+name = ["pix_*", "code_*", "mot_*", "mbist_*", "part_id*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 7.281]
+output_ns = [0.0, 7.281]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["pix_*", "code_*", "mot_*", "mbist_*", "part_id*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 29.124]
+output_ns = [0.0, 29.124]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Ring ports, on ring_clk in operation and on the partition's clock pin in the test modes
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 37.5]
+output_ns = [0.0, 37.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 7.281]
+output_ns = [0.0, 7.281]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 29.124]
+output_ns = [0.0, 29.124]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Test controls, which change only between modes, and the clocks
+[[timing.port]]
+name = ["test_mode", "scan_en"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "sg13g2_buf_2"
+
+# Project faults
+[[fault]]
+patch = "tests/faults/slow_lanes.patch"
+fails = "bench"

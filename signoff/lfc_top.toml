@@ -1,0 +1,175 @@
+# Markdale-LFC block sign-off
+include = "signoff/lfc_top.limits.toml"
+design = "design.json"
+
+# Views of the hardened partition that the top is built with; -D partition_views=... times other views
+[vars]
+partition_views = "build/lfc_partition/views"
+
+# Flow results
+[files]
+synth = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/1_2_yosys.v"
+odb = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.odb"
+gds = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.gds"
+
+# Cosine table, output FIFO and the banks inside each partition
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Hardened partition, four copies
+[[macro]]
+name = "lfc_partition"
+lef = "$partition_views/lfc_partition.lef"
+gds = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.gds"
+lib = { slow = "$partition_views/lfc_partition_slow.lib", typical = "$partition_views/lfc_partition_typ.lib", fast = "$partition_views/lfc_partition_fast.lib" }
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/lfc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfc_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lfc_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lfc_top/mbist.sdc"]
+
+# Scan
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0, scan_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops at the floorplan and its four chains are stitched after global placement, so the RTL ties scan_out[19:16] low"
+
+# Resets in the test modes
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "ring_rst_n", "jtag_trst_n"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin directly and changes it only while the clocks are stopped"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+reason = "each partition synchronizes its core and ring resets inside with lfc_reset_sync, which its own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "jtag_trst_n"]
+reason = "block reset ports, asserted at any time and released through lfc_reset_sync in the core, ring and TAP domains"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ctrl_bit", "u_ring.g_command.command_request"]
+reason = "the control bit is a level, and the cosine table command a four-phase request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_register", "u_ring.command_data"]
+reason = "the command's register and data are held from the request until the synchronized acknowledge returns, and the core reads them only while the synchronized request is high"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.status_core", "u_ring.g_command.command_acknowledge"]
+reason = "status bits are levels, the word count in Gray code, and the acknowledge closes the four-phase command handshake"
+
+# TAP to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_request"]
+reason = "the BIST request is a four-phase handshake held until the synchronized acknowledge returns"
+
+# Core to TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_acknowledge", "u_mbist.running", "u_mbist.done", "u_mbist.fail"]
+reason = "the acknowledge closes the BIST handshake, and the fail bits change only while running is high and settle a core cycle before done rises, so a TAP capture that sees done also sees settled fail bits"
+
+# Ring hops between the top node and partitions 1 and 2
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["u_part1.ring_out_data", "u_part1.ring_out_valid", "u_ring.out_data", "u_ring.out_valid"]
+reason = "both ends are ring flops on ring_clk in operation; the partition's timing view also gives its ring pins arcs from clk, because its test clock mux puts the ring flops on clk in test mode"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture", "mbist"]
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "the tester drives the scan inputs only in shift, where each chain is timed against its own phase; outside shift scan_en is low and no flop takes its scan input"
+
+# Core-clock ports in the test modes and in BIST, which keep the functional budgets
+[[timing.port]]
+name = ["pix*", "coded_*", "motion_*"]
+modes = ["shift", "capture", "mbist"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Ring ports in the test modes, where the ring flops run on the core clock or phase 3
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan chains on the core clock outside shift, and the phase counter seen by the tester
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_phase*"
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan chains in shift, against their own phase. A scan input settles 3.9 ns after the core
+# edge two cycles after the phase edge, and a scan output is strobed 4.4 ns before the end of
+# the cycle ahead of the next phase edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 23.316]
+output_ns = [0.0, 14.108]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Clocks, resets and test controls, which carry no port budget
+[[timing.port]]
+name = ["clk", "ring_clk", "jtag_tck", "*rst_n", "test_mode", "scan_en"]
+driver = "sg13g2_buf_2"
+
+# Supply taps from the core ring, three on each long edge at 1/6, 1/2 and 5/6 of the strip,
+# on the outermost TopMetal2 strap of each rail. The points follow the die of 11,765.76 by
+# 960.12 um and the strap offset and pitch of the top's grid, so they move with either.
+[power.sources]
+VDD = [["TopMetal2", 1960.96, 30.78], ["TopMetal2", 5882.88, 30.78], ["TopMetal2", 9804.80, 30.78],
+       ["TopMetal2", 1960.96, 930.78], ["TopMetal2", 5882.88, 930.78], ["TopMetal2", 9804.80, 930.78]]
+VSS = [["TopMetal2", 1960.96, 5.78], ["TopMetal2", 5882.88, 5.78], ["TopMetal2", 9804.80, 5.78],
+       ["TopMetal2", 1960.96, 905.78], ["TopMetal2", 5882.88, 905.78], ["TopMetal2", 9804.80, 905.78]]
