@@ -70,8 +70,8 @@
       "+test=heavy",
       "+test=motion",
       "+test=resets",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=ring",
       "+test=bist_traffic",
       "+test=bist_mid",

@@ -13,6 +13,7 @@ import lfc_model  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 META_FIELDS = 8
+RESET_COLUMN = 600
 
 
 class CheckFailure(Exception):
@@ -180,6 +181,38 @@ def check_drop(scene):
     compare_columns(scene.decoder(check_enable=False).decode(words), expected)
 
 
+def reset_streams(scene, column):
+    """Cut every stream at a column boundary, as a core reset there leaves it for the block."""
+    index = scene.junk + 4 * column
+    return [beats[index:] for beats in scene.beats]
+
+
+def check_core_reset(scene):
+    """Reset the core at column 600 of revolution 0, with a source that restarts its word count.
+
+    The block drops beats until the pixK_first of revolution 1, which starts its revolution 0,
+    so the source's word n + 1 is the block's word n. A source that misses the reset is the open
+    item S2 of the design review; how it shows is printed, and it is not a failure.
+    """
+    streams = reset_streams(scene, RESET_COLUMN)
+    restarted = scene.motion_words[1:]
+    expected = [columns[1024:] for columns in scene.source_columns()]
+    words = encode(streams, scene.config(motion_words=restarted))
+    compare_columns(scene.decoder(motion_words=restarted).decode(words), expected)
+
+    # The block held words 0 and 1 at the reset and lost them, so a source that goes on takes
+    # its word 2 for the block's word 0
+    missed = scene.motion_words[2:] + scene.motion_words[-1:] * 2
+    words = encode(streams, scene.config(motion_words=missed))
+    try:
+        decoded = scene.decoder(motion_words=restarted + restarted[-1:] * 2).decode(words)
+        wrong = sum(1 for k in range(4) for got, want in zip(decoded[k], expected[k]) if got != want)
+        shown = "{} of {} columns decode wrong".format(wrong, sum(len(columns) for columns in expected))
+    except lfc_decoder.DecodeError as error:
+        shown = "the decoder stops: {}".format(error)
+    return "S2 (open), a source that misses the reset pairs its word 2 with revolution 1 after it: " + shown
+
+
 def check_motion_wait(scene):
     """Withhold the last motion word: the model must stop at the revolution that needs it."""
     try:
@@ -202,6 +235,8 @@ def checks_of(scene):
         checks.append(("round trip with beats dropped from azimuth 0 of revolution 1", check_drop))
     if scene.columns > 1024 and not scene.zero_motion:
         checks.append(("stop without the motion word", check_motion_wait))
+    if scene.columns > 2048 and not scene.zero_motion and len(scene.motion_words) >= 3:
+        checks.append(("round trip after a core reset at column {}".format(RESET_COLUMN), check_core_reset))
     return checks
 
 
@@ -230,7 +265,7 @@ def main():
         for title, check in checks_of(scene):
             start = time.time()
             try:
-                check(scene)
+                note = check(scene)
             except (CheckFailure, lfc_decoder.DecodeError) as error:
                 print("  FAIL {}: {}".format(title, error), flush=True)
                 failed += 1
@@ -241,6 +276,8 @@ def main():
                 failed += 1
                 continue
             print("  ok   {} ({:.1f} s)".format(title, time.time() - start), flush=True)
+            if note:
+                print("       note: {}".format(note), flush=True)
             passed += 1
 
     print("{} passed, {} failed".format(passed, failed))

@@ -30,6 +30,11 @@ module lfc_tb;
   localparam real RING_RESET_MINIMUM = 200.0;
   localparam real JTAG_RESET_MINIMUM = 160.0;
 
+  // The ring nodes take input from the fifth ring_clk edge after a ring reset, and the TAP
+  // follows TMS after three TCK cycles with it high
+  localparam int RING_RELEASE_EDGES = 5;
+  localparam int TAP_RELEASE_CYCLES = 3;
+
   // Ring answers
   localparam logic [7:0] ACK = 8'h80;
   localparam logic [7:0] ERR = 8'h40;
@@ -49,6 +54,26 @@ module lfc_tb;
   // the release is seen; a pixel port may then wait 16/LANES cycles more for its pacing slot
   localparam int RELEASE_CYCLES = 4;
 
+  // Core cycles of a ring-to-core write, from its first byte to the end of the handshake,
+  // that the reset sweep covers
+  localparam int SWEEP_CYCLES = 72;
+
+  // March C- on 1,024 words takes ten operations a word, and a whole run about 11,000 cycles;
+  // the upper bound leaves room for the TAP polling
+  localparam int MARCH_CYCLES = 10240;
+  localparam int BIST_LIMIT_CYCLES = 13000;
+
+  // Words queued behind a stalled output when BIST is requested, and the stall after it
+  localparam int QUEUED_WORDS = 300;
+  localparam int STALL_AFTER_REQUEST = 1500;
+
+  // Azimuth of revolution 2 at which bist_mid requests BIST
+  localparam int MID_AZIMUTH = 500;
+
+  // Phase counter periods checked in each scan step, and ready bursts in the stalls run
+  localparam int PHASE_STEPS = 16;
+  localparam int BURSTS = 12;
+
   // Core cycles for a BIST request to cross from the TAP and close the pixel ports
   localparam int BIST_CLOSE_CYCLES = 20;
 
@@ -59,6 +84,12 @@ module lfc_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_BURST = 3;
+
+  // Cycles of a ready burst after which the output must send a word in every cycle, as long as
+  // the block holds more words than a few packets still being coded
+  localparam int BURST_SETTLE = 4;
+  localparam int BURST_QUEUE = 64;
 
   // Settings
   real    clk_period = 9.708;
@@ -142,46 +173,82 @@ module lfc_tb;
     end
   end
 
+  // Delay every clocked input by a hold time after the edge that sets it. The block clocks its
+  // flops through clock gates and muxes, so an input that changed on the bench's own edge would
+  // reach some of them on that same edge.
+  localparam real INPUT_HOLD = 1.0;
+
+  wire [3:0]  port_pix_valid;
+  wire [63:0] port_pix_data [4];
+  wire [3:0]  port_pix_first;
+  wire        port_coded_ready;
+  wire        port_motion_valid;
+  wire [31:0] port_motion_data;
+  wire [7:0]  port_ring_in_data;
+  wire        port_ring_in_valid;
+  wire        port_jtag_tms;
+  wire        port_jtag_tdi;
+  wire        port_test_mode;
+  wire        port_scan_en;
+  wire [19:0] port_scan_in;
+
+  assign #(INPUT_HOLD) port_pix_valid = pix_valid;
+  assign #(INPUT_HOLD) port_pix_data[0] = pix_data[0];
+  assign #(INPUT_HOLD) port_pix_data[1] = pix_data[1];
+  assign #(INPUT_HOLD) port_pix_data[2] = pix_data[2];
+  assign #(INPUT_HOLD) port_pix_data[3] = pix_data[3];
+  assign #(INPUT_HOLD) port_pix_first = pix_first;
+  assign #(INPUT_HOLD) port_coded_ready = coded_ready;
+  assign #(INPUT_HOLD) port_motion_valid = motion_valid;
+  assign #(INPUT_HOLD) port_motion_data = motion_data;
+  assign #(INPUT_HOLD) port_ring_in_data = ring_in_data;
+  assign #(INPUT_HOLD) port_ring_in_valid = ring_in_valid;
+  assign #(INPUT_HOLD) port_jtag_tms = jtag_tms;
+  assign #(INPUT_HOLD) port_jtag_tdi = jtag_tdi;
+  assign #(INPUT_HOLD) port_test_mode = test_mode;
+  assign #(INPUT_HOLD) port_scan_en = scan_en;
+  assign #(INPUT_HOLD) port_scan_in = scan_in;
+
   lfc_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pix0_valid     (pix_valid[0]),
+    .pix0_valid     (port_pix_valid[0]),
     .pix0_ready     (pix_ready[0]),
-    .pix0_data      (pix_data[0]),
-    .pix0_first     (pix_first[0]),
-    .pix1_valid     (pix_valid[1]),
+    .pix0_data      (port_pix_data[0]),
+    .pix0_first     (port_pix_first[0]),
+    .pix1_valid     (port_pix_valid[1]),
     .pix1_ready     (pix_ready[1]),
-    .pix1_data      (pix_data[1]),
-    .pix1_first     (pix_first[1]),
-    .pix2_valid     (pix_valid[2]),
+    .pix1_data      (port_pix_data[1]),
+    .pix1_first     (port_pix_first[1]),
+    .pix2_valid     (port_pix_valid[2]),
     .pix2_ready     (pix_ready[2]),
-    .pix2_data      (pix_data[2]),
-    .pix2_first     (pix_first[2]),
-    .pix3_valid     (pix_valid[3]),
+    .pix2_data      (port_pix_data[2]),
+    .pix2_first     (port_pix_first[2]),
+    .pix3_valid     (port_pix_valid[3]),
     .pix3_ready     (pix_ready[3]),
-    .pix3_data      (pix_data[3]),
-    .pix3_first     (pix_first[3]),
+    .pix3_data      (port_pix_data[3]),
+    .pix3_first     (port_pix_first[3]),
     .coded_valid    (coded_valid),
-    .coded_ready    (coded_ready),
+    .coded_ready    (port_coded_ready),
     .coded_data     (coded_data),
     .coded_last     (coded_last),
-    .motion_valid   (motion_valid),
+    .motion_valid   (port_motion_valid),
     .motion_ready   (motion_ready),
-    .motion_data    (motion_data),
+    .motion_data    (port_motion_data),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (port_ring_in_data),
+    .ring_in_valid  (port_ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .jtag_tck       (jtag_tck),
     .jtag_trst_n    (jtag_trst_n),
-    .jtag_tms       (jtag_tms),
-    .jtag_tdi       (jtag_tdi),
+    .jtag_tms       (port_jtag_tms),
+    .jtag_tdi       (port_jtag_tdi),
     .jtag_tdo       (jtag_tdo),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .test_mode      (port_test_mode),
+    .scan_en        (port_scan_en),
+    .scan_in        (port_scan_in),
     .scan_out       (scan_out),
     .scan_phase     (scan_phase)
   );
@@ -230,6 +297,7 @@ module lfc_tb;
   logic [32:0] motion_stage [MAX_MOTION + 1];
   logic [16:0] cos_stage    [TABLE_SIZE + 1];
   logic [32:0] meta_stage   [16];
+  int          packet_start [SLOTS][4][MAX_COLUMNS];
 
   string scene_name        [SLOTS];
   int    scene_columns     [SLOTS];
@@ -249,6 +317,33 @@ module lfc_tb;
   function automatic int beat_interval();
     return 16 / lanes;
   endfunction
+
+  // Note where each packet of the expected stream starts
+  task automatic index_packets(input int slot);
+    int count [4];
+    bit header;
+    int partition;
+    for (int k = 0; k < 4; k++) begin
+      count[k] = 0;
+    end
+    header = 1'b1;
+    for (int i = 0; i < scene_words[slot]; i++) begin
+      if (header) begin
+        partition = word_store[slot * MAX_WORDS + i][63:62];
+        if (count[partition] < MAX_COLUMNS) begin
+          packet_start[slot][partition][count[partition]] = i;
+        end
+        count[partition]++;
+      end
+      header = word_store[slot * MAX_WORDS + i][64];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (count[k] != scene_columns[slot]) begin
+        scene_error($sformatf("scene %s: expect.hex holds %0d packets of partition %0d, expected %0d", scene_name[slot],
+                              count[k], k, scene_columns[slot]));
+      end
+    end
+  endtask
 
   // Stop the run when a scene cannot be read, since no later check would mean anything
   task automatic scene_error(input string message);
@@ -334,6 +429,7 @@ module lfc_tb;
     if (word_stage[scene_words[slot] - 1][64] != 1'b1) begin
       scene_error($sformatf("scene %s: the last word of expect.hex does not carry last", name));
     end
+    index_packets(slot);
 
     // Read motion.hex
     if (scene_motion[slot] > 0) begin
@@ -373,8 +469,8 @@ module lfc_tb;
   int          source_restart_after [4];
   int          source_extra         [4];
   int          source_gap           [4];
-  int          source_chain_gap     [4];
   bit          source_drop          [4];
+  bit          source_stop          [4];
   bit          source_random_first  [4];
   logic [31:0] source_random        [4];
   int          offered_mode         [4];
@@ -385,8 +481,8 @@ module lfc_tb;
   int          accepted_beats       [4];
   int          new_columns          [4];
   int          scene_column         [4];
-  longint      column_start         [4][MAX_COLUMNS];
-  int          figure_slot = -1;
+  int          columns_taken        [4];
+  longint      column_start         [SLOTS][4][MAX_COLUMNS];
   real         last_accept_time = -1.0;
   real         last_column_time = -1.0;
   real         last_coded_valid_time = -1.0;
@@ -402,8 +498,8 @@ module lfc_tb;
       source_restart_after[k] = -1;
       source_extra[k] = 0;
       source_gap[k] = 0;
-      source_chain_gap[k] = 0;
       source_drop[k] = 1'b0;
+      source_stop[k] = 1'b0;
       source_random_first[k] = 1'b0;
       source_random[k] = 32'h1234_5678 + k;
       offered_mode[k] = IDLE;
@@ -414,9 +510,12 @@ module lfc_tb;
       accepted_beats[k] = 0;
       new_columns[k] = 0;
       scene_column[k] = -1;
+      columns_taken[k] = 0;
       release_pending[k] = 1'b0;
-      for (int c = 0; c < MAX_COLUMNS; c++) begin
-        column_start[k][c] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int c = 0; c < MAX_COLUMNS; c++) begin
+          column_start[slot][k][c] = 0;
+        end
       end
     end
   end
@@ -446,9 +545,12 @@ module lfc_tb;
         new_columns[k]++;
         scene_column[k] = column;
         last_column_time = $realtime;
-        if (offered_slot[k] == figure_slot && column < MAX_COLUMNS) begin
-          column_start[k][column] = cycle;
+        if (column < MAX_COLUMNS) begin
+          column_start[offered_slot[k]][k][column] = cycle;
         end
+      end
+      if (position == 3) begin
+        columns_taken[k] = column + 1;
       end
     end
   endtask
@@ -474,6 +576,15 @@ module lfc_tb;
       return;
     end
 
+    // Stop at a column boundary
+    if (source_stop[k] && (source_index[k] < scene_junk[source_slot[k]]
+                           || (source_index[k] - scene_junk[source_slot[k]]) % 4 == 0)) begin
+      source_stop[k] = 1'b0;
+      source_mode[k] = IDLE;
+      pix_valid[k] <= 1'b0;
+      return;
+    end
+
     // Restart the scene after the beats that finish a cut column
     if (source_restart_after[k] == 0) begin
       source_restart_after[k] = -1;
@@ -491,7 +602,6 @@ module lfc_tb;
       source_slot[k] = slot;
       source_next_slot[k] = -1;
       source_index[k] = scene_junk[slot];
-      source_gap[k] = source_chain_gap[k];
     end
 
     if (source_index[k] < 0) begin
@@ -529,11 +639,13 @@ module lfc_tb;
   task automatic sources_start(input int slot, input int next_slot);
     for (int k = 0; k < 4; k++) begin
       scene_column[k] = -1;
+      columns_taken[k] = 0;
       source_mode[k] = SCENE;
       source_slot[k] = slot;
       source_index[k] = -source_extra[k];
       source_next_slot[k] = next_slot;
       source_restart_after[k] = -1;
+      source_stop[k] = 1'b0;
     end
   endtask
 
@@ -548,6 +660,14 @@ module lfc_tb;
         source_restart_after[k] = (4 - position) % 4 + 4;
       end
     end
+  endtask
+
+  // Offer the beats that finish the column on each port, then no more, and no more motion words
+  task automatic sources_stop();
+    for (int k = 0; k < 4; k++) begin
+      source_stop[k] = 1'b1;
+    end
+    motion_mode = IDLE;
   endtask
 
   function automatic bit sources_done();
@@ -602,6 +722,13 @@ module lfc_tb;
   // Coded sink
   int          ready_mode = READY_HIGH;
   int          ready_permille = 1000;
+  bit          long_stalls = 1'b1;
+  int          burst_low = 0;
+  int          burst_high = 0;
+  int          burst_phase = 0;
+  int          burst_count = 0;
+  int          burst_misses = 0;
+  int          burst_checked = 0;
   int          stall_left = 0;
   logic [31:0] sink_random = 32'h0C0D_ED01;
   bit          sink_active = 1'b0;
@@ -751,6 +878,13 @@ module lfc_tb;
     waiting_data = coded_data;
     waiting_last = coded_last;
 
+    if (ready_mode == READY_BURST && burst_phase > burst_low + BURST_SETTLE && coded_ready
+        && words_queued() >= BURST_QUEUE) begin
+      burst_checked++;
+      if (!coded_valid) begin
+        burst_misses++;
+      end
+    end
     if (coded_valid && coded_ready) begin
       take_word(coded_data, coded_last);
     end else if (coded_ready && count_idle && first_word_cycle >= 0 && !sink_done()) begin
@@ -768,11 +902,19 @@ module lfc_tb;
       READY_LOW: begin
         coded_ready <= 1'b0;
       end
+      READY_BURST: begin
+        burst_phase++;
+        if (burst_phase > burst_low + burst_high) begin
+          burst_phase = 1;
+          burst_count++;
+        end
+        coded_ready <= burst_phase > burst_low;
+      end
       default: begin
         if (stall_left > 0) begin
           stall_left--;
           coded_ready <= 1'b0;
-        end else if (sink_random % 1000 < 4) begin
+        end else if (long_stalls && sink_random % 1000 < 4) begin
           stall_left = 40 + (sink_random >> 12) % 400;
           coded_ready <= 1'b0;
         end else begin
@@ -812,13 +954,19 @@ module lfc_tb;
     end
   end
 
-  // Wait helpers
+  // Waits
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
 
   task automatic wait_ring_cycles(input int count);
     repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Wait after a ring reset so that a frame driven now starts on the first edge that the nodes take
+  task automatic wait_ring_release();
+    repeat (RING_RELEASE_EDGES - 1) @(posedge ring_clk);
+    #1;
   endtask
 
   // Wait until a number of words of the current scene have been compared
@@ -832,6 +980,46 @@ module lfc_tb;
     if (sink_index < count) begin
       fail($sformatf("only %0d of %0d words of scene %s after %0d cycles", sink_index, count, scene_name[sink_slot],
                      timeout));
+    end
+  endtask
+
+  // Wait until every partition has sent a number of packets of the current scene
+  task automatic wait_columns(input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (waited < timeout && (sink_columns[0] < count || sink_columns[1] < count || sink_columns[2] < count
+                                || sink_columns[3] < count)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      fail($sformatf("scene %s: packets %0d %0d %0d %0d after %0d cycles, waited for %0d", scene_name[sink_slot],
+                     sink_columns[0], sink_columns[1], sink_columns[2], sink_columns[3], timeout, count));
+    end
+  endtask
+
+  // Words of the scene that the block holds: the stream up to the first packet of a column not
+  // yet taken whole at its port, less the words already out
+  function automatic int words_queued();
+    int due;
+    due = scene_words[sink_slot];
+    for (int k = 0; k < 4; k++) begin
+      if (columns_taken[k] < scene_columns[sink_slot] && packet_start[sink_slot][k][columns_taken[k]] < due) begin
+        due = packet_start[sink_slot][k][columns_taken[k]];
+      end
+    end
+    return due - sink_index;
+  endfunction
+
+  task automatic wait_queued(input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (words_queued() < count && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (words_queued() < count) begin
+      fail($sformatf("only %0d words queued after %0d cycles, waited for %0d", words_queued(), timeout, count));
     end
   endtask
 
@@ -866,7 +1054,7 @@ module lfc_tb;
     #(clk_period * 0.45);
   endtask
 
-  // Reset helpers
+  // Resets
   task automatic core_reset_assert(input int slot);
     rst_n = 1'b0;
     sink_restart(slot, -1);
@@ -891,7 +1079,6 @@ module lfc_tb;
     core_reset_end();
   endtask
 
-  // Assert all resets together and release each after its own time
   // Assert every reset before the first clock edge and release each after its own time
   // Flops behind a reset synchronizer that starts low see no reset edge and are cleared on
   // the first clock edge instead, so the checks start one edge of each clock later.
@@ -923,6 +1110,14 @@ module lfc_tb;
         #(jtag_low);
         jtag_trst_n = 1'b1;
       end
+    join
+
+    // Leave the reset synchronizers time to let go, since the first accesses here are not the
+    // ones that test the first cycle after a reset
+    fork
+      wait_ring_cycles(RING_RELEASE_EDGES);
+      repeat (TAP_RELEASE_CYCLES) @(posedge jtag_tck);
+      wait_cycles(4);
     join
   endtask
 
@@ -959,13 +1154,14 @@ module lfc_tb;
   // Load the cosine table with back-to-back COS_DATA frames
   // A frame answered with err had no effect, and the frames after it may have written the
   // wrong entries, so the load waits for every answer, sets COS_ADDR again and goes on from
-  // the refused entry.
+  // the refused entry. Each refusal adds a gap cycle between the frames that follow.
   task automatic load_table(input int slot);
     int next;
     int refused;
     int busy;
     int resume;
     int frames;
+    int spacing;
     int ids [$];
     int entries [$];
     logic [39:0] content;
@@ -974,12 +1170,14 @@ module lfc_tb;
     next = 0;
     busy = 0;
     frames = 0;
+    spacing = 0;
     resume = -1;
     $display("table: loading 1024 entries over the ring at %0.1f ns", $realtime);
     u_ring.write_retry(TOP_NODE, COS_ADDR_REGISTER, 16'h0000, 8, refused);
     busy += refused;
     while (next < TABLE_SIZE || ids.size() > 0) begin
       if (next < TABLE_SIZE && resume < 0) begin
+        wait_ring_cycles(spacing);
         u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, COS_DATA_REGISTER, cos_store[slot * TABLE_SIZE + next]), 5, 1'b0,
                     1'b0, id);
         ids.push_back(id);
@@ -996,6 +1194,7 @@ module lfc_tb;
         end else if (content[7:0] == ERR && resume < 0) begin
           resume = entries[0];
           busy++;
+          spacing = spacing < 8 ? spacing + 1 : spacing;
         end
         void'(ids.pop_front());
         void'(entries.pop_front());
@@ -1011,8 +1210,8 @@ module lfc_tb;
         return;
       end
     end
-    $display("table: loaded at %0.1f ns with %0d frames, %0d answered err while the block was busy", $realtime, frames,
-             busy);
+    $display("table: loaded at %0.1f ns with %0d frames, %0d answered err while the block was busy, %0d gap cycles",
+             $realtime, frames, busy, spacing + 1);
   endtask
 
   // Start a scene on every port, with the sink comparing from its first word
@@ -1025,7 +1224,7 @@ module lfc_tb;
   endtask
 
   // Average core cycles per column between two column numbers, leaving out the columns at azimuth 0
-  function automatic real column_cycles(input int first_column, input int last_column);
+  function automatic real column_cycles(input int slot, input int first_column, input int last_column);
     real total;
     longint sum;
     int count;
@@ -1035,7 +1234,7 @@ module lfc_tb;
       count = 0;
       for (int c = first_column + 1; c <= last_column; c++) begin
         if (c % 1024 != 0) begin
-          sum += column_start[k][c] - column_start[k][c - 1];
+          sum += column_start[slot][k][c] - column_start[slot][k][c - 1];
           count++;
         end
       end
@@ -1057,63 +1256,92 @@ module lfc_tb;
     watchdog_ns = 4.0 * scene_timeout(0, 1) * clk_period + 2.0e5;
     power_on(1000.0, 1000.0, 1000.0);
     configure(0, 1'b1);
-    figure_slot = 0;
     ready_mode = READY_HIGH;
     count_idle = 1'b1;
     start_scene(0, -1);
     motion_enable = 1'b1;
     wait_scene(scene_timeout(0, 2));
-    figure = column_cycles(STARTUP_COLUMNS, scene_columns[0] - 1);
+    figure = column_cycles(0, STARTUP_COLUMNS, scene_columns[0] - 1);
     $display("workload: coded port idle with ready high in %0d of %0d cycles", ready_idle_cycles,
              last_word_cycle - first_word_cycle + 1);
     $display("FIGURE column_cycles %0.3f", figure);
   endtask
 
-  // Scene above the throughput bound, then a resynchronization into a short scene with stalls
+  // Dense scene at full rate, then again after a resynchronization with coded_ready high in
+  // fewer cycles than its words need, so that back-pressure must reach the pixel ports
+  // At two lanes the bound is 32 words an azimuth, which no data reaches, so the second pass
+  // stands for data above the bound.
   task automatic test_heavy();
-    real figure;
+    real demand;
+    real full_rate;
+    real throttled;
+    real slot_cycles;
     load_scene(0, "heavy");
-    load_scene(1, "short");
-    watchdog_ns = 4.0 * (scene_timeout(0, 2) + scene_timeout(1, 4)) * clk_period + 2.0e5;
-    if (scene_columns[0] >= TEMPORAL_COLUMNS || scene_columns[1] >= TEMPORAL_COLUMNS) begin
-      fail("the heavy run needs scenes shorter than a revolution, since it sets zero_motion");
+    load_scene(1, "heavy");
+    watchdog_ns = 6.0 * (scene_timeout(0, 2) + scene_timeout(1, 4)) * clk_period + 2.0e5;
+    if (scene_columns[0] >= TEMPORAL_COLUMNS) begin
+      fail("the heavy run needs a scene shorter than a revolution, since it sets zero_motion");
     end
+    slot_cycles = real'(64 / lanes);
+    demand = real'(scene_words[0]) / real'(scene_columns[0]);
     power_on(1000.0, 1000.0, 1000.0);
 
     // Set zero_motion so that the resynchronized revolution never waits for a word
     u_ring.write_check(TOP_NODE, CTRL_REGISTER, 16'h0001, "CTRL zero_motion");
     temporal_allowed = 1'b1;
-    figure_slot = 0;
     ready_mode = READY_HIGH;
     sink_chain_ready_mode = READY_RANDOM;
-    ready_permille = 700;
-    for (int k = 0; k < 4; k++) begin
-      source_chain_gap[k] = 150;
-    end
+    long_stalls = 1'b0;
+    ready_permille = int'(600.0 * demand / slot_cycles);
+    $display("heavy: %0.2f words a column, %0.0f cycles a column, coded_ready high in %0d of 1000 cycles after the resynchronization",
+             demand, slot_cycles, ready_permille);
     start_scene(0, 1);
     wait_scene(scene_timeout(0, 2) + scene_timeout(1, 4));
-    figure = column_cycles(STARTUP_COLUMNS, scene_columns[0] - 1);
-    $display("heavy: %0.3f cycles per column at the pixel ports, %0d words in %0d columns", figure, scene_words[0],
-             scene_columns[0]);
-    if (figure <= real'(64 / lanes)) begin
-      fail($sformatf("heavy: the pixel ports kept %0.3f cycles per column above the bound", figure));
+
+    // Full rate: the pixel ports keep their pace while the words fit the bound
+    full_rate = column_cycles(0, STARTUP_COLUMNS, scene_columns[0] - 1);
+    $display("FIGURE heavy_column_cycles %0.3f", full_rate);
+    if (demand <= slot_cycles && full_rate > slot_cycles + 0.5) begin
+      fail($sformatf("heavy: %0.3f cycles per column with %0.2f words a column, within the bound", full_rate, demand));
+    end
+    if (demand > slot_cycles && full_rate <= slot_cycles) begin
+      fail($sformatf("heavy: the pixel ports kept %0.3f cycles per column above the bound", full_rate));
+    end
+
+    // Throttled output: the pixel ports must slow, and every word was compared
+    throttled = column_cycles(1, STARTUP_COLUMNS, scene_columns[1] - 1);
+    $display("FIGURE throttled_column_cycles %0.3f", throttled);
+    if (throttled <= 1.2 * slot_cycles) begin
+      fail($sformatf("heavy: the pixel ports kept %0.3f cycles per column with the output at %0d of 1000 cycles",
+                     throttled, ready_permille));
     end
   endtask
 
   // Put the falling or rising edge of a minimum core reset into a given core cycle of a
-  // core-side write that crosses from the ring
-  task automatic reset_across_write(input logic [7:0] address, input int offset, input bit rising);
+  // COS_VALID write that crosses from the ring, and judge the write by cos_valid afterwards
+  // cos_valid is clear before the write and a core reset clears it, so it may read 1 afterwards
+  // only when the write reached the core after the reset. The top node takes byte 4 of the frame
+  // seven ring edges after the frame starts.
+  task automatic reset_across_write(input int offset, input bit rising);
     real reference;
     real start;
     real edge_time;
     real fall_time;
+    real rise_time;
+    real commit_time;
     int id;
+    int refused;
     logic [39:0] content;
+    logic [15:0] value;
     bit lost;
+    bit taken;
+    bit effect;
+    string where;
     @(posedge ring_clk);
     #1;
     reference = $realtime;
     start = reference + 5.0 * RING_PERIOD;
+    commit_time = start + 7.0 * RING_PERIOD - 1.0;
 
     // Find the core cycle, counted from the first clk edge after the frame starts
     edge_time = last_clk_edge;
@@ -1122,11 +1350,12 @@ module lfc_tb;
     end
     edge_time += offset * clk_period + 0.45 * clk_period;
     fall_time = rising ? edge_time - CORE_RESET_MINIMUM : edge_time;
+    rise_time = fall_time + CORE_RESET_MINIMUM;
     fork
       begin
         wait_ring_cycles(5);
         #1;
-        u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, address, 16'(offset)), 5, 1'b1, 1'b0, id);
+        u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0001), 5, 1'b1, 1'b0, id);
         u_ring.wait_result(id, content, lost);
       end
       begin
@@ -1137,40 +1366,51 @@ module lfc_tb;
       end
     join
 
-    // The top node takes byte 4 of the frame seven ring edges after the frame starts
-    if (lost || (content[7:0] != ACK && content[7:0] != ERR)) begin
-      fail($sformatf("write of %h with a core reset edge in cycle %0d: answered %h%s", address, offset, content[7:0],
-                     lost ? " (lost)" : ""));
-    end else if (!rising && fall_time > start + 7.5 * RING_PERIOD && content[7:0] != ACK) begin
-      fail($sformatf("write of %h answered err although the core reset came %0.1f ns after the frame", address,
-                     fall_time - start));
+    // Let the status settle on the ring side and read it twice, to catch a write applied late
+    wait_ring_cycles(8);
+    u_ring.read_value(TOP_NODE, STATUS_REGISTER, value);
+    effect = value[0];
+    wait_ring_cycles(20);
+    u_ring.read_value(TOP_NODE, STATUS_REGISTER, value);
+    where = $sformatf("COS_VALID write with the core reset %s in cycle %0d (byte 4 at %0.1f ns, reset %0.1f to %0.1f ns)",
+                      rising ? "release" : "assertion", offset, commit_time, fall_time, rise_time);
+    taken = !lost && content[7:0] == ACK;
+    if (value[0] != effect) begin
+      fail($sformatf("%s: cos_valid changed from %0d to %0d with no write", where, effect, value[0]));
     end
-    wait_ring_cycles(5);
+    if (lost || (content[7:0] != ACK && content[7:0] != ERR)) begin
+      fail($sformatf("%s: answered %h%s", where, content[7:0], lost ? " (lost)" : ""));
+    end else if (!taken && effect) begin
+      fail($sformatf("%s: answered err but set cos_valid", where));
+    end else if (commit_time > rise_time + 3.0 * RING_PERIOD && !(taken && effect)) begin
+      fail($sformatf("%s: the write came after the reset but was %s", where, taken ? "lost" : "refused"));
+    end else if (commit_time > fall_time + RING_PERIOD && commit_time < rise_time - RING_PERIOD && taken) begin
+      fail($sformatf("%s: answered ack during the reset", where));
+    end else if (effect && commit_time < rise_time) begin
+      fail($sformatf("%s: a write from before the end of the reset took effect after it", where));
+    end
+
+    // Clear cos_valid again; the handshake must be free at once
+    if (effect) begin
+      u_ring.write_retry(TOP_NODE, COS_VALID_REGISTER, 16'h0000, 2, refused);
+      wait_status(TOP_NODE, 16'h0000, 16'h0001, "cos_valid cleared after the sweep step");
+    end
   endtask
 
-  // Motion scene with the cosine table loaded over the ring during revolution 0, stalls on
-  // every port, after core resets swept across ring-to-core writes
+  // Motion scene with the cosine table loaded over the ring during revolution 0 and stalls on
+  // every port, after a minimum core reset with junk on the ports
   task automatic test_motion();
-    int steps;
-    int refused;
     load_scene(0, "motion");
-    steps = 80;
-    watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + steps * 4000.0 + 2.0e6;
+    watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + 2.0e6;
     power_on(1000.0, 1000.0, 1000.0);
 
-    // Sweep the reset edges with junk offered on the pixel and motion ports
+    // Offer junk on the pixel and motion ports
     for (int k = 0; k < 4; k++) begin
       source_mode[k] = JUNK;
       source_gap[k] = 500;
     end
     motion_mode = JUNK;
-    $display("sweep: core reset edges across COS_DATA and COS_ADDR writes, %0d core cycles", steps);
-    for (int offset = 0; offset < steps; offset++) begin
-      u_ring.write_check(TOP_NODE, COS_ADDR_REGISTER, 16'(offset), "COS_ADDR write after a core reset");
-      reset_across_write(COS_DATA_REGISTER, offset, 1'b0);
-      reset_across_write(COS_ADDR_REGISTER, offset, 1'b1);
-    end
-    $display("sweep: done at %0.1f ns", $realtime);
+    wait_cycles(300);
 
     // Start the scene from a fresh minimum core reset
     motion_mode = IDLE;
@@ -1309,6 +1549,7 @@ module lfc_tb;
         ring_rst_n = 1'b1;
       end
     join
+    wait_ring_release();
     u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "read in the first ring cycle after a ring reset", 1'b1);
     u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL after a ring reset");
     u_ring.read_check(1, CTRL_REGISTER, 16'h0000, 16'hFFFF, "partition CTRL after a ring reset");
@@ -1333,6 +1574,7 @@ module lfc_tb;
     jtag_trst_n = 1'b0;
     #(JTAG_RESET_MINIMUM);
     jtag_trst_n = 1'b1;
+    u_tap.leave_reset(TAP_RELEASE_CYCLES);
     u_tap.idcode_check(1'b1, "IDCODE in the first TCK cycle after a TAP reset");
     u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "ring after a TAP reset");
 
@@ -1340,9 +1582,9 @@ module lfc_tb;
   endtask
 
   // Minimum resets from a random start, alone and together, in mid-traffic
-  task automatic test_minimum_resets();
+  task automatic test_reset_min();
     load_scene(0, "short");
-    watchdog_ns = 10.0 * scene_timeout(0, 3) * clk_period + 2.0e6;
+    watchdog_ns = 10.0 * scene_timeout(0, 3) * clk_period + 2.0 * SWEEP_CYCLES * 5000.0 + 2.0e6;
 
     // Hold every reset at its minimum from the first instant, with random traffic on every
     // port; run with +verilator+rand+reset+2 so that every flop and memory starts at random
@@ -1355,7 +1597,7 @@ module lfc_tb;
     motion_mode = JUNK;
     ready_mode = READY_RANDOM;
     ready_permille = 500;
-    $display("minimum: all resets together from the start");
+    $display("reset_min: all resets together from the start");
     fork
       power_on(CORE_RESET_MINIMUM, RING_RESET_MINIMUM, JTAG_RESET_MINIMUM);
       begin
@@ -1380,10 +1622,12 @@ module lfc_tb;
     fork
       begin
         wait (jtag_trst_n);
+        u_tap.leave_reset(TAP_RELEASE_CYCLES);
         u_tap.idcode_check(1'b1, "IDCODE in the first TCK cycle after the resets");
       end
       begin
         wait (ring_rst_n);
+        wait_ring_release();
         u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "read in the first ring cycle after the resets",
                           1'b1);
       end
@@ -1401,7 +1645,7 @@ module lfc_tb;
     start_scene(0, -1);
     motion_mode = JUNK;
     wait_words(30 + seed % 40, scene_timeout(0, 3));
-    $display("minimum: core reset alone at %0.1f ns", $realtime);
+    $display("reset_min: core reset alone at %0.1f ns", $realtime);
     mid_cycle();
     #(seed % 5);
     core_reset_assert(0);
@@ -1413,22 +1657,24 @@ module lfc_tb;
 
     // Ring reset alone and TAP reset alone in mid-traffic
     wait_words(20, scene_timeout(0, 3));
-    $display("minimum: ring reset alone at %0.1f ns", $realtime);
+    $display("reset_min: ring reset alone at %0.1f ns", $realtime);
     #(seed % 11);
     ring_rst_n = 1'b0;
     #(RING_RESET_MINIMUM);
     ring_rst_n = 1'b1;
+    wait_ring_release();
     u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "read in the first ring cycle after a ring reset", 1'b1);
-    $display("minimum: TAP reset alone at %0.1f ns", $realtime);
+    $display("reset_min: TAP reset alone at %0.1f ns", $realtime);
     #(seed % 13);
     jtag_trst_n = 1'b0;
     #(JTAG_RESET_MINIMUM);
     jtag_trst_n = 1'b1;
+    u_tap.leave_reset(TAP_RELEASE_CYCLES);
     u_tap.idcode_check(1'b1, "IDCODE in the first TCK cycle after a TAP reset");
 
     // Every reset together in mid-traffic
     wait_words(60, scene_timeout(0, 3));
-    $display("minimum: all resets together in mid-traffic at %0.1f ns", $realtime);
+    $display("reset_min: all resets together in mid-traffic at %0.1f ns", $realtime);
     #(seed % 17);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1438,11 +1684,13 @@ module lfc_tb;
       begin
         #(JTAG_RESET_MINIMUM);
         jtag_trst_n = 1'b1;
+        u_tap.leave_reset(TAP_RELEASE_CYCLES);
         u_tap.idcode_check(1'b1, "IDCODE after the resets in mid-traffic");
       end
       begin
         #(RING_RESET_MINIMUM);
         ring_rst_n = 1'b1;
+        wait_ring_release();
         u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "ring after the resets in mid-traffic", 1'b1);
       end
       begin
@@ -1453,6 +1701,34 @@ module lfc_tb;
     sources_restart_after_column();
     configure(0, 1'b1);
     wait_scene(scene_timeout(0, 4));
+
+    // Core-side writes while the core alone is in reset are refused and change nothing
+    $display("reset_min: core-side writes during a core reset at %0.1f ns", $realtime);
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = JUNK;
+      source_gap[k] = 500;
+    end
+    motion_mode = JUNK;
+    mid_cycle();
+    core_reset_assert(0);
+    u_ring.error_check(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write during a core reset");
+    u_ring.error_check(1'b1, TOP_NODE, COS_ADDR_REGISTER, 16'h0155, "COS_ADDR write during a core reset");
+    u_ring.error_check(1'b1, TOP_NODE, COS_DATA_REGISTER, 16'h7FFF, "COS_DATA write during a core reset");
+    u_ring.write_check(TOP_NODE, CTRL_REGISTER, 16'h0001, "CTRL write during a core reset");
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0001, 16'hFFFF, "CTRL written during a core reset");
+    core_reset_release();
+    wait_ring_cycles(8);
+    u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0003, "cos_valid after a refused write");
+    wait_ring_cycles(20);
+    u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0003, "cos_valid long after a refused write");
+
+    // Minimum core resets with an edge in each core cycle of a ring-to-core write
+    $display("reset_min: core reset edges across COS_VALID writes, %0d core cycles", SWEEP_CYCLES);
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      reset_across_write(offset, 1'b0);
+      reset_across_write(offset, 1'b1);
+    end
+    $display("reset_min: sweep done at %0.1f ns", $realtime);
   endtask
 
   // Every register of every node, unmapped addresses, frames for no node and short frames
@@ -1652,28 +1928,58 @@ module lfc_tb;
       fail($sformatf("%s: MBIST_STATUS running %0d done %0d fail %h", what, running, done, fail_bits));
     end
     $display("%s: BIST done at %0.1f ns, fail bits %h", what, $realtime, fail_bits);
-    wait_status(TOP_NODE, 16'h0000, 16'h0005, "top STATUS after BIST");
+    wait_status(TOP_NODE, 16'h0000, 16'h0035, "top STATUS after BIST");
     for (int k = 0; k < 4; k++) begin
       wait_status(k, 16'h0004, 16'h0004, "partition STATUS after BIST");
     end
   endtask
 
-  // TAP instructions and BIST, on an idle block and during traffic
-  task automatic test_bist();
+  // Request BIST and keep the output stalled: the run must wait for the queued words
+  task automatic bist_with_output_stalled(input string what, output real close_time);
     bit running;
     bit done;
     logic [18:0] fail_bits;
     real captured_at;
+    $display("%s: request with %0d words queued and coded_ready low at %0.1f ns", what, words_queued(), $realtime);
+    sources_stop();
+    u_tap.bist_request();
+    wait_cycles(BIST_CLOSE_CYCLES);
+    close_time = $realtime;
+    wait_cycles(STALL_AFTER_REQUEST);
+    u_tap.scan_ir(MBIST_STATUS);
+    u_tap.bist_status(running, done, fail_bits, captured_at);
+    if (running || done) begin
+      fail($sformatf("%s: MBIST_STATUS running %0d done %0d although %0d words could not leave", what, running, done,
+                     words_queued()));
+    end
+    if (last_column_time > close_time) begin
+      fail($sformatf("%s: a column started at %0.1f ns after the request closed the pixel ports", what,
+                     last_column_time));
+    end
+  endtask
+
+  // TAP instructions, BIST of the idle block, and BIST with temporal prediction on and words
+  // queued behind a stalled output, followed by traffic that must stay spatial
+  // The request comes in revolution 2, when the block holds the last motion word of the scene,
+  // so that no word is left on offer across the run.
+  task automatic test_bist_traffic();
+    real requested;
+    real elapsed;
     real close_time;
-    load_scene(0, "short");
-    watchdog_ns = 8.0 * scene_timeout(0, 3) * clk_period + 2.0e6;
+    load_scene(0, "motion");
+    load_scene(1, "quiet");
+    watchdog_ns = 2.0 * (scene_timeout(0, 2) + scene_timeout(1, 3)) * clk_period + 6.0e6;
+    if (scene_load_cos[0] == 0 || scene_cos_valid[0] == 0 || scene_zero_motion[1] != 0 || scene_cos_valid[1] != 0
+        || scene_columns[1] <= TEMPORAL_COLUMNS) begin
+      fail("bist_traffic needs the motion scene with its table and a quiet scene past column 1028 without cos_valid");
+    end
     for (int k = 0; k < 4; k++) begin
       source_extra[k] = 2 * k;
     end
     power_on(1000.0, 1000.0, 1000.0);
 
     // TAP instructions
-    $display("bist: TAP instructions at %0.1f ns", $realtime);
+    $display("bist_traffic: TAP instructions at %0.1f ns", $realtime);
     u_tap.idcode_check(1'b1, "IDCODE after the TAP reset");
     u_tap.idcode_check(1'b0, "IDCODE instruction");
     u_tap.scan_ir(BYPASS);
@@ -1684,65 +1990,224 @@ module lfc_tb;
     u_tap.idcode_check(1'b1, "IDCODE after five TMS cycles high");
 
     // BIST of the idle block, with a second request during the run that must be ignored
-    $display("bist: run on the idle block at %0.1f ns", $realtime);
+    $display("bist_traffic: run on the idle block at %0.1f ns", $realtime);
+    requested = $realtime;
     u_tap.bist_request();
     #3000;
     u_tap.bist_request();
     wait_bist("idle BIST", -1.0);
+    elapsed = ($realtime - requested) / clk_period;
+    $display("bist_traffic: idle BIST seen done %0.0f core cycles after the request", elapsed);
+    if (elapsed < real'(MARCH_CYCLES) || elapsed > real'(BIST_LIMIT_CYCLES)) begin
+      fail($sformatf("idle BIST took %0.0f core cycles, March C- on 1,024 words needs %0d and the run about 11,000",
+                     elapsed, MARCH_CYCLES));
+    end
 
-    // Traffic after BIST
+    // Traffic until the temporal predictor is on, with the cosine table loaded
     configure(0, 1'b1);
     ready_mode = READY_RANDOM;
-    ready_permille = 850;
+    ready_permille = 900;
+    motion_enable = 1'b1;
     start_scene(0, -1);
-    wait_scene(scene_timeout(0, 3));
-
-    // BIST requested while coded_ready is held low, on the scene started again after a core reset
+    wait_columns(2048 + 40, scene_timeout(0, 2));
     for (int k = 0; k < 4; k++) begin
-      source_gap[k] = 200;
+      wait_status(k, 16'h0001, 16'h0001, "partition STATUS with the temporal predictor on");
     end
-    mid_cycle();
-    core_reset_assert(0);
-    #(CORE_RESET_MINIMUM);
-    core_reset_release();
-    set_cos_valid_if_needed();
-    start_scene(0, -1);
-    wait_words(40, scene_timeout(0, 3));
+
+    // Queue words behind a stalled output, then request BIST
     ready_mode = READY_LOW;
-    wait_cycles(300);
-    $display("bist: request with coded_ready low at %0.1f ns", $realtime);
-    u_tap.bist_request();
-    wait_cycles(BIST_CLOSE_CYCLES);
-    close_time = $realtime;
-    wait_cycles(1500);
-    u_tap.scan_ir(MBIST_STATUS);
-    u_tap.bist_status(running, done, fail_bits, captured_at);
-    if (done) begin
-      fail("BIST finished although the output could not drain");
-    end
-    if (last_column_time > close_time) begin
-      fail($sformatf("a column started at %0.1f ns after the BIST request closed the pixel ports", last_column_time));
-    end
+    wait_queued(QUEUED_WORDS, 20000);
+    bist_with_output_stalled("bist_traffic", close_time);
     ready_mode = READY_RANDOM;
-    wait_bist("BIST during traffic", close_time);
+    wait_bist("BIST with words queued", close_time);
     if (sink_in_packet) begin
       fail("the output stopped inside a packet before BIST");
     end
-    $display("bist: %0d words came out before BIST", sink_index);
+    $display("bist_traffic: %0d words of scene %s came out before BIST", sink_index, scene_name[sink_slot]);
 
-    // Traffic after BIST, from the start of the scene
-    for (int k = 0; k < 4; k++) begin
-      source_gap[k] = 0;
+    // Traffic past column 1028 with cos_valid still clear: every header must say spatial
+    temporal_allowed = 1'b0;
+    start_scene(1, -1);
+    wait_scene(scene_timeout(1, 3));
+    u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0001, "cos_valid after the quiet scene");
+  endtask
+
+  // BIST in the middle of revolution 2 with the temporal predictor on, then the scene again
+  // from its start, which must stay spatial until 1,028 columns after the run
+  task automatic test_bist_mid();
+    real close_time;
+    load_scene(0, "motion");
+    watchdog_ns = 3.0 * scene_timeout(0, 2) * clk_period + 8.0e6;
+    if (scene_columns[0] <= 2048 + MID_AZIMUTH || scene_load_cos[0] == 0 || scene_cos_valid[0] == 0
+        || scene_motion[0] != 3) begin
+      fail("bist_mid needs the motion scene with its table, three motion words and more than two revolutions and a half");
     end
-    set_cos_valid_if_needed();
+    power_on(1000.0, 1000.0, 1000.0);
+    u_tap.idcode_check(1'b1, "IDCODE after the TAP reset");
+    configure(0, 1'b1);
+    ready_mode = READY_RANDOM;
+    ready_permille = 850;
+    motion_enable = 1'b1;
+    start_scene(0, -1);
+    wait_columns(2048 + MID_AZIMUTH, scene_timeout(0, 2));
+
+    // Request BIST in mid-revolution; by revolution 2 the block holds the last motion word, so
+    // none is left on offer
+    $display("bist_mid: request at azimuth %0d of revolution 2, %0.1f ns", MID_AZIMUTH, $realtime);
+    sources_stop();
+    u_tap.bist_request();
+    wait_cycles(BIST_CLOSE_CYCLES);
+    close_time = $realtime;
+    wait_bist("BIST in mid-revolution", close_time);
+    if (sink_in_packet) begin
+      fail("the output stopped inside a packet before BIST");
+    end
+
+    // Junk beats stand for the rest of the revolution on partitions 1 to 3, which must drop
+    // them, and partition 0 starts at once; the table is loaded again, since BIST overwrote it
+    for (int k = 0; k < 4; k++) begin
+      source_extra[k] = 5 * k;
+    end
+    configure(0, 1'b1);
     start_scene(0, -1);
     wait_scene(scene_timeout(0, 3));
   endtask
 
-  task automatic set_cos_valid_if_needed();
-    if (scene_cos_valid[0] != 0) begin
-      set_cos_valid();
+  // Shift phase output in scan shift and capture, set to 0 by the core reset in every mode
+  task automatic test_scan();
+    int wrong;
+    load_scene(0, "short");
+    watchdog_ns = 4.0 * scene_timeout(0, 3) * clk_period + 1.0e6;
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // Functional mode: the core reset clears the phase counter
+    $display("scan: phase counter in functional mode at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(0);
+    check_phase_held("functional mode");
+    core_reset_release();
+
+    // Shift: the phase steps 0, 1, 2, 3 from the release of the reset
+    $display("scan: shift mode at %0.1f ns", $realtime);
+    mid_cycle();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_cycles(6);
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_cycles(trial + 1);
+      mid_cycle();
+      core_reset_assert(0);
+      check_phase_held("shift");
+      core_reset_release();
+      wrong = 0;
+      for (int i = 0; i < 4 * PHASE_STEPS; i++) begin
+        @(posedge clk);
+        if (scan_phase !== 2'(i % 4)) begin
+          if (wrong == 0) begin
+            fail($sformatf("shift: scan_phase %b at edge %0d after the reset, expected %0d", scan_phase, i + 1, i % 4));
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 1) begin
+        fail($sformatf("shift: scan_phase wrong at %0d of %0d edges after the reset", wrong, 4 * PHASE_STEPS));
+      end
     end
+
+    // Capture: the phase stays known
+    $display("scan: capture at %0.1f ns", $realtime);
+    mid_cycle();
+    scan_en = 1'b0;
+    for (int i = 0; i < 4 * PHASE_STEPS; i++) begin
+      @(posedge clk);
+      if ($isunknown(scan_phase)) begin
+        fail($sformatf("capture: scan_phase %b", scan_phase));
+      end
+      if (i == PHASE_STEPS) begin
+        mid_cycle();
+        scan_en = 1'b1;
+      end
+      if (i == 2 * PHASE_STEPS) begin
+        mid_cycle();
+        scan_en = 1'b0;
+      end
+    end
+
+    // Functional mode again, from a core reset, with a scene compared
+    $display("scan: functional mode again at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(0);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(CORE_RESET_MINIMUM);
+    check_phase_held("the return to functional mode");
+    core_reset_release();
+    configure(0, 1'b1);
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    start_scene(0, -1);
+    wait_scene(scene_timeout(0, 3));
+  endtask
+
+  // Check scan_phase at 0 on a few edges while the core reset is held
+  task automatic check_phase_held(input string what);
+    #1;
+    for (int i = 0; i < 3; i++) begin
+      if (scan_phase !== 2'd0) begin
+        fail($sformatf("%s: scan_phase %b during a core reset, expected 0", what, scan_phase));
+      end
+      @(posedge clk);
+    end
+    #(clk_period * 0.45);
+  endtask
+
+  // Workload scene behind random stalls on every port, and bursts of coded_ready after long
+  // stalls in which the output must send a word in every cycle
+  task automatic test_stalls();
+    load_scene(0, "workload");
+    watchdog_ns = 6.0 * scene_timeout(0, 3) * clk_period + 2.0e6;
+    power_on(1000.0, 1000.0, 1000.0);
+    configure(0, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 120 + 40 * k;
+      source_extra[k] = k;
+    end
+    ready_mode = READY_RANDOM;
+    ready_permille = 750;
+    motion_enable = 1'b1;
+    start_scene(0, -1);
+    wait_words(scene_words[0] / 4, scene_timeout(0, 3));
+
+    // Bursts after long stalls, with no gaps at the pixel ports
+    $display("stalls: ready bursts from %0.1f ns", $realtime);
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 0;
+    end
+    burst_low = 500;
+    burst_high = 100;
+    burst_phase = 0;
+    burst_count = 0;
+    burst_misses = 0;
+    ready_mode = READY_BURST;
+    while (burst_count < BURSTS) begin
+      @(posedge clk);
+    end
+    $display("stalls: %0d bursts of %0d cycles done at %0.1f ns, %0d of %0d cycles checked without a word", burst_count,
+             burst_high, $realtime, burst_misses, burst_checked);
+    if (burst_checked < BURSTS * burst_high / 2) begin
+      fail($sformatf("stalls: only %0d burst cycles had words queued", burst_checked));
+    end
+    if (burst_misses != 0) begin
+      fail($sformatf("stalls: coded_valid low in %0d cycles of ready bursts with words queued", burst_misses));
+    end
+
+    // Random stalls to the end of the scene
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 200;
+    end
+    ready_mode = READY_RANDOM;
+    ready_permille = 600;
+    wait_scene(scene_timeout(0, 4));
   endtask
 
   // End the run with its verdict
@@ -1777,9 +2242,12 @@ module lfc_tb;
       "heavy": test_heavy();
       "motion": test_motion();
       "resets": test_resets();
-      "minimum": test_minimum_resets();
+      "reset_min": test_reset_min();
       "ring": test_ring();
-      "bist": test_bist();
+      "bist_traffic": test_bist_traffic();
+      "bist_mid": test_bist_mid();
+      "scan": test_scan();
+      "stalls": test_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -45,6 +45,12 @@ module lfc_tb_tap (
     step(tms_value, 1'b0, unused);
   endtask
 
+  // Hold TMS high for the TCK cycles after a TAP reset in which the TAP ignores it
+  task automatic leave_reset(input int cycles);
+    jtag_tms <= 1'b1;
+    repeat (cycles) @(posedge jtag_tck);
+  endtask
+
   // Go to Test-Logic-Reset with TMS alone
   task automatic reset_by_tms();
     repeat (5) move(1'b1);

@@ -183,21 +183,22 @@ module lfc_fourstate_tb;
   endtask
 
   initial begin
-    // Assert every reset from an unknown start, then release it
+    // Assert every reset from an unknown start and check the outputs while they are held
     #150.3;
     $display("fourstate: resets asserted at %0.1f ns", $realtime);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
-    #1000;
+    #5;
+    core_checks = 1'b1;
+    ring_checks = 1'b1;
+    jtag_checks = 1'b1;
+    #995;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     jtag_trst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
-    core_checks = 1'b1;
-    ring_checks = 1'b1;
-    jtag_checks = 1'b1;
-    $display("fourstate: resets released, checking outputs from %0.1f ns", $realtime);
+    $display("fourstate: resets released at %0.1f ns, outputs checked since the assertion", $realtime);
 
     // Idle, then traffic, a ring read and an IDCODE scan
     repeat (200) @(posedge clk);
@@ -217,6 +218,27 @@ module lfc_fourstate_tb;
     join
     repeat (600) @(posedge clk);
     $display("fourstate: traffic done at %0.1f ns, %0d cycles with coded_valid", $realtime, words);
+
+    // Scan shift and capture after a core reset in test mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (40) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (8) @(negedge clk);
+    $display("fourstate: scan shift and capture checked at %0.1f ns", $realtime);
+
+    // Back to functional mode through a core reset
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    $display("fourstate: functional mode again at %0.1f ns", $realtime);
+
     if (unknown > 0) begin
       $display("FOURSTATE FAIL: %0d unknown control outputs", unknown);
     end else if (words == 0) begin
