@@ -23,12 +23,14 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - high
      - ``pixK_ready`` paced to one beat every 16/LANES cycles. Channel c goes to lane c mod
        LANES. The input buffer only assembles the column.
-     - the port-to-lane latency assertion in ``lfc_partition``, active in every bench run
+     - the port-to-lane latency assertion in ``lfc_partition``, active in every bench run;
+       a deliberately slowed lane input (a sign-off fault entry) makes it fire
    * - R2
      - LANES = 3 splits a column 6, 5 and 5, so the busiest lane needs 24 cycles against 64/3.
      - high
      - LANES is 2 or 4 only.
-     - ``test=workload`` prints ``column_cycles``, held to 16 by the locked goal
+     - ``test=workload`` prints ``column_cycles`` (32 at the two lanes built; the locked
+       goal of 16 assumes four and is listed as open)
    * - R3
      - Temporal prediction enabled at azimuth 0 of the second revolution read addresses 1020
        to 1023 before they were written (s = -32).
@@ -75,21 +77,23 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The coded port carries exactly the raw input rate at full throughput, so
        incompressible columns stall the inputs.
      - medium
-     - Throughput stated for packets within 16 words an azimuth; back-pressure to the pixel
-       ports without loss above it.
-     - ``test=workload`` and ``test=heavy``
+     - Throughput stated for packets within 64/LANES words an azimuth (32 at two lanes);
+       back-pressure to the pixel ports without loss above it.
+     - ``test=workload``; ``test=heavy`` runs 22 words an azimuth at full rate and again with
+       ``coded_ready`` high in 42% of cycles, since no scene exceeds 32 words
    * - R11
      - A core reset in mid-column made the next beat beat 0 and misframed channels.
      - medium
      - Beats dropped after reset until ``pixK_first``.
-     - ``test=resets`` (release at each beat of a column)
+     - ``test=resets`` (core reset released at each beat of a column)
    * - R12
      - BIST started in mid-traffic broke the SRAM's A_BIST_EN rule and left temporal
        prediction on March data.
      - medium
      - BIST only on an idle block, MEN low around A_BIST_EN changes, every partition restarts
        after BIST.
-     - ``test=bist_traffic``
+     - ``test=bist_traffic`` and ``test=bist_mid``, and an assertion on MEN around each edge
+       of A_BIST_EN at every bank
    * - R13
      - The SRAM data and mask hold is 1.05 ns at the slow corner; a 0.5 ns clock advance
        missed it.
@@ -116,15 +120,18 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        disagree.
      - high
      - None yet. The interface document makes the source restart its count with the reset.
-       A revolution tag in the motion word and beside ``pixK_first`` is the planned fix.
-     - open
+       A revolution tag in the motion word and beside ``pixK_first`` is the planned fix,
+       which adds block ports and needs its own review.
+     - open; ``model/check_roundtrip.py`` prints how the mispairing shows after a reset that
+       the source does not see
    * - S3
      - No block port gave the shift phase, and the divider's start state was unknown, so the
        tester could change ``scan_in`` on a shift edge.
      - high
      - ``scan_phase[1:0]`` output; ``rst_n`` resets the phase counter in every mode; the scan
        ports are constrained against their own phases.
-     - the shift mode constraints, and the scan shift simulation (not built yet)
+     - ``test=scan`` (the phase sequence from reset), the shift mode constraints, and the
+       scan shift simulation of the final netlist (not built yet)
    * - S4
      - The packet gave only the total length, so a decoder could not separate the lane codes.
      - high
@@ -137,7 +144,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - high
      - Temporal prediction needs 1,028 consecutive columns, and every partition restarts at
        ``pixK_first`` after BIST.
-     - ``test=bist_traffic``
+     - ``test=bist_mid`` (BIST at azimuth 500, then the motion scene against the model)
    * - S6
      - Ring writes were accepted and lost while the core alone was in reset, and a short
        ``rst_n`` pulse could clear only one side of a handshake.

@@ -487,7 +487,9 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register. Test-Logic-Res
 
 The fail bits are, from bit 0: partition K bank j at bit 4K + j, then ``u_cosine`` at bit 16,
 ``u_fifo_low`` at bit 17 and ``u_fifo_high`` at bit 18. The status is cleared by
-``jtag_trst_n`` and by the next request. Capture-IR loads 0001.
+``jtag_trst_n`` and by the next request. ``running`` is set when the test starts, after the
+block has drained, and is cleared when every SRAM has been tested. ``done`` is set one core
+cycle later. Between the request and the start of the test, both read 0. Capture-IR loads 0001.
 
 Memory BIST
 ===========
@@ -538,10 +540,21 @@ synchronizers are bypassed, so the reset pins act directly.
      - everything else; a BIST run in progress completes
 
 While ``rst_n`` is low, and for up to three core cycles after it rises, ``pixK_ready``,
-``motion_ready`` and ``coded_valid`` are low, and the ring nodes answer core-side registers
-with ``err``. The first transfer after a reset may come in the first cycle that ``ready`` is
-high. While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored. A ring
-reset alone in the middle of a frame loses that frame.
+``motion_ready`` and ``coded_valid`` are low. The ring nodes answer core-side registers with
+``err`` while ``rst_n`` is low and for up to three ``ring_clk`` cycles after it rises, so a
+frame that starts after ``rst_n`` rises is answered by the core. The first transfer after a
+reset may come in the first cycle that ``ready`` is high.
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored. The nodes
+take ring input again from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A
+frame that has a byte before that edge is ignored whole and is not passed on, so start the
+first frame on the fifth edge or later. A ring reset alone in the middle of a frame loses that
+frame.
+
+After ``jtag_trst_n`` rises, hold ``jtag_tms`` high for three ``jtag_tck`` cycles. The TAP
+ignores ``jtag_tms`` on the first two rising edges of ``jtag_tck`` after the release, because the
+release passes a two-flop synchronizer, and follows it from the third edge. It therefore stays
+in Test-Logic-Reset through the three cycles whatever ``jtag_tms`` is on the first two.
 
 The minimum for ``rst_n`` covers the slower clock: the ring side sees the core reset through a
 synchronizer that the reset sets at once, and a pending core-side write is dropped on the ring
@@ -565,6 +578,9 @@ Where requests meet
        the new value
    * - core-side ring write while the previous one is pending or the core is in reset
      - ``err`` returned, no effect
+   * - core-side ring write after a BIST request
+     - ``ack`` returned, and the write waits until the run has ended and ``cos_valid`` has been
+       cleared, then takes effect; later core-side writes get ``err`` while it waits
    * - motion word against requests
      - a request for revolution r waits for its word; a third word waits on ``motion_ready``
    * - packets of the four partitions
@@ -573,6 +589,9 @@ Where requests meet
      - input stops, the columns in progress finish and drain; BIST starts when idle
    * - ``MBIST_START`` during a run
      - ignored
+   * - ``MBIST_START`` and a core reset
+     - a request made while ``rst_n`` is low starts its run when the reset ends; a core reset
+       during a run ends the run, and ``MBIST_STATUS`` then reads 0
 
 Scan access
 ===========

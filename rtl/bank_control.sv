@@ -49,7 +49,7 @@ module bank_control (
   logic [3:0]                beat_done;
   logic [3:0]                done_now;
   logic [3:0]                pending;
-  logic [3:0]                loaded;
+  logic                      loaded;
   logic [3:0]                write_now;
   logic [3:0]                read_start;
   logic [3:0][1:0]           step;
@@ -110,21 +110,12 @@ module bank_control (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[j] <= 1'b0;
-        loaded[j]  <= 1'b0;
       end else if (restart) begin
         pending[j] <= 1'b0;
-        loaded[j]  <= 1'b0;
-      end else begin
-        if (read_start[j]) begin
-          pending[j] <= 1'b0;
-        end else if (answer_valid && answer_temporal) begin
-          pending[j] <= 1'b1;
-        end
-        if (beat_valid && beat_index == 2'd0) begin
-          loaded[j] <= 1'b0;
-        end else if (read_start[j]) begin
-          loaded[j] <= 1'b1;
-        end
+      end else if (read_start[j]) begin
+        pending[j] <= 1'b0;
+      end else if (answer_valid && answer_temporal) begin
+        pending[j] <= 1'b1;
       end
     end
 
@@ -146,7 +137,12 @@ module bank_control (
           men_q[j]   <= 1'b1;
           wen_q[j]   <= 1'b0;
           ren_q[j]   <= 1'b1;
-          addr_q[j]  <= index_now + 10'd1;
+          addr_q[j]  <= index_now;
+        end else if (step[j] == 2'd1) begin
+          men_q[j]   <= 1'b1;
+          wen_q[j]   <= 1'b0;
+          ren_q[j]   <= 1'b1;
+          addr_q[j]  <= addr_q[j] + 10'd1;
         end else begin
           men_q[j]   <= 1'b0;
           wen_q[j]   <= 1'b0;
@@ -154,19 +150,17 @@ module bank_control (
         end
         if (read_start[j]) begin
           step[j] <= 2'd1;
-        end else if (step[j] == 2'd1) begin
-          step[j] <= 2'd2;
-        end else begin
-          step[j] <= 2'd0;
+        end else if (step[j] != 2'd0) begin
+          step[j] <= step[j] + 2'd1;
         end
       end
     end
 
-    // Issue the first read in the cycle that allows it, straight from the answer, to save a cycle on the motion round trip
-    assign sram_men[j]  = (men_q[j] || read_start[j]) && !test_mode;
+    // Drive the macro pins from registers alone, since the macro clock comes early
+    assign sram_men[j]  = men_q[j] && !test_mode;
     assign sram_wen[j]  = wen_q[j];
-    assign sram_ren[j]  = ren_q[j] || read_start[j];
-    assign sram_addr[j] = read_start[j] ? index_now : addr_q[j];
+    assign sram_ren[j]  = ren_q[j];
+    assign sram_addr[j] = addr_q[j];
 
     // Capture every read at the macro; the word stays until the next read
     always_ff @(posedge clk or negedge rst_n) begin
@@ -181,7 +175,7 @@ module bank_control (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         held[j] <= '0;
-      end else if (step[j] == 2'd2) begin
+      end else if (step[j] == 2'd3) begin
         held[j] <= capture[j];
       end
     end
@@ -189,17 +183,30 @@ module bank_control (
     assign first_word[j]  = held[j];
     assign second_word[j] = capture[j];
 
-    // The fixed schedule never puts a read on a write cycle
+    // The fixed schedule never puts a read on a write cycle, and a beat never comes before its
+    // bank's words are in place for its first pixel
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!((men_q[j] && wen_q[j]) && read_start[j]));
+        assert (!(write_now[j] && (read_start[j] || step[j] == 2'd1 || step[j] == 2'd2)));
       end
     end
 
   end
 
   // Bank 0 decides when the next column may start; later banks finish before their beats
-  assign bank_ready = loaded[0] || read_start[0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else if (restart || (beat_valid && beat_index == 2'd0)) begin
+      loaded <= 1'b0;
+    end else if (read_start[0]) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  // The word pair is in place four cycles after read_start, in time for the first pixel of the
+  // earliest beat 0 that bank_ready lets in.
+  assign bank_ready = loaded;
   assign busy       = (|men_q) || (|step);
 
   // BIST controls, cut in test mode like the functional ones

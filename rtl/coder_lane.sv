@@ -14,17 +14,17 @@ module coder_lane (
 );
 
   localparam int CHANNELS = 16 / lfc_pkg::LANES;
-  localparam int CONTEXTS = 7 * CHANNELS;
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
   localparam int CODE_BITS = lfc_pkg::CODE_BITS;
 
   // The code register holds the bits shifted out before the last bin, at most 7 a bin
   localparam int HELD_BITS = CODE_BITS - 9;
   localparam int OUTSTANDING = $clog2(HELD_BITS + 1);
 
-  // Context states
-  logic [CONTEXTS-1:0]      state_written;
-  logic [CONTEXTS-1:0]      state_mps;
-  logic [CONTEXTS-1:0][8:0] state_probability;
+  // Context states, indexed by channel and context so that a read is a plain multiplexer
+  logic [CHANNELS-1:0][6:0]      state_written;
+  logic [CHANNELS-1:0][6:0]      state_mps;
+  logic [CHANNELS-1:0][6:0][8:0] state_probability;
 
   // Interval stage
   logic       interval_valid;
@@ -32,7 +32,8 @@ module coder_lane (
   logic       interval_value;
   logic       interval_mps;
   logic [8:0] interval_probability;
-  logic [$clog2(CONTEXTS)-1:0] interval_index;
+  logic [CHANNEL_BITS-1:0] interval_channel;
+  logic [2:0] interval_context;
   logic [8:0] range;
 
   // Low stage
@@ -45,20 +46,20 @@ module coder_lane (
   logic [7:0]     held_length;
 
   // Read the context of the arriving bin
-  logic [$clog2(CONTEXTS)-1:0] read_index;
+  logic [CHANNEL_BITS-1:0] read_channel;
   logic       read_mps;
   logic [8:0] read_probability;
 
-  assign read_index = $clog2(CONTEXTS)'(bin_channel) * 7 + $clog2(CONTEXTS)'(bin_context);
+  assign read_channel = bin_channel[CHANNEL_BITS-1:0];
 
   // A clear or a context never written since reads as mps 0, p 256
   always_comb begin
-    if (context_clear || !state_written[read_index]) begin
+    if (context_clear || !state_written[read_channel][bin_context]) begin
       read_mps = 1'b0;
       read_probability = 9'd256;
     end else begin
-      read_mps = state_mps[read_index];
-      read_probability = state_probability[read_index];
+      read_mps = state_mps[read_channel][bin_context];
+      read_probability = state_probability[read_channel][bin_context];
     end
   end
 
@@ -69,7 +70,8 @@ module coder_lane (
       interval_value <= 1'b0;
       interval_mps <= 1'b0;
       interval_probability <= 9'd256;
-      interval_index <= '0;
+      interval_channel <= '0;
+      interval_context <= '0;
     end else begin
       interval_valid <= bin_valid && !restart;
       if (bin_valid) begin
@@ -77,7 +79,8 @@ module coder_lane (
         interval_value <= bin_value;
         interval_mps <= read_mps;
         interval_probability <= read_probability;
-        interval_index <= read_index;
+        interval_channel <= read_channel;
+        interval_context <= bin_context;
       end
     end
   end
@@ -107,9 +110,9 @@ module coder_lane (
     end else if (restart || (bin_valid && context_clear)) begin
       state_written <= '0;
     end else if (interval_valid) begin
-      state_written[interval_index] <= 1'b1;
-      state_mps[interval_index] <= adapted_mps;
-      state_probability[interval_index] <= adapted_probability;
+      state_written[interval_channel][interval_context] <= 1'b1;
+      state_mps[interval_channel][interval_context] <= adapted_mps;
+      state_probability[interval_channel][interval_context] <= adapted_probability;
     end
   end
 
@@ -210,17 +213,13 @@ module coder_lane (
   assign close_carry = ({2'd0, low} + {2'd0, low_addend} + {4'd0, round_up}) >= 11'd512;
   assign carry = low_last ? close_carry : low_sum[9];
 
-  // Append the new bits after resolving the carry
+  // Find the new bits and the carry here, and append them to the held bits in the next stage
   // The final code lies in [L, L + R) with R < 512, so a carry never reaches a bit that was
   // held when the previous carry came. It flips the trailing ones held since then and the zero
   // above them, and a count of those ones replaces a full increment of the held bits.
   logic [6:0]             new_bits;
   logic [6:0]             new_ones;
   logic [2:0]             new_trailing;
-  logic [HELD_BITS-1:0]   flip;
-  logic [HELD_BITS+6:0]   flip_shifted;
-  logic [HELD_BITS+6:0]   held_shifted;
-  logic [HELD_BITS+6:0]   appended;
   logic [OUTSTANDING-1:0] outstanding;
   logic [OUTSTANDING-1:0] next_outstanding;
 
@@ -236,14 +235,6 @@ module coder_lane (
     end
   end
 
-  for (genvar i = 0; i < HELD_BITS; i++) begin : carry_flip
-    assign flip[i] = i <= 32'(outstanding);
-  end
-
-  assign flip_shifted = (HELD_BITS+7)'(flip) << low_shift;
-  assign held_shifted = (HELD_BITS+7)'(held) << low_shift;
-  assign appended = (held_shifted ^ (carry ? flip_shifted : '0)) | (HELD_BITS+7)'(new_bits);
-
   always_comb begin
     if (new_trailing != 3'd7) begin
       next_outstanding = OUTSTANDING'(new_trailing);
@@ -257,30 +248,83 @@ module coder_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low <= '0;
-      held <= '0;
       held_length <= '0;
       outstanding <= '0;
     end else if (restart || (low_valid && low_last)) begin
       low <= '0;
-      held <= '0;
       held_length <= '0;
       outstanding <= '0;
     end else if (low_valid) begin
       low <= low_shifted[8:0];
-      held <= appended[HELD_BITS-1:0];
       held_length <= held_length + {5'd0, low_shift};
       outstanding <= next_outstanding;
     end
   end
 
+  // Append stage
+  logic                   append_valid;
+  logic                   append_last;
+  logic [2:0]             append_shift;
+  logic                   append_carry;
+  logic [6:0]             append_bits;
+  logic [OUTSTANDING-1:0] append_outstanding;
+  logic [1:0]             append_close;
+  logic [7:0]             append_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append_valid <= 1'b0;
+      append_last <= 1'b0;
+      append_shift <= '0;
+      append_carry <= 1'b0;
+      append_bits <= '0;
+      append_outstanding <= '0;
+      append_close <= '0;
+      append_length <= '0;
+    end else begin
+      append_valid <= low_valid && !restart;
+      append_last <= low_last;
+      append_shift <= low_shift;
+      append_carry <= carry;
+      append_bits <= new_bits;
+      append_outstanding <= outstanding;
+      append_close <= close_sum[1:0];
+      append_length <= held_length + {5'd0, low_shift} + 8'd2;
+    end
+  end
+
+  logic [HELD_BITS-1:0] flip;
+  logic [HELD_BITS+6:0] flip_shifted;
+  logic [HELD_BITS+6:0] held_shifted;
+  logic [HELD_BITS+6:0] appended;
+
+  for (genvar i = 0; i < HELD_BITS; i++) begin : carry_flip
+    assign flip[i] = i <= 32'(append_outstanding);
+  end
+
+  assign flip_shifted = (HELD_BITS+7)'(flip) << append_shift;
+  assign held_shifted = (HELD_BITS+7)'(held) << append_shift;
+  assign appended = (held_shifted ^ (append_carry ? flip_shifted : '0)) | (HELD_BITS+7)'(append_bits);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (restart || (append_valid && append_last)) begin
+      held <= '0;
+    end else if (append_valid) begin
+      held <= appended[HELD_BITS-1:0];
+    end
+  end
+
   // Code of the closed column
-  assign code.valid = low_valid && low_last;
-  assign code.length = held_length + {5'd0, low_shift} + 8'd2;
-  assign code.bits = {appended, close_sum[1:0]};
+  assign code.valid = append_valid && append_last;
+  assign code.length = append_length;
+  assign code.bits = {appended, append_close};
 
   // Bin and code bounds
   assert property (@(posedge clk) !rst_n || !bin_valid || (bin_context < 3'd7 && 32'(bin_channel) < CHANNELS));
   assert property (@(posedge clk) !rst_n || !low_valid || 32'(held_length) + 32'(low_shift) + (low_last ? 2 : 0) <= (low_last ? CODE_BITS : HELD_BITS));
-  assert property (@(posedge clk) !rst_n || !low_valid || !carry || (32'(outstanding) < 32'(held_length) && !held[outstanding]));
+  assert property (@(posedge clk) !rst_n || !low_valid || !carry || 32'(outstanding) < 32'(held_length));
+  assert property (@(posedge clk) !rst_n || !append_valid || !append_carry || !held[append_outstanding]);
 
 endmodule

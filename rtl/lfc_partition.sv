@@ -95,7 +95,7 @@ module lfc_partition (
   logic                          engine_done;
   logic [3:0]                    engine_fail;
 
-  logic [3:0]                    left_channel;
+  logic [15:0]                   left_select;
   logic [15:0]                   left;
   logic                          column_done;
   logic                          predictor_busy;
@@ -116,9 +116,7 @@ module lfc_partition (
   logic                          packer_ready;
   logic [63:0]                   packer_data;
   logic                          packer_last;
-  logic                          spare_valid;
-  logic [63:0]                   spare_data;
-  logic                          spare_last;
+  logic                          grant;
 
   // Resets and the ring clock, which test mode replaces with clk
   lfc_reset_sync u_core_reset (
@@ -157,7 +155,7 @@ module lfc_partition (
       hold_last  <= hold_q;
       start_q    <= mbist_start;
       part_id_q  <= part_id;
-      mbist_idle <= hold_q && !in_column && !pix_ready && !beat_valid && !predictor_busy && !bank_busy && packer_empty && !code_valid && !spare_valid;
+      mbist_idle <= hold_q && !in_column && !pix_ready && !beat_valid && !predictor_busy && !bank_busy && packer_empty && !code_valid;
       mbist_done <= engine_done;
       mbist_fail <= engine_fail;
     end
@@ -313,7 +311,7 @@ module lfc_partition (
     .rst_n         (core_rst_n),
     .shift         (column_done),
     .column_pixels (column_pixels),
-    .left_channel  (left_channel),
+    .left_select   (left_select),
     .left          (left),
     .write_data    (write_data)
   );
@@ -333,7 +331,7 @@ module lfc_partition (
     .column_offset       (column_offset),
     .first_word          (first_word),
     .second_word         (second_word),
-    .left_channel        (left_channel),
+    .left_select         (left_select),
     .left                (left),
     .column_done         (column_done),
     .bin_valid           (bin_valid),
@@ -385,36 +383,28 @@ module lfc_partition (
     .code_last       (packer_last)
   );
 
-  // Code port register with a spare entry, so that code_ready only steers registers
+  // Code port, registered both ways
+  // A grant on code_ready lets one word leave two cycles later, and every cycle with
+  // code_valid high is a transfer; the merger keeps room for every word it has granted.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      code_valid  <= 1'b0;
-      code_data   <= 64'd0;
-      code_last   <= 1'b0;
-      spare_valid <= 1'b0;
-      spare_data  <= 64'd0;
-      spare_last  <= 1'b0;
-    end else if (code_ready || !code_valid) begin
-      if (spare_valid) begin
-        code_valid  <= 1'b1;
-        code_data   <= spare_data;
-        code_last   <= spare_last;
-        spare_valid <= 1'b0;
-      end else begin
-        code_valid <= packer_valid;
-        code_data  <= packer_data;
-        code_last  <= packer_last;
-      end
-    end else if (packer_valid && packer_ready) begin
-      spare_valid <= 1'b1;
-      spare_data  <= packer_data;
-      spare_last  <= packer_last;
+      grant      <= 1'b0;
+      code_valid <= 1'b0;
+      code_data  <= 64'd0;
+      code_last  <= 1'b0;
+    end else begin
+      grant      <= code_ready;
+      code_valid <= grant && packer_valid;
+      code_data  <= packer_data;
+      code_last  <= packer_last;
     end
   end
 
-  assign packer_ready = !spare_valid;
+  assign packer_ready = grant;
 
   // Register ring hop and partition registers
+  // The node number comes from the tied pins and not from part_id_q, because the node must
+  // keep answering while the core reset clears part_id_q.
   ring_node #(
     .TOP (1'b0)
   ) u_ring_node (
@@ -424,7 +414,7 @@ module lfc_partition (
     .rst_n            (core_rst_n),
     .core_rst_n_async (rst_n),
     .test_mode        (test_mode),
-    .node_id          ({1'b0, part_id_q}),
+    .node_id          ({1'b0, part_id}),
     .in_data          (ring_in_data),
     .in_valid         (ring_in_valid),
     .out_data         (ring_out_data),
@@ -452,6 +442,32 @@ module lfc_partition (
     .bist_din  (bist_din),
     .read_data (second_word)
   );
+
+  // Check the bank enables around each change of A_BIST_EN
+  logic check_bist_en_last;
+  logic check_bist_men_last;
+  logic check_men_last;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_bist_en_last  <= 1'b0;
+      check_bist_men_last <= 1'b0;
+      check_men_last      <= 1'b0;
+    end else begin
+      check_bist_en_last  <= sram_bist_en;
+      check_bist_men_last <= sram_bist_men;
+      check_men_last      <= |sram_men;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(sram_bist_en && !check_bist_en_last) || (!check_men_last && !sram_bist_men))
+        else $error("bank MEN or BIST MEN high next to the rise of A_BIST_EN");
+      assert (!(!sram_bist_en && check_bist_en_last) || (!(|sram_men) && !check_bist_men_last))
+        else $error("bank MEN or BIST MEN high next to the fall of A_BIST_EN");
+    end
+  end
 
   // The flow stitches the scan chains
   assign scan_out = 4'd0;

@@ -101,6 +101,7 @@ module lfc_top (
   logic [1:0]       command_register;
   logic [15:0]      command_data;
   logic             command_ready;
+  logic             command_open;
   logic             restart;
   logic             mbist_request;
   logic             mbist_acknowledge;
@@ -112,7 +113,8 @@ module lfc_top (
   logic [63:0]      write_data;
   logic             merger_idle;
   logic             fifo_empty;
-  logic             merger_fifo_empty;
+  logic             datapath_idle;
+  logic             motion_busy;
   logic             cosine_bist_en;
   logic             cosine_bist_men;
   logic             cosine_bist_wen;
@@ -322,6 +324,10 @@ module lfc_top (
   // The flow stitches the top's chains
   assign scan_out[19:16] = 4'd0;
 
+  // Hold core-side ring writes from a BIST request to the end of the run, so that the cosine
+  // table has no functional access next to a change of A_BIST_EN
+  assign command_open = !part_mbist_hold && !restart;
+
   // Motion words and the cosine table, on phase 0
   motion_unit u_motion (
     .clk                (phase_clk[0]),
@@ -329,6 +335,7 @@ module lfc_top (
     .restart            (restart),
     .shift_mode         (shift_mode),
     .zero_motion        (zero_motion),
+    .hold               (part_mbist_hold),
     .motion_valid       (motion_valid),
     .motion_ready       (motion_ready),
     .motion_data        (motion_data),
@@ -341,7 +348,7 @@ module lfc_top (
     .answer_shift       (mot_ans_shift),
     .answer_offset      (mot_ans_offset),
     .answer_enable      (mot_ans_enable),
-    .command_valid      (command_valid),
+    .command_valid      (command_valid && command_open),
     .command_register   (command_register),
     .command_data       (command_data),
     .command_ready      (command_ready),
@@ -353,7 +360,8 @@ module lfc_top (
     .bist_din           (cosine_bist_din),
     .bist_read_data     (cosine_bist_read_data),
     .cos_valid          (cos_valid),
-    .words_held         (words_held)
+    .words_held         (words_held),
+    .answering          (motion_busy)
   );
 
   // Packets in partition order, on phase 1
@@ -365,6 +373,8 @@ module lfc_top (
     .code_ready  (code_ready),
     .code_data   (code_data),
     .code_last   (code_last),
+    .hold        (part_mbist_hold),
+    .part_idle   (part_mbist_idle),
     .write_space (write_space),
     .write_valid (write_valid),
     .write_data  (write_data),
@@ -416,7 +426,7 @@ module lfc_top (
     .command_valid    (command_valid),
     .command_register (command_register),
     .command_data     (command_data),
-    .command_ready    (command_ready)
+    .command_ready    (command_ready && command_open)
   );
 
   // Test access port, on the test clock and not scanned
@@ -434,8 +444,9 @@ module lfc_top (
     .mbist_fail        (mbist_fail)
   );
 
-  // The output buffer counts as empty only with nothing on the code streams or in the merger
-  assign merger_fifo_empty = fifo_empty && merger_idle;
+  // The data path is idle for BIST when every partition is held and empty, and nothing is left
+  // on the code streams, in the merger, in the output buffer or in the motion pipeline
+  assign datapath_idle = (&part_mbist_idle) && merger_idle && fifo_empty && !motion_busy;
 
   // BIST of all 19 SRAMs, on phase 3
   mbist_controller u_mbist (
@@ -449,10 +460,9 @@ module lfc_top (
     .restart                  (restart),
     .part_mbist_hold          (part_mbist_hold),
     .part_mbist_start         (part_mbist_start),
-    .part_mbist_idle          (part_mbist_idle),
     .part_mbist_done          (part_mbist_done),
     .part_mbist_fail          (part_mbist_fail),
-    .fifo_empty               (merger_fifo_empty),
+    .datapath_idle            (datapath_idle),
     .cosine_bist_en           (cosine_bist_en),
     .cosine_bist_men          (cosine_bist_men),
     .cosine_bist_wen          (cosine_bist_wen),

@@ -15,10 +15,9 @@ module mbist_controller (
   output logic        restart,
   output logic        part_mbist_hold,
   output logic        part_mbist_start,
-  input  logic [3:0]  part_mbist_idle,
   input  logic [3:0]  part_mbist_done,
   input  logic [15:0] part_mbist_fail,
-  input  logic        fifo_empty,
+  input  logic        datapath_idle,
 
   // Cosine table
   output logic        cosine_bist_en,
@@ -129,7 +128,7 @@ module mbist_controller (
         end
       end
       HOLD: begin
-        if ((&part_mbist_idle) && fifo_empty) begin
+        if (datapath_idle) begin
           state_next = SETUP;
         end
       end
@@ -268,19 +267,23 @@ module mbist_controller (
       fail    <= 19'd0;
     end else begin
       if (state == IDLE && request_rise) begin
-        running <= 1'b1;
-        done    <= 1'b0;
-        fail    <= 19'd0;
+        done <= 1'b0;
+        fail <= 19'd0;
       end
 
-      // Set done one cycle after the last fail bit so that the TAP never sees done with moving fail bits
-      if (state == FINISH) begin
-        running <= 1'b0;
-        done    <= 1'b1;
+      if (state == HOLD && state_next == SETUP) begin
+        running <= 1'b1;
       end
 
       if (state == COLLECT && (&part_mbist_done)) begin
+        running    <= 1'b0;
         fail[15:0] <= part_mbist_fail;
+      end
+
+      // Set done a cycle after running falls and the last fail bit settles, so that the TAP never
+      // captures done together with running or with a moving fail bit
+      if (state == FINISH) begin
+        done <= 1'b1;
       end
 
       if (cosine_valid_second && (expect_second ? !(&cosine_bist_read_data) : (|cosine_bist_read_data))) begin

@@ -6,6 +6,7 @@ module motion_unit (
   input  logic             restart,
   input  logic             shift_mode,
   input  logic             zero_motion,
+  input  logic             hold,
 
   // Motion port
   input  logic             motion_valid,
@@ -40,7 +41,8 @@ module motion_unit (
 
   // Status
   output logic             cos_valid,
-  output logic [1:0]       words_held
+  output logic [1:0]       words_held,
+  output logic             answering
 );
 
   localparam logic [1:0] COMMAND_COS_ADDR  = 2'd0;
@@ -117,7 +119,6 @@ module motion_unit (
   logic [9:0]       table_addr;
   logic [15:0]      table_dout;
   logic [15:0]      cos_capture;
-  logic             bist_read_landing;
 
   // Clamp the shift to -32..+32 eighths
   assign shift_in = motion_data[7:0];
@@ -133,6 +134,8 @@ module motion_unit (
   end
 
   // Accept words; with zero_motion they are dropped
+  // The BIST hold closes the port until the run ends, so that the word on offer then becomes
+  // the first word after the run.
   assign word_accept     = motion_valid && motion_ready;
   assign word_push       = word_accept && !zero_motion;
   assign word_count_next = word_count + 2'(word_push) - 2'(word_pop);
@@ -152,10 +155,10 @@ module motion_unit (
       motion_ready <= 1'b0;
     end else if (restart || zero_motion) begin
       word_count   <= 2'd0;
-      motion_ready <= 1'b1;
+      motion_ready <= !hold;
     end else begin
       word_count   <= word_count_next;
-      motion_ready <= word_count_next != 2'd2;
+      motion_ready <= word_count_next != 2'd2 && !hold;
     end
   end
 
@@ -245,8 +248,8 @@ module motion_unit (
   assign select_uses_word          = with_word[select_partition];
   assign select_slot               = revolution_distance[select_partition][0];
 
-  // Hold off new answers while BIST owns the table
-  assign serve = select_valid && !bist_en && !restart;
+  // Hold off new answers from the BIST request on, so that the table is quiet before BIST owns it
+  assign serve = select_valid && !hold && !bist_en && !restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,27 +406,26 @@ module motion_unit (
   // Stage 2: table access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_valid      <= 1'b0;
-      stage2_partition  <= 2'd0;
-      stage2_shift      <= 7'd0;
-      stage2_distance   <= 16'd0;
-      stage2_enable     <= 1'b0;
-      bist_read_landing <= 1'b0;
+      stage2_valid     <= 1'b0;
+      stage2_partition <= 2'd0;
+      stage2_shift     <= 7'd0;
+      stage2_distance  <= 16'd0;
+      stage2_enable    <= 1'b0;
     end else begin
-      stage2_valid      <= stage1_valid && !restart;
-      stage2_partition  <= stage1_partition;
-      stage2_shift      <= stage1_shift;
-      stage2_distance   <= stage1_distance;
-      stage2_enable     <= stage1_enable;
-      bist_read_landing <= bist_en && bist_men && bist_ren;
+      stage2_valid     <= stage1_valid && !restart;
+      stage2_partition <= stage1_partition;
+      stage2_shift     <= stage1_shift;
+      stage2_distance  <= stage1_distance;
+      stage2_enable    <= stage1_enable;
     end
   end
 
-  // Read capture register, loaded straight from the table
+  // Read capture register, loaded straight from the table in every cycle, since the table
+  // output holds the last word read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_capture <= 16'd0;
-    end else if (stage2_valid || bist_read_landing) begin
+    end else begin
       cos_capture <= table_dout;
     end
   end
@@ -485,5 +487,7 @@ module motion_unit (
       end
     end
   end
+
+  assign answering = stage1_valid || stage2_valid || stage3_valid || stage4_valid;
 
 endmodule

@@ -33,36 +33,35 @@ module output_fifo (
   // Leave room for the three words that the merger can still take after write_space falls
   localparam int SPACE_MARGIN = 4;
 
+  // The read is decided a cycle ahead, so that the SRAM pins come from registers, and a word
+  // decided now reaches the prefetch registers three cycles later; four of them keep one word
+  // a cycle flowing through that loop.
+  localparam int PREFETCH = 4;
+
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
   logic [9:0]  stored_count;
   logic        write_men;
+  logic        read_decide;
   logic        read_issue;
   logic        read_men;
   logic        bist_write_enable;
   logic        bist_read_enable;
   logic        landing;
-  logic        bist_landing;
   logic [63:0] read_word;
   logic [63:0] capture_data;
   logic        capture_valid;
-  logic [63:0] prefetch0_data;
-  logic        prefetch0_last;
-  logic        prefetch0_valid;
-  logic [63:0] prefetch1_data;
-  logic        prefetch1_last;
-  logic        prefetch1_valid;
-  logic        depart;
-  logic [2:0]  committed;
-  logic        keep0_valid;
-  logic        keep1_valid;
-  logic        capture_to0;
-  logic        capture_to1;
-  logic        capture_moves;
+  logic        capture_last;
   logic [4:0]  packet_left;
   logic [4:0]  header_words;
-  logic        capture_last;
   logic [4:0]  packet_left_next;
+  logic        depart;
+  logic [2:0]  in_flight;
+  logic [2:0]  prefetch_count;
+  logic [2:0]  kept_count;
+  logic [2:0]  prefetch_count_next;
+  logic        capture_moves;
+  logic [PREFETCH-1:0][64:0] prefetch;
 
   // Keep the SRAMs disabled during shift
   assign write_men         = write_valid && !shift_mode;
@@ -70,12 +69,11 @@ module output_fifo (
   assign bist_write_enable = bist_write_men && !shift_mode;
   assign bist_read_enable  = bist_read_men && !shift_mode;
 
-  // Words held after the read pipeline: the word landing now, the capture and both prefetch registers
-  assign depart    = prefetch0_valid && coded_ready;
-  assign committed = 3'(landing) + 3'(capture_valid) + 3'(prefetch0_valid) + 3'(prefetch1_valid) - 3'(depart);
-
-  // Issue a read only when it and every word in flight have a register to land in
-  assign read_issue = (stored_count != 10'd0) && (committed <= 3'd2);
+  // Words that will need a prefetch register: decided, landing, captured and held, less the
+  // one leaving now
+  assign depart      = coded_valid && coded_ready;
+  assign in_flight   = 3'(read_issue) + 3'(landing) + 3'(capture_valid) + prefetch_count - 3'(depart);
+  assign read_decide = (stored_count != 10'd0) && (in_flight < 3'(PREFETCH));
 
   // Low and high halves, write port A and read port B
   lfc_sram_2p512x32 u_fifo_low (
@@ -118,13 +116,15 @@ module output_fifo (
     .bist_read_addr  (bist_read_addr)
   );
 
-  // Pointers and fill count
+  // Pointers, fill count and the registered read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 9'd0;
       read_pointer  <= 9'd0;
       stored_count  <= 10'd0;
       write_space   <= 1'b0;
+      read_issue    <= 1'b0;
+      landing       <= 1'b0;
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer + 9'd1;
@@ -132,28 +132,12 @@ module output_fifo (
       if (read_issue) begin
         read_pointer <= read_pointer + 9'd1;
       end
-      stored_count <= stored_count + 10'(write_valid) - 10'(read_issue);
+      stored_count <= stored_count + 10'(write_valid) - 10'(read_decide);
       write_space  <= (stored_count + 10'(write_valid)) <= 10'(512 - SPACE_MARGIN);
-    end
-  end
-
-  // Mark the reads that land in the capture register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      landing      <= 1'b0;
-      bist_landing <= 1'b0;
-    end else begin
+      read_issue   <= read_decide;
       landing      <= read_men;
-      bist_landing <= bist_en && bist_read_enable && bist_read_ren;
     end
   end
-
-  // Move the capture register into the first free prefetch register
-  assign keep0_valid   = depart ? prefetch1_valid : prefetch0_valid;
-  assign keep1_valid   = !depart && prefetch1_valid;
-  assign capture_to0   = capture_valid && !keep0_valid;
-  assign capture_to1   = capture_valid && keep0_valid && !keep1_valid;
-  assign capture_moves = capture_to0 || capture_to1;
 
   // Count the words of each packet from its header
   assign header_words = capture_data[50:46];
@@ -168,6 +152,11 @@ module output_fifo (
     end
   end
 
+  // The captured word moves on in the cycle after it lands, since a place was kept for it
+  assign capture_moves = capture_valid;
+  assign kept_count          = prefetch_count - 3'(depart);
+  assign prefetch_count_next = kept_count + 3'(capture_moves);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_left <= 5'd0;
@@ -176,72 +165,53 @@ module output_fifo (
     end
   end
 
-  // Read capture register, loaded straight from the SRAMs
+  // Read capture register, loaded straight from the SRAMs in every cycle
+  // No enable sits in front of it, because the read data arrives late in the cycle. The SRAM
+  // outputs hold the last word read, so the register keeps its word between reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_data <= 64'd0;
-    end else if (landing || bist_landing) begin
-      capture_data <= read_word;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      capture_data  <= 64'd0;
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= landing || (capture_valid && !capture_moves);
-    end
-  end
-
-  // Check that a landing word always finds the capture register free, and that no write finds the FIFO full
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(landing && capture_valid && !capture_moves));
-      assert (!(write_valid && stored_count == 10'd512));
+      capture_data  <= read_word;
+      capture_valid <= landing;
     end
   end
 
   assign bist_read_data_low  = capture_data[31:0];
   assign bist_read_data_high = capture_data[63:32];
 
-  // Prefetch register 0 drives the port
+  // Prefetch registers, register 0 driving the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch0_valid <= 1'b0;
-      prefetch0_data  <= 64'd0;
-      prefetch0_last  <= 1'b0;
+      prefetch       <= '0;
+      prefetch_count <= 3'd0;
+      coded_valid    <= 1'b0;
     end else begin
-      prefetch0_valid <= keep0_valid || capture_to0;
-      if (capture_to0) begin
-        prefetch0_data <= capture_data;
-        prefetch0_last <= capture_last;
-      end else if (depart) begin
-        prefetch0_data <= prefetch1_data;
-        prefetch0_last <= prefetch1_last;
+      for (int i = 0; i < PREFETCH; i++) begin
+        if (capture_moves && 3'(i) == kept_count) begin
+          prefetch[i] <= {capture_last, capture_data};
+        end else if (depart && i < PREFETCH - 1) begin
+          prefetch[i] <= prefetch[i + 1];
+        end
       end
+      prefetch_count <= prefetch_count_next;
+      coded_valid    <= prefetch_count_next != 3'd0;
     end
   end
 
-  // Prefetch register 1 takes the word that finds register 0 full
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefetch1_valid <= 1'b0;
-      prefetch1_data  <= 64'd0;
-      prefetch1_last  <= 1'b0;
-    end else begin
-      prefetch1_valid <= keep1_valid || capture_to1;
-      if (capture_to1) begin
-        prefetch1_data <= capture_data;
-        prefetch1_last <= capture_last;
-      end
+  // Check that the decided reads never overrun the prefetch registers, and that no write finds the FIFO full
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(capture_moves && kept_count == 3'(PREFETCH)));
+      assert (!(write_valid && stored_count == 10'd512));
     end
   end
 
-  assign coded_valid = prefetch0_valid;
-  assign coded_data  = prefetch0_data;
-  assign coded_last  = prefetch0_last;
+  assign coded_data  = prefetch[0][63:0];
+  assign coded_last  = prefetch[0][64];
 
   // Nothing stored, in flight or arriving
-  assign empty = (stored_count == 10'd0) && !write_valid && !landing && !capture_valid && !prefetch0_valid && !prefetch1_valid;
+  assign empty = (stored_count == 10'd0) && !write_valid && !read_issue && !landing && !capture_valid && !coded_valid;
 
 endmodule

@@ -199,39 +199,73 @@ module packer (
     end
   end
 
-  // Packet of the oldest slot
-  logic [LANES-1:0][7:0] send_length;
-  logic [8:0]            send_raw_length;
-  logic [9:0]            send_code_total;
-  logic [9:0]            send_total;
-  logic [4:0]            send_words;
-  logic [4:0]            send_chunks;
-  logic [2:0]            send_partials;
+  // Packet sizes of both slots, then the oldest slot's
+  logic [SLOTS-1:0][9:0] slot_code_total;
+  logic [SLOTS-1:0][4:0] slot_chunks;
+  logic [SLOTS-1:0][2:0] slot_partials;
+  logic [SLOTS-1:0][4:0] slot_words;
+  logic [LANES-1:0][7:0] ready_length;
   logic [3:0][7:0]       header_length;
-  logic [63:0]           header;
   logic                  send_ready;
 
-  assign send_length = slot_code_length[send_slot];
-  assign send_raw_length = slot_raw_length[send_slot];
-  assign send_ready = slot_raw_done[send_slot] && (&slot_code_done[send_slot]);
-
   always_comb begin
-    send_code_total = '0;
-    send_chunks = '0;
-    send_partials = '0;
-    header_length = '0;
-    for (int k = 0; k < LANES; k++) begin
-      send_code_total = send_code_total + {2'd0, send_length[k]};
-      send_chunks = send_chunks + 5'(({1'b0, send_length[k]} + 9'd63) >> 6);
-      send_partials = send_partials + 3'(send_length[k][5:0] != 6'd0);
-      header_length[k] = send_length[k];
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_code_total[s] = '0;
+      slot_chunks[s] = '0;
+      slot_partials[s] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        slot_code_total[s] = slot_code_total[s] + {2'd0, slot_code_length[s][k]};
+        slot_chunks[s] = slot_chunks[s] + 5'(({1'b0, slot_code_length[s][k]} + 9'd63) >> 6);
+        slot_partials[s] = slot_partials[s] + 3'(slot_code_length[s][k][5:0] != 6'd0);
+      end
+      slot_words[s] = 5'd1 + 5'((slot_code_total[s] + {1'b0, slot_raw_length[s]} + 10'd63) >> 6);
     end
   end
 
-  assign send_total = send_code_total + {1'b0, send_raw_length};
-  assign send_words = 5'd1 + 5'((send_total + 10'd63) >> 6);
-  assign header = {part_id, slot_azimuth[send_slot], slot_temporal[send_slot], send_words,
-                   header_length[0], header_length[1], header_length[2], header_length[3], 14'd0};
+  assign ready_length = slot_code_length[send_slot];
+  assign send_ready = slot_raw_done[send_slot] && (&slot_code_done[send_slot]);
+
+  always_comb begin
+    header_length = '0;
+    for (int k = 0; k < LANES; k++) begin
+      header_length[k] = ready_length[k];
+    end
+  end
+
+  // Register the packet's sizes and header a cycle before its push, which keeps their sums out
+  // of the word path. The slot does not change while it waits or is pushed, and the cycle after
+  // a packet ends loads the next slot with prepared low.
+  logic [LANES-1:0][7:0] send_length;
+  logic [8:0]            send_raw_length;
+  logic [9:0]            send_code_total;
+  logic [4:0]            send_words;
+  logic [4:0]            send_chunks;
+  logic [2:0]            send_partials;
+  logic [63:0]           header;
+  logic                  prepared;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_length <= '0;
+      send_raw_length <= '0;
+      send_code_total <= '0;
+      send_words <= '0;
+      send_chunks <= '0;
+      send_partials <= '0;
+      header <= '0;
+      prepared <= 1'b0;
+    end else begin
+      send_length <= ready_length;
+      send_raw_length <= slot_raw_length[send_slot];
+      send_code_total <= slot_code_total[send_slot];
+      send_words <= slot_words[send_slot];
+      send_chunks <= slot_chunks[send_slot];
+      send_partials <= slot_partials[send_slot];
+      header <= {part_id, slot_azimuth[send_slot], slot_temporal[send_slot], slot_words[send_slot],
+                 header_length[0], header_length[1], header_length[2], header_length[3], 14'd0};
+      prepared <= send_ready && !packet_done && !restart;
+    end
+  end
 
   // Chunk sources of each slot: the lane codes in 64-bit pieces, then the raw words
   logic [SLOTS-1:0][SOURCES-1:0][63:0] sources;
@@ -276,45 +310,32 @@ module packer (
   logic [QUEUE_BITS-1:0]        queue_count;
   logic [2:0]                   queue_packets;
 
-  // Select the chunk of this step
-  logic [1:0]           top_chunk;
-  logic [6:0]           top_size;
-  logic [2:0]           raw_words_used;
-  logic [4:0]           source;
-  logic [63:0]          chunk;
-  logic [6:0]           chunk_size;
+  // Steps of the push
+  // The chunk that a step takes is selected by registers that are set together with the step,
+  // one-hot over the slot sources, so that no decoding lies between the step and the word.
+  logic [2:0]                       raw_words_used;
+  logic [SLOTS-1:0][SOURCES-1:0]    step_select;
+  logic                             step_header;
+  logic [6:0]                       step_joined;
+  logic                             step_partial;
+  logic [63:0]                      chunk;
 
-  assign top_chunk = 2'((send_length[push_lane] - 8'd1) >> 6);
-  assign top_size = {1'b0, send_length[push_lane][5:0] - 6'd1} + 7'd1;
   assign raw_words_used = 3'((send_raw_length + 9'd63) >> 6);
-  assign source = (push_state == PUSH_RAW) ? 5'(LANES * CHUNKS) + {2'd0, push_word}
-                                           : 5'(push_lane) * 5'(CHUNKS) + {3'd0, push_chunk};
 
   always_comb begin
-    chunk = sources[send_slot][source];
-    chunk_size = 7'd64;
-    case (push_state)
-      PUSH_IDLE: begin
-        chunk = header;
-      end
-      PUSH_CODE: begin
-        if (push_chunk == top_chunk) begin
-          chunk_size = top_size;
+    chunk = step_header ? header : 64'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        if (step_select[s][i]) begin
+          chunk = chunk | sources[s][i];
         end
       end
-      PUSH_FLUSH: begin
-        chunk = '0;
-        chunk_size = 7'd0;
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
   // Join the chunk to the held bits
   // The chunk, right-aligned, is rotated so that its part for the held word lies below the held
   // bits and the rest at the top of the next word.
-  logic [6:0]   joined_count;
   logic [63:0]  chunk_rotated;
   logic [63:0]  hold_mask;
   logic [63:0]  joined_high;
@@ -325,22 +346,29 @@ module packer (
   logic [63:0]  emit_word;
   logic         emit_last;
 
-  assign joined_count = 7'(hold_count) + chunk_size;
-  assign chunk_rotated = 64'({chunk, chunk} >> joined_count[5:0]);
+  assign chunk_rotated = 64'({chunk, chunk} >> step_joined[5:0]);
   assign hold_mask = {64{1'b1}} >> hold_count;
   assign joined_high = hold | (chunk_rotated & hold_mask);
   assign joined_low = chunk_rotated & ~hold_mask;
-  assign full = push_state == PUSH_FLUSH || joined_count[6];
+  assign full = push_state == PUSH_FLUSH || step_joined[6];
 
   // A step that gives a word needs room in the queue
-  assign push = (push_state != PUSH_IDLE || send_ready) && (!full || queue_count != QUEUE_BITS'(QUEUE_DEPTH));
+  assign push = (push_state != PUSH_IDLE || prepared) && (!full || queue_count != QUEUE_BITS'(QUEUE_DEPTH));
   assign emit = push && full;
   assign emit_word = (push_state == PUSH_FLUSH) ? hold : joined_high;
   assign emit_last = emit && (packet_emitted + 5'd1 == packet_words) && push_state != PUSH_IDLE;
 
-  // Step to the next chunk
-  logic [4:0]  emitted_after;
-  logic        final_chunk;
+  // Find the step after this one
+  logic [4:0]               emitted_after;
+  logic                     final_chunk;
+  push_state_t              state_next;
+  logic [$clog2(LANES)-1:0] lane_next;
+  logic [1:0]               chunk_next;
+  logic [2:0]               word_next;
+  logic                     slot_next;
+  logic [5:0]               hold_count_next;
+  logic [1:0]               lane_top;
+  logic [6:0]               lane_top_size;
 
   assign emitted_after = packet_emitted + 5'(emit);
 
@@ -356,6 +384,79 @@ module packer (
 
   assign packet_done = push && ((final_chunk && emitted_after == packet_words) || push_state == PUSH_FLUSH);
 
+  always_comb begin
+    state_next = push_state;
+    lane_next = push_lane;
+    chunk_next = push_chunk;
+    word_next = push_word;
+    case (push_state)
+      PUSH_IDLE: begin
+        state_next = PUSH_CODE;
+        lane_next = '0;
+        chunk_next = 2'((send_length[0] - 8'd1) >> 6);
+      end
+      PUSH_CODE: begin
+        if (push_chunk != 2'd0) begin
+          chunk_next = push_chunk - 2'd1;
+        end else if (push_lane != $clog2(LANES)'(LANES - 1)) begin
+          lane_next = push_lane + 1'b1;
+          chunk_next = 2'((send_length[push_lane + 1'b1] - 8'd1) >> 6);
+        end else if (!final_chunk) begin
+          state_next = PUSH_RAW;
+          word_next = '0;
+        end else begin
+          state_next = (emitted_after == packet_words) ? PUSH_IDLE : PUSH_FLUSH;
+        end
+      end
+      PUSH_RAW: begin
+        word_next = push_word + 3'd1;
+        if (final_chunk) begin
+          state_next = (emitted_after == packet_words) ? PUSH_IDLE : PUSH_FLUSH;
+        end
+      end
+      default: begin
+        state_next = PUSH_IDLE;
+      end
+    endcase
+  end
+
+  assign slot_next = packet_done ? !send_slot : send_slot;
+  assign hold_count_next = packet_done ? 6'd0 : step_joined[5:0];
+
+  // Size and source of the next step
+  assign lane_top = 2'((send_length[lane_next] - 8'd1) >> 6);
+  assign lane_top_size = {1'b0, send_length[lane_next][5:0] - 6'd1} + 7'd1;
+
+  logic [SLOTS-1:0][SOURCES-1:0] select_next;
+  logic                          header_next;
+  logic [6:0]                    size_next;
+  logic                          partial_next;
+
+  always_comb begin
+    select_next = '0;
+    header_next = 1'b0;
+    size_next = 7'd64;
+    partial_next = 1'b0;
+    case (state_next)
+      PUSH_IDLE: begin
+        header_next = 1'b1;
+      end
+      PUSH_CODE: begin
+        select_next[slot_next][32'(lane_next) * CHUNKS + 32'(chunk_next)] = 1'b1;
+        if (chunk_next == lane_top) begin
+          size_next = lane_top_size;
+          partial_next = lane_top_size != 7'd64;
+        end
+      end
+      PUSH_RAW: begin
+        select_next[slot_next][LANES * CHUNKS + 32'(word_next)] = 1'b1;
+      end
+      default: begin
+        size_next = 7'd0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_state <= PUSH_IDLE;
@@ -369,6 +470,10 @@ module packer (
       hold <= '0;
       hold_count <= '0;
       send_slot <= '0;
+      step_select <= '0;
+      step_header <= 1'b1;
+      step_joined <= 7'd64;
+      step_partial <= 1'b0;
     end else if (restart) begin
       push_state <= PUSH_IDLE;
       pushes_left <= '0;
@@ -376,51 +481,32 @@ module packer (
       hold <= '0;
       hold_count <= '0;
       send_slot <= '0;
+      step_select <= '0;
+      step_header <= 1'b1;
+      step_joined <= 7'd64;
+      step_partial <= 1'b0;
     end else if (push) begin
-      hold <= full ? joined_low : joined_high;
-      hold_count <= joined_count[5:0];
+      hold <= packet_done ? 64'd0 : full ? joined_low : joined_high;
+      hold_count <= hold_count_next;
       packet_emitted <= emitted_after;
       pushes_left <= pushes_left - 5'd1;
-      case (push_state)
-        PUSH_IDLE: begin
-          push_state <= PUSH_CODE;
-          push_lane <= '0;
-          push_chunk <= 2'((send_length[0] - 8'd1) >> 6);
-          packet_words <= send_words;
-          packet_emitted <= 5'd1;
-          pushes_left <= send_chunks + send_words - 5'd1 - 5'(send_code_total >> 6);
-          partials_left <= send_partials;
-        end
-        PUSH_CODE: begin
-          if (push_chunk == top_chunk && top_size != 7'd64) begin
-            partials_left <= partials_left - 3'd1;
-          end
-          if (push_chunk != 2'd0) begin
-            push_chunk <= push_chunk - 2'd1;
-          end else if (push_lane != $clog2(LANES)'(LANES - 1)) begin
-            push_lane <= push_lane + 1'b1;
-            push_chunk <= 2'((send_length[push_lane + 1'b1] - 8'd1) >> 6);
-          end else if (!final_chunk) begin
-            push_state <= PUSH_RAW;
-            push_word <= '0;
-          end else begin
-            push_state <= (emitted_after == packet_words) ? PUSH_IDLE : PUSH_FLUSH;
-          end
-        end
-        PUSH_RAW: begin
-          push_word <= push_word + 3'd1;
-          if (final_chunk) begin
-            push_state <= (emitted_after == packet_words) ? PUSH_IDLE : PUSH_FLUSH;
-          end
-        end
-        default: begin
-          push_state <= PUSH_IDLE;
-        end
-      endcase
-      if (packet_done) begin
-        hold <= '0;
-        hold_count <= '0;
-        send_slot <= !send_slot;
+      push_state <= state_next;
+      push_lane <= lane_next;
+      push_chunk <= chunk_next;
+      push_word <= word_next;
+      send_slot <= slot_next;
+      step_select <= select_next;
+      step_header <= header_next;
+      step_joined <= {1'b0, hold_count_next} + size_next;
+      step_partial <= partial_next;
+      if (step_partial) begin
+        partials_left <= partials_left - 3'd1;
+      end
+      if (push_state == PUSH_IDLE) begin
+        packet_words <= send_words;
+        packet_emitted <= 5'd1;
+        pushes_left <= send_chunks + send_words - 5'd1 - 5'(send_code_total >> 6);
+        partials_left <= send_partials;
       end
     end
   end

@@ -86,6 +86,12 @@ module pixel_input (
   logic         enable_q;
   logic [12:0]  position;
 
+  logic         request_taken;
+  logic         unanswered_start;
+  logic [1:0]   answers_owed;
+  logic [1:0]   answers_owed_next;
+  logic [1:0]   answers_stale;
+
   // Port registers, loaded only in a cycle that offers ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,7 +221,7 @@ module pixel_input (
 
   // Reference position 8a + s of the requested column
   assign position        = {mot_req_azimuth, 3'd0} + {{6{shift_q[6]}}, shift_q};
-  assign answer_valid    = answer_q && !restart;
+  assign answer_valid    = answer_q && !restart && answers_stale == 2'd0;
   assign answer_index    = position[12:3];
   assign answer_temporal = enable_q && !temporal_off && column_count == TEMPORAL_START;
 
@@ -243,9 +249,32 @@ module pixel_input (
     end
   end
 
+  // Let a column of revolution 0 start before its answer, which it cannot use, so that beats
+  // flow from the first cycles after a reset; the answer still on its way is then dropped.
+  assign request_taken     = mot_req_valid && mot_req_ready;
+  assign unanswered_start  = start && !next_valid && !answer_valid;
+  assign answers_owed_next = answers_owed + 2'(request_taken) - 2'(answer_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answers_owed  <= 2'd0;
+      answers_stale <= 2'd0;
+    end else if (restart) begin
+      answers_owed  <= 2'd0;
+      answers_stale <= 2'd0;
+    end else begin
+      answers_owed <= answers_owed_next;
+      if (unanswered_start) begin
+        answers_stale <= answers_owed_next;
+      end else if (answer_q && answers_stale != 2'd0) begin
+        answers_stale <= answers_stale - 2'd1;
+      end
+    end
+  end
+
   // Pace the beats and gate each column start, taking an answer in the cycle it arrives
-  assign gate_valid    = next_valid || answer_valid;
-  assign gate_temporal = answer_valid ? answer_temporal : next_temporal;
+  assign gate_valid    = next_valid || answer_valid || !next_word;
+  assign gate_temporal = answer_valid ? answer_temporal : next_valid && next_temporal;
   assign column_gate   = gate_valid && (!gate_temporal || bank_ready) && column_credit && !hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,13 +316,15 @@ module pixel_input (
   end
 
   // Beat and column outputs; a first beat shows its own column at once
+  // The azimuth 0 flag is taken from registers alone and holds for a taken beat, since a beat
+  // 0 with pixK_first high always starts azimuth 0.
   assign beat_valid          = transfer && !drop;
   assign beat_index          = beat_count;
   assign beat_data           = data_q;
   assign beat_above          = (beat_count == 2'd3) ? column_beat[2][63:48] : (beat_count == 2'd2) ? column_beat[1][63:48] : column_beat[0][63:48];
   assign column_start        = start;
   assign column_azimuth      = start ? start_azimuth : azimuth_q;
-  assign column_azimuth_zero = column_azimuth == 10'd0;
+  assign column_azimuth_zero = (beat_count == 2'd0) ? (first_q || next_azimuth == 10'd0) : (azimuth_q == 10'd0);
   assign column_temporal     = temporal_q && !resync;
   assign column_pixels       = {data_q, column_beat[2], column_beat[1], column_beat[0]};
   assign in_column           = beat_count != 2'd0;

@@ -14,7 +14,7 @@ module predictor (
   input  logic [15:0]                        column_offset,
   input  logic [3:0][63:0]                   first_word,
   input  logic [3:0][63:0]                   second_word,
-  output logic [3:0]                         left_channel,
+  output logic [15:0]                        left_select,
   input  logic [15:0]                        left,
   output logic                               column_done,
   output logic [lfc_pkg::LANES-1:0]          bin_valid,
@@ -52,36 +52,52 @@ module predictor (
 
   logic [LAST_PIXEL:1] beat_age;
   logic [1:0]          held_index;
+  logic                held_azimuth_zero;
+  logic [LAST_PIXEL:1] age_next;
+  logic                aged_next;
+  logic [1:0]          number_next;
+  logic [1:0]          index_next;
+  logic [3:0]          channel_next;
+  logic                aged;
+  logic [3:0]          pixel_select;
+  logic [15:0]         channel_select;
+  logic                azimuth_zero;
   logic                pixel_valid;
-  logic [1:0]          pixel_number;
-  logic [1:0]          beat_number;
   logic [3:0]          channel;
   logic [15:0]         value;
   logic [15:0]         above;
   logic [15:0]         above_term;
   logic [15:0]         left_term;
+  logic [15:0]         near_above;
+  logic [15:0]         near_left;
+  logic [16:0]         twice_value;
   logic [16:0]         spatial_sum;
-  logic [15:0]         spatial;
+  logic [16:0]         spatial_carry;
 
   logic                r1_valid;
   logic [3:0]          r1_channel;
   logic                r1_temporal;
   logic                r1_azimuth_zero;
   logic [15:0]         r1_value;
-  logic [15:0]         r1_spatial_residual;
+  logic [15:0]         r1_spatial_sum;
+  logic [15:0]         r1_spatial_carry;
+  logic                r1_spatial_round;
+  logic [15:0]         spatial_residual;
   logic [15:0]         r1_offset;
-  logic [15:0]         r1_value_less_offset;
+  logic [15:0]         r1_select;
   logic [2:0]          r1_fraction;
   logic [15:0]         first_range;
   logic [15:0]         second_range;
-  logic [3:0]          first_weight;
+  logic [15:0]         fraction_term0;
+  logic [15:0]         fraction_term1;
+  logic [15:0]         fraction_term2;
   logic [18:0]         interpolated;
 
   logic                r2_valid;
   logic [3:0]          r2_channel;
   logic                r2_temporal;
   logic                r2_azimuth_zero;
-  logic [15:0]         r2_spatial_residual;
+  logic                r2_spatial_negative;
   logic [15:0]         r2_spatial_magnitude;
   logic [15:0]         r2_value;
   logic [15:0]         r2_value_less_offset;
@@ -132,44 +148,95 @@ module predictor (
   // Pixel sequence of the beat in progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_age   <= '0;
-      held_index <= 2'd0;
+      beat_age          <= '0;
+      held_index        <= 2'd0;
+      held_azimuth_zero <= 1'b0;
     end else if (restart) begin
-      beat_age   <= '0;
-      held_index <= 2'd0;
+      beat_age          <= '0;
+      held_index        <= 2'd0;
+      held_azimuth_zero <= 1'b0;
     end else begin
       beat_age <= {beat_age[LAST_PIXEL-1:1], beat_valid};
       if (beat_valid) begin
-        held_index <= beat_index;
+        held_index        <= beat_index;
+        held_azimuth_zero <= column_azimuth_zero;
       end
     end
   end
 
+  // Number the pixel of the next cycle and register it with one-hot selects, so that the
+  // pixel and neighbour multiplexers hang on registers. A pixel after the first of its beat
+  // comes from beat_age, a first pixel with beat_valid, and the two never meet.
   always_comb begin
-    pixel_valid  = beat_valid;
-    pixel_number = 2'd0;
+    age_next    = {beat_age[LAST_PIXEL-1:1], beat_valid};
+    aged_next   = 1'b0;
+    number_next = 2'd0;
     for (int k = 1; k < 4; k++) begin
-      if (beat_age[pixel_offset(k)]) begin
-        pixel_valid  = 1'b1;
-        pixel_number = 2'(k);
+      if (age_next[pixel_offset(k)]) begin
+        aged_next   = 1'b1;
+        number_next = 2'(k);
       end
     end
   end
 
-  assign beat_number  = beat_valid ? beat_index : held_index;
-  assign channel      = {beat_number, pixel_number};
-  assign left_channel = channel;
-  assign column_done  = pixel_valid && channel == 4'd15;
+  assign index_next   = beat_valid ? beat_index : held_index;
+  assign channel_next = aged_next ? {index_next, number_next} : {beat_index, 2'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged           <= 1'b0;
+      channel        <= 4'd0;
+      pixel_select   <= 4'd1;
+      channel_select <= 16'd1;
+    end else begin
+      aged           <= aged_next && !restart;
+      channel        <= channel_next;
+      pixel_select   <= 4'd1 << channel_next[1:0];
+      channel_select <= 16'd1 << channel_next;
+    end
+  end
+
+  assign pixel_valid  = beat_valid || aged;
+  assign azimuth_zero = aged ? held_azimuth_zero : column_azimuth_zero;
+  assign left_select  = channel_select;
+
+  // Mark the cycle of pixel 15 from a register, since it moves the whole write-back buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_done <= 1'b0;
+    end else begin
+      column_done <= beat_age[LAST_PIXEL - 1] && held_index == 2'd3 && !restart;
+    end
+  end
 
   // Select the pixel and its neighbours
-  assign value      = beat_data[16 * pixel_number +: 16];
-  assign above      = (pixel_number == 2'd0) ? beat_above : beat_data[16 * 32'(pixel_number - 2'd1) +: 16];
-  assign above_term = (channel != 4'd0) ? above : 16'd0;
-  assign left_term  = column_azimuth_zero ? 16'd0 : left;
+  always_comb begin
+    value = 16'd0;
+    above = pixel_select[0] ? beat_above : 16'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (pixel_select[k]) begin
+        value = value | beat_data[16 * k +: 16];
+      end
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (pixel_select[k]) begin
+        above = above | beat_data[16 * (k - 1) +: 16];
+      end
+    end
+  end
 
-  // Spatial prediction and residual
-  assign spatial_sum = {1'b0, above_term} + {1'b0, left_term};
-  assign spatial     = (channel != 4'd0 && !column_azimuth_zero) ? spatial_sum[16:1] : spatial_sum[15:0];
+  assign above_term = channel_select[0] ? 16'd0 : above;
+  assign left_term  = azimuth_zero ? 16'd0 : left;
+
+  // Spatial residual x - ((above + left) >> 1), kept in carry-save form until stage 1
+  // A missing neighbour is replaced by the other one, so the one formula covers every case.
+  // With n0 and n1 the two neighbours, 2x - n0 - n1 is summed without carries, and the
+  // residual is half of it plus the rounding bit n0[0] ^ n1[0].
+  assign near_above    = channel_select[0] ? left_term : above;
+  assign near_left     = azimuth_zero ? above_term : left;
+  assign twice_value   = {value, 1'b0};
+  assign spatial_sum   = twice_value ^ {1'b1, ~near_above} ^ {1'b1, ~near_left};
+  assign spatial_carry = (twice_value & {1'b1, ~near_above}) | (twice_value & {1'b1, ~near_left}) | ({1'b1, ~near_above} & {1'b1, ~near_left});
 
   // Stage 1
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,28 +246,49 @@ module predictor (
       r1_temporal          <= 1'b0;
       r1_azimuth_zero      <= 1'b0;
       r1_value             <= 16'd0;
-      r1_spatial_residual  <= 16'd0;
+      r1_spatial_sum       <= 16'd0;
+      r1_spatial_carry     <= 16'd0;
+      r1_spatial_round     <= 1'b0;
       r1_offset            <= 16'd0;
-      r1_value_less_offset <= 16'd0;
+      r1_select            <= 16'd0;
       r1_fraction          <= 3'd0;
     end else begin
       r1_valid             <= pixel_valid && !restart;
       r1_channel           <= channel;
       r1_temporal          <= column_temporal;
-      r1_azimuth_zero      <= column_azimuth_zero;
+      r1_azimuth_zero      <= azimuth_zero;
       r1_value             <= value;
-      r1_spatial_residual  <= value - spatial;
+      r1_spatial_sum       <= spatial_sum[16:1];
+      r1_spatial_carry     <= spatial_carry[15:0];
+      r1_spatial_round     <= near_above[0] ^ near_left[0];
       r1_offset            <= column_offset;
-      r1_value_less_offset <= value - column_offset;
+      r1_select            <= {15'd0, column_temporal} << channel;
       r1_fraction          <= column_fraction;
     end
   end
 
-  // Zero unused read data before the interpolation, since the banks hold no valid data until the history is built
-  assign first_range  = first_word[r1_channel[3:2]][16 * r1_channel[1:0] +: 16] & {16{r1_temporal}};
-  assign second_range = second_word[r1_channel[3:2]][16 * r1_channel[1:0] +: 16] & {16{r1_temporal}};
-  assign first_weight = 4'd8 - {1'b0, r1_fraction};
-  assign interpolated = {15'd0, first_weight} * {3'd0, first_range} + {16'd0, r1_fraction} * {3'd0, second_range};
+  // Resolve the spatial residual
+  assign spatial_residual = r1_spatial_sum + r1_spatial_carry + (r1_spatial_round ? 16'd2 : 16'd1);
+
+  // Select the pixel's two stored ranges one-hot, with no select at all while the temporal
+  // predictor is off, since the banks hold no valid data until the history is built
+  always_comb begin
+    first_range  = 16'd0;
+    second_range = 16'd0;
+    for (int c = 0; c < 16; c++) begin
+      if (r1_select[c]) begin
+        first_range  = first_range | first_word[c / 4][16 * (c % 4) +: 16];
+        second_range = second_range | second_word[c / 4][16 * (c % 4) +: 16];
+      end
+    end
+  end
+
+  // Interpolate as P0 plus 2^b times P1 or P0 for each fraction bit b, which equals
+  // (8 - f) * P0 + f * P1 and needs only a four-term sum
+  assign fraction_term0 = r1_fraction[0] ? second_range : first_range;
+  assign fraction_term1 = r1_fraction[1] ? second_range : first_range;
+  assign fraction_term2 = r1_fraction[2] ? second_range : first_range;
+  assign interpolated   = {3'd0, first_range} + {3'd0, fraction_term0} + {2'd0, fraction_term1, 1'b0} + {1'b0, fraction_term2, 2'b0};
 
   // Stage 2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,7 +297,7 @@ module predictor (
       r2_channel           <= 4'd0;
       r2_temporal          <= 1'b0;
       r2_azimuth_zero      <= 1'b0;
-      r2_spatial_residual  <= 16'd0;
+      r2_spatial_negative  <= 1'b0;
       r2_spatial_magnitude <= 16'd0;
       r2_value             <= 16'd0;
       r2_value_less_offset <= 16'd0;
@@ -220,10 +308,10 @@ module predictor (
       r2_channel           <= r1_channel;
       r2_temporal          <= r1_temporal;
       r2_azimuth_zero      <= r1_azimuth_zero;
-      r2_spatial_residual  <= r1_spatial_residual;
-      r2_spatial_magnitude <= magnitude_of(r1_spatial_residual);
+      r2_spatial_negative  <= spatial_residual[15];
+      r2_spatial_magnitude <= magnitude_of(spatial_residual);
       r2_value             <= r1_value;
-      r2_value_less_offset <= r1_value_less_offset;
+      r2_value_less_offset <= r1_value - r1_offset;
       r2_offset            <= r1_offset;
       r2_interpolated      <= interpolated[18:3];
     end
@@ -269,7 +357,7 @@ module predictor (
       r3_temporal        <= r2_temporal;
       r3_azimuth_zero    <= r2_azimuth_zero;
       r3_choice          <= choice;
-      r3_sign            <= choice ? temporal_residual[15] : r2_spatial_residual[15];
+      r3_sign            <= choice ? temporal_residual[15] : r2_spatial_negative;
       r3_magnitude       <= choice ? temporal_magnitude : r2_spatial_magnitude;
       r3_history_nonzero <= history_nonzero;
       r3_history_large   <= history_large;

@@ -29,7 +29,10 @@ module ring_node #(
   localparam logic [7:0] ADDRESS_COS_VALID = 8'h05;
 
   logic        ring_core_rst_n;
+  logic        frame_skip;
+  logic        byte_valid;
   logic [2:0]  frame_position;
+  logic [2:0]  frame_node;
   logic        frame_match;
   logic        frame_write;
   logic [7:0]  frame_address;
@@ -38,6 +41,7 @@ module ring_node #(
   logic        frame_ring_writable;
   logic        frame_core_writable;
   logic        frame_error;
+  logic        frame_accept;
   logic        frame_commit;
   logic        command_pending;
   logic [15:0] id_value;
@@ -56,11 +60,23 @@ module ring_node #(
     .rst_n_out (ring_core_rst_n)
   );
 
+  // Ignore a frame already under way when the ring reset ends, up to its gap, so that no part of
+  // it is passed on
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      frame_skip <= 1'b1;
+    end else if (!in_valid) begin
+      frame_skip <= 1'b0;
+    end
+  end
+
+  assign byte_valid = in_valid && !frame_skip;
+
   // Count the bytes of a frame
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       frame_position <= 3'd0;
-    end else if (!in_valid) begin
+    end else if (!byte_valid) begin
       frame_position <= 3'd0;
     end else if (frame_position != 3'd5) begin
       frame_position <= frame_position + 3'd1;
@@ -68,16 +84,18 @@ module ring_node #(
   end
 
   // Keep the header and write data
+  // Capture on the byte position alone, so that the ring inputs pass one mux before their flops.
+  // A byte taken in a gap is replaced by the next frame before it is used.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      frame_match   <= 1'b0;
+      frame_node    <= 3'd0;
       frame_write   <= 1'b0;
       frame_address <= 8'd0;
       write_data    <= 16'd0;
-    end else if (in_valid) begin
+    end else begin
       case (frame_position)
         3'd0: begin
-          frame_match <= (in_data[6:4] == node_id);
+          frame_node  <= in_data[6:4];
           frame_write <= in_data[7];
         end
         3'd1: begin
@@ -94,6 +112,8 @@ module ring_node #(
       endcase
     end
   end
+
+  assign frame_match = (frame_node == node_id);
 
   // Decode the address
   assign frame_readable      = (frame_address == ADDRESS_ID) || (frame_address == ADDRESS_CTRL) || (frame_address == ADDRESS_STATUS);
@@ -113,7 +133,16 @@ module ring_node #(
     end
   end
 
-  assign frame_commit = in_valid && (frame_position == 3'd4) && frame_match && frame_write && !frame_error;
+  // Commit a write in the cycle after its status byte
+  assign frame_accept = (frame_position == 3'd4) && frame_match && frame_write && !frame_error;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      frame_commit <= 1'b0;
+    end else begin
+      frame_commit <= byte_valid && frame_accept;
+    end
+  end
 
   // Read data
   assign id_value   = TOP ? 16'h4C46 : {13'h0A00, node_id};
@@ -148,10 +177,8 @@ module ring_node #(
       out_valid <= 1'b0;
       out_data  <= 8'd0;
     end else begin
-      out_valid <= in_valid;
-      if (in_valid) begin
-        out_data <= out_byte;
-      end
+      out_valid <= byte_valid;
+      out_data  <= out_byte;
     end
   end
 

@@ -18,11 +18,14 @@ module scan_clock_control (
   logic       capture_window;
   logic [3:0] gate_enable;
 
-  // Keep this reset out of the test mode bypass so that scan_phase is known from a reset in every mode
+  // Every flop here runs on the ungated clk in every mode and is left out of the scan chains,
+  // because these flops make the shift phases and the capture pulses.
+
+  // Counter reset, direct in test mode so that phase 0 follows the first edge after rst_n rises
   lfc_reset_sync u_counter_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_n_out (counter_rst_n)
   );
 

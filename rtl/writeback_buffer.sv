@@ -5,7 +5,7 @@ module writeback_buffer (
   input  logic             rst_n,
   input  logic             shift,
   input  logic [255:0]     column_pixels,
-  input  logic [3:0]       left_channel,
+  input  logic [15:0]      left_select,
   output logic [15:0]      left,
   output logic [3:0][63:0] write_data
 );
@@ -28,8 +28,15 @@ module writeback_buffer (
     end
   end
 
-  // Left neighbour of the pixel in the predictor's first stage
-  assign left = previous[0][16 * left_channel +: 16];
+  // Left neighbour of the pixel in the predictor's first stage, selected one-hot
+  always_comb begin
+    left = 16'd0;
+    for (int c = 0; c < 16; c++) begin
+      if (left_select[c]) begin
+        left = left | previous[0][16 * c +: 16];
+      end
+    end
+  end
 
   // Column a is written to bank j during beat j of column a + 4
   assign write_data = previous[3];
