@@ -494,10 +494,13 @@ cycle later. Between the request and the start of the test, both read 0. Capture
 Memory BIST
 ===========
 
-A request closes every ``pixK_ready`` and waits until the block is idle: each partition has
-finished its column in progress and sent its packet, and the output buffer is empty, so the
-stream must drain through ``coded_ready``. BIST then tests all 19 SRAMs at core speed. The
-test is March C- with solid data backgrounds:
+A request closes every ``pixK_ready`` and ``motion_ready`` and waits until the block is idle.
+Each partition finishes its column in progress, the merger sends the packets that the fixed
+order still allows, and the output buffer drains through ``coded_ready``. The partitions need
+not be at the same azimuth when the request comes, and the packets of an azimuth that not
+every partition has finished can never leave in the fixed order, so they are dropped whole.
+The stream therefore ends on a complete azimuth. BIST then tests all 19 SRAMs at core speed.
+The test is March C- with solid data backgrounds:
 
   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
@@ -510,7 +513,8 @@ are tested through their write port and read port. A run takes about 11,000 core
 At the end of a run, ``done`` is set, each failing SRAM's fail bit is set, ``cos_valid`` is
 cleared, the output buffer is empty, and every partition starts again as after a core reset:
 it waits for ``pixK_first``, its history is invalid and the motion word count restarts.
-Ring registers keep their values.
+``motion_ready`` rises again, so a word that was on offer during the run is taken as the first
+word after it and applies to revolution 1. Ring registers keep their values.
 
 Resets
 ======
@@ -586,7 +590,8 @@ Where requests meet
    * - packets of the four partitions
      - fixed order 0, 1, 2, 3, never by arrival
    * - BIST request against traffic
-     - input stops, the columns in progress finish and drain; BIST starts when idle
+     - input and motion words stop, the columns in progress finish and drain, packets of an
+       unfinished azimuth are dropped whole; BIST starts when idle
    * - ``MBIST_START`` during a run
      - ignored
    * - ``MBIST_START`` and a core reset

@@ -120,7 +120,7 @@ Packer
 
 The packer keeps one column's lane codes and raw bits while the next column is coded, so its
 buffers are doubled. It sends the header, then streams the lane codes and raw bits in order
-through a 64-bit word aligner, one word a cycle when ``code_ready`` is high.
+through a 64-bit word aligner, one word a cycle while the merger grants them.
 
 Partition interface
 -------------------
@@ -149,7 +149,10 @@ partition is a full cycle of wire.
      - pixel stream, as ``pixK_`` at the block
    * - ``code_valid``, ``code_ready``, ``code_data[63:0]``, ``code_last``
      - out, in, out, out
-     - column packets to the merger, ``code_last`` on the last word
+     - column packets to the merger, ``code_last`` on the last word. ``code_ready`` is a
+       grant: each cycle in which it is high lets one word leave two cycles later, and every
+       cycle with ``code_valid`` high is a transfer. The merger keeps four words a partition,
+       so both sides register the handshake
    * - ``mot_req_valid``, ``mot_req_ready``
      - out, in
      - motion request handshake, one request for each column
@@ -231,7 +234,7 @@ Top
    * - ``stream_merger``
      - packets of the four partitions in the fixed order into the output FIFO
    * - ``output_fifo``
-     - 512 x 64 bits in ``u_fifo_low`` and ``u_fifo_high``, a read capture register and two
+     - 512 x 64 bits in ``u_fifo_low`` and ``u_fifo_high``, a read capture register and four
        prefetch registers in front of the ``coded_`` port, ``coded_last`` from a word counter
        loaded from each header
    * - ``ring_node``
@@ -243,9 +246,12 @@ Top
    * - ``scan_clock_control``
      - the four shift phases and the capture pulses
 
-The output FIFO issues a read only when every word in flight has a place in the two prefetch
+The output FIFO issues a read only when every word in flight has a place in the prefetch
 registers, which sustains one word per cycle while ``coded_ready`` is high and never drops a
-word when it falls.
+word when it falls. The plan had two prefetch registers. The read is now decided a cycle
+ahead, so that every SRAM pin comes straight from a flop, and a decided read lands in a
+prefetch register three cycles later, so four are needed to keep the port at one word a
+cycle.
 
 Memories
 ========
