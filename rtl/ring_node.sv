@@ -33,6 +33,7 @@ module ring_node #(
   logic        byte_valid;
   logic [2:0]  frame_position;
   logic [2:0]  frame_node;
+  logic [2:0]  node_id_q;
   logic        frame_match;
   logic        frame_write;
   logic [7:0]  frame_address;
@@ -113,7 +114,17 @@ module ring_node #(
     end
   end
 
-  assign frame_match = (frame_node == node_id);
+  // Register the node number, which comes from pins tied at the top, so that the ports into
+  // the node pass no logic before a flop
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      node_id_q <= 3'd0;
+    end else begin
+      node_id_q <= node_id;
+    end
+  end
+
+  assign frame_match = (frame_node == node_id_q);
 
   // Decode the address
   assign frame_readable      = (frame_address == ADDRESS_ID) || (frame_address == ADDRESS_CTRL) || (frame_address == ADDRESS_STATUS);
@@ -145,7 +156,7 @@ module ring_node #(
   end
 
   // Read data
-  assign id_value   = TOP ? 16'h4C46 : {13'h0A00, node_id};
+  assign id_value   = TOP ? 16'h4C46 : {13'h0A00, node_id_q};
   assign words_held = {status_ring[3], status_ring[2] & !status_ring[3]};
 
   always_comb begin
