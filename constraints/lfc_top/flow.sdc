@@ -19,6 +19,10 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Limit slew on every net, since the partitions' views set no limit on their pins and the
+# links to them run for millimetres
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Pixel streams, coded stream and motion words
@@ -34,11 +38,16 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_phase[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_phase[*]}]
 
-# Scan chains, against the core clock, which is tighter than any shift phase
+# Scan chains, against the core clock, so that shift paths get hold repair
 set_input_delay {*}$core_clock -max 3.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# Drop setup on the scan ports, whose chains cross up to 12 mm of the strip and cannot make one
+# core cycle. The tester uses them only in shift, where each chain has a 38.832 ns phase, and
+# the shift mode times them there.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Test controls stay free, so that both clocks reach the ring flops and shift paths get hold repair.
 # They change only between modes, many cycles ahead of use, so the whole cycle goes to their trees.
@@ -66,6 +75,11 @@ set_output_delay {*}$jtag_clock -max 16.0 [get_ports jtag_tdo]
 set_output_delay {*}$jtag_clock -min 0.0 [get_ports jtag_tdo]
 
 # Asynchronous resets
+# Start each reset on the clock of the domain that it releases, at no delay, so that every path
+# from it has a start. The bound below takes the place of the clock check.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+set_input_delay {*}$jtag_clock 0.0 [get_ports jtag_trst_n]
 # Bound each reset from its port to one core period: they are asserted at any time and released through synchronizers
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 # Drop hold on the resets, whose release is synchronized at every register that it reaches
@@ -78,6 +92,14 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 # Drop hold between the asynchronous ring and core clocks, which the bound above replaces
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Partition ring pins
+# Drop the paths that mix ring_clk and clk through a partition's ring pins. The partition's
+# views check those pins on both clocks, because its own clock mux puts the ring flops on clk
+# in test mode, when ring_clk is held. In no mode does one of these flops see both clocks.
+set partition_ring_pins [get_pins {u_part*/ring_in_* u_part*/ring_out_*}]
+set_false_path -from [get_clocks ring_clk] -through $partition_ring_pins -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $partition_ring_pins -to [get_clocks ring_clk]
 
 # JTAG and core crossings
 # Bound JTAG to core paths to one core period, since they pass two-flop synchronizers or handshakes held stable

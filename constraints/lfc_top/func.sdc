@@ -4,6 +4,10 @@
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Cut the ring clock mux's phase input. test_mode low selects ring_clk, but the mux's Liberty
+# puts no condition on its arcs, so the timer would otherwise clock the top's ring node on clk too.
+set_disable_timing -from A1 -to X [get_cells u_ring_clock_mux.u_mux]
+
 # Core clock
 create_clock -name clk -period 9.708 [get_ports clk]
 
@@ -38,11 +42,16 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_phase[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_phase[*]}]
 
-# Scan chains, still timed here because the partition's timing model does not see scan_en held low
+# Scan chains, still constrained here because the partition's timing model does not see scan_en held low
 set_input_delay {*}$core_clock -max 3.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# Drop setup on the scan ports, whose chains cross up to 12 mm of the strip. The tester drives
+# scan_in and strobes scan_out only in shift, where each chain is timed against its own phase,
+# and with scan_en low no scan input is selected. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Register ring
 set ring_clock [at_mean_arrival ring_clk]
@@ -59,6 +68,11 @@ set_output_delay {*}$jtag_clock -max 16.0 [get_ports jtag_tdo]
 set_output_delay {*}$jtag_clock -min 0.0 [get_ports jtag_tdo]
 
 # Asynchronous resets
+# Start each reset on the clock of the domain that it releases, at no delay, so that every path
+# from it has a start. The bound below takes the place of the clock check.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+set_input_delay {*}$jtag_clock 0.0 [get_ports jtag_trst_n]
 # Bound each reset from its port to one core period: they are asserted at any time and released through synchronizers
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 # Drop hold on the resets, whose release is synchronized at every register that it reaches
@@ -71,6 +85,14 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 # Drop hold between the asynchronous ring and core clocks, which the bound above replaces
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Partition ring pins
+# Drop the paths that mix ring_clk and clk through a partition's ring pins. The partition's
+# views check those pins on both clocks, because its own clock mux puts the ring flops on clk
+# in test mode, when ring_clk is held. In no mode does one of these flops see both clocks.
+set partition_ring_pins [get_pins {u_part*/ring_in_* u_part*/ring_out_*}]
+set_false_path -from [get_clocks ring_clk] -through $partition_ring_pins -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $partition_ring_pins -to [get_clocks ring_clk]
 
 # JTAG and core crossings
 # Bound JTAG to core paths to one core period, since they pass two-flop synchronizers or handshakes held stable

@@ -35,10 +35,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
 #
-# Outline from the first synthesis: 1.25 times the synthesized cell area at 54% of
-# the core less the four banks, about 3:1. Margins keep whole sites and rows.
-export DIE_AREA = 0 0 2846.40 948.78
-export CORE_AREA = 9.60 7.56 2836.80 941.22
+# Outline from the first synthesis at two lanes: 611,821 um2 of cells without the ABC
+# buffers, grown by 1.25, at 54% of the core less the four banks (1,055,785 um2), gives a
+# core of 2.47 mm2. At 3:1 that is 5,673 sites by 240 rows (2,723.04 by 907.20 um).
+# Margins of 20 sites and two rows hold the pins clear of the rails.
+export DIE_AREA = 0 0 2742.24 922.32
+export CORE_AREA = 9.60 7.56 2732.64 914.76
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
@@ -55,10 +57,12 @@ export BANK_HALO = 20
 export BANK_PIN_HALO = 5
 
 # Placement. Scan chains are stitched after global placement, by the flops' places.
-# Timing-driven global placement is left off, since it fails with scan flops on this kit.
+# Timing-driven global placement keeps the predictor's long paths together: without it
+# they missed by 1.95 ns after repair, with it the worst path missed by 0.10 ns.
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8

@@ -21,7 +21,7 @@ $(eval $(call flow_stage,partition,lfc_partition,floorplan,synth,floorplan,\
 $(eval $(call flow_stage,partition,lfc_partition,gplace,floorplan,place,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
   $(PARTITION_RESULTS)/3_3_place_gp.odb,\
-  $(PARTITION_LIBRARY)))
+  $(PARTITION_LIBRARY) $(PROJECT)/flow/lfc_partition/scan.tcl))
 
 $(eval $(call flow_stage,partition,lfc_partition,place,gplace,place,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
@@ -40,10 +40,59 @@ $(eval $(call flow_stage,partition,lfc_partition,final,route,final,\
   do-finish do-gds,\
   $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v))
 
-# Views, one corner a session: with several corners loaded every view gets the slow clock-to-output
-$(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,view-$(corner),final,generate_abstract,\
-  do-generate_abstract CORNERS=$(corner),\
-  $(PARTITION_RESULTS)/lfc_partition_$(corner).lib $(PARTITION_RESULTS)/lfc_partition.lef)))
+# Views of the placed partition for the top: an abstract and a timing model per corner,
+# each corner written in an OpenROAD session of its own
+PARTITION_VIEWS_DIR = $(BUILD)/lfc_partition/views
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,view-$(corner),place,place,\
+  run RUN_SCRIPT=$(PROJECT)/flow/lfc_partition/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
+    VIEW_SOURCE=3_place VIEW_SDC=$(PROJECT)/constraints/lfc_partition/views.sdc VIEWS_DIR=$(PARTITION_VIEWS_DIR),\
+  $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner).lib $(if $(filter slow,$(corner)),$(PARTITION_VIEWS_DIR)/lfc_partition.lef),\
+  $(PROJECT)/flow/lfc_partition/views.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
 
 .PHONY: partition-views
 partition-views: partition-view-slow partition-view-typ partition-view-fast
+
+# Checks of the globally placed partition, the database that CI keeps for the early sign-off.
+# Every check runs, and the target fails at the end if any of them failed.
+PARTITION_PLACED = $(BUILD)/lfc_partition/placed.odb
+PARTITION_MODES = flow func shift capture mbist
+partition_check = CHECK_DATABASE=$(PARTITION_PLACED) $(call orfs,lfc_partition) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: partition-checks
+partition-checks: partition-gplace
+	cp $(PARTITION_RESULTS)/3_3_place_gp.odb $(PARTITION_PLACED)
+	failed=""; \
+	for mode in $(PARTITION_MODES); do \
+	  CHECK_MODE=$$mode CHECK_SDC=constraints/lfc_partition/$$mode.sdc \
+	    $(call partition_check,$(PROJECT)/flow/common/check_constraints.tcl,check_$$mode) || failed="$$failed $$mode"; \
+	done; \
+	$(call partition_check,$(PROJECT)/flow/common/check_placed.tcl,check_placed) || failed="$$failed placed"; \
+	$(call partition_check,$(PROJECT)/scripts/check_floorplan.py,check_floorplan) || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "partition-checks: failed:$$failed"; exit 1; fi; \
+	echo "partition-checks: all passed"
+
+# CI: the partition through global placement, then its checks
+.PHONY: ci-flow
+ci-flow: partition-checks
+
+# Placed timing at the slow corner: failing register groups, worst paths and the bank paths
+.PHONY: partition-place-report
+partition-place-report: partition-place
+	$(call orfs,lfc_partition) run RUN_SCRIPT=$(PROJECT)/flow/lfc_partition/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_timing REPORT_SOURCE=3_place CORNERS=slow
+	cp $(call logs,lfc_partition)/report_timing.log $(call reports,lfc_partition)/3_place_timing.rpt
+
+# Pictures of the placed partition and of its routing congestion. Usable tracks per routing
+# cell of 7.2 um follow the layer adjustments in flow/common/fastroute.tcl.
+PARTITION_REPORTS = $(call reports,lfc_partition)
+PARTITION_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+.PHONY: partition-place-image
+partition-place-image: partition-place
+	$(call orfs,lfc_partition) run RUN_SCRIPT=$(PROJECT)/flow/lfc_partition/image.tcl RUN_LOG_NAME_STEM=image \
+	  IMAGE_SOURCE=3_place
+	$(PYTHON_EXE) $(PROJECT)/flow/common/layout_image.py $(PARTITION_REPORTS)/3_place.def \
+	  $(PARTITION_REPORTS)/3_place.png 1200 $(PARTITION_LEFS)
+	$(PYTHON) $(PROJECT)/flow/common/congestion_map.py $(PARTITION_REPORTS)/3_place.guide \
+	  $(PARTITION_REPORTS)/3_place_congestion.png Metal2:5.25 Metal3:8.5 Metal4:12.75 Metal5:14.45

@@ -1,15 +1,15 @@
 # Top flow settings
 
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-LEVEL_DIR := $(PROJECT)/flow/lfc_top
-COMMON_DIR := $(PROJECT)/flow/common
+export LEVEL_DIR := $(PROJECT)/flow/lfc_top
+export COMMON_DIR := $(PROJECT)/flow/common
 
 export DESIGN_NAME = lfc_top
 export DESIGN_NICKNAME = lfc_top
 export PLATFORM = ihp-sg13g2
 
-# Hardened partition: its abstract, written by the top's rules from the partition's placed database
-export PARTITION_VIEWS ?= $(PROJECT)/build/lfc_top/partition
+# Hardened partition: its abstract and timing views, one corner each
+export PARTITION_VIEWS ?= $(PROJECT)/build/lfc_partition/views
 PARTITION_LEF = $(PARTITION_VIEWS)/lfc_partition.lef
 
 # Cosine table and output buffer macros, read from the kit where they lie
@@ -26,8 +26,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 # Repair setup at the slow corner and hold at the fast one
 export CORNERS = slow fast
 
-# Synthesis: the partition and the SRAMs are black boxes, known by their Liberty alone,
-# so the partition's RTL is left out
+# Synthesis. Every module named in a Liberty view is a black box, so the partition and
+# the SRAMs are known by their views alone. The partition's RTL is left out, because its
+# bank wrapper names a macro that the top does not read.
 TOP_UNITS = lfc_pkg lfc_top scan_clock_control motion_unit stream_merger \
   output_fifo ring_node jtag_tap mbist_controller lfc_clock_gate lfc_clock_mux \
   lfc_reset_sync lfc_sync lfc_sram_1p1024x16 lfc_sram_2p512x32
@@ -35,6 +36,9 @@ export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export SDC_FILE = $(PROJECT)/constraints/lfc_top/flow.sdc
+
+# The same file under a name of its own: ORFS unsets SDC_FILE after synthesis
+export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 export ABC_AREA = 1
 
@@ -43,16 +47,19 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
 #
-# The die is derived from the partition outline in the order of the data flow, west
-# to east: a 39.84 um margin for the ring and scan pins, partitions 0 and 1 with a
-# 39.84 um channel, the top's own region of 1,200 um, partitions 2 and 3 with the
-# same channel, and the east margin. Below the partitions, 18.90 um (five rows) take
-# the pixel pins; above them, 71.82 um (19 rows) carry the links to the top region.
+# The die follows the partition outline in the order of the data flow, west to east:
+# a margin for the ring and scan pins, partitions 0 and 1 with a channel between
+# them, the top's own region, partitions 2 and 3 with the same channel, and the east
+# margin. Below the partitions, 26.46 um (seven rows) take the pixel wires with their port
+# buffers and one pair of TopMetal2 straps, which feeds those rows, since the partitions'
+# TopMetal1 obstruction leaves nothing else to reach. Above them, 90.72 um (24 rows) carry
+# the links between the partitions and the top region, about 120 signals of each partition
+# on Metal3 and Metal5, two partitions side by side next to the top region.
 PARTITION_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_LEF) 2>/dev/null)
 export PARTITION_CHANNEL = 39.84
 export TOP_REGION_WIDTH = 1200.00
-export SOUTH_CHANNEL = 18.90
-export NORTH_CHANNEL = 71.82
+export SOUTH_CHANNEL = 26.46
+export NORTH_CHANNEL = 90.72
 DIE_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{ printf "%.2f", 4 * $$1 + 4 * $(PARTITION_CHANNEL) + $(TOP_REGION_WIDTH) }')
 DIE_HEIGHT := $(shell echo $(PARTITION_SIZE) | awk '{ printf "%.2f", $$2 + $(SOUTH_CHANNEL) + $(NORTH_CHANNEL) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -62,17 +69,24 @@ export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
-export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepout.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 
-# Keep-out around the SRAMs, narrower on the pin side where the capture registers sit
+# Pin channels around the SRAMs, and the keep-out on their sides, narrower on the
+# pin side where the capture registers sit
+export SRAM_PIN_CHANNEL = 80
 export SRAM_HALO = 20
 export SRAM_PIN_HALO = 5
-export SRAM_PIN_CHANNEL = 80
 
-# Placement
+# Placement. The top's chains are stitched after global placement, one on each phase,
+# and setup is repaired once the long links are buffered.
 export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/repair.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8

@@ -1,0 +1,73 @@
+# Top stages
+
+TOP_RESULTS = $(call results,lfc_top)
+TOP_REPORTS = $(call reports,lfc_top)
+
+# The partition's placed views; point PARTITION_VIEWS elsewhere to try other views
+PARTITION_VIEWS ?= $(BUILD)/lfc_partition/views
+export PARTITION_VIEWS
+TOP_VIEWS = $(addprefix $(PARTITION_VIEWS)/,lfc_partition.lef lfc_partition_slow.lib lfc_partition_typ.lib lfc_partition_fast.lib)
+
+# What the flow reads of the constraints; the mode files are for sign-off and the timing report
+TOP_CONSTRAINTS = $(PROJECT)/constraints/lfc_top/flow.sdc /opt/signoff/sdc.tcl
+TOP_MODES = func shift capture mbist
+TOP_LIBRARY = $(PROJECT)/flow/common/placement.tcl $(PROJECT)/flow/common/scan.tcl \
+  $(PROJECT)/flow/lfc_top/setup.tcl
+
+$(eval $(call flow_stage,top,lfc_top,synth,,synth,\
+  do-yosys-canonicalize do-yosys do-1_synth,\
+  $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v,\
+  $(TOP_CONSTRAINTS) $(TOP_VIEWS)))
+
+$(eval $(call flow_stage,top,lfc_top,floorplan,synth,floorplan,\
+  do-floorplan,\
+  $(TOP_RESULTS)/2_floorplan.odb,\
+  $(TOP_LIBRARY) $(PROJECT)/flow/lfc_top/pins.tcl))
+
+# Global placement, where the top's chains are stitched
+$(eval $(call flow_stage,top,lfc_top,gplace,floorplan,place,\
+  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
+  $(TOP_RESULTS)/3_3_place_gp.odb,\
+  $(TOP_LIBRARY)))
+
+$(eval $(call flow_stage,top,lfc_top,place,gplace,place,\
+  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
+  $(TOP_RESULTS)/3_place.odb))
+
+$(eval $(call flow_stage,top,lfc_top,cts,place,cts,\
+  do-cts,\
+  $(TOP_RESULTS)/4_cts.odb,\
+  $(TOP_CONSTRAINTS)))
+
+$(eval $(call flow_stage,top,lfc_top,route,cts,grt route,\
+  do-route,\
+  $(TOP_RESULTS)/5_route.odb))
+
+$(eval $(call flow_stage,top,lfc_top,final,route,final,\
+  do-finish do-gds,\
+  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v))
+
+# Placed timing of every mode at the slow corner, and a picture of the placed strip
+TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(PARTITION_VIEWS)/lfc_partition_slow.lib
+
+.PHONY: top-place-timing top-place-image
+top-place-timing: top-place
+	for mode in $(TOP_MODES); do \
+	  TOP_MODE=$$mode TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(PROJECT)/flow/lfc_top/report_timing.tcl \
+	    > $(TOP_REPORTS)/place_timing_$$mode.rpt 2>&1; \
+	  grep '^mode ' $(TOP_REPORTS)/place_timing_$$mode.rpt; \
+	done
+
+# KLayout reads no macro from a LEF given after the kit's SRAM LEFs, so the partition's goes first
+top-place-image: top-place
+	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_RESULTS)/3_place.def \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(PROJECT)/flow/lfc_top/write_def.tcl
+	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(PARTITION_VIEWS)/lfc_partition.lef \
+	  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
