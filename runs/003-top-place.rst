@@ -4,8 +4,8 @@ Top placement with the partitions placed
 ``lfc_top`` was synthesized with ``lfc_partition`` as a black box known by its views, then
 floorplanned, scan-stitched and placed. The partition views were those of
 ``build/lfc_partition/views`` (2,742.24 by 922.32 um, written from the partition's placed
-database). The RTL was the working tree on commit ``0c86b1c``, which changed while this run was
-repeated, so the counts below are those of the last run. The commands were:
+database). The RTL changed while this run was repeated. The counts below are those of the last
+run, on the working tree of commit ``e449bc1``. The commands were:
 
 .. code-block:: sh
 
@@ -24,31 +24,31 @@ Results
    * - item
      - result
    * - top cells after synthesis, without ABC buffers
-     - 10,000 (planned 13,000), 170,867 um2, and 922 ABC buffers
+     - 10,018 (planned 13,000), 171,032 um2, and 917 ABC buffers
    * - outline
      - 12,328.32 by 1,039.50 um (11.9:1)
    * - top cells after placement, repair included
-     - 15,401 cells, 285,473 um2 (2,797 of them repeaters on the links, 65,119 um2)
+     - 15,438 cells, 285,253 um2 (2,801 of them repeaters on the links, 65,175 um2)
    * - top scan chains (phase 0 to 3)
-     - 314, 1,144, 365 and 154 flops
+     - 314, 1,144, 365 and 155 flops
    * - setup WNS at the slow corner (func, capture, mbist, shift)
-     - +0.275 ns in every mode, TNS 0
+     - +0.153 ns in every mode, TNS 0
    * - hold WNS at the slow corner, ideal clocks
-     - -0.312 ns (func), +0.230 ns (shift)
+     - -0.310 ns (func), +0.231 ns (shift)
    * - global routing overflow
      - 0, with 2.95 m of wire
 
-The ten worst setup paths of the functional mode all run from the ``coded_ready`` port into the
-output buffer's prefetch registers, 3.9 ns after the clock at the north edge::
+The worst setup paths of the functional mode start at the ``coded_ready`` and ``motion_valid``
+ports, 3.9 ns after the clock at the north edge::
 
-   clk max 0.275 Startpoint: coded_ready (input port clocked by clk) -> Endpoint: u_fifo.prefetch[132]
-   clk max 0.277 Startpoint: coded_ready (input port clocked by clk) -> Endpoint: u_fifo.prefetch[133]
-   clk max 0.279 Startpoint: coded_ready (input port clocked by clk) -> Endpoint: u_fifo.prefetch[160]
-   clk max 0.291 Startpoint: coded_ready (input port clocked by clk) -> Endpoint: u_fifo.prefetch[134]
+   clk max 0.153 Startpoint: coded_ready (input port clocked by clk) -> Endpoint: u_fifo.stored_count[9]
+   clk max 0.279 Startpoint: coded_ready (input port clocked by clk) -> Endpoint: u_fifo.stored_count[8]
+   clk max 0.294 Startpoint: motion_valid (input port clocked by clk) -> Endpoint: u_motion.slot_distance[20]
+   clk max 0.321 Startpoint: motion_valid (input port clocked by clk) -> Endpoint: u_motion.slot_distance[18]
 
 The hold misses are the SRAMs' address and data inputs, for example
-``u_mbist.cosine_bist_addr[4]`` into ``u_motion.u_cosine.u_sram`` at -0.312 ns and
-``u_merger.write_data[38]`` into ``u_fifo.u_fifo_high.u_sram`` at -0.289 ns. They are met by clocking the SRAMs early once the tree is built, as the specification
+``u_mbist.cosine_bist_addr[4]`` into ``u_motion.u_cosine.u_sram`` at -0.310 ns and
+``u_merger.write_data[52]`` into ``u_fifo.u_fifo_high.u_sram`` at -0.286 ns. They are met by clocking the SRAMs early once the tree is built, as the specification
 plans, and are not repaired at placement.
 
 .. image:: img/003-top-place.png
@@ -77,9 +77,11 @@ middle of the north edge.
 In the functional mode the top's ring node registers were clocked by ``clk`` as well as
 ``ring_clk``, because the ring clock mux's Liberty has no condition on its arcs, so
 ``func.sdc`` now cuts the mux's phase input. The partitions' views check their ring pins
-against both clocks, since the partition's own mux puts its ring flops on ``clk`` in test mode.
-Paths that mix the two clocks through those pins are false in every mode and are excluded by
-name.
+against both clocks, since the partition's own mux puts its ring flops on ``clk`` in test mode,
+so the ring ports' 20 ns budget met the 9.708 ns bound of the ring and core crossing and missed
+by 11.9 ns. Those port paths are now bounded by one ring period. False paths through the
+partitions' pins served first, but the early sign-off run reads a crossing without a bound as a
+fault and found that they match no path.
 
 The first floorplan with the real views stopped in the power grid::
 
@@ -142,20 +144,30 @@ Port buffers and repair buffers were left off the supply nets (9,924 pins), whic
      - +0.275
      - -0.312
      - 0
+   * - ring port bounds, RTL of ``e449bc1``
+     - +0.153
+     - -0.310
+     - 0
 
 Open and unchecked
 ------------------
 
 The constraint check (``flow/common/check_constraints.tcl``) passes for the flow, functional and
-BIST constraints. In shift and capture it fails on the partitions' ring pins, ``rst_n`` and one
-scan input, 48 endpoints that the views check only against ``ring_clk``, which these modes hold
-still. Views written with ``test_mode`` held high would time them.
+BIST constraints, and ``flow/common/check_placed.tcl`` passes. In shift and capture the
+constraint check fails on 44 endpoints, the partitions' ring inputs, ``rst_n`` and
+``ring_rst_n``, which the views check only against ``ring_clk``, and on the partitions'
+``ring_clk`` pins, which these modes hold still. Views written with ``test_mode`` held high would
+time them.
 
-Against the flow constraints the placement ends at -2.15 ns, on ``test_mode`` and ``scan_en``
+Against the flow constraints the placement ends at -1.86 ns, on ``scan_en`` and ``test_mode``
 from the west edge into partition 3. Both are constants in every sign-off mode.
 
 The top's chains are uneven because the units are assigned to phases whole, and the merger
 alone holds 1,144 flops on phase 1. The share of scan flops on each shift edge was not counted.
 
-Not run: clock tree synthesis, detailed routing, IR drop, ``signoff run --early`` (the top has
-no sign-off configuration yet), and the placed checks at the fast corner.
+``signoff run signoff/lfc_top.toml --early build/lfc_top/placed.odb`` passes every check it
+judges (lock, constrained, sdc, exceptions) with ``SIGNOFF PARTIAL``. It notes that the three
+resets are timed by ``set_max_delay`` alone, with no port budget.
+
+Not run: clock tree synthesis, detailed routing, IR drop and the placed timing at the fast
+corner.

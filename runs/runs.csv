@@ -1,6 +1,7 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 001,2026-12-22,lfc_partition,synth,,,,,,611821,b9fd0f3,LANES=2 kept: 39478 cells without ABC buffers against 43313 at LANES=4; area without buffers at LANES=2
 002,2026-12-22,lfc_partition,gplace,,,,,,746598,8cfc10d,make ci-flow in 4 min 16 s at 4 threads; every check passes and each failed once on a damaged copy; cell area after global placement (52.8%)
-003,2026-12-22,lfc_top,place,0.275,0.000,-0.312,0,,285473,0c86b1c,slow corner with ideal clocks on the partition views from their placed database; overflow from global routing outside the flow; top cells only in the area
+003,2026-12-22,lfc_top,place,0.153,0.000,-0.310,0,,285253,e449bc1,slow corner with ideal clocks on the partition views from their placed database; overflow from global routing outside the flow; top cells only in the area; RTL of the working tree
 004,2026-12-22,lfc_partition,place,-0.335,-2.163,,3444,,761984,0c86b1c,slow corner with ideal clocks after repair_timing; every failing endpoint is part_id into the ring node; overflow from a global route outside the flow; RTL of the working tree
 005,2026-12-22,lfc_partition,views,,,,,,,0c86b1c,abstract and slow typ fast models of the placed partition; one session per corner
+006,2026-12-22,lfc_partition,place,-0.010,-0.010,,,,762395,b65a953,slow corner with ideal clocks after repair_timing; one failing endpoint from mot_req_ready; 45519 placed cells at 53.9%; global route not run
