@@ -48,8 +48,9 @@ ports, 3.9 ns after the clock at the north edge::
 
 The hold misses are the SRAMs' address and data inputs, for example
 ``u_mbist.cosine_bist_addr[4]`` into ``u_motion.u_cosine.u_sram`` at -0.310 ns and
-``u_merger.write_data[52]`` into ``u_fifo.u_fifo_high.u_sram`` at -0.286 ns. They are met by clocking the SRAMs early once the tree is built, as the specification
-plans, and are not repaired at placement.
+``u_merger.write_data[52]`` into ``u_fifo.u_fifo_high.u_sram`` at -0.286 ns. The SRAM clocks
+are to run early once the tree is built, as the specification plans, so these are not repaired
+at placement.
 
 .. image:: img/003-top-place.png
 

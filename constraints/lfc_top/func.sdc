@@ -86,13 +86,12 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Partition ring pins
-# Drop the paths that mix ring_clk and clk through a partition's ring pins. The partition's
-# views check those pins on both clocks, because its own clock mux puts the ring flops on clk
-# in test mode, when ring_clk is held. In no mode does one of these flops see both clocks.
-set partition_ring_pins [get_pins {u_part*/ring_in_* u_part*/ring_out_*}]
-set_false_path -from [get_clocks ring_clk] -through $partition_ring_pins -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through $partition_ring_pins -to [get_clocks ring_clk]
+# Ring ports and partitions 0 and 3
+# Bound the ring ports' paths to and from the other clock by one ring period. The partitions'
+# views also check their ring pins on clk, because the partition's own clock mux puts its ring
+# flops on clk in test mode, and the ports' 20 ns budget would leave a core period negative.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {ring_in_data[*] ring_in_valid}] -to [get_clocks clk]
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {ring_out_data[*] ring_out_valid}]
 
 # JTAG and core crossings
 # Bound JTAG to core paths to one core period, since they pass two-flop synchronizers or handshakes held stable
