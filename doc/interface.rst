@@ -497,9 +497,10 @@ Memory BIST
 A request closes every ``pixK_ready`` and ``motion_ready`` and waits until the block is idle.
 Each partition finishes its column in progress, the merger sends the packets that the fixed
 order still allows, and the output buffer drains through ``coded_ready``. The partitions need
-not be at the same azimuth when the request comes, and the packets of an azimuth that not
-every partition has finished can never leave in the fixed order, so they are dropped whole.
-The stream therefore ends on a complete azimuth. BIST then tests all 19 SRAMs at core speed.
+not be at the same azimuth when the request comes. The merger sends packets in the fixed
+order up to the first packet that a partition will never make, because it stopped before that
+column, and drops every later packet whole. The stream therefore ends on a packet boundary,
+possibly inside an azimuth. BIST then tests all 19 SRAMs at core speed.
 The test is March C- with solid data backgrounds:
 
   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
@@ -590,8 +591,9 @@ Where requests meet
    * - packets of the four partitions
      - fixed order 0, 1, 2, 3, never by arrival
    * - BIST request against traffic
-     - input and motion words stop, the columns in progress finish and drain, packets of an
-       unfinished azimuth are dropped whole; BIST starts when idle
+     - input and motion words stop, the columns in progress finish, packets drain in the
+       fixed order up to the first one that will never be made, later ones are dropped whole;
+       BIST starts when idle
    * - ``MBIST_START`` during a run
      - ignored
    * - ``MBIST_START`` and a core reset

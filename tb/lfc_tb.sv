@@ -31,9 +31,10 @@ module lfc_tb;
   localparam real JTAG_RESET_MINIMUM = 160.0;
 
   // The ring nodes take input from the fifth ring_clk edge after a ring reset, and the TAP
-  // follows TMS after three TCK cycles with it high
+  // ignores TMS on the first two TCK edges after its reset, which is held high for three
   localparam int RING_RELEASE_EDGES = 5;
   localparam int TAP_RELEASE_CYCLES = 3;
+  localparam int TAP_IGNORED_EDGES = 2;
 
   // Ring answers
   localparam logic [7:0] ACK = 8'h80;
@@ -67,8 +68,10 @@ module lfc_tb;
   localparam int QUEUED_WORDS = 300;
   localparam int STALL_AFTER_REQUEST = 1500;
 
-  // Azimuth of revolution 2 at which bist_mid requests BIST
+  // Azimuth of revolution 2 at which bist_mid requests BIST, and the cycles for which it holds
+  // partition 0 back before, about ten columns
   localparam int MID_AZIMUTH = 500;
+  localparam int HOLD_BACK_CYCLES = 320;
 
   // Phase counter periods checked in each scan step, and ready bursts in the stalls run
   localparam int PHASE_STEPS = 16;
@@ -469,6 +472,8 @@ module lfc_tb;
   int          source_restart_after [4];
   int          source_extra         [4];
   int          source_gap           [4];
+  int          source_pause         [4];
+  int          source_pause_left    [4];
   bit          source_drop          [4];
   bit          source_stop          [4];
   bit          source_random_first  [4];
@@ -498,6 +503,8 @@ module lfc_tb;
       source_restart_after[k] = -1;
       source_extra[k] = 0;
       source_gap[k] = 0;
+      source_pause[k] = 0;
+      source_pause_left[k] = 0;
       source_drop[k] = 1'b0;
       source_stop[k] = 1'b0;
       source_random_first[k] = 1'b0;
@@ -565,6 +572,18 @@ module lfc_tb;
       return;
     end
     if (source_random[k] % 1000 < source_gap[k]) begin
+      pix_valid[k] <= 1'b0;
+      return;
+    end
+
+    // Pause for several beat slots, so that a column's later beats come long after its first
+    if (source_pause_left[k] > 0) begin
+      source_pause_left[k]--;
+      pix_valid[k] <= 1'b0;
+      return;
+    end
+    if ((source_random[k] >> 10) % 1000 < source_pause[k]) begin
+      source_pause_left[k] = 6 + (source_random[k] >> 20) % 40;
       pix_valid[k] <= 1'b0;
       return;
     end
@@ -685,15 +704,18 @@ module lfc_tb;
   int          motion_slot = 0;
   int          motion_index = 0;
   bit          motion_enable = 1'b0;
+  int          motion_limit = MAX_MOTION;
   bit          motion_restart = 1'b0;
   int          motion_accepted = 0;
   logic [31:0] motion_random = 32'h0BAD_5EED;
   longint      motion_release_cycle = -1;
+  real         motion_taken_time = -1.0;
 
   always @(posedge clk) begin
     motion_random = next_random(motion_random);
     if (motion_valid && motion_ready) begin
       motion_accepted++;
+      motion_taken_time = $realtime;
       if (motion_release_cycle >= 0) begin
         if (cycle - motion_release_cycle >= RELEASE_CYCLES) begin
           fail($sformatf("motion word taken %0d cycles after the core reset ended", cycle - motion_release_cycle));
@@ -709,7 +731,8 @@ module lfc_tb;
       if (motion_mode == JUNK) begin
         motion_valid <= 1'b1;
         motion_data <= motion_random;
-      end else if (motion_mode == SCENE && motion_enable && motion_index < scene_motion[motion_slot]) begin
+      end else if (motion_mode == SCENE && motion_enable && motion_index < scene_motion[motion_slot]
+                   && motion_index < motion_limit) begin
         motion_valid <= 1'b1;
         motion_data <= motion_store[motion_slot * MAX_MOTION + motion_index];
         motion_index++;
@@ -941,6 +964,52 @@ module lfc_tb;
     end
   end
 
+  // Phase of each pixel port in scan
+  // A change of pixK_ready seen at an edge was made by the edge before, whose phase scan_phase
+  // gave then. In shift that must be phase K. An idle port toggles its ready on every edge of
+  // its clock, so in each capture it must change exactly twice, on the two pulses.
+  bit         phase_checks = 1'b0;
+  bit         phase_sampled = 1'b0;
+  logic [3:0] phase_ready;
+  logic [1:0] phase_edge;
+  bit         phase_shift;
+  bit         phase_capture;
+  int         shift_changes [4];
+  int         capture_changes [4];
+
+  always @(posedge clk) begin
+    if (phase_checks && phase_sampled && rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        if (pix_ready[k] != phase_ready[k]) begin
+          if (phase_shift) begin
+            shift_changes[k]++;
+            if (phase_edge != 2'(k)) begin
+              fail($sformatf("shift: pix%0d_ready changed on an edge of phase %0d", k, phase_edge));
+            end
+          end else if (phase_capture) begin
+            capture_changes[k]++;
+          end
+        end
+      end
+    end
+    phase_sampled = phase_checks && rst_n;
+    phase_ready = pix_ready;
+    phase_edge = scan_phase;
+    phase_shift = port_test_mode && port_scan_en;
+    phase_capture = port_test_mode && !port_scan_en;
+  end
+
+  // Check the pulses of one capture and start counting again
+  task automatic check_capture_pulses(input string what);
+    for (int k = 0; k < 4; k++) begin
+      if (capture_changes[k] != 2) begin
+        fail($sformatf("%s: pix%0d_ready changed on %0d edges, expected the 2 capture pulses", what, k,
+                       capture_changes[k]));
+      end
+      capture_changes[k] = 0;
+    end
+  endtask
+
   // Watchdog
   initial begin
     forever begin
@@ -995,6 +1064,21 @@ module lfc_tb;
     if (waited >= timeout) begin
       fail($sformatf("scene %s: packets %0d %0d %0d %0d after %0d cycles, waited for %0d", scene_name[sink_slot],
                      sink_columns[0], sink_columns[1], sink_columns[2], sink_columns[3], timeout, count));
+    end
+  endtask
+
+  // Wait until every partition has taken a number of columns whole at its port
+  task automatic wait_taken(input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (waited < timeout && (columns_taken[0] < count || columns_taken[1] < count || columns_taken[2] < count
+                                || columns_taken[3] < count)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      fail($sformatf("columns taken %0d %0d %0d %0d after %0d cycles, waited for %0d", columns_taken[0],
+                     columns_taken[1], columns_taken[2], columns_taken[3], timeout, count));
     end
   endtask
 
@@ -1215,11 +1299,13 @@ module lfc_tb;
   endtask
 
   // Start a scene on every port, with the sink comparing from its first word
-  task automatic start_scene(input int slot, input int next_slot);
+  task automatic start_scene(input int slot, input int next_slot, input bit keep_motion = 1'b0);
     sink_restart(slot, next_slot);
-    motion_slot = slot;
-    motion_mode = scene_motion[slot] > 0 ? SCENE : IDLE;
-    motion_restart = 1'b1;
+    if (!keep_motion) begin
+      motion_slot = slot;
+      motion_mode = scene_motion[slot] > 0 ? SCENE : IDLE;
+      motion_restart = 1'b1;
+    end
     sources_start(slot, next_slot);
   endtask
 
@@ -1400,6 +1486,7 @@ module lfc_tb;
   // Motion scene with the cosine table loaded over the ring during revolution 0 and stalls on
   // every port, after a minimum core reset with junk on the ports
   task automatic test_motion();
+    int last_revolution;
     load_scene(0, "motion");
     watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + 2.0e6;
     power_on(1000.0, 1000.0, 1000.0);
@@ -1445,7 +1532,26 @@ module lfc_tb;
         fail($sformatf("partition %0d passed azimuth 0 of revolution 1 without a motion word", k));
       end
     end
+
+    // Hold the last word back until every partition waits at azimuth 0 of its revolution, so
+    // that the first temporal column there starts from a late motion answer
+    last_revolution = scene_motion[0];
+    if (scene_zero_motion[0] == 0 && scene_columns[0] > 1024 * last_revolution) begin
+      motion_limit = last_revolution - 1;
+    end
     motion_enable = 1'b1;
+    if (motion_limit < MAX_MOTION) begin
+      wait_taken(1024 * last_revolution, scene_timeout(0, 3));
+      wait_cycles(60);
+      for (int k = 0; k < 4; k++) begin
+        if (scene_column[k] >= 1024 * last_revolution) begin
+          fail($sformatf("partition %0d started revolution %0d without its motion word", k, last_revolution));
+        end
+      end
+      $display("motion: word %0d released with every partition at azimuth 0 of revolution %0d at %0.1f ns",
+               last_revolution - 1, last_revolution, $realtime);
+      motion_limit = MAX_MOTION;
+    end
     wait_scene(scene_timeout(0, 3));
   endtask
 
@@ -1566,6 +1672,25 @@ module lfc_tb;
     ring_rst_n = 1'b1;
     wait_ring_cycles(12);
     u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "CTRL after a write sent during a ring reset");
+
+    // Frame from the first ring_clk edge after a ring reset, which must be ignored whole, and
+    // a frame after it that must be served
+    $display("resets: frame on the first ring edge after a ring reset at %0.1f ns", $realtime);
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_MINIMUM);
+    ring_rst_n = 1'b1;
+    u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, CTRL_REGISTER, 16'h0001), 5, 1'b1, 1'b1, id);
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "CTRL after a write from the first edge after a ring reset");
+
+    // TAP reset with TMS low on the first TCK edges after it, which the TAP must ignore
+    jtag_trst_n = 1'b0;
+    #(JTAG_RESET_MINIMUM);
+    jtag_trst_n = 1'b1;
+    $display("resets: TMS low on %0d TCK edges after a TAP reset at %0.1f ns", TAP_IGNORED_EDGES, $realtime);
+    u_tap.tms_ignored_check(TAP_IGNORED_EDGES, "TMS low after a TAP reset");
+    u_tap.idcode_check(1'b1, "IDCODE after TMS low in the first TCK cycles after a TAP reset");
 
     // TAP reset in the middle of a scan, and IDCODE from the first TCK cycle after it
     $display("resets: TAP reset in the middle of a scan at %0.1f ns", $realtime);
@@ -1886,13 +2011,15 @@ module lfc_tb;
   // The port checks look back from each status capture: no column may start between the
   // closing of the ports and a capture that shows the run not done, and no beat or coded word
   // may pass between the first and the last capture that show it running.
-  task automatic wait_bist(input string what, input real close_time);
+  task automatic wait_bist(input string what, input real close_time, input bit cos_after = 1'b0,
+                           input bit write_during_run = 1'b0);
     bit running;
     bit done;
     logic [18:0] fail_bits;
     real captured_at;
     real running_from;
     bit reported;
+    int dropped;
     running_from = -1.0;
     reported = 1'b0;
     u_tap.scan_ir(MBIST_STATUS);
@@ -1903,9 +2030,33 @@ module lfc_tb;
                        last_column_time));
         reported = 1'b1;
       end
+      if (!done && close_time >= 0.0 && motion_taken_time > close_time && motion_taken_time < captured_at && !reported) begin
+        fail($sformatf("%s: a motion word was taken at %0.1f ns between the request and the end of the run", what,
+                       motion_taken_time));
+        reported = 1'b1;
+      end
       if (running && running_from < 0.0) begin
         running_from = captured_at;
         wait_status(TOP_NODE, 16'h0004, 16'h0004, "top STATUS while BIST runs");
+
+        // The drain sends every packet of the fixed order up to the first column that a
+        // partition never took, and drops the later packets of the partitions ahead
+        if (close_time >= 0.0) begin
+          dropped = 0;
+          for (int k = 0; k < 4; k++) begin
+            dropped += columns_taken[k] - sink_columns[k];
+          end
+          $display("%s: %0d packets dropped by the drain, %0d words sent", what, dropped, sink_index);
+          if (words_queued() != 0 || sink_in_packet) begin
+            fail($sformatf("%s: the run started with %0d words of due packets not sent%s", what, words_queued(),
+                           sink_in_packet ? ", inside a packet" : ""));
+          end
+        end
+
+        // A core-side write during the run is acked and takes effect after it
+        if (write_during_run) begin
+          u_ring.write_check(TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write while BIST runs");
+        end
       end else if (running && !reported) begin
         if (last_accept_time > running_from && last_accept_time < captured_at) begin
           fail($sformatf("%s: a beat was taken at %0.1f ns while BIST ran", what, last_accept_time));
@@ -1928,9 +2079,33 @@ module lfc_tb;
       fail($sformatf("%s: MBIST_STATUS running %0d done %0d fail %h", what, running, done, fail_bits));
     end
     $display("%s: BIST done at %0.1f ns, fail bits %h", what, $realtime, fail_bits);
-    wait_status(TOP_NODE, 16'h0000, 16'h0035, "top STATUS after BIST");
+
+    // Leave out the words held when a motion word waited across the run
+    wait_status(TOP_NODE, {15'h0, cos_after}, motion_mode == IDLE ? 16'h0035 : 16'h0005,
+                cos_after ? "top STATUS after BIST, with the held COS_VALID write applied" : "top STATUS after BIST");
     for (int k = 0; k < 4; k++) begin
       wait_status(k, 16'h0004, 16'h0004, "partition STATUS after BIST");
+    end
+  endtask
+
+  // Reset the TAP alone and read MBIST_STATUS, which must read 0 until the next request
+  task automatic tap_reset_status_check(input string what);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    real captured_at;
+    @(negedge jtag_tck);
+    jtag_trst_n = 1'b0;
+    #(JTAG_RESET_MINIMUM);
+    jtag_trst_n = 1'b1;
+    u_tap.leave_reset(TAP_RELEASE_CYCLES);
+    u_tap.move(1'b0);
+    u_tap.scan_ir(MBIST_STATUS);
+    for (int i = 0; i < 2; i++) begin
+      u_tap.bist_status(running, done, fail_bits, captured_at);
+      if (running || done || fail_bits != 19'h0) begin
+        fail($sformatf("%s: running %0d done %0d fail %h", what, running, done, fail_bits));
+      end
     end
   endtask
 
@@ -1960,12 +2135,13 @@ module lfc_tb;
 
   // TAP instructions, BIST of the idle block, and BIST with temporal prediction on and words
   // queued behind a stalled output, followed by traffic that must stay spatial
-  // The request comes in revolution 2, when the block holds the last motion word of the scene,
-  // so that no word is left on offer across the run.
+  // The second request comes in revolution 2, when the block holds the last motion word of the
+  // scene, so that no word is left on offer across that run.
   task automatic test_bist_traffic();
     real requested;
     real elapsed;
     real close_time;
+    int refused;
     load_scene(0, "motion");
     load_scene(1, "quiet");
     watchdog_ns = 2.0 * (scene_timeout(0, 2) + scene_timeout(1, 3)) * clk_period + 6.0e6;
@@ -1989,13 +2165,21 @@ module lfc_tb;
     u_tap.reset_by_tms();
     u_tap.idcode_check(1'b1, "IDCODE after five TMS cycles high");
 
-    // BIST of the idle block, with a second request during the run that must be ignored
+    // BIST of the idle block, with a second request during the run that must be ignored, and
+    // the scene's first motion word offered after the request; the block holds no word, but
+    // the port stays closed until the run ends, and the word becomes word 0 after it
     $display("bist_traffic: run on the idle block at %0.1f ns", $realtime);
     requested = $realtime;
     u_tap.bist_request();
+    wait_cycles(BIST_CLOSE_CYCLES);
+    close_time = $realtime;
+    motion_slot = 0;
+    motion_index = 0;
+    motion_mode = SCENE;
+    motion_enable = 1'b1;
     #3000;
     u_tap.bist_request();
-    wait_bist("idle BIST", -1.0);
+    wait_bist("idle BIST", close_time);
     elapsed = ($realtime - requested) / clk_period;
     $display("bist_traffic: idle BIST seen done %0.0f core cycles after the request", elapsed);
     if (elapsed < real'(MARCH_CYCLES) || elapsed > real'(BIST_LIMIT_CYCLES)) begin
@@ -2003,12 +2187,14 @@ module lfc_tb;
                      elapsed, MARCH_CYCLES));
     end
 
+    // A TAP reset clears the status view of the finished run
+    tap_reset_status_check("MBIST_STATUS after a TAP reset that follows a run");
+
     // Traffic until the temporal predictor is on, with the cosine table loaded
     configure(0, 1'b1);
     ready_mode = READY_RANDOM;
     ready_permille = 900;
-    motion_enable = 1'b1;
-    start_scene(0, -1);
+    start_scene(0, -1, 1'b1);
     wait_columns(2048 + 40, scene_timeout(0, 2));
     for (int k = 0; k < 4; k++) begin
       wait_status(k, 16'h0001, 16'h0001, "partition STATUS with the temporal predictor on");
@@ -2018,12 +2204,19 @@ module lfc_tb;
     ready_mode = READY_LOW;
     wait_queued(QUEUED_WORDS, 20000);
     bist_with_output_stalled("bist_traffic", close_time);
+
+    // A core-side write during the drain is acked and waits for the end of the run, which
+    // clears cos_valid first; the next core-side write is refused while it waits
+    u_ring.write_check(TOP_NODE, COS_VALID_REGISTER, 16'h0001, "COS_VALID write during the BIST drain");
+    u_ring.error_check(1'b1, TOP_NODE, COS_ADDR_REGISTER, 16'h0000, "COS_ADDR write while a write waits for BIST");
     ready_mode = READY_RANDOM;
-    wait_bist("BIST with words queued", close_time);
+    wait_bist("BIST with words queued", close_time, 1'b1);
     if (sink_in_packet) begin
       fail("the output stopped inside a packet before BIST");
     end
     $display("bist_traffic: %0d words of scene %s came out before BIST", sink_index, scene_name[sink_slot]);
+    u_ring.write_retry(TOP_NODE, COS_VALID_REGISTER, 16'h0000, 4, refused);
+    wait_status(TOP_NODE, 16'h0000, 16'h0001, "cos_valid cleared before the quiet scene");
 
     // Traffic past column 1028 with cos_valid still clear: every header must say spatial
     temporal_allowed = 1'b0;
@@ -2036,6 +2229,8 @@ module lfc_tb;
   // from its start, which must stay spatial until 1,028 columns after the run
   task automatic test_bist_mid();
     real close_time;
+    int dropped;
+    int columns_before;
     load_scene(0, "motion");
     watchdog_ns = 3.0 * scene_timeout(0, 2) * clk_period + 8.0e6;
     if (scene_columns[0] <= 2048 + MID_AZIMUTH || scene_load_cos[0] == 0 || scene_cos_valid[0] == 0
@@ -2051,16 +2246,50 @@ module lfc_tb;
     start_scene(0, -1);
     wait_columns(2048 + MID_AZIMUTH, scene_timeout(0, 2));
 
-    // Request BIST in mid-revolution; by revolution 2 the block holds the last motion word, so
-    // none is left on offer
+    // Stop partition 0 at a column boundary, so that the others code columns ahead of its turn
+    source_stop[0] = 1'b1;
+    wait_cycles(HOLD_BACK_CYCLES);
+
+    // Offer the scene's first motion word again; the block holds the words of revolutions 2
+    // and 3, so it stays on offer across the run and must become word 0 after it
+    motion_index = 0;
+    wait_cycles(2);
+    if (!motion_valid || motion_ready) begin
+      fail("bist_mid: the first motion word is not waiting on the motion port at the request");
+    end
+
+    // Request BIST in mid-revolution while partition 0 codes one more column, whose packet and
+    // those of the others for the same column must still be sent; a core-side write follows
+    // during the run
     $display("bist_mid: request at azimuth %0d of revolution 2, %0.1f ns", MID_AZIMUTH, $realtime);
-    sources_stop();
-    u_tap.bist_request();
+    for (int k = 1; k < 4; k++) begin
+      source_stop[k] = 1'b1;
+    end
+    u_tap.bist_request_select();
+    fork
+      u_tap.bist_request_update();
+      begin
+        columns_before = new_columns[0];
+        source_mode[0] = SCENE;
+        source_stop[0] = 1'b0;
+        while (new_columns[0] == columns_before) begin
+          @(posedge clk);
+        end
+        source_stop[0] = 1'b1;
+      end
+    join
     wait_cycles(BIST_CLOSE_CYCLES);
     close_time = $realtime;
-    wait_bist("BIST in mid-revolution", close_time);
+    wait_bist("BIST in mid-revolution", close_time, 1'b1, 1'b1);
     if (sink_in_packet) begin
       fail("the output stopped inside a packet before BIST");
+    end
+    dropped = 0;
+    for (int k = 0; k < 4; k++) begin
+      dropped += columns_taken[k] - sink_columns[k];
+    end
+    if (dropped == 0) begin
+      fail("bist_mid: no partition had coded a column ahead of partition 0 at the request");
     end
 
     // Junk beats stand for the rest of the revolution on partitions 1 to 3, which must drop
@@ -2069,7 +2298,7 @@ module lfc_tb;
       source_extra[k] = 5 * k;
     end
     configure(0, 1'b1);
-    start_scene(0, -1);
+    start_scene(0, -1, 1'b1);
     wait_scene(scene_timeout(0, 3));
   endtask
 
@@ -2093,6 +2322,7 @@ module lfc_tb;
     test_mode = 1'b1;
     scan_en = 1'b1;
     wait_cycles(6);
+    phase_checks = 1'b1;
     for (int trial = 0; trial < 3; trial++) begin
       wait_cycles(trial + 1);
       mid_cycle();
@@ -2113,6 +2343,13 @@ module lfc_tb;
         fail($sformatf("shift: scan_phase wrong at %0d of %0d edges after the reset", wrong, 4 * PHASE_STEPS));
       end
     end
+    for (int k = 0; k < 4; k++) begin
+      if (shift_changes[k] < PHASE_STEPS) begin
+        fail($sformatf("shift: pix%0d_ready changed on only %0d edges of its phase", k, shift_changes[k]));
+      end
+    end
+    $display("scan: pixK_ready changed on %0d, %0d, %0d and %0d edges of its own phase in shift", shift_changes[0],
+             shift_changes[1], shift_changes[2], shift_changes[3]);
 
     // Capture: the phase stays known
     $display("scan: capture at %0.1f ns", $realtime);
@@ -2124,6 +2361,7 @@ module lfc_tb;
         fail($sformatf("capture: scan_phase %b", scan_phase));
       end
       if (i == PHASE_STEPS) begin
+        check_capture_pulses("first capture");
         mid_cycle();
         scan_en = 1'b1;
       end
@@ -2132,6 +2370,8 @@ module lfc_tb;
         scan_en = 1'b0;
       end
     end
+    check_capture_pulses("second capture");
+    phase_checks = 1'b0;
 
     // Functional mode again, from a core reset, with a scene compared
     $display("scan: functional mode again at %0.1f ns", $realtime);
@@ -2201,9 +2441,11 @@ module lfc_tb;
       fail($sformatf("stalls: coded_valid low in %0d cycles of ready bursts with words queued", burst_misses));
     end
 
-    // Random stalls to the end of the scene
+    // Random stalls to the end of the scene, with pauses inside columns once the temporal
+    // predictor is on, since its reads of a bank wait until that bank's beat is done
     for (int k = 0; k < 4; k++) begin
       source_gap[k] = 200;
+      source_pause[k] = 150;
     end
     ready_mode = READY_RANDOM;
     ready_permille = 600;

@@ -51,6 +51,25 @@ module lfc_tb_tap (
     repeat (cycles) @(posedge jtag_tck);
   endtask
 
+  // Drive TMS low on the TCK edges after a TAP reset that the TAP must ignore, then check that
+  // it still left Test-Logic-Reset only from the edge after them
+  // From Test-Logic-Reset, TMS 1, 0, 0 ends in Run-Test/Idle, where TDO stays low. A TAP that
+  // had followed the low TMS would be in Shift-DR instead and shift out IDCODE, whose bit 0 is 1.
+  task automatic tms_ignored_check(input int cycles, input string what);
+    logic [63:0] captured;
+    jtag_tms <= 1'b0;
+    repeat (cycles) @(posedge jtag_tck);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift(8, 64'h0, captured);
+    if (captured[7:0] != 8'h00) begin
+      fail($sformatf("%s: TDO shifted %b, so the TAP followed TMS on one of the first %0d TCK edges", what,
+                     captured[7:0], cycles));
+    end
+    reset_by_tms();
+  endtask
+
   // Go to Test-Logic-Reset with TMS alone
   task automatic reset_by_tms();
     repeat (5) move(1'b1);
@@ -139,10 +158,18 @@ module lfc_tb_tap (
     end
   endtask
 
-  // Request a BIST run
+  // Request a BIST run, in two steps where the caller needs the moment of Update-DR
   task automatic bist_request();
-    logic [63:0] captured;
+    bist_request_select();
+    bist_request_update();
+  endtask
+
+  task automatic bist_request_select();
     scan_ir(MBIST_START);
+  endtask
+
+  task automatic bist_request_update();
+    logic [63:0] captured;
     scan_dr(1, 64'h1, captured);
   endtask
 

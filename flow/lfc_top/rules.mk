@@ -3,7 +3,8 @@
 TOP_RESULTS = $(call results,lfc_top)
 TOP_REPORTS = $(call reports,lfc_top)
 
-# The partition's placed views; point PARTITION_VIEWS elsewhere to try other views
+# The partition's placed views; point PARTITION_VIEWS elsewhere to try other views. Every
+# stage that times or places the partition reads them, so each lists them among its inputs.
 PARTITION_VIEWS ?= $(BUILD)/lfc_partition/views
 export PARTITION_VIEWS
 TOP_VIEWS = $(addprefix $(PARTITION_VIEWS)/,lfc_partition.lef lfc_partition_slow.lib lfc_partition_typ.lib lfc_partition_fast.lib)
@@ -22,22 +23,23 @@ $(eval $(call flow_stage,top,lfc_top,synth,,synth,\
 $(eval $(call flow_stage,top,lfc_top,floorplan,synth,floorplan,\
   do-floorplan,\
   $(TOP_RESULTS)/2_floorplan.odb,\
-  $(TOP_LIBRARY) $(PROJECT)/flow/lfc_top/pins.tcl))
+  $(TOP_LIBRARY) $(PROJECT)/flow/lfc_top/pins.tcl $(TOP_VIEWS)))
 
 # Global placement, where the top's chains are stitched
 $(eval $(call flow_stage,top,lfc_top,gplace,floorplan,place,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
   $(TOP_RESULTS)/3_3_place_gp.odb,\
-  $(TOP_LIBRARY)))
+  $(TOP_LIBRARY) $(TOP_VIEWS)))
 
 $(eval $(call flow_stage,top,lfc_top,place,gplace,place,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
-  $(TOP_RESULTS)/3_place.odb))
+  $(TOP_RESULTS)/3_place.odb,\
+  $(TOP_VIEWS)))
 
 $(eval $(call flow_stage,top,lfc_top,cts,place,cts,\
   do-cts,\
   $(TOP_RESULTS)/4_cts.odb,\
-  $(TOP_CONSTRAINTS)))
+  $(TOP_CONSTRAINTS) $(TOP_VIEWS)))
 
 $(eval $(call flow_stage,top,lfc_top,route,cts,grt route,\
   do-route,\
