@@ -47,10 +47,13 @@ set_input_delay {*}$core_clock -max 3.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
-# Drop setup on the scan ports, whose chains cross up to 12 mm of the strip. The tester drives
-# scan_in and strobes scan_out only in shift, where each chain is timed against its own phase,
-# and with scan_en low no scan input is selected. Hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# Bound the scan inputs to one shift period and drop setup on the scan outputs, whose chains
+# cross up to 12 mm of the strip. The tester drives scan_in and strobes scan_out only in shift
+# (interface, Scan access), where each chain is timed against its own phase, and with scan_en
+# low no scan input is selected. A bound rather than a false path on scan_in keeps its paths
+# into the partitions' ring-domain flops, which start some chains, a bounded crossing. Hold
+# stays checked.
+set_max_delay 38.832 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Register ring

@@ -48,7 +48,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs on every landing: the model round trip, the cases against the generator, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design` on the partition, the four-state check, the partition flow through global placement with its floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with `N passed, M failed`, and `CI_CHECKS="NAME ..."` runs some of the checks |
+| `make ci` | the test command, which `.ci/run` runs on every landing: the model round trip, the cases against the generator, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design` on the partition, the four-state check, the partition flow through global placement with its floorplan checks, the partition views and the top's synthesis, and `signoff run --early` on both levels. It ends with `N passed, M failed`, and `CI_CHECKS="NAME ..."` runs some of the checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make cases-check` | regenerates the cases in a scratch folder and compares them with `tests/cases/` |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own scripts |
