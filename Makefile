@@ -38,7 +38,7 @@ endef
 help:
 	@echo "Levels: partition (lfc_partition) and top (lfc_top)."
 	@echo "Stages: LEVEL-synth -floorplan -gplace -place -cts -route -final -views"
-	@echo "Checks: ci-flow (partition through placement, then its checks), signoff"
+	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, signoff"
 
 include $(PROJECT)/flow/lfc_partition/rules.mk
 -include $(PROJECT)/flow/lfc_top/rules.mk
@@ -73,3 +73,10 @@ CI_CHECKS ?=
 .PHONY: ci
 ci:
 	bash $(PROJECT)/scripts/ci_checks.sh $(CI_CHECKS)
+
+# Scan shift simulation of every chain, on the databases of one stage
+SCAN_STAGE ?= 3_place
+
+.PHONY: scan-check
+scan-check:
+	$(PYTHON) $(PROJECT)/scripts/scan_check.py --stage $(SCAN_STAGE) --out $(BUILD)/scan-check

@@ -51,7 +51,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        phases.
      - high
      - ``scan_clock_control`` runs on ``clk`` in every mode and is not scanned.
-     - scan shift simulation of the final netlist (not built yet)
+     - ``make scan-check``, the scan shift simulation through all 20 chains, run on the placed
+       netlists (run 008); the final netlist is still to be checked
    * - R6
      - The partition's logic region was packed at about 70% at 54% overall.
      - high
@@ -130,8 +131,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - high
      - ``scan_phase[1:0]`` output; ``rst_n`` resets the phase counter in every mode; the scan
        ports are constrained against their own phases.
-     - ``test=scan`` (the phase sequence from reset), the shift mode constraints, and the
-       scan shift simulation of the final netlist (not built yet)
+     - ``test=scan`` (the phase sequence from reset), the shift mode constraints, and
+       ``make scan-check``, which stops if ``scan_phase`` is not 0 when the core reset ends
    * - S4
      - The packet gave only the total length, so a decoder could not separate the lane codes.
      - high

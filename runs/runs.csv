@@ -6,3 +6,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 005,2026-12-22,lfc_partition,views,,,,,,,0c86b1c,abstract and slow typ fast models of the placed partition; one session per corner
 006,2026-12-22,lfc_partition,place,-0.010,-0.010,,,,762395,b65a953,slow corner with ideal clocks after repair_timing; one failing endpoint from mot_req_ready; 45519 placed cells at 53.9%; global route not run
 007,2026-12-22,lfc_top,place,0.156,0.000,-0.308,,,285166,fc784dd,slow corner with ideal clocks in every mode on the views of run 006; hold at the SRAM inputs before the tree
+008,2026-12-22,block,scan,,,,,,,dd0e3b1,make scan-check on the placed databases of runs 006 and 007: 20 chains shift through; the largest share on one shift edge is 27.3% (shift_clk1)
