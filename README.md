@@ -35,6 +35,7 @@ scan flops in and ideal clocks.
 | block outline | about 11,800 by 960 um | 12,328.32 by 1,039.50 um (11.9:1) | 007, fc784dd |
 | channels between partitions | 40 um at most | 39.84 um | 007, fc784dd |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 and 16 of 20; the first is pending | signoff mutants, fc784dd |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), placed netlists | 008, dd0e3b1 |
 | setup and hold in every mode at both corners, IR drop, DRC and LVS | signed off | not run yet | |
 
 ## Tools
@@ -51,6 +52,7 @@ sign-off.
 | `make ci` | the test command, which `.ci/run` runs on every landing: the model round trip, the cases against the generator, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design` on the partition, the four-state check, the partition flow through global placement with its floorplan checks, the partition views and the top's synthesis, and `signoff run --early` on both levels. It ends with `N passed, M failed`, and `CI_CHECKS="NAME ..."` runs some of the checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make cases-check` | regenerates the cases in a scratch folder and compares them with `tests/cases/` |
+| `make scan-check` | traces and shifts every scan chain of the placed databases (`SCAN_STAGE=6_final` for the final ones) and counts the scan flops on each shift edge |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs `signoff` and the project's own scripts |
 
 ## Layout of the repository
