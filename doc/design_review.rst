@@ -67,7 +67,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - One prefetch register after the FIFO's capture register loses a word when
        ``coded_ready`` falls, or limits the port to two words in three cycles.
      - high
-     - Two prefetch registers; a read is issued only when every word in flight has room.
+     - Prefetch registers behind the capture register, four of them since the read is
+       decided a cycle ahead; a read is issued only when every word in flight has room.
      - ``test=stalls`` (random ``coded_ready``, every word compared)
    * - R9
      - ``coded_last`` had no bit in the 64-bit FIFO.
