@@ -56,6 +56,10 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export BANK_HALO = 20
 export BANK_PIN_HALO = 5
 
+# Rows along each pin row of the east banks that stay open for their registers, where the
+# rest of that channel is blocked
+export BANK_REGISTER_BAND = 40
+
 # Placement. Scan chains are stitched after global placement, by the flops' places.
 # Timing-driven global placement keeps the predictor's long paths together: without it
 # they missed by 1.95 ns after repair, with it the worst path missed by 0.10 ns.
@@ -68,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LEVEL_DIR)/bank_clock_detach.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -32,8 +32,13 @@ $(eval $(call flow_stage,partition,lfc_partition,cts,place,cts,\
   $(PARTITION_RESULTS)/4_cts.odb,\
   $(PARTITION_CONSTRAINTS)))
 
-$(eval $(call flow_stage,partition,lfc_partition,route,cts,grt route,\
-  do-route,\
+# Global route alone, where congestion and the repaired timing are judged
+$(eval $(call flow_stage,partition,lfc_partition,grt,cts,grt,\
+  do-5_1_grt,\
+  $(PARTITION_RESULTS)/5_1_grt.odb))
+
+$(eval $(call flow_stage,partition,lfc_partition,route,grt,route,\
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   $(PARTITION_RESULTS)/5_route.odb))
 
 $(eval $(call flow_stage,partition,lfc_partition,final,route,final,\
