@@ -9,8 +9,9 @@ ring node, a JTAG TAP, the memory BIST controller and the scan clock generator. 
 IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.3 by 1.04 mm with 19 SRAMs.
 
 The design is not signed off. It has been taken to placement at both levels, with the
-partitions placed in the top. Clock trees, routing, GDS and a whole sign-off run are the next
-stage, and `signoff/pending` lists what is open.
+partitions placed in the top, and the partition through its clock tree and global route. The
+top's clock tree, detailed routing, GDS and a whole sign-off run are the next stage, and
+`signoff/pending` lists what is open.
 
 ![Placed strip: partitions 0 and 1, the top region, partitions 2 and 3](runs/img/007-top-place.png)
 
@@ -35,6 +36,7 @@ scan flops in and ideal clocks.
 | block outline | about 11,800 by 960 um | 12,328.32 by 1,039.50 um (11.9:1) | 007, fc784dd |
 | channels between partitions | 40 um at most | 39.84 um | 007, fc784dd |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 and 16 of 20; the first is pending | signoff mutants, fc784dd |
+| bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.883 to 0.956 ns and 0.403 to 0.440 ns at global route, with no overflow | 009, d4c2dcf |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), placed netlists | 008, dd0e3b1 |
 | setup and hold in every mode at both corners, IR drop, DRC and LVS | signed off | not run yet | |
 
