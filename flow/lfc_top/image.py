@@ -4,28 +4,12 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from layout_image import load_view  # noqa: E402
 
 definition, picture = sys.argv[1], sys.argv[2]
-lefs = sys.argv[3:]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-
-# Read the DEF with every LEF, on the kit's GDS layers
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.map_file = os.path.join(platform, "sg13g2.map")
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-
-# Draw macros from their LEF, since the GDS of a FOREIGN cell is not read here
-config.macro_resolution_mode = 1
-print(f"Reading {definition}")
-
-view = lay.LayoutView()
-view.load_layout(definition, options, True)
-view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
-view.max_hier()
+view = load_view(definition, sys.argv[3:])
 view.set_config("grid-visible", "false")
 
 # Show the cells' and macros' outlines (prBoundary, 189/4) and the supply taps, which are the
