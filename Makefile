@@ -6,9 +6,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
-# Threads for every tool run, fixed so that runs repeat exactly
+# Threads for every tool run, fixed so that runs repeat exactly: eight for the partition,
+# whose detailed route is the longest step, six for the top, which can run beside it, and
+# four for the rest
 NUM_CORES ?= 4
 export NUM_CORES
+PARTITION_CORES ?= 8
+TOP_CORES ?= 6
+level_cores = $(if $(filter lfc_partition,$(1)),$(PARTITION_CORES),$(TOP_CORES))
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -16,7 +21,7 @@ STAMP = $(PYTHON) $(PROJECT)/flow/common/stamp.py
 
 # ORFS on one level ($(1), such as lfc_partition), from the project's root
 orfs = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(call level_cores,$(1))
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
@@ -30,7 +35,7 @@ $(1)-$(3): $(if $(4),$(1)-$(4))
 	$$(STAMP) --stage "$(2) $(3)" --stamp $(BUILD)/$(2)/stamps/$(3) \
 	  $(if $(4),--after $(BUILD)/$(2)/stamps/$(4)) --build $(BUILD) \
 	  --orfs "$$(call orfs,$(2))" $(foreach stage,$(5),--orfs-stage $(stage)) \
-	  --setting NUM_CORES=$(NUM_CORES) --files $(8) $(foreach result,$(7),--result $(result)) \
+	  --setting NUM_CORES=$(call level_cores,$(2)) --files $(8) $(foreach result,$(7),--result $(result)) \
 	  -- $$(call orfs,$(2)) $(6)
 endef
 
@@ -38,7 +43,7 @@ endef
 help:
 	@echo "Levels: partition (lfc_partition) and top (lfc_top)."
 	@echo "Stages: LEVEL-synth -floorplan -gplace -place -cts -route -final -views"
-	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, signoff"
+	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, signoff"
 
 include $(PROJECT)/flow/lfc_partition/rules.mk
 -include $(PROJECT)/flow/lfc_top/rules.mk
@@ -80,3 +85,31 @@ SCAN_STAGE ?= 3_place
 .PHONY: scan-check
 scan-check:
 	$(PYTHON) $(PROJECT)/scripts/scan_check.py --stage $(SCAN_STAGE) --out $(BUILD)/scan-check
+
+# Flat timing of the top over four copies of the partition, every mode at both corners, one
+# sta session at a time. It reads each level's final netlist and SPEF. Before those exist,
+# FLAT_TIMING_ARGS can name databases (--top-odb, --partition-odb) whose parasitics are estimated.
+FLAT_TIMING_CORES ?= 3
+FLAT_TIMING_ARGS ?=
+
+.PHONY: flat-timing
+flat-timing:
+	$(PYTHON) $(PROJECT)/scripts/flat_timing.py --threads $(FLAT_TIMING_CORES) --out $(BUILD)/flat-timing \
+	  $(FLAT_TIMING_ARGS)
+
+# JTAG, memory BIST and scan shift in a gate-level simulation of the block, on one stage
+GATE_STAGE ?= 6_final
+
+.PHONY: gate-sim
+gate-sim:
+	$(PYTHON) $(PROJECT)/tests/gate/gate_sim.py --stage $(GATE_STAGE) --out $(BUILD)/gate-sim
+
+# Floorplan, hold buffer and latency targets on the databases of one stage. The latency is
+# read from the bench log named by BENCH_LOG, and the check fails without one.
+TARGETS_STAGE ?= 6_final
+BENCH_LOG ?=
+
+.PHONY: targets-check
+targets-check:
+	$(PYTHON) $(PROJECT)/scripts/check_targets.py --stage $(TARGETS_STAGE) \
+	  $(if $(BENCH_LOG),--bench-log $(abspath $(BENCH_LOG))) --out $(BUILD)/targets

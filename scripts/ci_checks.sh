@@ -51,7 +51,9 @@ run_check() {
       signoff_verdict 1800 signoff/lfc_partition.toml --early build/lfc_partition/placed.odb \
         --out "$logs/early_partition" ;;
     # The top reads the placed partition's views, which this makes first
-    synth_top) timeout 3600 make --no-print-directory partition-views top-synth NUM_CORES="$threads" ;;
+    synth_top)
+      timeout 3600 make --no-print-directory partition-views top-synth PARTITION_VIEW_STAGE=place \
+        NUM_CORES="$threads" ;;
     early_top)
       signoff_verdict 1800 signoff/lfc_top.toml --early "$top_results/1_2_yosys.v" --out "$logs/early_top" ;;
     *)

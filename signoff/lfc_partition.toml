@@ -70,7 +70,7 @@ reason = "status bits are independent levels registered in the core domain and r
 # Port budgets. Every port is registered inside the partition, which keeps a quarter of the
 # cycle at its pins and leaves three quarters to the wire and the top's own registers.
 [[timing.port]]
-name = ["pix_*", "code_*", "mot_*", "mbist_*", "part_id*", "rst_n", "scan_in*", "scan_out*"]
+name = ["pix_*", "code_*", "mot_*", "mbist_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 7.281]
 output_ns = [0.0, 7.281]
@@ -78,7 +78,7 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = ["pix_*", "code_*", "mot_*", "mbist_*", "part_id*", "rst_n", "scan_in*", "scan_out*"]
+name = ["pix_*", "code_*", "mot_*", "mbist_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 29.124]
 output_ns = [0.0, 29.124]

@@ -4,8 +4,10 @@
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Every partition port is registered inside, so the partition keeps a quarter of the cycle
-# next to its pins and leaves three quarters to the wire between the top and the partition.
+# Every partition port but mot_req_ready is registered inside, so the partition keeps a
+# quarter of the cycle next to its pins and leaves three quarters to the wire between the top
+# and the partition. mot_req_ready is a ready that enables request and answer registers in
+# the same cycle; it has the same quarter.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set core_outside [expr { 0.75 * [get_property [get_clocks clk] period] }]
@@ -28,9 +30,9 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {mot_req_ready mot_ans_*}]
 set_output_delay {*}$core_edge -max $core_outside [get_ports {mot_req_valid mot_req_azimuth[*] mot_req_rev[*] mot_req_word}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {mot_req_valid mot_req_azimuth[*] mot_req_rev[*] mot_req_word}]
 
-# BIST handshake, partition number and core reset
-set_input_delay {*}$core_edge -max $core_outside [get_ports {mbist_hold mbist_start part_id[*] rst_n}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {mbist_hold mbist_start part_id[*] rst_n}]
+# BIST handshake and core reset. The partition number is static and bounded in crossings.sdc.
+set_input_delay {*}$core_edge -max $core_outside [get_ports {mbist_hold mbist_start rst_n}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {mbist_hold mbist_start rst_n}]
 set_output_delay {*}$core_edge -max $core_outside [get_ports {mbist_idle mbist_done mbist_fail[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {mbist_idle mbist_done mbist_fail[*]}]
 

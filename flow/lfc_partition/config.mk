@@ -69,12 +69,15 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too
+# A buffer distance of 200 um gave 1.95 ns of latency at the slow corner, against 2.41 ns at
+# 100 um, with every bank still inside its advance window (run 009)
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/bank_clock_detach.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold margin: at 0.05 ns the fast corner still missed by 0.038 ns at global route (run 009)
+export HOLD_SLACK_MARGIN = 0.10
 
 # Routing and fill: decap cells break Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -45,12 +45,16 @@ $(eval $(call flow_stage,partition,lfc_partition,final,route,final,\
   do-finish do-gds,\
   $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v))
 
-# Views of the placed partition for the top: an abstract and a timing model per corner,
-# each corner written in an OpenROAD session of its own
+# Views of the partition for the top: an abstract and a timing model per corner, each corner
+# written in an OpenROAD session of its own. They come from the routed partition, with its
+# layout and netlist; PARTITION_VIEW_STAGE=place or grt gives earlier views, so that the top
+# can be tried before the partition is routed.
 PARTITION_VIEWS_DIR = $(BUILD)/lfc_partition/views
-$(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,view-$(corner),place,place,\
+PARTITION_VIEW_STAGE ?= final
+PARTITION_VIEW_SOURCE = $(word 2,$(subst :, ,$(filter $(PARTITION_VIEW_STAGE):%,place:3_place grt:5_1_grt final:6_final)))
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,view-$(corner),$(PARTITION_VIEW_STAGE),place,\
   run RUN_SCRIPT=$(PROJECT)/flow/lfc_partition/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
-    VIEW_SOURCE=3_place VIEW_SDC=$(PROJECT)/constraints/lfc_partition/views.sdc VIEWS_DIR=$(PARTITION_VIEWS_DIR),\
+    VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_SDC=$(PROJECT)/constraints/lfc_partition/views.sdc VIEWS_DIR=$(PARTITION_VIEWS_DIR),\
   $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner).lib $(if $(filter slow,$(corner)),$(PARTITION_VIEWS_DIR)/lfc_partition.lef),\
   $(PROJECT)/flow/lfc_partition/views.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
 
