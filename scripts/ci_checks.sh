@@ -9,7 +9,7 @@ logs=build/ci
 mkdir -p "$logs"
 
 top_results=build/lfc_top/results/ihp-sg13g2/lfc_top/base
-checks=(model_roundtrip cases_current signoff_top signoff_partition fourstate flow_partition
+checks=(model_roundtrip cases_current signoff_top coverage signoff_partition fourstate flow_partition
   early_partition synth_top early_top)
 if [ "$#" -gt 0 ]; then
   checks=("$@")
@@ -43,6 +43,8 @@ run_check() {
     cases_current) timeout 600 make --no-print-directory cases-check ;;
     signoff_top)
       signoff_verdict 3600 signoff/lfc_top.toml --only lock,design,bench,mutants --out "$logs/signoff_top" ;;
+    coverage)
+      signoff_verdict 900 signoff/lfc_top.toml --only coverage --out "$logs/coverage" ;;
     signoff_partition)
       signoff_verdict 600 signoff/lfc_partition.toml --only lock,design --out "$logs/signoff_partition" ;;
     fourstate) FOURSTATE_BUILD=$logs/fourstate timeout 1800 bash tests/fourstate/run.sh ;;

@@ -77,6 +77,11 @@ module lfc_tb;
   localparam int PHASE_STEPS = 16;
   localparam int BURSTS = 12;
 
+  // Shift steps of the random shift in the scan run: enough to fill the longest chain (1,144
+  // flops), then the window over which the shift power is measured
+  localparam int SHIFT_FILL_STEPS = 1200;
+  localparam int SHIFT_WINDOW_STEPS = 256;
+
   // Core cycles for a BIST request to cross from the TAP and close the pixel ports
   localparam int BIST_CLOSE_CYCLES = 20;
 
@@ -908,6 +913,13 @@ module lfc_tb;
         burst_misses++;
       end
     end
+
+    // A packet leaves whole: once its header is out, its words follow in every cycle that
+    // coded_ready is high
+    if (sink_in_packet && coded_ready && !coded_valid && rst_n && !port_test_mode) begin
+      fail($sformatf("partition %0d azimuth %0d: coded_valid low inside the packet while coded_ready was high",
+                     sink_packet_partition, sink_packet_azimuth));
+    end
     if (coded_valid && coded_ready) begin
       take_word(coded_data, coded_last);
     end else if (coded_ready && count_idle && first_word_cycle >= 0 && !sink_done()) begin
@@ -1499,27 +1511,26 @@ module lfc_tb;
     motion_mode = JUNK;
     wait_cycles(300);
 
-    // Start the scene from a fresh minimum core reset
-    motion_mode = IDLE;
-    for (int k = 0; k < 4; k++) begin
-      source_mode[k] = IDLE;
-      source_drop[k] = 1'b1;
-      source_gap[k] = 100;
-    end
-    mid_cycle();
-    core_reset_assert(0);
-    #(CORE_RESET_MINIMUM);
-    core_reset_release();
-    wait_cycles(10);
-
     // Hold the motion words back until cos_valid is set, so that every partition waits at
     // azimuth 0 of revolution 1 and the temporal predictor starts at column 1028 whatever the
     // ring timing
-    ready_mode = READY_RANDOM;
-    ready_permille = 750;
+    motion_mode = IDLE;
     configure(0, 1'b0);
     motion_enable = 1'b0;
+    ready_mode = READY_RANDOM;
+    ready_permille = 750;
+
+    // Start the scene from a fresh minimum core reset with its first beat waiting on every
+    // port, so that revolution 0 starts before the motion answer for its first column is back
+    mid_cycle();
+    core_reset_assert(0);
     start_scene(0, -1);
+    for (int k = 0; k < 4; k++) begin
+      source_drop[k] = 1'b1;
+      source_gap[k] = 100;
+    end
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
     if (scene_load_cos[0] != 0) begin
       load_table(0);
     end
@@ -1629,6 +1640,21 @@ module lfc_tb;
       wait_words(20 + 9 * position, scene_timeout(0, 2));
       core_reset_at_position(position, CORE_RESET_MINIMUM + 37.0 * position, position == 0);
     end
+
+    // Core reset with the scene's first beat waiting on every port, so that revolution 0
+    // starts in the first cycle that ready is high, before the motion answer for it is back
+    wait_words(20, scene_timeout(0, 2));
+    $display("resets: core reset with the first beat of the scene waiting at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(0);
+    start_scene(0, -1);
+    motion_mode = JUNK;
+    for (int k = 0; k < 4; k++) begin
+      source_drop[k] = 1'b1;
+      source_index[k] = scene_junk[0];
+    end
+    #(CORE_RESET_MINIMUM);
+    core_reset_end();
 
     // Ring reset in the middle of a frame, and a frame in the first cycle after it
     for (int k = 0; k < 4; k++) begin
@@ -2165,6 +2191,12 @@ module lfc_tb;
     u_tap.reset_by_tms();
     u_tap.idcode_check(1'b1, "IDCODE after five TMS cycles high");
 
+    // Pause-IR and Pause-DR in the middle of scans, and Capture-IR followed at once by Update-IR
+    u_tap.paused_scan_ir(BYPASS, "BYPASS loaded with a pause");
+    u_tap.bypass_check("BYPASS loaded with a pause");
+    u_tap.captured_ir_update();
+    u_tap.paused_idcode_check("IDCODE selected by Capture-IR and Update-IR alone");
+
     // BIST of the idle block, with a second request during the run that must be ignored, and
     // the scene's first motion word offered after the request; the block holds no word, but
     // the port stays closed until the run ends, and the word becomes word 0 after it
@@ -2350,6 +2382,20 @@ module lfc_tb;
     end
     $display("scan: pixK_ready changed on %0d, %0d, %0d and %0d edges of its own phase in shift", shift_changes[0],
              shift_changes[1], shift_changes[2], shift_changes[3]);
+
+    // Shift random bits into every chain, first to fill the longest chain and then for the
+    // window that gives the shift power, in which about half of the scan flops toggle on each
+    // edge of their phase
+    $display("scan: random shift at %0.1f ns", $realtime);
+    for (int i = 0; i < 4 * (SHIFT_FILL_STEPS + SHIFT_WINDOW_STEPS); i++) begin
+      if (i == 4 * SHIFT_FILL_STEPS) begin
+        $display("FIGURE shift_power_start_ns %0.1f", $realtime);
+      end
+      @(negedge clk);
+      scan_in = 20'($urandom);
+    end
+    $display("FIGURE shift_power_end_ns %0.1f", $realtime);
+    scan_in = 20'h0;
 
     // Capture: the phase stays known
     $display("scan: capture at %0.1f ns", $realtime);

@@ -158,6 +158,64 @@ module lfc_tb_tap (
     end
   endtask
 
+  // Leave Exit1 through Pause and Exit2, either back to Shift or on to Update
+  task automatic pause(input int cycles, input bit resume);
+    move(1'b0);
+    repeat (cycles) move(1'b0);
+    move(1'b1);
+    move(!resume);
+  endtask
+
+  // Load an instruction with a pause in the middle of Shift-IR
+  task automatic paused_scan_ir(input logic [3:0] instruction, input string what);
+    logic [63:0] first_part;
+    logic [63:0] second_part;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift(2, {62'h0, instruction[1:0]}, first_part);
+    pause(2, 1'b1);
+    shift(2, {62'h0, instruction[3:2]}, second_part);
+    pause(1, 1'b0);
+    move(1'b0);
+    if ({second_part[1:0], first_part[1:0]} != 4'b0001) begin
+      fail($sformatf("%s: Capture-IR shifted out %b across a pause, expected 0001", what,
+                     {second_part[1:0], first_part[1:0]}));
+    end
+  endtask
+
+  // Go from Capture-IR straight to Update-IR, which selects the captured 0001, IDCODE
+  task automatic captured_ir_update();
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+  endtask
+
+  // Read IDCODE from Run-Test/Idle, pausing before the first shift and twice during the scan
+  task automatic paused_idcode_check(input string what);
+    logic [63:0] parts [3];
+    logic [31:0] value;
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    pause(3, 1'b1);
+    shift(12, 64'h0, parts[0]);
+    pause(1, 1'b1);
+    shift(9, 64'h0, parts[1]);
+    pause(4, 1'b1);
+    shift(11, 64'h0, parts[2]);
+    pause(2, 1'b0);
+    move(1'b0);
+    value = {parts[2][10:0], parts[1][8:0], parts[0][11:0]};
+    if (value != IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE read %h across pauses, expected %h", what, value, IDCODE_VALUE));
+    end
+  endtask
+
   // Request a BIST run, in two steps where the caller needs the moment of Update-DR
   task automatic bist_request();
     bist_request_select();
