@@ -1,0 +1,286 @@
+#!/usr/bin/env python3
+# Flat block timing
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+BUILD = PROJECT / "build"
+SCRIPT = PROJECT / "scripts" / "flat_timing.tcl"
+
+MODES = ("func", "shift", "capture", "mbist")
+CORNERS = ("slow", "fast")
+
+failures = []
+
+
+def report(message):
+    print(f"flat_timing: {message}", flush=True)
+
+
+def fail(message):
+    failures.append(message)
+    report(f"FAIL {message}")
+
+
+def results(level):
+    return BUILD / level / "results" / "ihp-sg13g2" / level / "base"
+
+
+def arguments():
+    parser = argparse.ArgumentParser(
+        description="Time lfc_top flat over four copies of lfc_partition, every mode at the slow and fast corners. "
+                    "By default each level's netlist is written from its 6_final.odb and timed with its 6_final.spef.")
+    parser.add_argument("--out", type=Path, default=BUILD / "flat-timing")
+    for level, name in (("top", "lfc_top"), ("partition", "lfc_partition")):
+        parser.add_argument(f"--{level}-netlist", type=Path, help="read this netlist instead of writing one")
+        parser.add_argument(f"--{level}-spef", type=Path, help="read this SPEF instead of 6_final.spef")
+        parser.add_argument(f"--{level}-odb", type=Path,
+                            help="write the netlist from this database instead, and estimate its SPEF unless one is given")
+    parser.add_argument("--sdc", type=Path, help="read this SDC in every mode instead of the mode's own")
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for one sta session")
+    return parser.parse_args()
+
+
+# Netlist of a level from its database. Cells without signal pins (fill and decap) are left
+# out, and the antenna diodes stay in: the flow's 6_final.v drops them, while its SPEF routes
+# nets through their pins, so that a net cut there would lose its loads.
+NETLIST_SCRIPT = """\
+read_db {database}
+read_liberty {kit}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach sram {{RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}} {{
+  read_liberty {kit}/sg13g2_sram/lib/${{sram}}_slow_1p08V_125C.lib
+}}
+set physical {{}}
+foreach library [[::ord::get_db] getLibs] {{
+  foreach master [$library getMasters] {{
+    set signal 0
+    foreach term [$master getMTerms] {{
+      if {{[$term getSigType] in {{SIGNAL CLOCK}}}} {{
+        set signal 1
+      }}
+    }}
+    if {{!$signal}} {{
+      lappend physical [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical {netlist}
+"""
+
+# Parasitics of an earlier database, from its global routes or else from placement
+ESTIMATE_SCRIPT = """\
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics {source} -spef_file {spef}
+"""
+
+
+def write_netlist(level, database, folder, threads, estimated):
+    """Write a level's netlist, and with estimated an estimated SPEF, from a database with openroad."""
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = folder / f"{level}.v"
+    spef = folder / f"{level}.spef"
+    for stale in (netlist, spef):
+        stale.unlink(missing_ok=True)
+    if not database.is_file():
+        fail(f"missing {level} database {database}")
+        return netlist, spef
+    if shutil.which("openroad") is None:
+        fail("openroad is not installed")
+        return netlist, spef
+    kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2" / "libs.ref"
+    script_text = NETLIST_SCRIPT.format(database=database, kit=kit, netlist=netlist)
+    wanted = [netlist]
+    if estimated:
+        stage = re.match(r"(\d+)_", database.name)
+        source = "-global_routing" if stage and int(stage.group(1)) >= 5 else "-placement"
+        script_text += ESTIMATE_SCRIPT.format(source=source, spef=spef)
+        wanted.append(spef)
+        report(f"{level}: netlist and SPEF ({source[1:]} estimate) from {database}")
+    else:
+        report(f"{level}: netlist from {database}")
+    script = folder / f"write_{level}.tcl"
+    script.write_text(script_text)
+    log = folder / f"write_{level}.log"
+    with open(log, "w") as output:
+        status = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(threads), str(script)],
+                                stdout=output, stderr=subprocess.STDOUT, cwd=PROJECT).returncode
+    if status != 0 or not all(path.is_file() for path in wanted):
+        fail(f"openroad could not write the {level} netlist (status {status}, {log})")
+    return netlist, spef
+
+
+def level_inputs(level, name, options, out):
+    """Netlist and SPEF of one level, from the options."""
+    netlist = getattr(options, f"{level}_netlist")
+    spef = getattr(options, f"{level}_spef")
+    database = getattr(options, f"{level}_odb")
+    final_spef = results(name) / "6_final.spef"
+    if netlist:
+        return netlist.resolve(), (spef or final_spef).resolve()
+    if database:
+        netlist, estimated = write_netlist(name, database.resolve(), out / "inputs", options.threads, spef is None)
+        return netlist, spef.resolve() if spef else estimated
+    netlist, _ = write_netlist(name, results(name) / "6_final.odb", out / "inputs", options.threads, False)
+    return netlist, (spef or final_spef).resolve()
+
+
+def session(mode, corner, inputs, out, threads, timeout):
+    """Time one mode at one corner in its own sta session, and return its figures."""
+    folder = out / corner / mode
+    folder.mkdir(parents=True, exist_ok=True)
+    log = folder / "sta.log"
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder),
+                       **{key: str(value) for key, value in inputs.items()})
+    command = ["sta", "-no_init", "-threads", str(threads), "-exit", str(SCRIPT)]
+    figures = {"mode": mode, "corner": corner, "status": "FAIL", "sdc": constraints_digest(inputs)}
+    started = time.monotonic()
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   cwd=PROJECT, env=environment)
+        timer = threading.Timer(timeout, process.kill)
+        timer.start()
+        try:
+            for line in process.stdout:
+                output.write(line)
+                if line.startswith("flat_timing:") and " worst " not in line:
+                    print(line, end="", flush=True)
+            status = process.wait()
+        finally:
+            timer.cancel()
+            if process.poll() is None:
+                process.kill()
+    figures["seconds"] = time.monotonic() - started
+    text = log.read_text()
+
+    found = re.search(r"result setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) hold_tns=(\S+)", text)
+    if found:
+        figures.update(zip(("setup_wns", "setup_tns", "hold_wns", "hold_tns"), found.groups()))
+    figures["worst"] = re.findall(r"^flat_timing: \S+ \S+: worst (.*)$", text, re.MULTILINE)
+    figures["crossings"] = re.findall(r"^flat_timing: \S+ \S+: phase crossing (.*)$", text, re.MULTILINE)
+    verdict = re.search(r"^flat_timing: \S+ \S+: status (PASS|FAIL)", text, re.MULTILINE)
+    if figures["seconds"] >= timeout:
+        fail(f"{mode} {corner}: sta ran past {timeout} s ({log})")
+    elif not verdict:
+        fail(f"{mode} {corner}: sta ended without a verdict, status {status} ({log})")
+    elif verdict.group(1) == "FAIL" or status != 0:
+        messages = re.findall(r"^flat_timing: \S+ \S+: FAIL (.*)$", text, re.MULTILINE)
+        for message in messages:
+            failures.append(f"{mode} {corner}: {message}")
+        if not messages:
+            fail(f"{mode} {corner}: sta gave {verdict.group(1)} with status {status} ({log})")
+    elif not found:
+        fail(f"{mode} {corner}: sta passed without a result line ({log})")
+    else:
+        figures["status"] = "PASS"
+    return figures
+
+
+def constraints_digest(inputs):
+    """One digest over the SDC files that a session can read, taken as it starts."""
+    files = [Path(inputs["FLAT_SDC"])] if "FLAT_SDC" in inputs else sorted((PROJECT / "constraints" / "lfc_top").glob("*.sdc"))
+    digest = hashlib.sha1()
+    for path in files:
+        digest.update(path.name.encode())
+        digest.update(path.read_bytes() if path.is_file() else b"missing")
+    return digest.hexdigest()[:12]
+
+
+def fingerprint(path):
+    """Modification time and the start of the SHA-1 of a file, so that a run records what it read."""
+    if not path.is_file():
+        return "missing"
+    stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(path.stat().st_mtime))
+    digest = hashlib.sha1(path.read_bytes()).hexdigest()[:12]
+    return f"{stamp}, sha1 {digest}"
+
+
+def summary(rows, out, corner_seconds, inputs):
+    lines = ["Flat timing of lfc_top with four copies of lfc_partition", ""]
+    for key, value in inputs.items():
+        lines.append(f"{key:24} {value} ({fingerprint(Path(value))})")
+    lines.append("")
+    header = (f"{'mode':8} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11} "
+              f"{'time':>7}  {'SDC digest':12}  status")
+    lines += [header, "-" * len(header)]
+    for row in rows:
+        lines.append(f"{row['mode']:8} {row['corner']:6} {row.get('setup_wns', '-'):>10} {row.get('setup_tns', '-'):>11} "
+                     f"{row.get('hold_wns', '-'):>10} {row.get('hold_tns', '-'):>11} {row['seconds']:6.0f}s  "
+                     f"{row['sdc']:12}  {row['status']}")
+    lines.append("")
+    for row in rows:
+        if row["worst"] or row["crossings"]:
+            lines.append(f"Worst paths in {row['mode']} at the {row['corner']} corner")
+            lines += [f"  {entry}" for entry in row["worst"]]
+            lines += [f"  phase crossing {entry}" for entry in row["crossings"]]
+            lines.append("")
+    for corner, seconds in corner_seconds.items():
+        lines.append(f"{corner} corner: {seconds / 60:.1f} minutes")
+    lines.append("")
+    lines += [f"FAIL {message}" for message in failures] or ["no failures"]
+    (out / "summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines), flush=True)
+
+
+def main():
+    # Stop the running session too when the driver is stopped
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"flat_timing: stopped by signal {number}"))
+    options = arguments()
+    out = options.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Take the netlists and parasitics from the final databases, or as the options say
+    top_netlist, top_spef = level_inputs("top", "lfc_top", options, out)
+    partition_netlist, partition_spef = level_inputs("partition", "lfc_partition", options, out)
+    inputs = {
+        **({"FLAT_SDC": options.sdc.resolve()} if options.sdc else {}),
+        "FLAT_TOP_NETLIST": top_netlist,
+        "FLAT_TOP_SPEF": top_spef,
+        "FLAT_PARTITION_NETLIST": partition_netlist,
+        "FLAT_PARTITION_SPEF": partition_spef,
+    }
+
+    # Check the inputs once here, so that a missing file stops before any session
+    for key, path in inputs.items():
+        if not path.is_file():
+            fail(f"missing {key.lower().removeprefix('flat_').replace('_', ' ')} {path}")
+    if shutil.which("sta") is None:
+        fail("sta is not installed")
+    if "PDK_ROOT" not in os.environ:
+        fail("PDK_ROOT is not set")
+
+    rows = []
+    corner_seconds = {}
+    if not failures:
+        for corner in options.corners:
+            started = time.monotonic()
+            for mode in options.modes:
+                report(f"{mode} {corner}: sta session")
+                rows.append(session(mode, corner, inputs, out, options.threads, options.timeout))
+            corner_seconds[corner] = time.monotonic() - started
+        digests = sorted({row["sdc"] for row in rows})
+        if len(digests) > 1:
+            fail(f"the constraints changed during the run (SDC digests {', '.join(digests)})")
+
+    summary(rows, out, corner_seconds, inputs)
+    if failures:
+        report(f"FAIL, {len(failures)} failures (summary in {out / 'summary.txt'})")
+        return 1
+    report("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
