@@ -43,16 +43,37 @@ endef
 help:
 	@echo "Levels: partition (lfc_partition) and top (lfc_top)."
 	@echo "Stages: LEVEL-synth -floorplan -gplace -place -cts -route -final -views"
-	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, signoff"
+	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, signoff"
 
 include $(PROJECT)/flow/lfc_partition/rules.mk
 -include $(PROJECT)/flow/lfc_top/rules.mk
 
-# Every level from a clean checkout to GDS and views, then sign-off of each level
+# Sign-off: every level from a clean checkout to GDS and its hand-off views, the command's whole
+# run on each level and its shift-power variant, then the project's own checks on the final
+# netlists. Every step runs, and the target fails at the end unless each run says SIGNOFF PASS
+# and each own check passes.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_RUNS = lfc_partition lfc_top lfc_partition_shift:power,ir lfc_top_shift:power,ir
+OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim
+
 .PHONY: signoff
-signoff: partition-final partition-views $(if $(wildcard $(PROJECT)/flow/lfc_top/rules.mk),top-final top-views)
-	signoff run signoff/lfc_partition.toml
-	$(if $(wildcard $(PROJECT)/flow/lfc_top/rules.mk),signoff run signoff/lfc_top.toml)
+signoff: handoff
+	mkdir -p $(SIGNOFF_OUT)
+	failed=""; \
+	for run in $(SIGNOFF_RUNS); do \
+	  config=$${run%%:*}; only=$${run#$$config}; only=$${only#:}; \
+	  signoff run signoff/$$config.toml $${only:+--only $$only} --out $(SIGNOFF_OUT)/$$config -j $(NUM_CORES) \
+	    2>&1 | tee $(SIGNOFF_OUT)/$$config.log || true; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$config.log | tail -n 1); \
+	  echo "signoff: $$config: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config";; esac; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final GATE_STAGE=6_final TARGETS_STAGE=6_final \
+	    2>&1 | tee $(SIGNOFF_OUT)/$$check.log || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: every run and check passed"
 
 # Test cases from the reference model
 CASES ?= $(PROJECT)/tests/cases
@@ -104,10 +125,16 @@ GATE_STAGE ?= 6_final
 gate-sim:
 	$(PYTHON) $(PROJECT)/tests/gate/gate_sim.py --stage $(GATE_STAGE) --out $(BUILD)/gate-sim
 
+# Port-to-lane latency: the workload run with the RTL's latency assertion at its limit and at
+# one cycle less, in scratch copies
+.PHONY: latency
+latency:
+	LATENCY_BUILD=$(BUILD)/latency bash $(PROJECT)/tests/latency/run.sh
+
 # Floorplan, hold buffer and latency targets on the databases of one stage. The latency is
-# read from the bench log named by BENCH_LOG, and the check fails without one.
+# read from the bench log named by BENCH_LOG, which make latency writes.
 TARGETS_STAGE ?= 6_final
-BENCH_LOG ?=
+BENCH_LOG ?= $(BUILD)/latency/workload.log
 
 .PHONY: targets-check
 targets-check:

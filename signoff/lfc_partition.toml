@@ -67,8 +67,24 @@ scheme = "synchroniser"
 from = ["u_ring_node.status_core"]
 reason = "status bits are independent levels registered in the core domain and read over the ring"
 
-# Port budgets. Every port is registered inside the partition, which keeps a quarter of the
-# cycle at its pins and leaves three quarters to the wire and the top's own registers.
+# Port budgets. The motion request ready passes logic inside the partition before its
+# registers, so it has half the cycle on each side.
+[[timing.port]]
+name = "mot_req_ready"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.854]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "mot_req_ready"
+modes = ["shift"]
+input_ns = [0.0, 19.416]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Every other port is registered inside the partition, which keeps a quarter of the cycle at
+# its pins and leaves three quarters to the wire and the top's own registers.
 [[timing.port]]
 name = ["pix_*", "code_*", "mot_*", "mbist_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
@@ -110,9 +126,10 @@ output_ns = [0.0, 29.124]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Test controls, which change only between modes, and the clocks
+# Test controls, which change only between modes, the partition number, tied at the top, and
+# the clocks
 [[timing.port]]
-name = ["test_mode", "scan_en"]
+name = ["test_mode", "scan_en", "part_id*"]
 input_ns = [0.0, 0.0]
 driver = "sg13g2_buf_2"
 

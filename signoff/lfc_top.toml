@@ -165,11 +165,12 @@ load_ff = 20
 name = ["clk", "ring_clk", "jtag_tck", "*rst_n", "test_mode", "scan_en"]
 driver = "sg13g2_buf_2"
 
-# Supply taps from the core ring, three on each long edge at 1/6, 1/2 and 5/6 of the strip,
-# on the outermost TopMetal2 strap of each rail. The points follow the die of 11,765.76 by
-# 960.12 um and the strap offset and pitch of the top's grid, so they move with either.
+# Supply taps from the core ring, three on each long edge, 30 um either side of 1/6, 1/2 and
+# 5/6 of the strip. On each edge one rail taps its outermost TopMetal2 strap and the other the
+# tab that reaches the edge through a gap in it. The points follow the die of 12,328.32 by
+# 1,039.50 um and the top's grid (flow/lfc_top/pdn.tcl and taps.tcl).
 [power.sources]
-VDD = [["TopMetal2", 1960.96, 30.78], ["TopMetal2", 5882.88, 30.78], ["TopMetal2", 9804.80, 30.78],
-       ["TopMetal2", 1960.96, 930.78], ["TopMetal2", 5882.88, 930.78], ["TopMetal2", 9804.80, 930.78]]
-VSS = [["TopMetal2", 1960.96, 5.78], ["TopMetal2", 5882.88, 5.78], ["TopMetal2", 9804.80, 5.78],
-       ["TopMetal2", 1960.96, 905.78], ["TopMetal2", 5882.88, 905.78], ["TopMetal2", 9804.80, 905.78]]
+VDD = [["TopMetal2", 2024.72, 5.0], ["TopMetal2", 6134.16, 5.0], ["TopMetal2", 10243.60, 5.0],
+       ["TopMetal2", 2084.72, 1017.78], ["TopMetal2", 6194.16, 1017.78], ["TopMetal2", 10303.60, 1017.78]]
+VSS = [["TopMetal2", 2084.72, 5.78], ["TopMetal2", 6194.16, 5.78], ["TopMetal2", 10303.60, 5.78],
+       ["TopMetal2", 2024.72, 1030.0], ["TopMetal2", 6134.16, 1030.0], ["TopMetal2", 10243.60, 1030.0]]

@@ -20,3 +20,4 @@ set_case_analysis 0 [get_ports scan_en]
 # Ports, with the ring ports on clk as the ring flops are
 set ring_port_clocks clk
 source constraints/lfc_partition/ports.sdc
+source constraints/lfc_partition/static.sdc

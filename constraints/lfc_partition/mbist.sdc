@@ -15,3 +15,5 @@ set_case_analysis 0 [get_ports scan_en]
 set ring_port_clocks ring_clk
 source constraints/lfc_partition/ports.sdc
 source constraints/lfc_partition/crossings.sdc
+source constraints/lfc_partition/static.sdc
+source constraints/lfc_partition/reset_view.sdc

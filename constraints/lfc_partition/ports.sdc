@@ -6,8 +6,7 @@ set_load 0.020 [all_outputs]
 
 # Every partition port but mot_req_ready is registered inside, so the partition keeps a
 # quarter of the cycle next to its pins and leaves three quarters to the wire between the top
-# and the partition. mot_req_ready is a ready that enables request and answer registers in
-# the same cycle; it has the same quarter.
+# and the partition.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set core_outside [expr { 0.75 * [get_property [get_clocks clk] period] }]
@@ -24,9 +23,14 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports code_ready]
 set_output_delay {*}$core_edge -max $core_outside [get_ports {code_valid code_last code_data[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {code_valid code_last code_data[*]}]
 
-# Motion requests and answers
-set_input_delay {*}$core_edge -max $core_outside [get_ports {mot_req_ready mot_ans_*}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {mot_req_ready mot_ans_*}]
+# Motion requests and answers. The request ready is not registered here: it takes a request
+# and moves the answer count in the same cycle, through five levels of logic that missed a
+# quarter cycle by 0.23 ns after routing. It comes from a register of the motion unit, so it
+# gets half the cycle on each side.
+set_input_delay {*}$core_edge -max $core_outside [get_ports {mot_ans_*}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {mot_ans_*}]
+set_input_delay {*}$core_edge -max [expr { 0.5 * [get_property [get_clocks clk] period] }] [get_ports mot_req_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports mot_req_ready]
 set_output_delay {*}$core_edge -max $core_outside [get_ports {mot_req_valid mot_req_azimuth[*] mot_req_rev[*] mot_req_word}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {mot_req_valid mot_req_azimuth[*] mot_req_rev[*] mot_req_word}]
 
@@ -42,9 +46,10 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max $core_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
-# Test controls change only between modes, many cycles ahead of use, so they get no
-# outside delay and the whole cycle goes to the scan enable tree.
-set_input_delay {*}$core_edge -max 0.0 [get_ports {test_mode scan_en}]
+# Test controls fan out to every flop through trees of their own, and at the top they cross
+# up to 6 mm of the strip from their ports. Half the cycle goes to each side, since a whole
+# cycle inside left the top 5.6 ns short on scan_en at u_part3.
+set_input_delay {*}$core_edge -max [expr { 0.5 * [get_property [get_clocks clk] period] }] [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {test_mode scan_en}]
 
 # Register ring, on each clock that the mode puts on the ring flops

@@ -58,10 +58,12 @@ set_output_delay {*}$jtag_clock -min 0.0 [get_ports jtag_tdo]
 
 # Asynchronous resets
 # Start each reset on the clock of the domain that it releases, at no delay, so that every path
-# from it has a start. The bound below takes the place of the clock check.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$core_clock 0.0 [get_ports ring_rst_n]
-set_input_delay {*}$jtag_clock 0.0 [get_ports jtag_trst_n]
+# from it has a start. The bound below takes the place of the clock check. The delay counts from
+# the clock's edge at the port and not from the registers' arrival, because the bound runs from
+# the port and a release reaches the registers only through synchronizers.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports ring_rst_n]
+set_input_delay -clock jtag_tck 0.0 [get_ports jtag_trst_n]
 # Bound each reset from its port to one core period: the tester drives them directly, since test mode bypasses the synchronizers
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 # Drop hold on the resets, which the tester changes only between capture pulses

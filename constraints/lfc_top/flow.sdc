@@ -53,6 +53,9 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # They change only between modes, many cycles ahead of use, so the whole cycle goes to their trees.
 set_input_delay {*}$core_clock -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
+# Both are low whenever ring_clk runs the ring flops, since test mode puts those flops on clk,
+# so their paths to ring_clk registers never occur
+set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
 
 # Register ring, on ring_clk in operation and on the core clock in test mode
 set ring_clock [at_mean_arrival ring_clk]
@@ -76,10 +79,12 @@ set_output_delay {*}$jtag_clock -min 0.0 [get_ports jtag_tdo]
 
 # Asynchronous resets
 # Start each reset on the clock of the domain that it releases, at no delay, so that every path
-# from it has a start. The bound below takes the place of the clock check.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
-set_input_delay {*}$jtag_clock 0.0 [get_ports jtag_trst_n]
+# from it has a start. The bound below takes the place of the clock check. The delay counts from
+# the clock's edge at the port and not from the registers' arrival, because the bound runs from
+# the port and a release reaches the registers only through synchronizers.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
+set_input_delay -clock jtag_tck 0.0 [get_ports jtag_trst_n]
 # Bound each reset from its port to one core period: they are asserted at any time and released through synchronizers
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 # Drop hold on the resets, whose release is synchronized at every register that it reaches
@@ -99,6 +104,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # flops on clk in test mode, and the ports' 20 ns budget would leave a core period negative.
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports {ring_in_data[*] ring_in_valid}] -to [get_clocks clk]
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {ring_out_data[*] ring_out_valid}]
+# The ring ports always run on the clock of the ring flops that they reach, ring_clk in operation
+# and clk in test mode, so the paths that would need both at once never occur
+set_false_path -from [get_clocks clk] -through $ring_inputs -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $ring_outputs -to [get_clocks clk]
 
 # JTAG and core crossings
 # Bound JTAG to core paths to one core period, since they pass two-flop synchronizers or handshakes held stable

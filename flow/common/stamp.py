@@ -24,7 +24,11 @@ import yaml
 VOLATILE = re.compile(
     r"^(RESULTS_(ODB|DEF|GDS|OAS|V)|COMMAND_LINE_ARGS|UNSET_VARIABLES_NAMES|"
     r"ISSUE_VARIABLES_NAMES|MAKEFLAGS|MFLAGS|MAKELEVEL|MAKEOVERRIDES|"
-    r"KLAYOUT_VERSION|KLAYOUT_ENV_VAR_IN_PATH|TIME_CMD|TIME_TEST|NUM_CORES)$")
+    r"KLAYOUT_VERSION|KLAYOUT_ENV_VAR_IN_PATH|TIME_CMD|TIME_TEST|NUM_CORES|"
+    # The project's own make variables, which reach ORFS from make's command line but
+    # choose only among its stages and checks
+    r"PARTITION_VIEW_STAGE|PARTITION_CORES|TOP_CORES|SCAN_STAGE|GATE_STAGE|CI_CHECKS|"
+    r"FLAT_TIMING_[A-Z_]*|TARGETS_[A-Z_]*)$")
 
 
 def orfs_settings(orfs, stages):

@@ -1,4 +1,4 @@
-# Partition timing and abstract views
+# Timing and abstract views of a level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,9 +35,9 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
   puts "Wrote $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef"
 
-  # Hand the layout and the netlist of a routed partition on with its views
+  # Hand the layout, netlist and parasitics of a routed level on with its views
   if { $source eq "6_final" } {
-    foreach suffix {gds v} {
+    foreach suffix {gds v spef} {
       file copy -force $::env(RESULTS_DIR)/6_final.$suffix $::env(VIEWS_DIR)/$::env(DESIGN_NAME).$suffix
     }
   } else {

@@ -76,6 +76,11 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/bank_clock_detach.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+# Slew and capacitance margins for repair: without them the extracted routing broke the
+# capacitance limit on five buffers and a bank output, and the slew limit on a bank input
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Hold margin: at 0.05 ns the fast corner still missed by 0.038 ns at global route (run 009)
 export HOLD_SLACK_MARGIN = 0.10
 

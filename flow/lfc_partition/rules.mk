@@ -41,9 +41,14 @@ $(eval $(call flow_stage,partition,lfc_partition,route,grt,route,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   $(PARTITION_RESULTS)/5_route.odb))
 
+# The last slew, capacitance and timing misses of the extracted routing are repaired on the
+# routed database, ahead of the final report
 $(eval $(call flow_stage,partition,lfc_partition,final,route,final,\
-  do-finish do-gds,\
-  $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v))
+  do-6_1_fill do-6_1_fill.sdc \
+    run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+    do-6_final.sdc do-6_report do-gds,\
+  $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v,\
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PARTITION_CONSTRAINTS)))
 
 # Views of the partition for the top: an abstract and a timing model per corner, each corner
 # written in an OpenROAD session of its own. They come from the routed partition, with its
@@ -53,10 +58,10 @@ PARTITION_VIEWS_DIR = $(BUILD)/lfc_partition/views
 PARTITION_VIEW_STAGE ?= final
 PARTITION_VIEW_SOURCE = $(word 2,$(subst :, ,$(filter $(PARTITION_VIEW_STAGE):%,place:3_place grt:5_1_grt final:6_final)))
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,view-$(corner),$(PARTITION_VIEW_STAGE),place,\
-  run RUN_SCRIPT=$(PROJECT)/flow/lfc_partition/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
+  run RUN_SCRIPT=$(PROJECT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
     VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_SDC=$(PROJECT)/constraints/lfc_partition/views.sdc VIEWS_DIR=$(PARTITION_VIEWS_DIR),\
   $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner).lib $(if $(filter slow,$(corner)),$(PARTITION_VIEWS_DIR)/lfc_partition.lef),\
-  $(PROJECT)/flow/lfc_partition/views.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
+  $(PROJECT)/flow/common/views.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
 
 .PHONY: partition-views
 partition-views: partition-view-slow partition-view-typ partition-view-fast
@@ -105,3 +110,28 @@ partition-place-image: partition-place
 	  $(PARTITION_REPORTS)/3_place.png 1200 $(PARTITION_LEFS)
 	$(PYTHON) $(PROJECT)/flow/common/congestion_map.py $(PARTITION_REPORTS)/3_place.guide \
 	  $(PARTITION_REPORTS)/3_place_congestion.png Metal2:5.25 Metal3:8.5 Metal4:12.75 Metal5:14.45
+
+# Hand-off: GDS, LEF, Liberty per corner, netlist, SPEF and one plain SDC per mode, written
+# from the final database of a level
+HANDOFF = $(BUILD)/handoff
+MODES = func shift capture mbist
+define handoff_level
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-views
+	mkdir -p $(HANDOFF)/$(2)
+	cp $(BUILD)/$(2)/views/$(2).gds $(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2).v \
+	  $(BUILD)/$(2)/views/$(2).spef $(foreach corner,slow typ fast,$(BUILD)/$(2)/views/$(2)_$(corner).lib) \
+	  $(HANDOFF)/$(2)/
+	for mode in $(MODES); do \
+	  $$(call orfs,$(2)) run RUN_SCRIPT=$(PROJECT)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$$$mode \
+	    CORNERS=slow MODE_SDC=$(PROJECT)/constraints/$(2)/$$$$mode.sdc HANDOFF_SDC=$(HANDOFF)/$(2)/$(2)_$$$$mode.sdc; \
+	done
+	ls -l $(HANDOFF)/$(2)
+endef
+$(eval $(call handoff_level,partition,lfc_partition))
+
+# Picture of the final partition, from the DEF that the final report writes
+.PHONY: partition-final-image
+partition-final-image: partition-final
+	$(PYTHON_EXE) $(PROJECT)/flow/common/layout_image.py $(PARTITION_RESULTS)/6_final.def \
+	  $(PARTITION_REPORTS)/6_final.png 1200 $(PARTITION_LEFS)

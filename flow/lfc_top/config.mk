@@ -88,12 +88,22 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/repair.tcl
 
-# Clock tree: the kit's fanout limit of 8 binds the tree too
+# Keep repair from cloning the clock gates: shift.sdc names the phase clocks on the gates' own
+# outputs, and a clone left partitions on the ungated clock in shift
+export SKIP_GATE_CLONING = 1
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too. The trunks to the partitions run
+# about 5 mm, where buffers every 100 um gave 4.1 ns of latency at the partition clock pins and
+# 6.5 ns at the top's registers once balanced; 400 um is nearer the best spacing of a
+# repeated wire here.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
+
+# Global routing, after the partition pins get their antenna diodes
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl
 
 # Routing and fill: decap cells break Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

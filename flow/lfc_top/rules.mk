@@ -41,13 +41,21 @@ $(eval $(call flow_stage,top,lfc_top,cts,place,cts,\
   $(TOP_RESULTS)/4_cts.odb,\
   $(TOP_CONSTRAINTS) $(TOP_VIEWS)))
 
-$(eval $(call flow_stage,top,lfc_top,route,cts,grt route,\
-  do-route,\
+# Global route alone, where congestion and the repaired timing are judged
+$(eval $(call flow_stage,top,lfc_top,grt,cts,grt,\
+  do-5_1_grt,\
+  $(TOP_RESULTS)/5_1_grt.odb,\
+  $(PROJECT)/flow/lfc_top/antenna.tcl))
+
+$(eval $(call flow_stage,top,lfc_top,route,grt,route,\
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   $(TOP_RESULTS)/5_route.odb))
 
+# The GDS merge takes the routed partition's layout from its views
 $(eval $(call flow_stage,top,lfc_top,final,route,final,\
   do-finish do-gds,\
-  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v))
+  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v,\
+  $(PARTITION_VIEWS)/lfc_partition.gds))
 
 # Placed timing of every mode at the slow corner, and a picture of the placed strip
 TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -69,6 +77,31 @@ top-place-image: top-place
 	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_RESULTS)/3_place.def \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(PROJECT)/flow/lfc_top/write_def.tcl
 	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(PARTITION_VIEWS)/lfc_partition.lef \
+	  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+# Views of the routed block for the chip: an abstract, a timing model per corner in a session
+# of its own, and its layout, netlist and parasitics
+TOP_VIEWS_DIR = $(BUILD)/lfc_top/views
+$(foreach corner,slow typ fast,$(eval $(call flow_stage,top,lfc_top,view-$(corner),final,place,\
+  run RUN_SCRIPT=$(PROJECT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
+    VIEW_SOURCE=6_final VIEW_SDC=$(PROJECT)/constraints/lfc_top/views.sdc VIEWS_DIR=$(TOP_VIEWS_DIR),\
+  $(TOP_VIEWS_DIR)/lfc_top_$(corner).lib $(if $(filter slow,$(corner)),$(TOP_VIEWS_DIR)/lfc_top.lef),\
+  $(PROJECT)/flow/common/views.tcl $(PROJECT)/constraints/lfc_top/views.sdc)))
+
+.PHONY: top-views
+top-views: top-view-slow top-view-typ top-view-fast
+$(eval $(call handoff_level,top,lfc_top))
+
+.PHONY: handoff
+handoff: partition-handoff top-handoff
+
+# Picture of the final strip, from the DEF that the final report writes
+.PHONY: top-final-image
+top-final-image: top-final
+	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/6_final.def $(TOP_REPORTS)/6_final.png \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(PARTITION_VIEWS)/lfc_partition.lef \
 	  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\

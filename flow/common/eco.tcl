@@ -1,0 +1,120 @@
+# Routed database repair
+
+# Extract the routed wires in a session of its own, since extraction drops the router's
+# patches, which the incremental route below then cannot read
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the constraints on the built tree, as the clock tree stage did. The stage's own SDC is
+# not read first, because OpenSTA crashes once an input delay with a reference pin is replaced.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Time the routed wires as extracted beforehand. The resizer takes its parasitics from the SPEF.
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner {slow fast} {
+  puts [format "ECO before: %s setup %.3f ns hold %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every cell's master and place, to find what the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+    continue
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, capacitance and then timing, with the global router tracking the changes. The
+# setup margin covers sign-off's slow corner, which takes the extracted capacitance 1.12 times.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.02
+
+# Legalize only new and resized cells: the others are locked in place meanwhile
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# Reroute every signal net that reaches a new, resized or moved cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+    continue
+  }
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+puts "ECO: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to reroute"
+if { $changed == 0 } {
+  puts "ECO: nothing to repair"
+  exit
+}
+dict for {name net} $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Repair antennas on the rerouted wires, once
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  check_antennas
+}
+
+# Fill the rows again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Repair once more what the new wires broke, in a new session on the new database
+set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+if { $round < 2 } {
+  set ::env(ECO_ROUND) [expr { $round + 1 }]
+  puts "ECO: round $::env(ECO_ROUND)"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+}

@@ -1,0 +1,74 @@
+# Partition pin antenna diodes
+
+# The partition's abstract carries no antenna areas, so the router's check cannot see the gate
+# inside a partition that a top wire reaches, nor the partition's output driver behind a top
+# gate. Put a diode beside each partition input pin and beside each top gate input that a
+# partition drives, before the wires are laid.
+set block [ord::get_db_block]
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::site_width [ord::microns_to_dbu 0.48]
+set ::row_height [ord::microns_to_dbu 3.78]
+
+# Place a diode on a net at a point, snapped to the row grid, and connect it
+proc add_diode {net x y index} {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block $::diode_master partition_antenna_$index]
+  [$diode findITerm A] connect $net
+  set core [$block getCoreArea]
+  set x [expr { [$core xMin] + (($x - [$core xMin]) / $::site_width) * $::site_width }]
+  set y [expr { [$core yMin] + (($y - [$core yMin]) / $::row_height) * $::row_height }]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+# Collect the signal pins of every partition instance
+set count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "lfc_partition" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+
+    # Guard an input pin right outside the partition edge that it sits on
+    if { [$iterm isInputSignal] } {
+      set pin_box [$iterm getBBox]
+      set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+      if { $y >= [$box yMax] - $::row_height } {
+        set y [expr { [$box yMax] + $::row_height }]
+      } elseif { $y <= [$box yMin] + $::row_height } {
+        set y [expr { [$box yMin] - 2 * $::row_height }]
+      } elseif { $x <= [$box xMin] + $::row_height } {
+        set x [expr { [$box xMin] - 4 * $::site_width }]
+      } else {
+        set x [expr { [$box xMax] + $::site_width }]
+      }
+      add_diode $net $x $y $count
+      incr count
+      continue
+    }
+
+    # Guard each top gate that a partition output drives
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if { ![$load isInputSignal] || [[$load_inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+      set location [$load_inst getLocation]
+      add_diode $net [lindex $location 0] [lindex $location 1] $count
+      incr count
+    }
+  }
+}
+puts "Partition antenna diodes: $count"
+
+# Connect their supplies and legalize them among the placed cells
+global_connect
+detailed_placement
+check_placement -verbose
