@@ -5,6 +5,7 @@ module motion_unit (
   input  logic             rst_n,
   input  logic             restart,
   input  logic             shift_mode,
+  input  logic             test_mode,
   input  logic             zero_motion,
   input  logic             hold,
 
@@ -224,9 +225,10 @@ module motion_unit (
     end
   end
 
-  // Check that a request waits only for one of the next two words
+  // Check that a request waits only for one of the next two words, in functional mode, since
+  // scan loads the request state with patterns
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(pending[p] && with_word[p] && revolution_distance[p] == 2'd3));
       end

@@ -4,6 +4,7 @@ module output_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        shift_mode,
+  input  logic        test_mode,
 
   // Write side
   input  logic        write_valid,
@@ -200,9 +201,10 @@ module output_fifo (
     end
   end
 
-  // Check that the decided reads never overrun the prefetch registers, and that no write finds the FIFO full
+  // Check that the decided reads never overrun the prefetch registers, and that no write finds
+  // the FIFO full, in functional mode, since scan loads the counts with patterns
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(capture_moves && kept_count == 3'(PREFETCH)));
       assert (!(write_valid && stored_count == 10'd512));
     end

@@ -4,6 +4,7 @@ module stream_merger (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             restart,
+  input  logic             test_mode,
 
   // Partition code streams
   input  logic [3:0]       code_valid,
@@ -86,9 +87,10 @@ module stream_merger (
       end
     end
 
-    // An entry is always free for an arriving word
+    // An entry is always free for an arriving word, in functional mode, since scan loads the
+    // partitions' code ports with patterns
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && !test_mode) begin
         assert (!(code_valid[p] && entry_count[p] == 3'(DEPTH) && !pop[p]));
       end
     end

@@ -2387,6 +2387,7 @@ module lfc_tb;
     // window that gives the shift power, in which about half of the scan flops toggle on each
     // edge of their phase
     $display("scan: random shift at %0.1f ns", $realtime);
+    u_ring.armed = 1'b0;
     for (int i = 0; i < 4 * (SHIFT_FILL_STEPS + SHIFT_WINDOW_STEPS); i++) begin
       if (i == 4 * SHIFT_FILL_STEPS) begin
         $display("FIGURE shift_power_start_ns %0.1f", $realtime);
@@ -2419,15 +2420,21 @@ module lfc_tb;
     check_capture_pulses("second capture");
     phase_checks = 1'b0;
 
-    // Functional mode again, from a core reset, with a scene compared
+    // Functional mode again, from a core and a ring reset, since the shift left patterns in
+    // the flops of both domains, with a scene compared
     $display("scan: functional mode again at %0.1f ns", $realtime);
     mid_cycle();
     core_reset_assert(0);
+    ring_rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     #(CORE_RESET_MINIMUM);
+    #(RING_RESET_MINIMUM);
     check_phase_held("the return to functional mode");
+    ring_rst_n = 1'b1;
     core_reset_release();
+    wait_ring_cycles(8);
+    u_ring.armed = 1'b1;
     configure(0, 1'b1);
     ready_mode = READY_RANDOM;
     ready_permille = 800;
