@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding is a failing case worked through the plan. A second set of cases came from
-a later reading of the plan and the requirements (S1 to S6). The table gives the fix that the
+a later reading of the plan and the requirements (S1 to S6), and from coverage work (S7). The table gives the fix that the
 design now has, or the reason for none, and the test or run that covers it. Bench runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
@@ -101,7 +101,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        missed it.
      - medium
      - SRAM clock 0.8 to 1.0 ns early at the slow corner, at least 0.35 ns at the fast one.
-     - routed timing of every SRAM pin at both corners (not built yet)
+     - routed timing of every SRAM pin at both corners in ``signoff run`` of each level
+       (run 010 for the partition)
    * - R14
      - The cell settings of 34,000 and 26,000 looked looser than the size check.
      - medium
@@ -155,3 +156,16 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        ring side sees the core reset through a synchronizer that any pulse sets. The minimum
        reset lengths cover the slower clock.
      - ``test=reset_min`` and ``test=ring``
+   * - S7
+     - One partition resynchronizes (``pixK_first`` at another azimuth) two or three times
+       while the others stay in their revolution. It then waits for a motion word that the
+       block cannot accept, because the oldest held word is released only when every
+       partition has moved on, and the others cannot move on because the fixed packet order
+       waits for the first one. Every pixel port stops until a core reset or a BIST run. In a
+       scratch bench three resynchronizations stopped the block at once, and two stopped it
+       when that partition reached its revolution 3.
+     - high
+     - None yet. The interface does not describe the case. It belongs with S2, since a
+       revolution tag would let the motion unit release words by revolution.
+     - open; listed in ``signoff/pending`` (``coverage_motion_two_ahead``), and the bench has
+       no run for it

@@ -126,10 +126,15 @@ output_ns = [0.0, 29.124]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Test controls, which change only between modes, the partition number, tied at the top, and
-# the clocks
+# Partition number, tied at the top
 [[timing.port]]
-name = ["test_mode", "scan_en", "part_id*"]
+name = "part_id*"
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+
+# Test controls, which change only between modes, and the clocks
+[[timing.port]]
+name = ["test_mode", "scan_en"]
 input_ns = [0.0, 0.0]
 driver = "sg13g2_buf_2"
 

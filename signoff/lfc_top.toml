@@ -26,7 +26,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "lfc_partition"
 lef = "$partition_views/lfc_partition.lef"
-gds = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.gds"
+gds = "$partition_views/lfc_partition.gds"
 lib = { slow = "$partition_views/lfc_partition_slow.lib", typical = "$partition_views/lfc_partition_typ.lib", fast = "$partition_views/lfc_partition_fast.lib" }
 
 # Modes, functional first

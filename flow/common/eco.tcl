@@ -34,11 +34,77 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, capacitance and then timing, with the global router tracking the changes. The
-# setup margin covers sign-off's slow corner, which takes the extracted capacitance 1.12 times.
+# Buffer every signal port that meets logic directly, as sign-off wants a buffer at each port
+# that switches, and every long net that a macro output drives, because the macros' output
+# capacitance limits leave no room for the slow corner's extracted wire. Ports stitched into
+# the scan chains after placement met their flops directly.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+proc logic_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc pin_location {box} {
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [logic_pins $net] {
+    if { ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+         && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
+    -location [pin_location [$bterm getBBox]] -buffer_name eco_port_[$bterm getName]
+  incr port_buffers
+}
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    set box [$net getTermBBox]
+    if { [ord::dbu_to_microns [expr { [$box dx] + [$box dy] }]] > 150.0 } {
+      # Place the buffer at the pin afterwards: insert_buffer -location crashes on a macro pin
+      set name eco_macro_$macro_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -buffer_name $name
+      set pin_box [$iterm getBBox]
+      foreach load [$net getITerms] {
+        if { [string match $name* [[$load getInst] getName]] } {
+          set buffer [$load getInst]
+        }
+      }
+      $buffer setLocation [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+      $buffer setPlacementStatus PLACED
+      incr macro_buffers
+    }
+  }
+}
+puts "ECO: $port_buffers port buffers and $macro_buffers macro output buffers"
+
+# Repair slew, capacitance and then timing, with the global router tracking the changes. The
+# setup margin covers sign-off's slow corner, which takes the extracted capacitance 1.12 times.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.02

@@ -37,8 +37,9 @@ def main():
     definition, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
     view = load_view(definition, sys.argv[4:])
 
-    # Show the cells by their Metal1, with pins and outlines
-    shown = ("Metal1.drawing", "OUTLINE", "PIN", "pin")
+    # Show the cells by their Metal1, with pins and outlines, or the layers that LAYOUT_LAYERS
+    # names (a routed level is drawn by its signal layers, since its straps hide the rest)
+    shown = tuple(os.environ.get("LAYOUT_LAYERS", "Metal1.drawing,OUTLINE,PIN,pin").split(","))
     for layer in view.each_layer():
         layer.visible = any(name in layer.name for name in shown)
 

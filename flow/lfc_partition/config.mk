@@ -21,7 +21,11 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK_MASTER)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Synthesis
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+# The partition's own units, so that a change to a unit of the top alone leaves its stages as
+# they are
+PARTITION_UNITS = lfc_pkg lfc_partition bank_control coder_lane lfc_clock_mux lfc_reset_sync \
+  lfc_sram_1p1024x64 lfc_sync mbist_engine packer pixel_input predictor ring_node writeback_buffer
+export VERILOG_FILES ?= $(foreach unit,$(PARTITION_UNITS),$(PROJECT)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT)/constraints/lfc_partition/flow.sdc
 

@@ -133,5 +133,5 @@ $(eval $(call handoff_level,partition,lfc_partition))
 # Picture of the final partition, from the DEF that the final report writes
 .PHONY: partition-final-image
 partition-final-image: partition-final
-	$(PYTHON_EXE) $(PROJECT)/flow/common/layout_image.py $(PARTITION_RESULTS)/6_final.def \
+	LAYOUT_LAYERS=Metal2.drawing,Metal3.drawing,OUTLINE $(PYTHON_EXE) $(PROJECT)/flow/common/layout_image.py $(PARTITION_RESULTS)/6_final.def \
 	  $(PARTITION_REPORTS)/6_final.png 1200 $(PARTITION_LEFS)
