@@ -16,4 +16,4 @@ set ring_port_clocks ring_clk
 source constraints/lfc_partition/ports.sdc
 source constraints/lfc_partition/crossings.sdc
 source constraints/lfc_partition/static.sdc
-source constraints/lfc_partition/reset_view.sdc
+source constraints/lfc_partition/ring_bounds.sdc
