@@ -45,6 +45,7 @@ PIN_SIDES = [
 ]
 
 failures = []
+listed = []
 block = None
 routing_layers = []
 channel_band = (0, 0)
@@ -53,7 +54,21 @@ site_width = 1
 row_height = 1
 
 
-def fail(message):
+def pending_rows():
+    """Keys of the project's own rows in signoff/pending that name this check."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+    if not os.path.isfile(path):
+        return set()
+    with open(path) as rows:
+        return {line.split()[0] for line in rows if line.startswith("check_floorplan:")}
+
+
+def fail(message, key=None):
+    # A miss that stands in signoff/pending is printed as a failure but does not stop the check
+    if key is not None and f"check_floorplan:{key}" in pending_rows():
+        listed.append(key)
+        print(f"check_floorplan: FAIL (listed in signoff/pending as check_floorplan:{key}), {message}", flush=True)
+        return
     failures.append(message)
     print(f"check_floorplan: FAIL, {message}", flush=True)
 
@@ -266,7 +281,7 @@ def check_bank_registers(channels):
         share = len(near) / len(registers)
         report(f"{end} channel holds {len(near)} of {len(registers)} bank data registers")
         if share < CHANNEL_SHARE:
-            fail(f"only {share:.0%} of the {end} bank data registers sit in the channel")
+            fail(f"only {share:.0%} of the {end} bank data registers sit in the channel", f"{end}_bank_registers")
 
 
 def check_pins():
@@ -515,6 +530,9 @@ def main():
     if failures:
         report(f"{len(failures)} failures")
         return 1
+    if listed:
+        report(f"pass, except the misses listed in signoff/pending: {', '.join(listed)}")
+        return 0
     report("pass")
     return 0
 

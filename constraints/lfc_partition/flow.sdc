@@ -10,6 +10,7 @@ source constraints/lfc_partition/margins.sdc
 set ring_port_clocks {ring_clk clk}
 source constraints/lfc_partition/ports.sdc
 source constraints/lfc_partition/crossings.sdc
+source constraints/lfc_partition/static.sdc
 
 # The test clock mux gives the ring flops one clock at a time, and the ring ports always run
 # on the same clock as those flops. Cut the port paths that would need both at once, because
