@@ -125,8 +125,11 @@ through a 64-bit word aligner, one word a cycle while the merger grants them.
 Partition interface
 -------------------
 
-Every partition port is registered inside the partition, so each path between the top and a
-partition is a full cycle of wire.
+Every partition port but ``mot_req_ready`` is registered inside the partition. The partition
+keeps a quarter of the cycle at its pins and gives three quarters to the wire and the top's
+registers. ``mot_req_ready`` takes a request and moves the answer count in the same cycle, and
+the test controls fan out to every flop, so these have half the cycle on each side. The
+partition number is tied at the top and has 1 ns.
 
 .. list-table::
    :header-rows: 1

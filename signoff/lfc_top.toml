@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops at the floorplan and its four chains are stitched after global placement, so the RTL ties scan_out[19:16] low"
 
+# Unused bits of the motion word
+[[allow]]
+what = "unread_input"
+names = ["motion_data[24]", "motion_data[25]", "motion_data[26]", "motion_data[27]", "motion_data[28]", "motion_data[29]", "motion_data[30]", "motion_data[31]"]
+reason = "bits 31:24 of a motion word are ignored, as the interface specifies; the port stays 32 bits wide for the packet interface"
+
 # Resets in the test modes
 [[crossing]]
 scheme = "other"
@@ -107,6 +113,14 @@ scheme = "other"
 modes = ["func", "mbist"]
 from = ["u_part1.ring_out_data", "u_part1.ring_out_valid", "u_ring.out_data", "u_ring.out_valid"]
 reason = "both ends are ring flops on ring_clk in operation; the partition's timing view also gives its ring pins arcs from clk, because its test clock mux puts the ring flops on clk in test mode"
+
+# Ring input into partition 0
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["ring_in_data", "ring_in_valid"]
+to = ["u_part0.ring_in_data", "u_part0.ring_in_valid"]
+reason = "the ring input enters partition 0's ring node, which registers it on ring_clk in operation; the partition's timing view also gives those pins arcs from clk, because its test clock mux puts the ring flops on clk in test mode"
 
 # Scan inputs outside shift
 [[crossing]]

@@ -2348,9 +2348,11 @@ module lfc_tb;
     check_phase_held("functional mode");
     core_reset_release();
 
-    // Shift: the phase steps 0, 1, 2, 3 from the release of the reset
+    // Shift: the phase steps 0, 1, 2, 3 from the release of the reset. The ring monitor stops
+    // here, because in a netlist the chains shift whatever the flops hold through ring_out.
     $display("scan: shift mode at %0.1f ns", $realtime);
     mid_cycle();
+    u_ring.armed = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
     wait_cycles(6);
@@ -2387,7 +2389,6 @@ module lfc_tb;
     // window that gives the shift power, in which about half of the scan flops toggle on each
     // edge of their phase
     $display("scan: random shift at %0.1f ns", $realtime);
-    u_ring.armed = 1'b0;
     for (int i = 0; i < 4 * (SHIFT_FILL_STEPS + SHIFT_WINDOW_STEPS); i++) begin
       if (i == 4 * SHIFT_FILL_STEPS) begin
         $display("FIGURE shift_power_start_ns %0.1f", $realtime);

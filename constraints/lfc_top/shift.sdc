@@ -13,10 +13,18 @@ create_clock -name clk -period 9.708 [get_ports clk]
 # Shift phases
 # Gate k passes the core clock when the counter equals k, so phase k rises k core cycles after phase 0,
 # with the high time of clk. The gate's only arc to GCLK is from CLK, so the latency follows the clock.
+# The tree builder copies a gate that clocks both macros and registers (clone_N_ before its name),
+# so each phase is created on every copy of its gate, found by name among the gate outputs.
+set phase_gates {}
+foreach pin [get_pins */GCLK] {
+  if {[regexp {u_scan_clocks\.g_phase\[([0-3])\]\.u_gate\.u_gate/GCLK$} [get_full_name $pin] -> k]} {
+    dict lappend phase_gates $k [get_full_name $pin]
+  }
+}
 for {set k 0} {$k < 4} {incr k} {
   set first [expr {1 + 2 * $k}]
   create_generated_clock -name shift_clk$k -source [get_ports clk] -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] \
-    [get_pins "u_scan_clocks.g_phase\\\[$k\\\].u_gate.u_gate/GCLK"]
+    [get_pins [dict get $phase_gates $k]]
 }
 
 # JTAG test clock

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer every signal port that meets logic directly, as sign-off wants a buffer at each port
-# that switches, and every long net that a macro output drives, because the macros' output
+# that switches, and every long net that an SRAM output drives, because the SRAMs' output
 # capacitance limits leave no room for the slow corner's extracted wire. Ports stitched into
 # the scan chains after placement met their flops directly.
 remove_fillers
@@ -76,7 +76,7 @@ foreach bterm [$block getBTerms] {
 }
 set macro_buffers 0
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -105,7 +105,9 @@ puts "ECO: $port_buffers port buffers and $macro_buffers macro output buffers"
 
 # Repair slew, capacitance and then timing, with the global router tracking the changes. The
 # setup margin covers sign-off's slow corner, which takes the extracted capacitance 1.12 times.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set slew_margin [expr { [info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20 }]
+set cap_margin [expr { [info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 20 }]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.02
 

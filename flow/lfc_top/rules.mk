@@ -51,7 +51,10 @@ $(eval $(call flow_stage,top,lfc_top,route,grt,route,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   $(TOP_RESULTS)/5_route.odb))
 
-# The GDS merge takes the routed partition's layout from its views
+# The GDS merge takes the routed partition's layout from its views. The routed-database repair
+# of the partition (flow/common/eco.tcl) is not run here yet: its incremental route stopped at
+# the output FIFO's pins with DRT-1231 (no access point), so the top's last slew and hold misses
+# stand.
 $(eval $(call flow_stage,top,lfc_top,final,route,final,\
   do-finish do-gds,\
   $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v,\
