@@ -71,7 +71,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
-    -location [pin_location [$bterm getBBox]] -buffer_name eco_port_[$bterm getName]
+    -location [pin_location [$bterm getBBox]] -buffer_name eco_port_$port_buffers
   incr port_buffers
 }
 set macro_buffers 0
