@@ -52,7 +52,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - high
      - ``scan_clock_control`` runs on ``clk`` in every mode and is not scanned.
      - ``make scan-check``, the scan shift simulation through all 20 chains, run on the placed
-       netlists (run 008); the final netlist is still to be checked
+       netlists (run 008) and on the final netlists of both levels (run 012)
    * - R6
      - The partition's logic region was packed at about 70% at 54% overall.
      - high
@@ -102,7 +102,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - medium
      - SRAM clock 0.8 to 1.0 ns early at the slow corner, at least 0.35 ns at the fast one.
      - routed timing of every SRAM pin at both corners in ``signoff run`` of each level
-       (run 010 for the partition)
+       (run 011 for the partition, where every item of slack passes; run 012 for the top,
+       where the output FIFO's BIST address pins miss hold by up to 0.132 ns)
    * - R14
      - The cell settings of 34,000 and 26,000 looked looser than the size check.
      - medium

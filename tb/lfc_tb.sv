@@ -894,15 +894,16 @@ module lfc_tb;
   always @(posedge clk) begin
     sink_random = next_random(sink_random);
 
-    // Hold rule of the coded port
-    if (waiting_word && rst_n) begin
+    // Hold rule of the coded port. In test mode the port carries whatever the chains shift
+    // through its flops, so it is not watched.
+    if (waiting_word && rst_n && !port_test_mode) begin
       if (!coded_valid) begin
         fail("coded_valid fell before the word was taken");
       end else if (coded_data != waiting_data || coded_last != waiting_last) begin
         fail("coded_data changed before the word was taken");
       end
     end
-    waiting_word = coded_valid && !coded_ready && rst_n;
+    waiting_word = coded_valid && !coded_ready && rst_n && !port_test_mode;
     waiting_data = coded_data;
     waiting_last = coded_last;
 
@@ -920,7 +921,7 @@ module lfc_tb;
       fail($sformatf("partition %0d azimuth %0d: coded_valid low inside the packet while coded_ready was high",
                      sink_packet_partition, sink_packet_azimuth));
     end
-    if (coded_valid && coded_ready) begin
+    if (coded_valid && coded_ready && !port_test_mode) begin
       take_word(coded_data, coded_last);
     end else if (coded_ready && count_idle && first_word_cycle >= 0 && !sink_done()) begin
       ready_idle_cycles++;
@@ -2385,20 +2386,6 @@ module lfc_tb;
     $display("scan: pixK_ready changed on %0d, %0d, %0d and %0d edges of its own phase in shift", shift_changes[0],
              shift_changes[1], shift_changes[2], shift_changes[3]);
 
-    // Shift random bits into every chain, first to fill the longest chain and then for the
-    // window that gives the shift power, in which about half of the scan flops toggle on each
-    // edge of their phase
-    $display("scan: random shift at %0.1f ns", $realtime);
-    for (int i = 0; i < 4 * (SHIFT_FILL_STEPS + SHIFT_WINDOW_STEPS); i++) begin
-      if (i == 4 * SHIFT_FILL_STEPS) begin
-        $display("FIGURE shift_power_start_ns %0.1f", $realtime);
-      end
-      @(negedge clk);
-      scan_in = 20'($urandom);
-    end
-    $display("FIGURE shift_power_end_ns %0.1f", $realtime);
-    scan_in = 20'h0;
-
     // Capture: the phase stays known
     $display("scan: capture at %0.1f ns", $realtime);
     mid_cycle();
@@ -2420,6 +2407,22 @@ module lfc_tb;
     end
     check_capture_pulses("second capture");
     phase_checks = 1'b0;
+
+    // Shift random bits into every chain after the captures, first to fill the longest chain
+    // and then for the window that gives the shift power, in which about half of the scan
+    // flops toggle on each edge of their phase
+    mid_cycle();
+    scan_en = 1'b1;
+    $display("scan: random shift at %0.1f ns", $realtime);
+    for (int i = 0; i < 4 * (SHIFT_FILL_STEPS + SHIFT_WINDOW_STEPS); i++) begin
+      if (i == 4 * SHIFT_FILL_STEPS) begin
+        $display("FIGURE shift_power_start_ns %0.1f", $realtime);
+      end
+      @(negedge clk);
+      scan_in = 20'($urandom);
+    end
+    $display("FIGURE shift_power_end_ns %0.1f", $realtime);
+    scan_in = 20'h0;
 
     // Functional mode again, from a core and a ring reset, since the shift left patterns in
     // the flops of both domains, with a scene compared
