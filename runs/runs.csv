@@ -9,3 +9,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 008,2026-12-22,block,scan,,,,,,,dd0e3b1,make scan-check on the placed databases of runs 006 and 007: 20 chains shift through; the largest share on one shift edge is 27.3% (shift_clk1)
 009,2026-12-23,lfc_partition,grt,-0.840,-18.428,-0.038,0,,815968,d4c2dcf,slow setup from the crossing bound on ports into the ring node; clk group +0.064; hold at the fast corner in a separate session from the guides; bank advance 0.883 to 0.956 ns slow and 0.403 to 0.440 ns fast; hold buffers 0.26% of cell area; RTL of the working tree
 010,2026-12-23,lfc_partition,final,0.102,0.000,0.069,0,0,815497,7f40c48,"detailed route without violations at eight threads; final stage repairs the extracted routing (two rounds); flow extraction; signoff run stopped after gatesim (failed: electrical on a bank output and five scan ports, sdc on part_id, gatesim test=scan)"
+011,2026-12-23,lfc_partition,signoff,0.120,0.000,0.002,0,0,815613,16b20ef,"signoff run whole on the repaired partition: slack (72 items), electrical, drc, lvs, equiv, rtl, mutants pass; parasitics, power and ir stop on the repair buffers' bracketed names; gatesim test=scan failed on the bench; no record row"
+012,2026-12-23,lfc_top,signoff,-1.849,-173.3,-0.132,0,0,331331,d6cb46a,"top routed without violations at six threads on the views of run 011; signoff run whole: lvs, equiv, rtl, ir (0.17%), power pass; electrical, slack (worst in shift), clocks (scan_phase port skew) and gatesim test=scan fail; shift-power variant passes at 14.1 mW and 0.12% (bench of 266a823)"
