@@ -19,11 +19,12 @@ given its verdict on each level. `signoff/pending` lists what is open, with its 
 The RTL is frozen at commit 84337fe. From here an RTL change needs a reason from a report, a
 review or a failing test. The last changes before the freeze hold the top's functional
 assertions to functional mode, because the gate-level scan run loads their registers with
-patterns (run 011). At the freeze the partition has 815,814 um2 of standard cells after the
-tree, repair and scan, fill excluded, which is 57.7% of its core less the banks against the
-specification's 54%. At that cell area 54% needs a core of 2,793.12 by 922.32 um (244 rows of
-5,819 sites), against 2,723.04 by 907.20 um now. The top has 331,331 um2 of its own cells, 15.0% of its core less the partitions and SRAMs;
-holding them all, a top region at 54% would be about 964 um wide instead of 1,200 um.
+patterns (run 010). At the freeze the partition has 815,613 um2 of standard cells after the
+tree, repair and scan, fill and antenna diodes excluded, which is 57.7% of its core less the
+banks against the specification's 54%. At that cell area 54% needs a core of 2,793.12 by
+922.32 um (244 rows of 5,819 sites), against 2,723.04 by 907.20 um now. The top has 331,331
+um2 of its own cells, 15.0% of its core less the partitions and SRAMs. Holding them all, a top
+region at 54% would be about 964 um wide instead of 1,200 um.
 
 ## Targets
 
@@ -38,7 +39,7 @@ stage is final.
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`); the locked goal of 16 assumes four lanes and is pending | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 84337fe |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final | 57.7% (815,814 um2 of standard cells), missed and pending | 011 |
+| partition utilization | 54% of the core less the SRAMs, final | 57.7% (815,613 um2 of standard cells), missed and pending | 011 |
 | partition outline | about 2,600 by 870 um | 2,742.24 by 922.32 um (2.97:1) | 011 |
 | block outline | about 11,800 by 960 um | 12,328.32 by 1,039.50 um (11.86:1) | 012 |
 | channels between partitions | 40 um at most | 39.84 um | 012 |
