@@ -77,6 +77,6 @@ netlist (1,671 and three of 1,672 flops).
 Open items
 ----------
 
-Utilization is 57.7% (815,814 um2 of standard cells over 1,414,557 um2 of core less banks)
+Utilization is 57.7% (815,613 um2 of standard cells over 1,414,557 um2 of core less banks)
 against 54%. The flow's setup WNS is -0.004 ns on a path that sign-off bounds differently.
 The ring reset mutant and the others of the block-level draw are in ``signoff/pending``.

@@ -71,9 +71,10 @@ Sign-off
      - fail
      - port skew of the ``scan_phase`` registers, 1.69 ns at the slow corner
    * - gatesim
-     - fail
+     - fail, then pass
      - ``final/test=scan``: the bench took the words shifted through the coded port for
-       packets (mended in 266a823, where the workload passes on this netlist)
+       packets. With the bench of 266a823, ``signoff run --only gatesim`` passes all 22 runs
+       on the synthesized and final netlists.
    * - mutants
      - open
      - 25 of 30, listed

@@ -51,7 +51,7 @@ stage is final.
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | top 0.17% (passes); the partition's run stopped on repair buffer names and is pending | 011, 012 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top 0.12% at 14.1 mW over the window of `test=scan` (passes, `lfc_top_shift`); partition not run | 012 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 and 16 of 20; the first is pending | CI, d6cb46a |
-| sign-off verdict | SIGNOFF PASS | partition FAIL (25 checks pass; parasitics, power, ir, gatesim and record open); top FAIL (electrical, slack, clocks, gatesim open; see `signoff/pending`) | 011, 012 |
+| sign-off verdict | SIGNOFF PASS | partition FAIL (25 checks pass; parasitics, power, ir, gatesim and record open); top FAIL (electrical, slack and clocks open; gatesim passed again alone with the mended bench; see `signoff/pending`) | 011, 012 |
 | coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
 | DRC and LVS | clean | partition DRC and LVS pass; top LVS passes, top DRC had no verdict yet when this table was written | 011, 012 |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 012 |
