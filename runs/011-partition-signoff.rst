@@ -61,7 +61,9 @@ Sign-off
    * - gatesim
      - fail
      - ``final/test=scan``: ring frames while the chains shifted the random start state,
-       which the bench watched (fixed in d6cb46a, not run again)
+       which the bench watched. With the bench of 266a823 a ``--only gatesim`` run still
+       fails there: the shift check finds ``pix0_ready`` unchanged on its phase's edges,
+       which in the netlist depends on what its chain shifts
    * - record
      - fail
      - ``runs/signoff.csv`` has no row yet; the next whole run is made with ``--record``
