@@ -108,6 +108,11 @@ Own checks on the final netlists
    * - ``make targets-check``
      - fails on partition utilization alone (57.7%); channels 39.84 um, strip 11.86:1,
        partition 2.97:1, hold buffers 0.4% (partition), 4.3% (top), 0.8% (block)
+   * - ``make top-handoff``
+     - wrote the block's GDS, LEF, Liberty at three corners (one session each), netlist,
+       SPEF and one plain SDC per mode to ``build/handoff/lfc_top``; ``make partition-handoff``
+       was not run, since the partition's stages would first be rebuilt for the later
+       ``flow.sdc``
    * - ``make flat-timing``
      - fails: func +0.465 ns setup and -0.267 ns hold at the slow corner (the FIFO BIST
        address pins), shift -2.069 ns setup and -1.291 ns hold, fast hold -0.170 ns (func)
