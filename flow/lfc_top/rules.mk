@@ -76,14 +76,15 @@ top-place-timing: top-place
 	done
 
 # KLayout reads no macro from a LEF given after the kit's SRAM LEFs, so the partition's goes first
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PARTITION_VIEWS)/lfc_partition.lef \
+  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
 top-place-image: top-place
 	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_RESULTS)/3_place.def \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(PROJECT)/flow/lfc_top/write_def.tcl
-	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(PARTITION_VIEWS)/lfc_partition.lef \
-	  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/3_place.png $(TOP_IMAGE_LEFS)
 
 # Views of the routed block for the chip: an abstract, a timing model per corner in a session
 # of its own, and its layout, netlist and parasitics
@@ -104,8 +105,4 @@ handoff: partition-handoff top-handoff
 # Picture of the final strip, from the DEF that the final report writes
 .PHONY: top-final-image
 top-final-image: top-final
-	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/6_final.def $(TOP_REPORTS)/6_final.png \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(PARTITION_VIEWS)/lfc_partition.lef \
-	  $(foreach sram,RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+	$(PYTHON_EXE) $(PROJECT)/flow/lfc_top/image.py $(TOP_RESULTS)/6_final.def $(TOP_REPORTS)/6_final.png $(TOP_IMAGE_LEFS)
