@@ -42,16 +42,20 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Pixel streams, coded stream, motion words and the register ring, driven and sampled on the core clock
-set core_clock [at_mean_arrival clk]
+# Pixel streams, coded stream, motion words and the register ring. The tester holds the
+# functional inputs still while shifting and ignores the functional outputs, so they are timed
+# against phase 0, which opens each shift cycle. Every later phase then has one core cycle or
+# more, and the ports keep their hold checks.
+set shift_cycle [at_mean_arrival shift_clk0]
 set core_inputs [get_ports {pix*_valid pix*_data[*] pix*_first coded_ready motion_valid motion_data[*] ring_in_data[*] ring_in_valid}]
 set core_outputs [get_ports {pix*_ready coded_valid coded_data[*] coded_last motion_ready ring_out_data[*] ring_out_valid}]
-set_input_delay {*}$core_clock -max 3.9 $core_inputs
-set_input_delay {*}$core_clock -min 0.0 $core_inputs
-set_output_delay {*}$core_clock -max 4.4 $core_outputs
-set_output_delay {*}$core_clock -min 0.0 $core_outputs
+set_input_delay {*}$shift_cycle -max 3.9 $core_inputs
+set_input_delay {*}$shift_cycle -min 0.0 $core_inputs
+set_output_delay {*}$shift_cycle -max 4.4 $core_outputs
+set_output_delay {*}$shift_cycle -min 0.0 $core_outputs
 
 # Scan phase, which tells the tester the phase of the next core clock edge
+set core_clock [at_mean_arrival clk]
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_phase[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_phase[*]}]
 

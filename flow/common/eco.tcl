@@ -156,6 +156,32 @@ if { $changed == 0 } {
   puts "ECO: nothing to repair"
   exit
 }
+
+# Reroute every signal net of a macro that a touched net reaches, where the level asks for it.
+# An incremental route at the top stopped with DRT-1231 (no access point) at SRAM pins whose
+# old wires crowd the pin; rerouting all of the macro's nets clears them.
+if { [info exists ::env(ECO_MACRO_REROUTE)] && $::env(ECO_MACRO_REROUTE) } {
+  set macros [dict create]
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        dict set macros [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set macro_nets 0
+  dict for {name inst} $macros {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+           && ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] $net
+        incr macro_nets
+      }
+    }
+  }
+  puts "ECO: $macro_nets more nets of [dict size $macros] macros to reroute"
+}
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

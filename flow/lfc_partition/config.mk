@@ -39,12 +39,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
 #
-# Outline from the first synthesis at two lanes: 611,821 um2 of cells without the ABC
-# buffers, grown by 1.25, at 54% of the core less the four banks (1,055,785 um2), gives a
-# core of 2.47 mm2. At 3:1 that is 5,673 sites by 240 rows (2,723.04 by 907.20 um).
+# Outline from the routed partition of run 011: 815,613 um2 of final cells at 53% of the
+# core less the four banks (1,055,785 um2) needs a core of 2.59 mm2. At 3:1 that is 5,843
+# sites by 245 rows (2,804.64 by 926.10 um). The first synthesis, grown by 1.25, had
+# asked for 2,723.04 by 907.20 um, and the final netlist filled that to 57.7%.
 # Margins of 20 sites and two rows hold the pins clear of the rails.
-export DIE_AREA = 0 0 2742.24 922.32
-export CORE_AREA = 9.60 7.56 2732.64 914.76
+export DIE_AREA = 0 0 2823.84 941.22
+export CORE_AREA = 9.60 7.56 2814.24 933.66
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl

@@ -1,11 +1,209 @@
 # Top clock tree repair
 
+set block [ord::get_db_block]
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net driver} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $driver } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc instance_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+# Give each tie load but the nearest a tie cell of its own. The tree builder copies a phase
+# gate that clocks both partitions and registers, and the copy's test enable stays on the
+# original's tie cell, millimetres away, which breaks the slew limit.
+set ties {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    lappend ties $inst
+  }
+}
+set new_ties 0
+foreach tie $ties {
+  set out [output_iterm $tie]
+  set net [$out getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads [lsort -command [list apply {{tie a b} {
+    expr { [instance_distance $tie [$a getInst]] - [instance_distance $tie [$b getInst]] }
+  }} $tie] [loads_of $net $out]]
+  foreach load [lrange $loads 1 end] {
+    set name tie_split_$new_ties
+    set copy [odb::dbInst_create $block [$tie getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType SIGNAL
+    lassign [[$load getInst] getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    $load disconnect
+    $load connect $copy_net
+    [$copy findITerm [[$out getMTerm] getName]] connect $copy_net
+    incr new_ties
+  }
+}
+puts "Clock repair: $new_ties tie cells added for shared tie nets"
+
+# Split every clock buffer that drives more than eight loads, which the kit's fanout limit
+# forbids, into two of the same size side by side, each with half the loads in x order. The
+# tree's root buffers got sixteen at a buffer distance of 400 um.
+set max_fanout 8
+set splits 0
+set buffers {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    lappend buffers $inst
+  }
+}
+foreach buffer $buffers {
+  set out [output_iterm $buffer]
+  set net [$out getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads [loads_of $net $out]
+  if { [llength $loads] <= $max_fanout } {
+    continue
+  }
+  set loads [lsort -command [list apply {{a b} {
+    expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
+  }}] $loads]
+  set name clkbuf_split_$splits
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set copy_net [odb::dbNet_create $block clknet_split_$splits]
+  $copy_net setSigType CLOCK
+  lassign [$buffer getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [input_iterm $copy] connect [[input_iterm $buffer] getNet]
+  [output_iterm $copy] connect $copy_net
+  foreach load [lrange $loads [expr { [llength $loads] / 2 }] end] {
+    $load disconnect
+    $load connect $copy_net
+  }
+  puts "Clock repair: [$buffer getName] drove [llength $loads] loads, split with $name"
+  incr splits
+}
+
 # Read the constraints again with the tree built, so that port budgets count from the
 # registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Move each port register of the core clock whose clock arrives more than 0.45 ns from the
+# mean onto the net of its own branch, between the clock port and its leaf, that is nearest the
+# mean. The tree builder balanced the few registers on the ungated clock, the scan phase
+# registers among them, 1.5 ns late against the partitions, and the scan_phase ports are timed
+# from them.
+proc branch_nets {net} {
+  set found {}
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      return $found
+    }
+    set net [[input_iterm [$driver getInst]] getNet]
+    lappend found [list $net [$net getFirstOutput]]
+  }
+}
+
+# The largest distance from the mean over the corners, in ns; the arrivals are in seconds
+proc off_mean {corners means} {
+  set off 0.0
+  dict for {corner time} $corners {
+    set off [expr { max($off, 1e9 * abs($time - [dict get $means $corner])) }]
+  }
+  return $off
+}
+
+set data_inputs {}
+foreach port [all_inputs] {
+  if { ![regexp {^(clk|ring_clk|jtag_tck|.*rst_n|test_mode|scan_en|scan_in.*)$} [get_full_name $port]] } {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if { ![string match scan_out* [get_full_name $port]] } {
+    lappend data_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach inst [concat [get_fanin -to $data_outputs -startpoints_only -only_cells] \
+                [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
+  dict set port_registers [[sta::sta_to_db_inst $inst] getName] 1
+}
+
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set moved 0
+dict for {pin corners} $clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || ![dict exists $port_registers [[$iterm getInst] getName]] } {
+    continue
+  }
+  set off [off_mean $corners $clock_means]
+  if { $off <= 0.45 } {
+    continue
+  }
+  set best NULL
+  set best_off 0.0
+  foreach step [branch_nets [$iterm getNet]] {
+    lassign $step net driver
+    if { $driver eq "NULL" || [llength [$net getITerms]] > $max_fanout } {
+      continue
+    }
+    set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$driver_pin vertices] 0] rise 1]
+    if { ![dict exists $arrivals clk] } {
+      continue
+    }
+    set net_off [off_mean [dict get $arrivals clk] $clock_means]
+    if { $best eq "NULL" || $net_off < $best_off } {
+      set best $net
+      set best_off $net_off
+    }
+  }
+  if { $best eq "NULL" || $best_off > 0.2 } {
+    puts "Clock repair: no net near the mean for [[$iterm getInst] getName], [format %.3f $off] ns off"
+    continue
+  }
+  puts "Clock repair: [[$iterm getInst] getName] [format %.3f $off] ns off the mean, moved from [[$iterm getNet] getName] to [$best getName] ([format %.3f $best_off] ns off)"
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+}
+puts "Clock repair: $moved port registers moved nearer the mean"
+estimate_parasitics -placement
+
 # Repair setup and hold on the built tree, then legalize the new cells
 repair_timing_helper
 detailed_placement
+global_connect

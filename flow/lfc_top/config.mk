@@ -107,3 +107,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl
 
 # Routing and fill: decap cells break Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Routed-database repair: reroute all nets of an SRAM or partition that the repair reaches,
+# since the incremental route found no access point at the output FIFO's pins otherwise
+export ECO_MACRO_REROUTE = 1

@@ -51,13 +51,15 @@ $(eval $(call flow_stage,top,lfc_top,route,grt,route,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
   $(TOP_RESULTS)/5_route.odb))
 
-# The GDS merge takes the routed partition's layout from its views. The routed-database repair
-# of the partition (flow/common/eco.tcl) is not run here yet: its incremental route stopped at
-# the output FIFO's pins with DRT-1231 (no access point), so the top's last slew and hold misses
-# stand.
+# The last slew, capacitance and timing misses of the extracted routing are repaired on the
+# routed database, as at the partition. The GDS merge takes the routed partition's layout from
+# its views.
 $(eval $(call flow_stage,top,lfc_top,final,route,final,\
-  do-finish do-gds,\
+  do-6_1_fill do-6_1_fill.sdc \
+    run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+    do-6_final.sdc do-6_report do-gds,\
   $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v,\
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(TOP_CONSTRAINTS) \
   $(PARTITION_VIEWS)/lfc_partition.gds))
 
 # Placed timing of every mode at the slow corner, and a picture of the placed strip
