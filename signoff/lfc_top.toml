@@ -181,10 +181,10 @@ driver = "sg13g2_buf_2"
 
 # Supply taps from the core ring, three on each long edge, 30 um either side of 1/6, 1/2 and
 # 5/6 of the strip. On each edge one rail taps its outermost TopMetal2 strap and the other the
-# tab that reaches the edge through a gap in it. The points follow the die of 12,328.32 by
-# 1,039.50 um and the top's grid (flow/lfc_top/pdn.tcl and taps.tcl).
+# tab that reaches the edge through a gap in it. The points follow the die of 12,654.72 by
+# 1,058.40 um and the top's grid (flow/lfc_top/pdn.tcl and taps.tcl).
 [power.sources]
-VDD = [["TopMetal2", 2024.72, 5.0], ["TopMetal2", 6134.16, 5.0], ["TopMetal2", 10243.60, 5.0],
-       ["TopMetal2", 2084.72, 1017.78], ["TopMetal2", 6194.16, 1017.78], ["TopMetal2", 10303.60, 1017.78]]
-VSS = [["TopMetal2", 2084.72, 5.78], ["TopMetal2", 6194.16, 5.78], ["TopMetal2", 10303.60, 5.78],
-       ["TopMetal2", 2024.72, 1030.0], ["TopMetal2", 6134.16, 1030.0], ["TopMetal2", 10243.60, 1030.0]]
+VDD = [["TopMetal2", 2079.12, 5.0], ["TopMetal2", 6297.36, 5.0], ["TopMetal2", 10515.60, 5.0],
+       ["TopMetal2", 2139.12, 1036.68], ["TopMetal2", 6357.36, 1036.68], ["TopMetal2", 10575.60, 1036.68]]
+VSS = [["TopMetal2", 2139.12, 5.78], ["TopMetal2", 6357.36, 5.78], ["TopMetal2", 10575.60, 5.78],
+       ["TopMetal2", 2079.12, 1048.90], ["TopMetal2", 6297.36, 1048.90], ["TopMetal2", 10515.60, 1048.90]]

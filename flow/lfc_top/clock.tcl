@@ -118,11 +118,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Move each port register of the core clock whose clock arrives more than 0.45 ns from the
-# mean onto the net of its own branch, between the clock port and its leaf, that is nearest the
+# Move each register of the core clock whose clock arrives more than 0.45 ns from the mean
+# onto the net of its own branch, between the clock port and its leaf, that is nearest the
 # mean. The tree builder balanced the few registers on the ungated clock, the scan phase
-# registers among them, 1.5 ns late against the partitions, and the scan_phase ports are timed
-# from them.
+# registers among them, 1.5 ns late against the partitions. In shift they are the only
+# registers left on clk, so their mean times the scan_phase ports.
 proc branch_nets {net} {
   set found {}
   while { 1 } {
@@ -144,29 +144,11 @@ proc off_mean {corners means} {
   return $off
 }
 
-set data_inputs {}
-foreach port [all_inputs] {
-  if { ![regexp {^(clk|ring_clk|jtag_tck|.*rst_n|test_mode|scan_en|scan_in.*)$} [get_full_name $port]] } {
-    lappend data_inputs $port
-  }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if { ![string match scan_out* [get_full_name $port]] } {
-    lappend data_outputs $port
-  }
-}
-set port_registers [dict create]
-foreach inst [concat [get_fanin -to $data_outputs -startpoints_only -only_cells] \
-                [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
-  dict set port_registers [[sta::sta_to_db_inst $inst] getName] 1
-}
-
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 set moved 0
 dict for {pin corners} $clock_pins {
   set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm eq "NULL" || ![dict exists $port_registers [[$iterm getInst] getName]] } {
+  if { $iterm eq "NULL" } {
     continue
   }
   set off [off_mean $corners $clock_means]
@@ -200,7 +182,7 @@ dict for {pin corners} $clock_pins {
   $iterm connect $best
   incr moved
 }
-puts "Clock repair: $moved port registers moved nearer the mean"
+puts "Clock repair: $moved registers moved nearer the mean"
 estimate_parasitics -placement
 
 # Repair setup and hold on the built tree, then legalize the new cells
