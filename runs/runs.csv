@@ -11,3 +11,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 010,2026-12-23,lfc_partition,final,0.102,0.000,0.069,0,0,815497,7f40c48,"detailed route without violations at eight threads; final stage repairs the extracted routing (two rounds); flow extraction; signoff run stopped after gatesim (failed: electrical on a bank output and five scan ports, sdc on part_id, gatesim test=scan)"
 011,2026-12-23,lfc_partition,signoff,0.120,0.000,0.002,0,0,815613,16b20ef,"signoff run whole on the repaired partition: slack (72 items), electrical, drc, lvs, equiv, rtl, mutants pass; parasitics, power and ir stop on the repair buffers' bracketed names; gatesim test=scan failed on the bench; no record row"
 012,2026-12-23,lfc_top,signoff,-1.849,-173.3,-0.132,0,0,331331,d6cb46a,"top routed without violations at six threads on the views of run 011; signoff run whole: lvs, equiv, rtl, ir (0.17%), power pass; electrical, slack (worst in shift), clocks (scan_phase port skew) and gatesim test=scan fail; shift-power variant passes at 14.1 mW and 0.12% (bench of 266a823)"
+013,2026-12-23,lfc_partition,signoff,0.006,0.000,0.087,0,0,815651,b0890a5,"partition rebuilt from synthesis on a 2,823.84 x 941.22 um outline (52.9%); detailed route without violations in 14 min 39 s; signoff run whole: 27 checks pass with drc, lvs, slack, electrical, power and ir; open: clocks (clock-pin slew 176.7 ps at typical) and gatesim test=scan"
+014,2026-12-23,lfc_top,signoff,0.497,0.000,-0.465,0,0,334878,b0890a5,"top rebuilt on run 013's views with the clock repair and the routed-database repair (1,519 macro nets rerouted, no DRT-1231); signoff run whole: electrical, power, ir, gatesim, parasitics pass; open: slack and clocks in shift on scan_phase; drc killed for memory and lvs without the partition's report, both from a concurrent partition run"

@@ -1,0 +1,37 @@
+name,figure,value
+lfc_partition,bench_column_cycles,32
+lfc_partition,bench_heavy_column_cycles,32
+lfc_partition,bench_shift_power_end_ns,60608.4
+lfc_partition,bench_shift_power_start_ns,50667.4
+lfc_partition,bench_throttled_column_cycles,49.25
+lfc_partition,cell_area_um2,815651
+lfc_partition,core_area_um2,2.59738e+06
+lfc_partition,die_area_um2,2.65785e+06
+lfc_partition,excepted_endpoints,88
+lfc_partition,exceptions,19
+lfc_partition,hold_slack_ns,0.086606
+lfc_partition,max_delays_ns,59.708
+lfc_partition,period_ns,9.708
+lfc_partition,power_mw,56.8874
+lfc_partition,setup_slack_ns,0.006236
+lfc_partition,synth_cells,50326
+lfc_partition,timed_endpoints,68490
+lfc_partition,wire_length_um,2.89981e+06
+lfc_top,bench_column_cycles,32
+lfc_top,bench_heavy_column_cycles,32
+lfc_top,bench_shift_power_end_ns,60608.4
+lfc_top,bench_shift_power_start_ns,50667.4
+lfc_top,bench_throttled_column_cycles,49.25
+lfc_top,cell_area_um2,334878
+lfc_top,core_area_um2,1.3288e+07
+lfc_top,die_area_um2,1.33938e+07
+lfc_top,excepted_endpoints,9616
+lfc_top,exceptions,37
+lfc_top,hold_slack_ns,-0.465177
+lfc_top,max_delays_ns,98.54
+lfc_top,period_ns,9.708
+lfc_top,power_mw,24.4815
+lfc_top,setup_slack_ns,0.496636
+lfc_top,synth_cells,10983
+lfc_top,timed_endpoints,27617
+lfc_top,wire_length_um,2.75645e+06
