@@ -131,6 +131,41 @@ proc detach_bank {bank buffer} {
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Give registers on trunk nets a leaf buffer of their own. The tree builder leaves a few
+# registers on a net that also drives leaf buffers, hundreds of microns from its driver, and
+# their clock pins then see 0.3 ns of slew at the slow corner against 0.09 ns on the leaves.
+set trunk_slew_limit 0.15
+set block [ord::get_db_block]
+set moved 0
+foreach net [clock_tree_nets] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] } {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [sta::find_pin $pin] slew_max]
+    if { $slew <= $trunk_slew_limit } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] trunk_leaf_buffer_$moved]
+    set leaf [odb::dbNet_create $block trunk_leaf_$moved]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm connect $leaf
+    set box [[$iterm getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "Gave %s on %s (slew %.3f ns) a leaf buffer" $pin [$net getName] $slew]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+puts "Leaf buffers added on trunk nets: $moved"
+
 set register_mean [dict create]
 foreach corner {slow fast} {
   dict set register_mean $corner [mean_clock_arrival clk $corner]
