@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Add the level's own repair constraints
+if { [file exists $::env(LEVEL_DIR)/eco_constraints.tcl] } {
+  source $::env(LEVEL_DIR)/eco_constraints.tcl
+}
+
 # Time the routed wires as extracted beforehand. The resizer takes its parasitics from the SPEF.
 read_spef $::env(RESULTS_DIR)/6_eco.spef
 foreach corner {slow fast} {
@@ -181,6 +186,31 @@ if { [info exists ::env(ECO_MACRO_REROUTE)] && $::env(ECO_MACRO_REROUTE) } {
     }
   }
   puts "ECO: $macro_nets more nets of [dict size $macros] macros to reroute"
+
+  # Add the nets of every cell within 30 um of those macros, on a second try
+  if { [info exists ::env(ECO_WIDE_REROUTE)] } {
+    set reach [ord::microns_to_dbu 30.0]
+    set near_nets 0
+    dict for {name macro} $macros {
+      set box [$macro getBBox]
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if { [$cell xMax] < [$box xMin] - $reach || [$cell xMin] > [$box xMax] + $reach
+             || [$cell yMax] < [$box yMin] - $reach || [$cell yMin] > [$box yMax] + $reach } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+               && ![dict exists $touched [$net getName]] } {
+            dict set touched [$net getName] $net
+            incr near_nets
+          }
+        }
+      }
+    }
+    puts "ECO: $near_nets more nets of cells near those macros to reroute"
+  }
 }
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {
@@ -188,7 +218,19 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Route the touched nets. A pin without an access point (DRT-1231) stops the router, most
+# often at an SRAM pin that an untouched neighbour's wire blocks, so try the round once more
+# in a new session with the wires around the macros taken up as well.
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message] } {
+  if { [info exists ::env(ECO_WIDE_REROUTE)] || ![info exists ::env(ECO_MACRO_REROUTE)] || !$::env(ECO_MACRO_REROUTE) } {
+    error $message
+  }
+  puts "ECO: detailed route stopped ($message), trying the round again with the nets near the macros"
+  set ::env(ECO_WIDE_REROUTE) 1
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  exit
+}
 
 # Repair antennas on the rerouted wires, once
 if { [check_antennas] } {

@@ -48,7 +48,8 @@ $(eval $(call flow_stage,partition,lfc_partition,final,route,final,\
     run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
     do-6_final.sdc do-6_report do-gds,\
   $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v,\
-  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PARTITION_CONSTRAINTS)))
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PROJECT)/flow/lfc_partition/eco_constraints.tcl \
+    $(PARTITION_CONSTRAINTS)))
 
 # Views of the partition for the top: an abstract and a timing model per corner, each corner
 # written in an OpenROAD session of its own. They come from the routed partition, with its
