@@ -220,14 +220,19 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # Route the touched nets. A pin without an access point (DRT-1231) stops the router, most
-# often at an SRAM pin that an untouched neighbour's wire blocks, so try the round once more
-# in a new session with the wires around the macros taken up as well.
+# often at an SRAM pin, so try the round again in a new session: first with the wires of the
+# cells near the macros taken up as well, then with the touched nets alone.
 if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message] } {
-  if { [info exists ::env(ECO_WIDE_REROUTE)] || ![info exists ::env(ECO_MACRO_REROUTE)] || !$::env(ECO_MACRO_REROUTE) } {
+  if { ![info exists ::env(ECO_MACRO_REROUTE)] || !$::env(ECO_MACRO_REROUTE) } {
     error $message
   }
-  puts "ECO: detailed route stopped ($message), trying the round again with the nets near the macros"
-  set ::env(ECO_WIDE_REROUTE) 1
+  if { [info exists ::env(ECO_WIDE_REROUTE)] } {
+    puts "ECO: detailed route stopped ($message), trying the round again with the touched nets alone"
+    set ::env(ECO_MACRO_REROUTE) 0
+  } else {
+    puts "ECO: detailed route stopped ($message), trying the round again with the nets near the macros"
+    set ::env(ECO_WIDE_REROUTE) 1
+  }
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   exit
 }
@@ -252,5 +257,7 @@ set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 if { $round < 2 } {
   set ::env(ECO_ROUND) [expr { $round + 1 }]
   puts "ECO: round $::env(ECO_ROUND)"
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr } message] } {
+    puts "ECO: round $::env(ECO_ROUND) stopped ($message), so the database of round $round stands"
+  }
 }
