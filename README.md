@@ -13,7 +13,7 @@ repair, the top with the four partitions placed in it. `signoff run` has given i
 the partition. On the top it has judged every check but DRC and LVS, which had no verdict in
 run 014. `signoff/pending` lists what is open, with its figure.
 
-![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/014-top-route.png)
+![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/016-top-route.png)
 
 ## RTL freeze
 
@@ -23,8 +23,8 @@ assertions to functional mode, because the gate-level scan run loads their regis
 patterns (run 010). At the freeze the partition had 815,613 um2 of standard cells after the
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
-(815,504 um2) fill 52.9% against the specification's 54% (run 013). The top has 334,878 um2 of
-its own cells (run 014).
+(815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
+clock repair of run 015. The top has 333,463 um2 of its own cells (run 016).
 
 ## Targets
 
@@ -35,26 +35,26 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.006 ns and top +0.497 ns in every mode (`signoff`) | 013, 014, b0890a5 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns in every mode; top -0.033 ns on one register in func, capture and mbist, pending (`signoff`) | 015, 016, 9250682 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`); the locked goal of 16 assumes four lanes and is pending | bench, 84337fe |
-| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 84337fe |
+| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 9250682 |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final | 52.9% (815,504 um2 of standard cells, `make targets-check`) | 013, b0890a5 |
+| partition utilization | 54% of the core less the SRAMs, final | 52.9% (815,544 um2 of standard cells, `make targets-check`) | 015, 9250682 |
 | partition outline | about 2,600 by 870 um | 2,823.84 by 941.22 um (3.00:1) | 013, b0890a5 |
 | block outline | about 11,800 by 960 um | 12,654.72 by 1,058.40 um (11.96:1) | 014, b0890a5 |
 | channels between partitions | 40 um at most | 39.84 um | 014, b0890a5 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.006 ns, hold +0.087 ns | 013, b0890a5 |
-| top setup and hold, every mode, both corners | signed off | 75 of 78 items pass; in shift, output hold -0.465 ns on `scan_phase[1]`; pending | 014, b0890a5 |
-| bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.893 to 0.904 ns and 0.419 to 0.428 ns after the tree | 013, b0890a5 |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 2.9% in the top, 0.5% in the block (`make targets-check`) | 013, 014, b0890a5 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 012, d6cb46a |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 013, 014, b0890a5 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 015, 9250682 |
+| top setup and hold, every mode, both corners | signed off | 72 of 78 items pass, every shift item among them; setup -0.033 ns on `u_merger.turn[0]` and hold -0.011 ns into a cosine SRAM address pin in func, capture and mbist; pending | 016, 9250682 |
+| bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 015, 9250682 |
+| hold buffers | under 10% of cell area | 0.3% in the partition, 4.0% in the top, 0.6% in the block (`make targets-check`) | 015, 016, 9250682 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 015, 016, 9250682 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 015, 016, 9250682 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top 0.12% at 14.1 mW (run 012's database); partition not run | 012, d6cb46a |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 and 16 of 20; the first is pending | CI, d6cb46a |
 | sign-off verdict | SIGNOFF PASS | partition OPEN (27 checks pass; clocks and gatesim open); top FAIL (22 pass; slack and clocks open in shift, drc and lvs without a verdict because a partition run shared the machine; see `signoff/pending`) | 013, 014, b0890a5 |
 | coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
 | DRC and LVS | clean | partition DRC and LVS pass; top: no verdict in run 014 (DRC killed for memory, LVS without the partition's report) | 013, 014, b0890a5 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 012, d6cb46a |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 015, 016, 9250682 |
 
 ## Tools
 
