@@ -1,0 +1,106 @@
+Top rebuilt with every late core-clock register at the mean
+=============================================================
+
+This run built ``lfc_top`` from synthesis to GDS at six threads on the views of run 015, with
+the flow of 9250682, and ran ``signoff run signoff/lfc_top.toml --record`` whole at eight
+threads with the machine to itself. The die is that of run 014.
+
+Shift skew
+----------
+
+In shift the core clock keeps only its ungated registers. In run 014 the clock repair moved
+the two scan phase registers to the mean and left six others 1.7 ns late, which put the
+``scan_phase`` ports 1.23 ns ahead of the mean. ``flow/lfc_top/clock.tcl`` now moves every
+core-clock register that is more than 0.45 ns off the mean, and on this tree it moved all
+eight together::
+
+  Clock repair: u_scan_clocks.scan_phase\[1\]$_DFFE_PN0P_ 1.561 ns off the mean, moved from
+    clknet_1_1__leaf_clk_regs to delaynet_139_clk (0.094 ns off)
+  Clock repair: u_scan_clocks.u_counter_reset.rst_stage2$_DFF_PN0_ 1.559 ns off the mean,
+    moved from clknet_1_0__leaf_clk_regs to delaynet_138_clk (0.135 ns off)
+  Clock repair: 8 registers moved nearer the mean
+
+Routed-database repair
+----------------------
+
+The first round rerouted 167 touched nets and 1,528 more nets of 7 macros. The second round
+stopped with ``DRT-1231`` at ``u_fifo.u_fifo_high.u_sram/A_DIN[16]`` in all three of its
+tries: with the 555 nets of the two macros it reached, with 717 more nets of the cells near
+them, and with the 13 touched nets alone. The first round's database therefore stands::
+
+  ECO before: slow setup 0.419 ns hold 0.018 ns
+  ECO before: fast setup 3.438 ns hold -0.047 ns
+  ECO: 0 port buffers and 42 macro output buffers
+  ECO: 81 cells new, resized or moved, 0 removed, 167 nets to reroute
+  ECO: round 2
+  ECO before: slow setup 0.535 ns hold 0.095 ns
+  ECO before: fast setup 3.438 ns hold 0.017 ns
+  [ERROR DRT-1231] Pin u_fifo.u_fifo_high.u_sram/A_DIN[16] does not have access point
+  ECO: round 2 stopped (child process exited abnormally), so the database of round 1 stands
+
+The cause of the missing access point has not been found. The pin is a 0.26 um Metal2 square
+on the SRAM's lower edge, and the second round's repair touched its net.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 014
+     - run 016
+   * - clocks, port skew in shift
+     - 1.233 ns on ``scan_phase[1]`` (slow)
+     - pass, every item of 44
+   * - slack
+     - 75 of 78; shift output hold on ``scan_phase[1]`` -0.465 ns (slow)
+     - 72 of 78; every shift item passes; setup -0.033 ns on ``u_merger.turn[0]`` and hold
+       -0.011 ns into ``u_motion.u_cosine.u_sram/A_ADDR[8]`` in func, capture and mbist
+   * - drc, lvs
+     - no verdict
+     - drc still running when this record was written; lvs has no verdict on the partition
+
+.. image:: img/016-top-route.png
+
+.. image:: img/016-top-route-region.png
+
+Sign-off
+--------
+
+The run was started at 19:05 and had judged every check but drc when this record was
+written (20:45), so it has no verdict and wrote no figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass (24)
+     - lock, size, design, structure, bench, crossings, placement, grid, power, antenna,
+       parasitics, electrical, corners, coverage, equiv, macros, gatesim (22 runs), routing,
+       clocks (44 items), constrained, exceptions, ir, sdc, rtl
+   * - open
+     - slack (above), mutants (25 of 30, the survivors of run 014)
+   * - error
+     - lvs: 12 of 13 items pass; the partition inside has no verdict, because its own whole
+       runs of run 015 ended FAIL
+   * - not judged
+     - drc: the kit's front-end deck had reached rule ``Cnt.d`` after 95 minutes at 20 GB
+       resident; the back-end deck and the well deck had ended
+
+The repair of the shift skew works: every shift item of slack and clocks passes. The two
+small misses in the functional modes are what the second repair round would have mended.
+``signoff run --only slack,clocks`` on this database, with its own output folder, gave the
+same slack figures before the whole run began.
+
+Not run on this database: the shift-power variant ``lfc_top_shift`` and ``make flat-timing``.
+``make scan-check``, ``make gate-sim``, ``make latency`` and ``make targets-check`` passed on
+the final databases of runs 015 and 016::
+
+  scan_check: scan flops on each shift edge, 28726 in the block
+  shift_clk1   7831  27.3%    pass
+  lfc_gate_tb: bist: first run done seen 10337 core cycles after the request, fail bits 00000
+  gate_sim: PASS in 380 s
+  hold buffers, top        under 10%          4.0% (815 cells, 13309 um2)   pass
+  check_targets: PASS in 4 s

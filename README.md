@@ -9,9 +9,10 @@ ring node, a JTAG TAP, the memory BIST controller and the scan clock generator. 
 IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
 The design is not signed off. Both levels have been routed to GDS with the routed-database
-repair, the top with the four partitions placed in it. `signoff run` has given its verdict on
-the partition. On the top it has judged every check but DRC and LVS, which had no verdict in
-run 014. `signoff/pending` lists what is open, with its figure.
+repair, the top with the four partitions placed in it. `signoff run` has judged both levels
+whole on the databases of runs 015 and 016, except the top's DRC, which had not finished when
+run 016 was recorded, and the top's LVS of the partition inside, which needs a whole partition
+run that does not end FAIL. `signoff/pending` lists what is open, with its figure.
 
 ![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/016-top-route.png)
 
@@ -49,11 +50,11 @@ stage is final.
 | hold buffers | under 10% of cell area | 0.3% in the partition, 4.0% in the top, 0.6% in the block (`make targets-check`) | 015, 016, 9250682 |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 015, 016, 9250682 |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 015, 016, 9250682 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top 0.12% at 14.1 mW (run 012's database); partition not run | 012, d6cb46a |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 and 16 of 20; the first is pending | CI, d6cb46a |
-| sign-off verdict | SIGNOFF PASS | partition OPEN (27 checks pass; clocks and gatesim open); top FAIL (22 pass; slack and clocks open in shift, drc and lvs without a verdict because a partition run shared the machine; see `signoff/pending`) | 013, 014, b0890a5 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top 0.12% at 14.1 mW on run 012's database; not run on runs 013 to 016, nor on any partition | 012, d6cb46a |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 16 of 20, the first pending; partition 26 of 30 in its last run, 25 of 30 in the run before on the same draw | 016, 015, 9250682 |
+| sign-off verdict | SIGNOFF PASS | partition FAIL (run 015: its third whole run failed only on a stale pending row for mutants, which then passed; gatesim test=scan open); top: no verdict (run 016: 24 checks pass, slack and mutants open, lvs without the partition's verdict, drc unfinished; see `signoff/pending`) | 015, 016, 9250682 |
 | coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
-| DRC and LVS | clean | partition DRC and LVS pass; top: no verdict in run 014 (DRC killed for memory, LVS without the partition's report) | 013, 014, b0890a5 |
+| DRC and LVS | clean | partition DRC and LVS pass (run 015); top: LVS passes its own 12 items but has no verdict on the partition inside, DRC did not finish before the record (run 016) | 015, 016, 9250682 |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 015, 016, 9250682 |
 
 ## Tools
@@ -78,7 +79,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end: runs 010 to 014 ran its steps one by one. On the rebuilt databases of runs 013 and 014 only `make targets-check` has been run; `make scan-check`, `make gate-sim`, `make latency` and `make flat-timing` were last run on those of runs 011 and 012 |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end: runs 010 to 016 ran its steps one by one. On the databases of runs 015 and 016, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass; `make flat-timing` was last run on those of runs 011 and 012, and the shift-power variants were not run |
 
 ## Layout of the repository
 
