@@ -94,7 +94,15 @@ small misses in the functional modes are what the second repair round would have
 ``signoff run --only slack,clocks`` on this database, with its own output folder, gave the
 same slack figures before the whole run began.
 
-Not run on this database: the shift-power variant ``lfc_top_shift`` and ``make flat-timing``.
+The shift-power variant, ``signoff run signoff/lfc_top_shift.toml --only power,ir``, passed power
+and failed ir: 1.94% of drop on VDD against the top's share of 0.6%, at 242.0 mW. Each
+partition now counts with the 56.94 mW of its own functional run, where run 012 gave 14.1 mW
+for the whole block in shift::
+
+  fail drop/VDD: 1.9407 % (at most 0.6), 23.3 mV at partition_antenna_198 (36.72, 483.84)
+  figures: power_mw=242.01
+
+Not run on this database: ``make flat-timing``.
 ``make scan-check``, ``make gate-sim``, ``make latency`` and ``make targets-check`` passed on
 the final databases of runs 015 and 016::
 

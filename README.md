@@ -50,7 +50,7 @@ stage is final.
 | hold buffers | under 10% of cell area | 0.3% in the partition, 4.0% in the top, 0.6% in the block (`make targets-check`) | 015, 016, 9250682 |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 015, 016, 9250682 |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 015, 016, 9250682 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top 0.12% at 14.1 mW on run 012's database; not run on runs 013 to 016, nor on any partition | 012, d6cb46a |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top fails: 1.94% against its 0.6% share at 242.0 mW, because each partition counts with the 56.94 mW of its own functional run (`signoff run signoff/lfc_top_shift.toml --only power,ir` on run 016's database); the partition's variant was not run | 016, 9250682 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 16 of 20, the first pending; partition 26 of 30 in its last run, 25 of 30 in the run before on the same draw | 016, 015, 9250682 |
 | sign-off verdict | SIGNOFF PASS | partition FAIL (run 015: its third whole run failed only on a stale pending row for mutants, which then passed; gatesim test=scan open); top: no verdict (run 016: 24 checks pass, slack and mutants open, lvs without the partition's verdict, drc unfinished; see `signoff/pending`) | 015, 016, 9250682 |
 | coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
@@ -79,7 +79,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end: runs 010 to 016 ran its steps one by one. On the databases of runs 015 and 016, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass; `make flat-timing` was last run on those of runs 011 and 012, and the shift-power variants were not run |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end: runs 010 to 016 ran its steps one by one. On the databases of runs 015 and 016, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass; `make flat-timing` was last run on those of runs 011 and 012, and of the shift-power variants only the top's was run, whose ir fails |
 
 ## Layout of the repository
 
