@@ -59,7 +59,7 @@ Results
        -0.011 ns into ``u_motion.u_cosine.u_sram/A_ADDR[8]`` in func, capture and mbist
    * - drc, lvs
      - no verdict
-     - drc still running when this record was written; lvs has no verdict on the partition
+     - drc killed (signal 9); lvs has no verdict on the partition
 
 .. image:: img/016-top-route.png
 
@@ -68,8 +68,8 @@ Results
 Sign-off
 --------
 
-The run was started at 19:05 and had judged every check but drc when this record was
-written (20:45), so it has no verdict and wrote no figures to ``runs/signoff.csv``:
+The run was started at 19:05 and ended ``SIGNOFF FAIL`` after 6,918 s, with its figures
+written to ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +85,10 @@ written (20:45), so it has no verdict and wrote no figures to ``runs/signoff.csv
    * - error
      - lvs: 12 of 13 items pass; the partition inside has no verdict, because its own whole
        runs of run 015 ended FAIL
-   * - not judged
-     - drc: the kit's front-end deck had reached rule ``Cnt.d`` after 95 minutes at 20 GB
-       resident; the back-end deck and the well deck had ended
+   * - error
+     - drc: 2 of 3 items pass; one deck in klayout (``extra4``) was killed with signal 9,
+       most likely for memory, since the machine had 1 GB free at 19:17 while the project's
+       scan and gate-level checks ran beside sign-off's eight DRC jobs
 
 The repair of the shift skew works: every shift item of slack and clocks passes. The two
 small misses in the functional modes are what the second repair round would have mended.

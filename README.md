@@ -10,8 +10,8 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
 The design is not signed off. Both levels have been routed to GDS with the routed-database
 repair, the top with the four partitions placed in it. `signoff run` has judged both levels
-whole on the databases of runs 015 and 016, except the top's DRC, which had not finished when
-run 016 was recorded, and the top's LVS of the partition inside, which needs a whole partition
+whole on the databases of runs 015 and 016, except the top's DRC, whose run lost a deck to
+the memory limit in run 016, and the top's LVS of the partition inside, which needs a whole partition
 run that does not end FAIL. `signoff/pending` lists what is open, with its figure.
 
 ![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/016-top-route.png)
@@ -52,9 +52,9 @@ stage is final.
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 015, 016, 9250682 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top fails: 1.94% against its 0.6% share at 242.0 mW, because each partition counts with the 56.94 mW of its own functional run (`signoff run signoff/lfc_top_shift.toml --only power,ir` on run 016's database); the partition's variant was not run | 016, 9250682 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 16 of 20, the first pending; partition 26 of 30 in its last run, 25 of 30 in the run before on the same draw | 016, 015, 9250682 |
-| sign-off verdict | SIGNOFF PASS | partition FAIL (run 015: its third whole run failed only on a stale pending row for mutants, which then passed; gatesim test=scan open); top: no verdict (run 016: 24 checks pass, slack and mutants open, lvs without the partition's verdict, drc unfinished; see `signoff/pending`) | 015, 016, 9250682 |
+| sign-off verdict | SIGNOFF PASS | partition FAIL (run 015: its third whole run failed only on a stale pending row for mutants, which then passed; gatesim test=scan open); top FAIL (run 016: 24 checks pass, slack and mutants open, lvs without the partition's verdict, one DRC deck killed for memory; see `signoff/pending`) | 015, 016, 9250682 |
 | coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
-| DRC and LVS | clean | partition DRC and LVS pass (run 015); top: LVS passes its own 12 items but has no verdict on the partition inside, DRC did not finish before the record (run 016) | 015, 016, 9250682 |
+| DRC and LVS | clean | partition DRC and LVS pass (run 015); top: LVS passes its own 12 items but has no verdict on the partition inside, DRC has no verdict, one deck killed for memory (run 016) | 015, 016, 9250682 |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 015, 016, 9250682 |
 
 ## Tools
