@@ -174,16 +174,23 @@ if { [info exists ::env(ECO_MACRO_REROUTE)] && $::env(ECO_MACRO_REROUTE) } {
       }
     }
   }
-  set macro_nets 0
-  dict for {name inst} $macros {
+  # Add an instance's signal and clock nets to the touched set, and count the new ones
+  proc touch_nets_of {inst} {
+    upvar touched touched
+    set added 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
            && ![dict exists $touched [$net getName]] } {
         dict set touched [$net getName] $net
-        incr macro_nets
+        incr added
       }
     }
+    return $added
+  }
+  set macro_nets 0
+  dict for {name inst} $macros {
+    incr macro_nets [touch_nets_of $inst]
   }
   puts "ECO: $macro_nets more nets of [dict size $macros] macros to reroute"
 
@@ -199,14 +206,7 @@ if { [info exists ::env(ECO_MACRO_REROUTE)] && $::env(ECO_MACRO_REROUTE) } {
              || [$cell yMax] < [$box yMin] - $reach || [$cell yMin] > [$box yMax] + $reach } {
           continue
         }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
-               && ![dict exists $touched [$net getName]] } {
-            dict set touched [$net getName] $net
-            incr near_nets
-          }
-        }
+        incr near_nets [touch_nets_of $inst]
       }
     }
     puts "ECO: $near_nets more nets of cells near those macros to reroute"

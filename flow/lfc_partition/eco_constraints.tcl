@@ -6,11 +6,14 @@
 # recovery by 0.21 ns (run 015).
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set other_registers {}
+set stages 0
 foreach register [all_registers -cells] {
-  if { ![string match {u_*_reset.rst_stage*} [get_full_name $register]] } {
+  if { [string match {u_*_reset.rst_stage*} [get_full_name $register]] } {
+    incr stages
+  } else {
     lappend other_registers $register
   }
 }
 unset_path_exceptions -from $reset_ports
 set_false_path -from $reset_ports -to $other_registers
-puts "ECO: reset ports timed into [expr { [llength [all_registers -cells]] - [llength $other_registers] }] synchronizer stages"
+puts "ECO: reset ports timed into $stages synchronizer stages"
