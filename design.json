@@ -85,7 +85,8 @@
       "+test=bist_traffic",
       "+test=bist_mid",
       "+test=scan",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=temporal_off"
     ]
   },
   "spec": "doc/specification.rst",

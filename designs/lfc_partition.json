@@ -76,7 +76,8 @@
       "+test=bist_traffic",
       "+test=bist_mid",
       "+test=scan",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=temporal_off"
     ]
   },
   "spec": "doc/specification.rst",

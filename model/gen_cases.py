@@ -1,6 +1,7 @@
 # Test case generator
 
 import argparse
+import dataclasses
 import math
 import re
 import random
@@ -9,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import lfc_decoder  # noqa: E402
 import lfc_model  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -244,6 +246,166 @@ def beat_streams(columns, junk, seed):
     return streams
 
 
+def context_update(mps, probability, value):
+    """Return a context's (mps, p) after coding one bin, as the model adapts it."""
+    context = lfc_model.Context()
+    context.mps = mps
+    context.probability = probability
+    context.update(value)
+    return context.mps, context.probability
+
+
+def training_values(columns, targets, cost):
+    """Return the bin values that take a fresh context to one of the target (mps, p) states in
+    exactly the given number of columns, where coding value v takes cost(v) columns."""
+    # Find every state that each number of columns reaches
+    start = (0, lfc_model.Context().probability)
+    reached = {0: {start: None}}
+    for total in range(1, columns + 1):
+        layer = {}
+        for value in (0, 1):
+            before = total - cost(value)
+            for state in reached.get(before, {}):
+                after = context_update(*state, value)
+                if after not in layer:
+                    layer[after] = (before, state, value)
+        reached[total] = layer
+
+    # Walk back from the first target reached
+    for target in targets:
+        if target in reached[columns]:
+            values = []
+            total, state = columns, target
+            while total > 0:
+                total, state, value = reached[total][state]
+                values.append(value)
+            return values[::-1]
+    raise SystemExit("gen_cases: no bin values reach {} in {} columns".format(targets, columns))
+
+
+def carry_ranges(carry_azimuth, carry_channel):
+    """Plan one partition's ranges so that lane 0 carries over 7 * carry_channel + 4 held ones in
+    the column at carry_azimuth of revolution 1, with the temporal predictor on (two lanes).
+
+    The carry column gives every even channel a spatial choice, a residual of +17 or -17, and
+    contexts trained in the columns before it. Its lane 0 alternates an MPS at p = 407, which
+    shifts out a single one, and an LPS at p = 15, which shifts out six, while the interval keeps
+    straddling the carry boundary; the sign bin of carry_channel, which is even, then goes the
+    other way and carries. The first choice bin, at p = 252, brings the interval into that cycle,
+    with four ones held after the first nonzero bin.
+
+    Return the ranges of revolution 1 from azimuth 0 to carry_azimuth, as lists of 16, and the
+    ranges that revolution 0 must hold for their temporal predictions, keyed by (azimuth, channel).
+    """
+    hold = [(0, 407), (0, 408), (0, 409)]
+    enter = [(0, 252), (0, 253)]
+    first_temporal = lfc_model.TEMPORAL_START - lfc_model.AZIMUTHS
+
+    # Alternate nonzero and zero columns so that nonzero context 1 and large context 0 see only
+    # zeros, ending with a nonzero column before the carry column
+    nonzero = [int((carry_azimuth - 1 - a) % 2 == 0) for a in range(carry_azimuth)] + [1]
+    nonzero_columns = [a for a in range(carry_azimuth) if nonzero[a]]
+
+    # Train the sign context in the nonzero columns
+    sign = [0] * (carry_azimuth + 1)
+    for a, value in zip(nonzero_columns, training_values(len(nonzero_columns), hold, lambda v: 1)):
+        sign[a] = value
+
+    # Train choice context 0; a choice of 1 moves the next column to context 1, which codes a 0
+    # and returns
+    def choice_columns(values):
+        sequence = [0] * first_temporal
+        for value in values:
+            sequence += [1, 0] if value else [0]
+        return sequence + [0]
+
+    temporal_columns = carry_azimuth - first_temporal
+    choice = {0: choice_columns(training_values(temporal_columns, enter, lambda v: 1 + v))}
+    held_choice = choice_columns(training_values(temporal_columns, hold, lambda v: 1 + v))
+    for c in range(2, 16, 2):
+        choice[c] = held_choice
+
+    # Build each column from its bins, channel by channel, since the spatial prediction of
+    # channel c needs channel c - 1 of the same column
+    previous_revolution = {}
+    revolution = []
+    previous = None
+    for a in range(carry_azimuth + 1):
+        column = []
+        for c in range(16):
+            if c % 2:
+                column.append(20000 + 500 * c)
+                continue
+            above = column[c - 1] if c > 0 else None
+            left = previous[c] if a > 0 else None
+            if above is not None and left is not None:
+                spatial = (above + left) >> 1
+            else:
+                spatial = above if above is not None else left if left is not None else 0
+
+            # Pick the residual, negative for a sign bin of 1
+            residual = 0
+            if nonzero[a]:
+                magnitude = 17 if a == carry_azimuth else 1
+                negative = sign[a] if a < carry_azimuth else int(c == carry_channel)
+                residual = -magnitude if negative else magnitude
+
+            # Put the unused predictor half the range away, so that it never wins
+            if a >= first_temporal and choice[c][a]:
+                value = min(max((spatial + 0x8000) & 0xFFFF, 64), 0xFFFF - 64)
+                previous_revolution[(a, c)] = value - residual
+            else:
+                value = (spatial + residual) & 0xFFFF
+                if a >= first_temporal:
+                    previous_revolution[(a, c)] = (value + 0x8000) & 0xFFFF
+            column.append(value)
+        revolution.append(column)
+        previous = column
+    return revolution, previous_revolution
+
+
+def plant_carry(columns, carry_azimuth, carries):
+    """Put the carry ranges into 64-channel columns, for each (partition, carry channel)."""
+    columns = [list(column) for column in columns]
+    for partition, carry_channel in carries:
+        revolution, previous_revolution = carry_ranges(carry_azimuth, carry_channel)
+        for (a, c), value in previous_revolution.items():
+            columns[a][16 * partition + c] = value
+        for a, ranges in enumerate(revolution):
+            columns[lfc_model.AZIMUTHS + a][16 * partition:16 * partition + 16] = ranges
+    return columns
+
+
+class CarryProbe(lfc_model.LaneCoder):
+    """A lane coder that notes the length of every run of held ones that a carry flips."""
+
+    runs = set()
+
+    def code(self, bin_value, context):
+        if bin_value != context.mps:
+            lps_range = max(1, ((self.range >> 3) * context.probability) >> 7)
+            if (self.low & 511) + self.range - lps_range >= 512:
+                held = self.low >> 9
+                ones = 0
+                while ones < self.shifted and (held >> ones) & 1:
+                    ones += 1
+                CarryProbe.runs.add(ones)
+        super().code(bin_value, context)
+
+
+def encode_with_probe(streams, config):
+    """Encode like lfc_model.encode_block and return its results with the carried run lengths."""
+    # Swap the probe in for the model's lane coder, which code_column creates by name
+    plain = lfc_model.LaneCoder
+    CarryProbe.runs = set()
+    lfc_model.LaneCoder = CarryProbe
+    try:
+        result = lfc_model.encode_block(streams, config)
+    finally:
+        lfc_model.LaneCoder = plain
+    return result, CarryProbe.runs
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write(NOTE + "\n")
@@ -293,6 +455,16 @@ def scene_settings():
             moves=[(9, 0.05)],
             motion_words=[motion_word(9, 0)],
             spread=0, random_share=0, world=15, furniture=False, noise=25, within_bound=True),
+
+        # Just past column 1028 under zero_motion, with partitions 0 and 3 planned to carry over
+        # 102 and 46 held ones at azimuth 110 of revolution 1; a second expected stream has
+        # temporal_off set on partition 1
+        "carry": dict(
+            columns=1024 + 116, junk=0, zero_motion=1, load_cosine=0, cos_valid=0,
+            moves=[(0, 0.0)],
+            motion_words=[],
+            spread=0, random_share=0, world=16, furniture=True, noise=26, within_bound=False,
+            carry_azimuth=110, carries=((0, 14), (3, 6)), temporal_off=1),
     }
 
 
@@ -302,6 +474,8 @@ def generate(name, settings, lanes, output, cosine):
     poses = revolution_poses(settings["moves"])
     columns = columns_of(solids, poses, settings["columns"], settings["noise"],
                          settings["spread"], settings["random_share"])
+    if "carry_azimuth" in settings:
+        columns = plant_carry(columns, settings["carry_azimuth"], settings["carries"])
     streams = beat_streams(columns, settings["junk"], settings["noise"] + 100)
 
     print("  encoding", flush=True)
@@ -309,9 +483,18 @@ def generate(name, settings, lanes, output, cosine):
         lanes=lanes, motion_words=settings["motion_words"],
         cosine=cosine if settings["load_cosine"] else None,
         zero_motion=bool(settings["zero_motion"]), cos_valid=bool(settings["cos_valid"]))
-    partition_packets, words, held, temporal_pixels = lfc_model.encode_block(streams, config)
+    (partition_packets, words, held, temporal_pixels), runs = encode_with_probe(streams, config)
     if held or any(len(packets) != settings["columns"] for packets in partition_packets):
         raise SystemExit("scene {}: the model did not code every column".format(name))
+
+    # Find the planned carries, which need the 32 bins of a lane at two lanes
+    print("  longest carry over {} held ones".format(max(runs, default=0)))
+    if lanes == 2:
+        for partition, carry_channel in settings.get("carries", ()):
+            if 7 * carry_channel + 4 not in runs:
+                raise SystemExit("scene {}: no carry over {} held ones for partition {}".format(
+                    name, 7 * carry_channel + 4, partition))
+            print("  partition {} carries over {} held ones".format(partition, 7 * carry_channel + 4))
 
     # Measure the azimuth sizes
     sizes = azimuth_words(partition_packets)
@@ -340,6 +523,25 @@ def generate(name, settings, lanes, output, cosine):
     write_hex(folder / "motion.hex", settings["motion_words"], 8)
     write_hex(folder / "cos.hex", [value & 0xFFFF for value in cosine], 4)
     write_hex(folder / "expect.hex", [(last << 64) | data for last, data in words], 17)
+
+    # Code the scene again with one partition's temporal_off set, and decode it as a check
+    if "temporal_off" in settings:
+        partition = settings["temporal_off"]
+        off = tuple(k == partition for k in range(lfc_model.PARTITIONS))
+        _, off_words, off_held, _ = lfc_model.encode_block(streams, dataclasses.replace(config, temporal_off=off))
+        decoder = lfc_decoder.BlockDecoder(lanes, config.motion_words, config.cosine, config.zero_motion,
+                                           cos_valid=config.cos_valid, temporal_off=off)
+        try:
+            decoded = decoder.decode(off_words)
+        except lfc_decoder.DecodeError as error:
+            raise SystemExit("scene {}: the stream with temporal_off on partition {} does not decode: {}".format(
+                name, partition, error))
+        for k in range(lfc_model.PARTITIONS):
+            if off_held or decoded[k] != [column[16 * k:16 * k + 16] for column in columns]:
+                raise SystemExit("scene {}: the stream with temporal_off on partition {} decodes to other "
+                                 "ranges".format(name, partition))
+        print("  {} words with temporal_off on partition {}".format(len(off_words), partition))
+        write_hex(folder / "expect_off{}.hex".format(partition), [(last << 64) | data for last, data in off_words], 17)
 
 
 def package_lanes():

@@ -51,6 +51,9 @@ module lfc_tb;
   // Columns after which the temporal predictor may be used
   localparam int TEMPORAL_COLUMNS = 1028;
 
+  // Partition whose temporal_off the temporal_off run sets, as in the name of its expected stream
+  localparam int OFF_PARTITION = 1;
+
   // Core cycles after a core reset in which ready may stay low, plus one for the edge on which
   // the release is seen; a pixel port may then wait 16/LANES cycles more for its pacing slot
   localparam int RELEASE_CYCLES = 4;
@@ -347,8 +350,8 @@ module lfc_tb;
     end
     for (int k = 0; k < 4; k++) begin
       if (count[k] != scene_columns[slot]) begin
-        scene_error($sformatf("scene %s: expect.hex holds %0d packets of partition %0d, expected %0d", scene_name[slot],
-                              count[k], k, scene_columns[slot]));
+        scene_error($sformatf("scene %s: the expected words hold %0d packets of partition %0d, expected %0d",
+                              scene_name[slot], count[k], k, scene_columns[slot]));
       end
     end
   endtask
@@ -360,7 +363,7 @@ module lfc_tb;
   endtask
 
   // Read one scene from its folder
-  task automatic load_scene(input int slot, input string name);
+  task automatic load_scene(input int slot, input string name, input string expect_file = "expect.hex");
     string folder;
     int beats;
     folder = {cases_folder, "/", name};
@@ -420,22 +423,35 @@ module lfc_tb;
       end
     end
 
-    // Read expect.hex
+    // Read the expected words
     for (int i = 0; i <= MAX_WORDS; i++) begin
       word_stage[i] = {1'b1, 67'h0};
     end
-    $readmemh({folder, "/expect.hex"}, word_stage);
+    $readmemh({folder, "/", expect_file}, word_stage);
+
+    // Count the words of a second stream, since meta.hex gives the count of expect.hex alone
+    if (expect_file != "expect.hex") begin
+      scene_words[slot] = 0;
+      while (scene_words[slot] < MAX_WORDS && word_stage[scene_words[slot]][67] == 1'b0) begin
+        scene_words[slot]++;
+      end
+      $display("scene %s: %s holds %0d words", name, expect_file, scene_words[slot]);
+      if (scene_words[slot] < 2 || scene_words[slot] >= MAX_WORDS) begin
+        scene_error($sformatf("scene %s: %s holds %0d words", name, expect_file, scene_words[slot]));
+      end
+    end
+
     for (int i = 0; i < scene_words[slot]; i++) begin
       if (word_stage[i][67:65] != 3'b000) begin
-        scene_error($sformatf("scene %s: expect.hex has %0d words, expected %0d", name, i, scene_words[slot]));
+        scene_error($sformatf("scene %s: %s has %0d words, expected %0d", name, expect_file, i, scene_words[slot]));
       end
       word_store[slot * MAX_WORDS + i] = word_stage[i];
     end
     if (word_stage[scene_words[slot]][67] == 1'b0) begin
-      scene_error($sformatf("scene %s: expect.hex has more than %0d words", name, scene_words[slot]));
+      scene_error($sformatf("scene %s: %s has more than %0d words", name, expect_file, scene_words[slot]));
     end
     if (word_stage[scene_words[slot] - 1][64] != 1'b1) begin
-      scene_error($sformatf("scene %s: the last word of expect.hex does not carry last", name));
+      scene_error($sformatf("scene %s: the last word of %s does not carry last", name, expect_file));
     end
     index_packets(slot);
 
@@ -772,6 +788,7 @@ module lfc_tb;
   int          sink_azimuth [4];
   int          sink_columns [4];
   bit          temporal_allowed = 1'b0;
+  bit          temporal_off_set [4] = '{4{1'b0}};
   bit          waiting_word = 1'b0;
   logic [63:0] waiting_data = 64'h0;
   logic        waiting_last = 1'b0;
@@ -817,9 +834,10 @@ module lfc_tb;
       fail($sformatf("partition %0d packet for azimuth %0d where azimuth %0d was due", partition, data[61:52],
                      sink_azimuth[partition]));
     end
-    if (temporal != (temporal_allowed && sink_columns[partition] >= TEMPORAL_COLUMNS)) begin
-      fail($sformatf("partition %0d azimuth %0d: temporal bit %0d after %0d columns", partition, data[61:52], temporal,
-                     sink_columns[partition]));
+    if (temporal != (temporal_allowed && !temporal_off_set[partition]
+                     && sink_columns[partition] >= TEMPORAL_COLUMNS)) begin
+      fail($sformatf("partition %0d azimuth %0d: temporal bit %0d after %0d columns%s", partition, data[61:52], temporal,
+                     sink_columns[partition], temporal_off_set[partition] ? " with temporal_off set" : ""));
     end
     if (words < 2) begin
       fail($sformatf("partition %0d azimuth %0d: header gives %0d words", partition, data[61:52], words));
@@ -2335,6 +2353,40 @@ module lfc_tb;
     wait_scene(scene_timeout(0, 3));
   endtask
 
+  // Scene just past the temporal start with temporal_off set on one partition over the ring
+  // before it starts: that partition's headers must say spatial and its words follow the model
+  // with temporal_off on it, while the other partitions use the temporal predictor. At azimuth
+  // 110 of revolution 1, lane 0 carries over 102 held ones in partition 0 and 46 in partition 3.
+  task automatic test_temporal_off();
+    load_scene(0, "carry", $sformatf("expect_off%0d.hex", OFF_PARTITION));
+    watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + 1.0e6;
+    if (scene_columns[0] < TEMPORAL_COLUMNS + 16 || scene_zero_motion[0] == 0) begin
+      fail("temporal_off needs a scene with zero_motion that runs 16 columns past column 1028");
+    end
+    power_on(1000.0, 1000.0, 1000.0);
+
+    // Set temporal_off on one partition and read every partition's CTRL back
+    configure(0, 1'b1);
+    $display("temporal_off: CTRL of partition %0d set at %0.1f ns", OFF_PARTITION, $realtime);
+    u_ring.write_check(OFF_PARTITION, CTRL_REGISTER, 16'h0001, "partition CTRL temporal_off");
+    for (int k = 0; k < 4; k++) begin
+      u_ring.read_check(k, CTRL_REGISTER, {15'h0, k == OFF_PARTITION}, 16'hFFFF, "partition CTRL before the scene");
+    end
+    temporal_off_set[OFF_PARTITION] = 1'b1;
+
+    // Code the scene at full rate
+    ready_mode = READY_HIGH;
+    start_scene(0, -1);
+
+    // Read STATUS once every partition is past the temporal start
+    wait_columns(TEMPORAL_COLUMNS + 4, scene_timeout(0, 2));
+    $display("temporal_off: STATUS of every partition at column %0d, %0.1f ns", TEMPORAL_COLUMNS + 4, $realtime);
+    for (int k = 0; k < 4; k++) begin
+      wait_status(k, {15'h0, k != OFF_PARTITION}, 16'h0001, "partition STATUS past the temporal start");
+    end
+    wait_scene(scene_timeout(0, 2));
+  endtask
+
   // Shift phase output in scan shift and capture, set to 0 by the core reset in every mode
   task automatic test_scan();
     int wrong;
@@ -2547,6 +2599,7 @@ module lfc_tb;
       "bist_mid": test_bist_mid();
       "scan": test_scan();
       "stalls": test_stalls();
+      "temporal_off": test_temporal_off();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
