@@ -8,13 +8,14 @@ four coded streams into one 64-bit stream, computes the motion offsets, and hold
 ring node, a JTAG TAP, the memory BIST controller and the scan clock generator. It is built in
 IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
-The design is not signed off. Both levels have been routed to GDS with the routed-database
-repair, the top with the four partitions placed in it. `signoff run` has judged both levels
-whole on the databases of runs 015 and 016, except the top's DRC, whose run lost a deck to
-the memory limit in run 016, and the top's LVS of the partition inside, which needs a whole partition
-run that does not end FAIL. `signoff/pending` lists what is open, with its figure.
+The design is not signed off. Both levels have been rebuilt from an empty build folder to
+GDS with the routed-database repair, the top with the four partitions placed in it (runs 017
+and 018). The partition's whole `signoff run` ends OPEN, on one listed shift check of the
+scan run. The top was judged in two runs on the same database, the DRC decks apart from the
+rest, because a whole top run takes about two hours. `signoff/pending` lists what is open,
+with its figure.
 
-![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/016-top-route.png)
+![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/018-top-route.png)
 
 ## RTL freeze
 
@@ -36,26 +37,26 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns in every mode; top -0.033 ns on one register in func, capture and mbist, pending (`signoff`) | 015, 016, 9250682 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.513 ns in every mode (`signoff` slack) | 017, 018, 3a92e4b |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`); the locked goal of 16 assumes four lanes and is pending | bench, 84337fe |
-| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 9250682 |
+| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final | 52.9% (815,544 um2 of standard cells, `make targets-check`) | 015, 9250682 |
+| partition utilization | 54% of the core less the SRAMs, final | 52.9% (815,544 um2 of standard cells, `make targets-check`) | 017, 3a92e4b |
 | partition outline | about 2,600 by 870 um | 2,823.84 by 941.22 um (3.00:1) | 013, b0890a5 |
 | block outline | about 11,800 by 960 um | 12,654.72 by 1,058.40 um (11.96:1) | 014, b0890a5 |
 | channels between partitions | 40 um at most | 39.84 um | 014, b0890a5 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 015, 9250682 |
-| top setup and hold, every mode, both corners | signed off | 72 of 78 items pass, every shift item among them; setup -0.033 ns on `u_merger.turn[0]` and hold -0.011 ns into a cosine SRAM address pin in func, capture and mbist; pending | 016, 9250682 |
-| bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 015, 9250682 |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 4.0% in the top, 0.6% in the block (`make targets-check`) | 015, 016, 9250682 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 015, 016, 9250682 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 017, 3a92e4b |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.513 ns, hold +0.003 ns at the fast corner into a cosine SRAM BIST address pin; flat timing across the hierarchy misses hold at partition 2's pixel inputs by 0.127 ns, pending | 018, 3a92e4b |
+| bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 017, 3a92e4b |
+| hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 018, 3a92e4b |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 018, 3a92e4b |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 015, 016, 9250682 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | top fails: 1.94% against its 0.6% share at 242.0 mW, because each partition counts with the 56.94 mW of its own functional run (`signoff run signoff/lfc_top_shift.toml --only power,ir` on run 016's database); the partition's variant was not run | 016, 9250682 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 25 of 30 and 16 of 20, the first pending; partition 26 of 30 in its last run, 25 of 30 in the run before on the same draw | 016, 015, 9250682 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | not measured on these databases: the partition's variant stops because its workload, the scan run, fails its listed shift check on the final netlist (run 017), and the top's variant was not run. On run 016 the top's variant failed ir at 1.94% against its 0.6% share at 242.0 mW, with each partition counted at its functional power | 017, 3a92e4b; 016, 9250682 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 017, 28b192d |
 | sign-off verdict | SIGNOFF PASS | partition FAIL (run 015: its third whole run failed only on a stale pending row for mutants, which then passed; gatesim test=scan open); top FAIL (run 016: 24 checks pass, slack and mutants open, lvs without the partition's verdict, one DRC deck killed for memory; see `signoff/pending`) | 015, 016, 9250682 |
 | coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
 | DRC and LVS | clean | partition DRC and LVS pass (run 015); top: LVS passes its own 12 items but has no verdict on the partition inside, DRC has no verdict, one deck killed for memory (run 016) | 015, 016, 9250682 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 015, 016, 9250682 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 018, 3a92e4b |
 
 ## Tools
 
@@ -79,7 +80,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end: runs 010 to 016 ran its steps one by one. On the databases of runs 015 and 016, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass; `make flat-timing` was last run on those of runs 011 and 012, and of the shift-power variants only the top's was run, whose ir fails |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. In runs 017 and 018 its steps were run one by one from an empty build folder: the flow targets, the partition's whole `signoff run`, the top's checks in two runs with their own output folders, and every own check. `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, and `make flat-timing` fails on hold (pending). The partition's shift-power variant stops because its workload, the scan run, fails on the final netlist, and the top's variant was not run |
 
 ## Layout of the repository
 
