@@ -2,8 +2,9 @@ Top rebuilt on the clean partition
 ==================================
 
 This run built ``lfc_top`` from synthesis to GDS at six threads on the views of run 017, with
-the flow of 3a92e4b, and ran ``signoff run signoff/lfc_top.toml --record`` whole at six threads,
-with nothing else running, after the partition's whole run had ended.
+the flow of 3a92e4b. ``signoff run signoff/lfc_top.toml --record`` then judged it in three runs
+with output folders of their own, not in one whole run: the partition's whole run was still in
+its DRC decks when the top's flow ended, and the top's LVS and levels need its verdict.
 
 Routed-database repair
 ----------------------
@@ -46,4 +47,59 @@ build.
 Sign-off
 --------
 
-TOP_PLACEHOLDER
+The checks other than drc, lvs and levels ran at six threads in one run, which ended
+``SIGNOFF FAIL`` after 1,391 s::
+
+  PASS  slack        78 of 78 items passed, 420 s
+  PASS  clocks       44 of 44 items passed, 631 s
+  FAIL  gatesim      23 of 24 items passed, 632 s
+        fail final/test=scan: fails from seed1, seed2, seed3, ones: BENCH FAIL: 4 errors, after:
+        ERROR at 4064.2 ns: second capture: pix0_ready changed on 0 edges, expected the 2
+        capture pulses
+  PASS  ir           2 of 2 items passed, 734 s
+  OPEN  mutants      1 of 2 items passed, 1391 s
+  SIGNOFF FAIL lfc_top (not signed off): 24 passed; failed: gatesim; open: mutants, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass (24)
+     - lock, size, design, structure, placement, crossings, antenna, parasitics, electrical,
+       slack (78), corners, grid, equiv, bench (17), routing, coverage, power (24.48 mW of the
+       top's own cells), macros, constrained, clocks (44), exceptions, sdc, rtl, ir
+   * - fail, now listed
+     - gatesim ``final/test=scan``: the scan run's second capture check finds the four
+       ``pixK_ready`` outputs unchanged on the two capture pulses. The same bench passed on run
+       016's netlist, and the first capture and the shift checks pass here. Between the
+       captures the top's registers shift their chains, so the state that the partitions see
+       in the second capture follows the chain order. That is a reading of the check, not an
+       analysis of the run. ``signoff run --only gatesim`` with the row in place gives OPEN.
+   * - open
+     - mutants (25 of 30, 3 others proved equivalent), goals (``bench_column_cycles``)
+
+Once the partition's whole run had ended OPEN, ``--only levels,lvs`` gave the top's LVS its
+verdict on the partition inside for the first time::
+
+  PASS  lvs          12 of 12 items passed, 1783 s
+        note: black boxes, not checked inside: lfc_partition (passed in
+        build/signoff/lfc_partition/report.json)
+  OPEN  levels       0 of 1 items passed, 0 s
+        fail lfc_partition: build/signoff/lfc_partition/report.json says OPEN
+  ERROR record       0 of 1 items passed, 0 s
+        error run: the checks that ran gave no figure
+
+The record error comes from asking ``--record`` of two checks that give no figure; the run
+that recorded the top's figures is the first one above.
+
+The DRC run (``--only drc`` at four jobs) was stopped after 23 minutes. Its four decks held
+9 to 10 GB each eight minutes after they started, and with the other top checks beside them
+the machine had 1 GB free. On the partition the slowest decks took 92 minutes (run 017), so the
+top's DRC needs the machine to itself for some hours at two or three jobs. It has no verdict
+and is listed.
+
+The shift-power variant, ``signoff run signoff/lfc_top_shift.toml --only power,ir``, gives no
+figure, since its workload is the same scan run. Its two items are listed.
+
+Not run on this database: one whole top run that gives drc, lvs and levels in one verdict.

@@ -11,9 +11,10 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 The design is not signed off. Both levels have been rebuilt from an empty build folder to
 GDS with the routed-database repair, the top with the four partitions placed in it (runs 017
 and 018). The partition's whole `signoff run` ends OPEN, on one listed shift check of the
-scan run. The top was judged in two runs on the same database, the DRC decks apart from the
-rest, because a whole top run takes about two hours. `signoff/pending` lists what is open,
-with its figure.
+scan run. The top was judged in separate runs on the same database. Slack, clocks, LVS and
+22 other checks pass there. The scan run fails a capture check on the top's netlist, and the
+top's DRC has no verdict, because its decks ran out of memory beside the other checks.
+`signoff/pending` lists what is open, with its figure.
 
 ![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/018-top-route.png)
 
@@ -26,7 +27,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015. The top has 333,463 um2 of its own cells (run 016).
+clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018).
 
 ## Targets
 
@@ -50,12 +51,12 @@ stage is final.
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 017, 3a92e4b |
 | hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 018, 3a92e4b |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 018, 3a92e4b |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 015, 016, 9250682 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | not measured on these databases: the partition's variant stops because its workload, the scan run, fails its listed shift check on the final netlist (run 017), and the top's variant was not run. On run 016 the top's variant failed ir at 1.94% against its 0.6% share at 242.0 mW, with each partition counted at its functional power | 017, 3a92e4b; 016, 9250682 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 017, 018, 3a92e4b |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | not measured on these databases: the partition's variant stops because its workload, the scan run, fails its listed shift check on the final netlist (run 017), and the top's variant stops on the top's listed capture check (run 018). On run 016 the top's variant failed ir at 1.94% against its 0.6% share at 242.0 mW, with each partition counted at its functional power | 017, 3a92e4b; 016, 9250682 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 017, 28b192d |
-| sign-off verdict | SIGNOFF PASS | partition FAIL (run 015: its third whole run failed only on a stale pending row for mutants, which then passed; gatesim test=scan open); top FAIL (run 016: 24 checks pass, slack and mutants open, lvs without the partition's verdict, one DRC deck killed for memory; see `signoff/pending`) | 015, 016, 9250682 |
-| coverage | 90% of lines and branches | 99.26% and 98.75% | signoff coverage, ad8e177 |
-| DRC and LVS | clean | partition DRC and LVS pass (run 015); top: LVS passes its own 12 items but has no verdict on the partition inside, DRC has no verdict, one deck killed for memory (run 016) | 015, 016, 9250682 |
+| sign-off verdict | SIGNOFF PASS | partition OPEN (run 017: 28 checks pass, gatesim test=scan open); top not signed off (run 018, in three runs: 24 checks pass and lvs passes with the partition's verdict; gatesim test=scan fails on a capture check, now listed; mutants, goals and levels open; drc has no verdict; see `signoff/pending`) | 017, 018, 3a92e4b |
+| coverage | 90% of lines and branches | partition 99.65% and 99.10%, top 99.26% and 98.75% (`signoff` coverage) | 017, 018, 28b192d |
+| DRC and LVS | clean | partition DRC and LVS pass (run 017); top LVS passes 12 of 12 items with the partition inside judged by its own run; top DRC has no verdict, its run was stopped for memory (run 018) | 017, 018, 3a92e4b |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 018, 3a92e4b |
 
 ## Tools
@@ -80,7 +81,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. In runs 017 and 018 its steps were run one by one from an empty build folder: the flow targets, the partition's whole `signoff run`, the top's checks in two runs with their own output folders, and every own check. `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, and `make flat-timing` fails on hold (pending). The partition's shift-power variant stops because its workload, the scan run, fails on the final netlist, and the top's variant was not run |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. In runs 017 and 018 its steps were run one by one from an empty build folder: the flow targets, the partition's whole `signoff run`, the top's checks in two runs with their own output folders, and every own check. `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, and `make flat-timing` fails on hold (pending). Both shift-power variants stop, because their workload, the scan run, fails a listed check on each level's final netlist |
 
 ## Layout of the repository
 
