@@ -382,15 +382,18 @@ class CarryProbe(lfc_model.LaneCoder):
     runs = set()
 
     def code(self, bin_value, context):
-        if bin_value != context.mps:
-            lps_range = max(1, ((self.range >> 3) * context.probability) >> 7)
-            if (self.low & 511) + self.range - lps_range >= 512:
-                held = self.low >> 9
+        mps, range_before, low_before, shifted_before = context.mps, self.range, self.low, self.shifted
+        super().code(bin_value, context)
+
+        # Take the LPS interval from the renormalized range, so that the model's formula stays its own
+        if bin_value != mps:
+            lps_range = self.range >> (self.shifted - shifted_before)
+            if (low_before & 511) + range_before - lps_range >= 512:
+                held = low_before >> 9
                 ones = 0
-                while ones < self.shifted and (held >> ones) & 1:
+                while ones < shifted_before and (held >> ones) & 1:
                     ones += 1
                 CarryProbe.runs.add(ones)
-        super().code(bin_value, context)
 
 
 def encode_with_probe(streams, config):
