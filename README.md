@@ -13,7 +13,8 @@ GDS with the routed-database repair, the top with the four partitions placed in 
 and 018). The partition's whole `signoff run` ends OPEN, on one listed shift check of the
 scan run. The top was judged in separate runs on the same database. Slack, clocks, LVS and
 22 other checks pass there. The scan run fails a capture check on the top's netlist, and the
-top's DRC has no verdict, because its decks ran out of memory beside the other checks.
+top's DRC has no verdict, because its run was stopped when its decks left the machine
+with 1 GB free beside the other checks.
 `signoff/pending` lists what is open, with its figure.
 
 ![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/018-top-route.png)
