@@ -12,6 +12,13 @@ synth = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/1_2_yosys.v"
 odb = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.odb"
 gds = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.gds"
 
+# The kit's main rules only. The extra rules run flat on one thread, and on the partition's
+# GDS of 2.66 mm2 the slowest of them took 80 minutes (run 017); the top's die of 13.4 mm2
+# holds four copies of that GDS, which pass the extra rules in the partition's own run,
+# so the top leaves them out, as the release bars do for a block of over 10,000 cells.
+[decks]
+extra_rules = false
+
 # Cosine table, output FIFO and the banks inside each partition
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"

@@ -2430,6 +2430,13 @@ module lfc_tb;
         fail($sformatf("shift: scan_phase wrong at %0d of %0d edges after the reset", wrong, 4 * PHASE_STEPS));
       end
     end
+    // Shift alternating bits into every chain for long enough to fill the longest one. In the
+    // RTL each pixK_ready keeps its function and toggles on the edges of its phase; in a
+    // netlist its flop is a scan flop, which in shift takes what its chain brings, so the
+    // alternating bits make it toggle on the edges of its phase there too, and a flop on
+    // another phase's clock shows as a change on the wrong edge.
+    $display("scan: alternating shift at %0.1f ns", $realtime);
+    shift_steps(SHIFT_FILL_STEPS, 1'b1);
     for (int k = 0; k < 4; k++) begin
       if (shift_changes[k] < PHASE_STEPS) begin
         fail($sformatf("shift: pix%0d_ready changed on only %0d edges of its phase", k, shift_changes[k]));
@@ -2438,26 +2445,34 @@ module lfc_tb;
     $display("scan: pixK_ready changed on %0d, %0d, %0d and %0d edges of its own phase in shift", shift_changes[0],
              shift_changes[1], shift_changes[2], shift_changes[3]);
 
-    // Capture: the phase stays known
-    $display("scan: capture at %0.1f ns", $realtime);
-    mid_cycle();
-    scan_en = 1'b0;
-    for (int i = 0; i < 4 * PHASE_STEPS; i++) begin
-      @(posedge clk);
-      if ($isunknown(scan_phase)) begin
-        fail($sformatf("capture: scan_phase %b", scan_phase));
+    // Capture, twice: the phase stays known, and each idle port's ready changes on the two
+    // pulses. Before each capture the chains are filled with zeros, which reach the flops
+    // that have no reset, the core reset is pulsed in shift, and the chains shift zeros for
+    // some more steps, in which the ports of the RTL reach their idle toggling. A netlist
+    // then captures from a known state, and not from what the earlier shift or capture left
+    // in its scan flops.
+    for (int capture = 0; capture < 2; capture++) begin
+      shift_steps(SHIFT_FILL_STEPS, 1'b0);
+      mid_cycle();
+      core_reset_assert(0);
+      check_phase_held("shift before a capture");
+      core_reset_release();
+      shift_steps(PHASE_STEPS, 1'b0);
+      for (int k = 0; k < 4; k++) begin
+        capture_changes[k] = 0;
       end
-      if (i == PHASE_STEPS) begin
-        check_capture_pulses("first capture");
-        mid_cycle();
-        scan_en = 1'b1;
+      $display("scan: capture %0d at %0.1f ns", capture + 1, $realtime);
+      scan_en = 1'b0;
+      for (int i = 0; i < 2 * PHASE_STEPS; i++) begin
+        @(posedge clk);
+        if ($isunknown(scan_phase)) begin
+          fail($sformatf("capture: scan_phase %b", scan_phase));
+        end
       end
-      if (i == 2 * PHASE_STEPS) begin
-        mid_cycle();
-        scan_en = 1'b0;
-      end
+      check_capture_pulses(capture == 0 ? "first capture" : "second capture");
+      mid_cycle();
+      scan_en = 1'b1;
     end
-    check_capture_pulses("second capture");
     phase_checks = 1'b0;
 
     // Shift random bits into every chain after the captures, first to fill the longest chain
@@ -2499,6 +2514,17 @@ module lfc_tb;
   endtask
 
   // Check scan_phase at 0 on a few edges while the core reset is held
+  // Shift a number of steps of four edges, one on each phase, with every scan input at 0, or
+  // at 1 and 0 in turn from step to step
+  task automatic shift_steps(input int steps, input bit alternate);
+    for (int i = 0; i < steps; i++) begin
+      scan_in = (alternate && i % 2 == 0) ? '1 : '0;
+      repeat (4) @(posedge clk);
+      #(clk_period * 0.45);
+    end
+    scan_in = 20'h0;
+  endtask
+
   task automatic check_phase_held(input string what);
     #1;
     for (int i = 0; i < 3; i++) begin
