@@ -12,10 +12,11 @@ synth = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/1_2_yosys.v"
 odb = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.odb"
 gds = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.gds"
 
-# The kit's main rules only. The extra rules run flat on one thread, and on the partition's
-# GDS of 2.66 mm2 the slowest of them took 80 minutes (run 017); the top's die of 13.4 mm2
-# holds four copies of that GDS, which pass the extra rules in the partition's own run,
-# so the top leaves them out, as the release bars do for a block of over 10,000 cells.
+# The kit's main rules only, as the release bars take them for a block of over 10,000 cells.
+# The partitions are black boxes here, judged with the extra rules in their own run, where
+# the slowest extra deck took 80 minutes on one partition (run 017). The extra decks run flat
+# on one thread each over the whole die of 13.4 mm2; in run 018 four of them held 9 to 10 GB
+# each after eight minutes and gave no verdict.
 [decks]
 extra_rules = false
 
