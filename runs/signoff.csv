@@ -1,8 +1,8 @@
 name,figure,value
 lfc_partition,bench_column_cycles,32
 lfc_partition,bench_heavy_column_cycles,32
-lfc_partition,bench_shift_power_end_ns,60608.4
-lfc_partition,bench_shift_power_start_ns,50667.4
+lfc_partition,bench_shift_power_end_ns,201734
+lfc_partition,bench_shift_power_start_ns,191793
 lfc_partition,bench_throttled_column_cycles,49.25
 lfc_partition,cell_area_um2,815696
 lfc_partition,core_area_um2,2.59738e+06
