@@ -18,3 +18,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 017,2026-12-24,lfc_partition,signoff,0.209,0.000,0.088,0,0,815696,3a92e4b,"partition rebuilt from an empty build folder at eight threads, equal in every recorded figure to run 015; new bench run temporal_off: mutants 27 of 30; whole signoff run OPEN: 28 checks pass with drc (5,542 s) and lvs, gatesim test=scan open; the shift-power variant stops on the same scan check"
 018,2026-12-24,lfc_top,signoff,0.513,0.000,0.003,0,,335292,3a92e4b,"top rebuilt from an empty build folder on run 017's views; the second repair round stopped with DRT-1231 at u_fifo_high B_DOUT[28], whose pin edge lies on the global-routing grid, and round 1 stands; slack 78 of 78 and clocks 44 of 44 pass; 24 checks pass, gatesim test=scan fails on the second capture check (now listed); drc stopped for memory, no verdict"
 019,2026-12-24,lfc_partition,signoff,0.209,0.000,0.088,0,0,815696,5701d0b,"run 017's database judged again after the scan run was changed for netlists (alternating fill before the shift count, zero fill and a core reset before each capture): whole signoff run PASS, 29 checks, gatesim 24 of 24, drc 7,392 s, mutants 27 of 30 and 18 of 20; shift-power variant 26.33 mW, IR 0.012%"
+020,2026-12-24,lfc_top,signoff,0.513,0.000,0.003,0,0,335292,5701d0b,"run 018's database judged whole on run 019's passing partition: drc passes the kit's main rules (590, partitions as black boxes), lvs and levels pass; ir fails at 2.01% against the top's 0.6% share with each partition now counted (252.2 mW), listed, as is the shift variant's 1.96%; first whole run FAIL on ir, second with the rows SIGNOFF OPEN (27 passed; open: mutants, ir, goals)"

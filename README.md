@@ -10,11 +10,10 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
 The design is not signed off. Both levels have been rebuilt from an empty build folder to
 GDS with the routed-database repair, the top with the four partitions placed in it (runs 017
-and 018). The partition's whole `signoff run` ends OPEN, on one listed shift check of the
-scan run. The top was judged in separate runs on the same database. Slack, clocks, LVS and
-22 other checks pass there. The scan run fails a capture check on the top's netlist, and the
-top's DRC has no verdict, because its run was stopped when its decks left the machine
-with 1 GB free beside the other checks.
+and 018). The partition's whole `signoff run` gives SIGNOFF PASS (run 019). The top's whole
+run passes 27 checks, DRC, LVS, slack and levels among them, and fails the static IR drop:
+2.0% against the top's share of 0.6% once each partition's power is counted (run 020). Its
+mutant score (25 of 30) and one goal stay open as listed.
 `signoff/pending` lists what is open, with its figure.
 
 ![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/018-top-route.png)
@@ -47,17 +46,17 @@ stage is final.
 | partition outline | about 2,600 by 870 um | 2,823.84 by 941.22 um (3.00:1) | 013, b0890a5 |
 | block outline | about 11,800 by 960 um | 12,654.72 by 1,058.40 um (11.96:1) | 014, b0890a5 |
 | channels between partitions | 40 um at most | 39.84 um | 014, b0890a5 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 017, 3a92e4b |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.513 ns, hold +0.003 ns at the fast corner into a cosine SRAM BIST address pin; flat timing across the hierarchy misses hold at partition 2's pixel inputs by 0.127 ns, pending | 018, 3a92e4b |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 019, 3a92e4b |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.513 ns, hold +0.003 ns at the fast corner into a cosine SRAM BIST address pin; flat timing across the hierarchy misses hold at partition 2's pixel inputs by 0.127 ns, where the partition's views give +0.418 ns, pending | 020, 3a92e4b |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 017, 3a92e4b |
 | hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 018, 3a92e4b |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 018, 3a92e4b |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | both pass (`signoff` ir) | 017, 018, 3a92e4b |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | not measured on these databases: the partition's variant stops because its workload, the scan run, fails its listed shift check on the final netlist (run 017), and the top's variant stops on the top's listed capture check (run 018). On run 016 the top's variant failed ir at 1.94% against its 0.6% share at 242.0 mW, with each partition counted at its functional power | 017, 3a92e4b; 016, 9250682 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 017, 28b192d |
-| sign-off verdict | SIGNOFF PASS | partition OPEN (run 017: 28 checks pass, gatesim test=scan open); top not signed off (run 018, in three runs: 24 checks pass and lvs passes with the partition's verdict; gatesim test=scan fails on a capture check, now listed; mutants, goals and levels open; drc has no verdict; see `signoff/pending`) | 017, 018, 3a92e4b |
-| coverage | 90% of lines and branches | partition 99.65% and 99.10%, top 99.26% and 98.75% (`signoff` coverage) | 017, 018, 28b192d |
-| DRC and LVS | clean | partition DRC and LVS pass (run 017); top LVS passes 12 of 12 items with the partition inside judged by its own run; top DRC has no verdict, its run was stopped for memory (run 018) | 017, 018, 3a92e4b |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 2.01% on VSS and 1.99% on VDD at 252.2 mW with each partition counted (run 020), pending; run 018's top figure counted no partition power | 019, 020, 3a92e4b |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 1.96% at 242.0 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 020), pending | 019, 020, 5701d0b |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 019, 020, 5701d0b |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 020: 27 checks pass with drc, lvs and levels; ir, mutants and goals open, see `signoff/pending`) | 019, 020, 5701d0b |
+| coverage | 90% of lines and branches | partition 99.65% and 99.10%, top 99.26% and 98.75% (`signoff` coverage) | 019, 020, 5701d0b |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (run 020); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 020, 5701d0b |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 018, 3a92e4b |
 
 ## Tools
@@ -82,7 +81,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. In runs 017 and 018 its steps were run one by one from an empty build folder: the flow targets, the partition's whole `signoff run`, the top's checks in two runs with their own output folders, and every own check. `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, and `make flat-timing` fails on hold (pending). Both shift-power variants stop, because their workload, the scan run, fails a listed check on each level's final netlist |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. Its steps were run one by one from an empty build folder in runs 017 to 020: the flow targets, both levels' whole `signoff run`, both shift-power variants and every own check. `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, `make flat-timing` fails on hold, and the top's IR drop fails in both variants (pending) |
 
 ## Layout of the repository
 
