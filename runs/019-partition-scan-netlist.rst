@@ -30,8 +30,9 @@ only. The checks themselves are unchanged. What the run drives before them is ne
 Two earlier versions failed. One captured right after the reset, and on the RTL no port
 changed on the two pulses. One had the reset and the 16 steps but not the zero fill, and
 failed the first capture on the top's netlist: flops without a reset kept the alternating
-bits, and the partitions' ports stayed low. That is why both are there. Before the change was committed, the new run was built
-from the gate-level simulation's own command lines and run on both final netlists::
+bits, and the partitions' ports stayed low. That is why both are there. Before the change was
+committed, the new run was built from the gate-level simulation's own command lines and run on
+both final netlists::
 
   partition netlist: scan: pixK_ready changed on 595, 595, 595 and 594 edges of its own phase
     in shift; BENCH PASS (seeds 1 to 3 and all ones)

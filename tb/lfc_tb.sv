@@ -2513,7 +2513,6 @@ module lfc_tb;
     wait_scene(scene_timeout(0, 3));
   endtask
 
-  // Check scan_phase at 0 on a few edges while the core reset is held
   // Shift a number of steps of four edges, one on each phase, with every scan input at 0, or
   // at 1 and 0 in turn from step to step
   task automatic shift_steps(input int steps, input bit alternate);
@@ -2525,6 +2524,7 @@ module lfc_tb;
     scan_in = 20'h0;
   endtask
 
+  // Check scan_phase at 0 on a few edges while the core reset is held
   task automatic check_phase_held(input string what);
     #1;
     for (int i = 0; i < 3; i++) begin
