@@ -7,6 +7,10 @@ bench's scan run was changed for netlists (5701d0b). ``signoff run signoff/lfc_p
 variants (``--only power,ir``, two jobs each), a DRC run of the top (``--only drc``, two jobs,
 recorded in run 020), and CI in a clean clone.
 
+The layout is run 017's:
+
+.. image:: img/017-partition-route.png
+
 The scan run on netlists
 ------------------------
 
