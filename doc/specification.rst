@@ -382,7 +382,10 @@ A partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails, Metal
 the logic and across the banks' Metal4 supply pins, and TopMetal1 straps that are its supply
 pins. The top routes signals up to TopMetal1 and keeps TopMetal2 for power. TopMetal2 straps
 run the length of the strip and are fed at six taps per rail, three on each long edge at about
-1/6, 1/2 and 5/6 of the length. They drop onto each partition's TopMetal1 pins.
+1/6, 1/2 and 5/6 of the length. They drop onto each partition's TopMetal1 pins. Since the
+straps run parallel to the edges that hold the taps, each tap is a TopMetal2 spine from the die
+edge across the first four straps of its rail, the inner ones over the partitions, and the
+other rail's straps open a gap where a spine crosses them.
 
 Static IR drop must stay within 2% per rail at 1.25 times the power, for the full-rate
 functional workload and for shift at 50% data toggle. Static drop is linear in current, so

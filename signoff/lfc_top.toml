@@ -187,12 +187,13 @@ load_ff = 20
 name = ["clk", "ring_clk", "jtag_tck", "*rst_n", "test_mode", "scan_en"]
 driver = "sg13g2_buf_2"
 
-# Supply taps from the core ring, three on each long edge, 30 um either side of 1/6, 1/2 and
-# 5/6 of the strip. On each edge one rail taps its outermost TopMetal2 strap and the other the
-# tab that reaches the edge through a gap in it. The points follow the die of 12,654.72 by
-# 1,058.40 um and the top's grid (flow/lfc_top/pdn.tcl and taps.tcl).
+# Supply taps from the core ring, three on each long edge, 40 um either side of 1/6, 1/2 and
+# 5/6 of the strip. Each tap is the edge end of a 60 um TopMetal2 spine that crosses its
+# rail's first four straps: on the south edge VSS east of each point and VDD west, on the
+# north edge VDD east and VSS west. The points lie 10 um inside the die of 12,654.72 by
+# 1,058.40 um (flow/lfc_top/pdn.tcl and taps.tcl).
 [power.sources]
-VDD = [["TopMetal2", 2079.12, 5.0], ["TopMetal2", 6297.36, 5.0], ["TopMetal2", 10515.60, 5.0],
-       ["TopMetal2", 2139.12, 1036.68], ["TopMetal2", 6357.36, 1036.68], ["TopMetal2", 10575.60, 1036.68]]
-VSS = [["TopMetal2", 2139.12, 5.78], ["TopMetal2", 6357.36, 5.78], ["TopMetal2", 10575.60, 5.78],
-       ["TopMetal2", 2079.12, 1048.90], ["TopMetal2", 6297.36, 1048.90], ["TopMetal2", 10515.60, 1048.90]]
+VDD = [["TopMetal2", 2069.12, 10.0], ["TopMetal2", 6287.36, 10.0], ["TopMetal2", 10505.60, 10.0],
+       ["TopMetal2", 2149.12, 1048.40], ["TopMetal2", 6367.36, 1048.40], ["TopMetal2", 10585.60, 1048.40]]
+VSS = [["TopMetal2", 2149.12, 10.0], ["TopMetal2", 6367.36, 10.0], ["TopMetal2", 10585.60, 10.0],
+       ["TopMetal2", 2069.12, 1048.40], ["TopMetal2", 6287.36, 1048.40], ["TopMetal2", 10505.60, 1048.40]]

@@ -112,6 +112,41 @@ foreach buffer $buffers {
   incr splits
 }
 
+# Drive each partition's clock pin from a clock buffer beside the cell that drove it. The
+# tree builder hung each pin on a copy of its phase clock gate (sg13g2_slgcp_1), which gave
+# a 0.34 ns slew on the pin's 0.05 pF. The partition's timing views are written for a sharp
+# edge, and at that slew its first clock buffer took 0.13 ns longer than in the views, part
+# of the 0.55 ns by which the views read the pixel-port hold better than flat timing
+# (the flat_timing:hold row of signoff/pending).
+set partition_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "lfc_partition" } {
+    continue
+  }
+  set clk [$inst findITerm clk]
+  set net [$clk getNet]
+  set driver [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
+  if { $driver eq "NULL" } {
+    error "Clock repair: [$inst getName]/clk has no driver"
+  }
+  set name [$inst getName]_clkbuf
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [input_iterm $buffer] connect $net
+  [output_iterm $buffer] connect $buffer_net
+  $clk disconnect
+  $clk connect $buffer_net
+  puts "Clock repair: [$inst getName]/clk driven by $name, after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+  incr partition_buffers
+}
+if { $partition_buffers != 4 } {
+  error "Clock repair: buffered $partition_buffers partition clock pins, not 4"
+}
+
 # Read the constraints again with the tree built, so that port budgets count from the
 # registers' mean clock arrival
 set ::clock_tree_built 1

@@ -36,4 +36,11 @@ set fifo_width [ord::dbu_to_microns [[$fifo_low getMaster] getWidth]]
 set fifo_height [ord::dbu_to_microns [[$fifo_low getMaster] getHeight]]
 set fifo_x [expr { $region_east - $pin_channel - $fifo_width }]
 place_on_grid $fifo_low $fifo_x $core_bottom MX
-place_on_grid $fifo_high $fifo_x [expr { $core_bottom + $fifo_height + $pin_channel }] R0
+
+# The upper one stands one row (3.78 um) higher than the pin channel needs. At the lower
+# place its pin edge lay at y = 302.40 um, on a boundary of the global-routing cells (7.2 um),
+# and the detailed router stopped twice with DRT-1231 at one of its pins in the second repair
+# round on the routed database (runs 016 and 018): a worker there gives a pin only the access
+# points inside its own box.
+set row_height [ord::dbu_to_microns [[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+place_on_grid $fifo_high $fifo_x [expr { $core_bottom + $fifo_height + $pin_channel + $row_height }] R0

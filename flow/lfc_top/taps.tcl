@@ -1,15 +1,21 @@
 # Supply taps
 
 # Each rail is fed at three taps on each long edge, at 1/6, 1/2 and 5/6 of the length.
-# The outer TopMetal2 strap on an edge takes its own rail's taps directly. The other
-# rail reaches the edge through a gap cut in the outer strap, by a tab from its own
-# strap next to it.
+# The TopMetal2 straps run along the strip, parallel to those edges, so a tap that fed only
+# the outermost strap reached the straps over the partitions through the top's few
+# TopMetal1 straps in the channels, up to 1.4 mm away (2.0% drop in run 020). Each tap is
+# therefore a spine: a TopMetal2 bar from the die edge across the first SPINE_STRAPS
+# straps of its own rail, the inner ones over the partitions' TopMetal1 supply pins. The
+# spine passes the other rail's straps through gaps cut in them, whose TopVia2 cuts go
+# with them. Over a partition a cut strap stays joined on both sides through the
+# partition's pins, and over the top's region through the top's TopMetal1 straps.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
-set tab_width [ord::microns_to_dbu 20.0]
-set tab_offset [ord::microns_to_dbu 30.0]
-set gap_margin [ord::microns_to_dbu 10.0]
+set spine_width [ord::microns_to_dbu 60.0]
+set spine_offset [ord::microns_to_dbu 40.0]
+set gap_margin [ord::microns_to_dbu 5.0]
+set spine_straps 4
 
 # Full-length TopMetal2 straps of both rails, lowest first
 proc edge_straps {block layer} {
@@ -45,75 +51,90 @@ foreach name {VDD VSS} type {POWER GROUND} {
   $bterm setSpecial
 }
 
+# Plan the spines. On each edge the rail of the outermost strap taps 40 um east of each
+# tap point and the other rail 40 um west, 20 um apart; the sources in
+# signoff/lfc_top.toml lie on the spines' edge ends.
 set straps [edge_straps $block $layer]
+set spines {}
 foreach edge {south north} {
   if { $edge eq "south" } {
-    lassign [lindex $straps 0] - outer_name outer
-    set inner_index 1
-    set step 1
+    set ordered $straps
   } else {
-    lassign [lindex $straps end] - outer_name outer
-    set inner_index [expr { [llength $straps] - 2 }]
-    set step -1
+    set ordered [lreverse $straps]
   }
-  while { [lindex $straps $inner_index 1] eq $outer_name } {
-    incr inner_index $step
+  set outer_name [lindex $ordered 0 1]
+  foreach name {VDD VSS} {
+    # The reach: the far edge of this rail's SPINE_STRAPS-th strap from the die edge
+    set own [lsearch -all -inline -index 1 $ordered $name]
+    if { [llength $own] < $spine_straps } {
+      error "taps: only [llength $own] $name straps, fewer than $spine_straps"
+    }
+    set last [lindex $own [expr { $spine_straps - 1 }] 2]
+    if { $edge eq "south" } {
+      set y1 [$die yMin]
+      set y2 [$last yMax]
+    } else {
+      set y1 [$last yMin]
+      set y2 [$die yMax]
+    }
+    set side [expr { $name eq $outer_name ? 1 : -1 }]
+    foreach fraction {1 3 5} {
+      set tap_x [expr { [$die xMin] + [$die dx] * $fraction / 6 }]
+      set center [expr { $tap_x + $side * $spine_offset }]
+      lappend spines [list $edge $name [expr { $center - $spine_width / 2 }] $y1 \
+        [expr { $center + $spine_width / 2 }] $y2]
+    }
   }
-  lassign [lindex $straps $inner_index] - inner_name inner
-  set inner_bottom [$inner yMin]
-  set inner_top [$inner yMax]
+}
 
-  # Cut the gaps in the outer strap, with the TopMetal1 vias that stood in them
-  set gaps {}
-  foreach fraction {1 3 5} {
-    set tap_x [expr { [$die xMin] + [$die dx] * $fraction / 6 }]
-    lappend gaps [list [expr { $tap_x - $tab_offset - $tab_width / 2 - $gap_margin }] \
-      [expr { $tap_x - $tab_offset + $tab_width / 2 + $gap_margin }] $tap_x]
-  }
-  set swire [$outer getSWire]
-  set left [$outer xMin]
-  set right [$outer xMax]
-  set bottom [$outer yMin]
-  set top [$outer yMax]
-  set shape [$outer getWireShapeType]
-  foreach box [$swire getWires] {
-    if { [$box isVia] && [via_top_layer $box] eq $layer && [$box yMin] < $top && [$box yMax] > $bottom } {
-      foreach gap $gaps {
-        if { [$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1] } {
-          odb::dbSBox_destroy $box
-          break
+# Cut a gap in every strap that a spine of the other rail crosses, with the TopVia2 cuts
+# that stood in it
+foreach spine $spines {
+  lassign $spine edge name x1 y1 x2 y2
+  set gap_left [expr { $x1 - $gap_margin }]
+  set gap_right [expr { $x2 + $gap_margin }]
+  foreach other {VDD VSS} {
+    if { $other eq $name } continue
+    foreach swire [[$block findNet $other] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box yMin] >= $y2 || [$box yMax] <= $y1 } continue
+        if { [$box xMax] <= $gap_left || [$box xMin] >= $gap_right } continue
+        if { [$box isVia] } {
+          if { [via_top_layer $box] eq $layer } {
+            odb::dbSBox_destroy $box
+          }
+          continue
+        }
+        if { [$box getTechLayer] ne $layer } continue
+        set left [$box xMin]
+        set right [$box xMax]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        if { $left < $gap_left } {
+          odb::dbSBox_create $swire $layer $left $bottom $gap_left $top $shape
+        }
+        if { $right > $gap_right } {
+          odb::dbSBox_create $swire $layer $gap_right $bottom $right $top $shape
         }
       }
     }
   }
-  odb::dbSBox_destroy $outer
-  set start $left
-  foreach gap $gaps {
-    odb::dbSBox_create $swire $layer $start $bottom [lindex $gap 0] $top $shape
-    set start [lindex $gap 1]
-  }
-  odb::dbSBox_create $swire $layer $start $bottom $right $top $shape
+}
 
-  # Draw each tab from its strap to the die edge and make it a pin
-  foreach gap $gaps {
-    set tap_x [lindex $gap 2]
-    foreach name [list $inner_name $outer_name] reach [list $inner_top $top] depth [list $inner_bottom $bottom] \
-        center [list [expr { $tap_x - $tab_offset }] [expr { $tap_x + $tab_offset }]] {
-      set x1 [expr { $center - $tab_width / 2 }]
-      set x2 [expr { $center + $tab_width / 2 }]
-      if { $edge eq "south" } {
-        set y1 [$die yMin]
-        set y2 $reach
-      } else {
-        set y1 $depth
-        set y2 [$die yMax]
-      }
-      set net [$block findNet $name]
-      odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 STRIPE
-      set pin [odb::dbBPin_create [$block findBTerm $name]]
-      odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
-      $pin setPlacementStatus FIRM
-      puts [format "Tap %s on the %s edge at %.1f um" $name $edge [ord::dbu_to_microns $center]]
-    }
+# Draw the spines and make the edge end of each a pin
+foreach spine $spines {
+  lassign $spine edge name x1 y1 x2 y2
+  set net [$block findNet $name]
+  odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 STRIPE
+  set pin [odb::dbBPin_create [$block findBTerm $name]]
+  if { $edge eq "south" } {
+    odb::dbBox_create $pin $layer $x1 $y1 $x2 [expr { $y1 + $spine_width }]
+  } else {
+    odb::dbBox_create $pin $layer $x1 [expr { $y2 - $spine_width }] $x2 $y2
   }
+  $pin setPlacementStatus FIRM
+  puts [format "Tap %s on the %s edge at %.1f um, %.1f um deep" $name $edge \
+    [ord::dbu_to_microns [expr { ($x1 + $x2) / 2 }]] [ord::dbu_to_microns [expr { $y2 - $y1 }]]]
 }
