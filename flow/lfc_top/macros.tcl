@@ -42,5 +42,5 @@ place_on_grid $fifo_low $fifo_x $core_bottom MX
 # and the detailed router stopped twice with DRT-1231 at one of its pins in the second repair
 # round on the routed database (runs 016 and 018): a worker there gives a pin only the access
 # points inside its own box.
-set row_height [ord::dbu_to_microns [[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 place_on_grid $fifo_high $fifo_x [expr { $core_bottom + $fifo_height + $pin_channel + $row_height }] R0
