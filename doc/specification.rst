@@ -385,7 +385,10 @@ run the length of the strip and are fed at six taps per rail, three on each long
 1/6, 1/2 and 5/6 of the length. They drop onto each partition's TopMetal1 pins. Since the
 straps run parallel to the edges that hold the taps, each tap is a TopMetal2 spine from the die
 edge across the first four straps of its rail, the inner ones over the partitions, and the
-other rail's straps open a gap where a spine crosses them.
+other rail's straps open a gap where a spine crosses them. The spines meet the die edge
+60 um wide, centred 40 um either side of each tap point: on the south edge VDD to the west and
+VSS to the east, on the north edge VSS to the west and VDD to the east. The chip's core ring
+joins them there.
 
 Static IR drop must stay within 2% per rail at 1.25 times the power, for the full-rate
 functional workload and for shift at 50% data toggle. Static drop is linear in current, so

@@ -10,13 +10,14 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
 The design is not signed off. Both levels have been rebuilt from an empty build folder to
 GDS with the routed-database repair, the top with the four partitions placed in it (runs 017
-and 018). The partition's whole `signoff run` gives SIGNOFF PASS (run 019). The top's whole
-run passes 27 checks, DRC, LVS, slack and levels among them, and fails the static IR drop:
-2.0% against the top's share of 0.6% once each partition's power is counted (run 020). Its
-mutant score (25 of 30) and one goal stay open as listed.
+and 018), and the top again from its floorplan with supply spines at its taps (run 021). The
+partition's whole `signoff run` gives SIGNOFF PASS (run 019). The top's whole run passes every
+check but mutants (25 of 30) and one goal, which stay open as listed, and its static IR drop
+is now 0.34% against its share of 0.6% (run 021). Flat timing across the hierarchy misses hold
+at input ports, as listed.
 `signoff/pending` lists what is open, with its figure.
 
-![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/018-top-route.png)
+![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/021-top-route.png)
 
 ## RTL freeze
 
@@ -27,7 +28,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018).
+clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018), and 334,301 um2 after its rebuild (run 021).
 
 ## Targets
 
@@ -38,7 +39,7 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.513 ns in every mode (`signoff` slack) | 017, 018, 3a92e4b |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.482 ns in every mode (`signoff` slack) | 017, 021, b980007 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`); the locked goal of 16 assumes four lanes and is pending | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
@@ -47,17 +48,17 @@ stage is final.
 | block outline | about 11,800 by 960 um | 12,654.72 by 1,058.40 um (11.96:1) | 014, b0890a5 |
 | channels between partitions | 40 um at most | 39.84 um | 014, b0890a5 |
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 019, 3a92e4b |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.513 ns, hold +0.003 ns at the fast corner into a cosine SRAM BIST address pin; flat timing across the hierarchy misses hold at partition 2's pixel inputs by 0.127 ns, where the partition's views give +0.418 ns, pending | 020, 3a92e4b |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.482 ns, hold +0.008 ns; flat timing across the hierarchy misses hold at input ports by up to 0.176 ns (slow) and 0.088 ns (fast), where sign-off on the partition's views passes, pending | 021, b980007 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 017, 3a92e4b |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 018, 3a92e4b |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 018, 3a92e4b |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 2.01% on VSS and 1.99% on VDD at 252.2 mW with each partition counted (run 020), pending; run 018's top figure counted no partition power | 019, 020, 3a92e4b |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 1.96% at 242.0 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 020), pending | 019, 020, 5701d0b |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 019, 020, 5701d0b |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 020: 27 checks pass with drc, lvs and levels; ir, mutants and goals open, see `signoff/pending`) | 019, 020, 5701d0b |
-| coverage | 90% of lines and branches | partition 99.65% and 99.10%, top 99.26% and 98.75% (`signoff` coverage) | 019, 020, 5701d0b |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (run 020); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 020, 5701d0b |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 018, 3a92e4b |
+| hold buffers | under 10% of cell area | 0.3% in the partition, 2.7% in the top, 0.5% in the block (`make targets-check`) | 017, 021, b980007 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 021, b980007 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 0.34% on VDD and 0.33% on VSS at 252.22 mW with each partition counted (run 021; 2.01% before the taps became spines, run 020) | 019, 021, b980007 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 0.33% at 241.94 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 021) | 019, 021, b980007 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 019, 021, b980007 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 021: 28 checks pass, ir, drc, lvs and levels among them; mutants and goals open, see `signoff/pending`) | 019, 021, b980007 |
+| coverage | 90% of lines and branches | partition 99.65% and 99.10%, top 99.26% and 98.75% (`signoff` coverage) | 019, 021, b980007 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 and 021); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 021, b980007 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,337 and 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 021, b980007 |
 
 ## Tools
 
