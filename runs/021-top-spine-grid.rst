@@ -16,14 +16,15 @@ went into the one rebuild:
 The cause of the drop
 ---------------------
 
-Run 020's drop was 23 to 24 mV at every partition and along the whole west end. The
+Run 020's drop on VDD was 17.8 to 23.8 mV at the partitions and 23.6 mV along the west end. The
 TopMetal2 straps run along the strip, parallel to the long edges that hold the taps, and each
 tap fed only the outermost strap of its rail. That strap lies in the 26 um channel below the
 partitions (or above them in the north channel), where it meets no partition pin. Its current
 reached the straps over the partitions only through the top's own TopMetal1 straps, which
 exist only where the top owns that layer: the ends, the 40 um channels between partitions and
-the top's region. From the tap at 1/6 of the strip (x = 2,109 um, over partition 0) that is a
-single 10 um strap for up to 1.4 mm.
+the top's region. From the tap at 1/6 of the strip (x = 2,109 um, over partition 0) the
+nearest of them stands 0.75 mm away along a single 10 um strap, in the channel between
+partitions 0 and 1.
 
 Grid trials
 -----------
@@ -87,6 +88,10 @@ The grid as built
     Tap VSS on the north edge at 2069.1 um, 207.6 um deep
 
 - ``[power.sources]`` in ``signoff/lfc_top.toml`` lie on the spines, 10 um inside the die.
+- After the run, a later commit corrected two comment lines of ``taps.tcl`` (the distance to
+  the channels' TopMetal1 straps, and the name of the spine count). The flow's stages are
+  stamped by the content of their inputs, so the next ``make`` rebuilds the top from its
+  floorplan; the grid it draws is unchanged.
 
 Flow
 ----

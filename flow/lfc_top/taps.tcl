@@ -3,8 +3,8 @@
 # Each rail is fed at three taps on each long edge, at 1/6, 1/2 and 5/6 of the length.
 # The TopMetal2 straps run along the strip, parallel to those edges, so a tap that fed only
 # the outermost strap reached the straps over the partitions through the top's few
-# TopMetal1 straps in the channels, up to 1.4 mm away (2.0% drop in run 020). Each tap is
-# therefore a spine: a TopMetal2 bar from the die edge across the first SPINE_STRAPS
+# TopMetal1 straps in the channels, 0.75 mm away (2.0% drop in run 020). Each tap is
+# therefore a spine: a TopMetal2 bar from the die edge across the first spine_straps (4)
 # straps of its own rail, the inner ones over the partitions' TopMetal1 supply pins. The
 # spine passes the other rail's straps through gaps cut in them, whose TopVia2 cuts go
 # with them. Over a partition a cut strap stays joined on both sides through the
