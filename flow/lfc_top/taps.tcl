@@ -64,7 +64,7 @@ foreach edge {south north} {
   }
   set outer_name [lindex $ordered 0 1]
   foreach name {VDD VSS} {
-    # The reach: the far edge of this rail's SPINE_STRAPS-th strap from the die edge
+    # The reach: the far edge of this rail's spine_straps-th strap from the die edge
     set own [lsearch -all -inline -index 1 $ordered $name]
     if { [llength $own] < $spine_straps } {
       error "taps: only [llength $own] $name straps, fewer than $spine_straps"
