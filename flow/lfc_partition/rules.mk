@@ -61,7 +61,8 @@ PARTITION_VIEW_SOURCE = $(word 2,$(subst :, ,$(filter $(PARTITION_VIEW_STAGE):%,
 $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,view-$(corner),$(PARTITION_VIEW_STAGE),place,\
   run RUN_SCRIPT=$(PROJECT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
     VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_SDC=$(PROJECT)/constraints/lfc_partition/views.sdc VIEWS_DIR=$(PARTITION_VIEWS_DIR),\
-  $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner).lib $(if $(filter slow,$(corner)),$(PARTITION_VIEWS_DIR)/lfc_partition.lef),\
+  $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner).lib $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner)_latency.tcl \
+    $(if $(filter slow,$(corner)),$(PARTITION_VIEWS_DIR)/lfc_partition.lef),\
   $(PROJECT)/flow/common/views.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
 
 .PHONY: partition-views

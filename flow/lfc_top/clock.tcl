@@ -30,6 +30,24 @@ proc loads_of {net driver} {
   return $found
 }
 
+# Place a new clock buffer of the given master at (x, y), driven from input_net, and move
+# the loads onto its output net
+proc add_clock_buffer {name master net_name x y input_net loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [input_iterm $buffer] connect $input_net
+  [output_iterm $buffer] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $buffer
+}
+
 proc instance_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -96,18 +114,9 @@ foreach buffer $buffers {
     expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
   }}] $loads]
   set name clkbuf_split_$splits
-  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-  set copy_net [odb::dbNet_create $block clknet_split_$splits]
-  $copy_net setSigType CLOCK
   lassign [$buffer getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  [input_iterm $copy] connect [[input_iterm $buffer] getNet]
-  [output_iterm $copy] connect $copy_net
-  foreach load [lrange $loads [expr { [llength $loads] / 2 }] end] {
-    $load disconnect
-    $load connect $copy_net
-  }
+  add_clock_buffer $name [$buffer getMaster] clknet_split_$splits $x $y \
+    [[input_iterm $buffer] getNet] [lrange $loads [expr { [llength $loads] / 2 }] end]
   puts "Clock repair: [$buffer getName] drove [llength $loads] loads, split with $name"
   incr splits
 }
@@ -130,16 +139,8 @@ foreach inst [$block getInsts] {
     error "Clock repair: [$inst getName]/clk has no driver"
   }
   set name [$inst getName]_clkbuf
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set buffer_net [odb::dbNet_create $block ${name}_net]
-  $buffer_net setSigType CLOCK
   lassign [[$driver getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [input_iterm $buffer] connect $net
-  [output_iterm $buffer] connect $buffer_net
-  $clk disconnect
-  $clk connect $buffer_net
+  add_clock_buffer $name [[ord::get_db] findMaster sg13g2_buf_16] ${name}_net $x $y $net [list $clk]
   puts "Clock repair: [$inst getName]/clk driven by $name, after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
   incr partition_buffers
 }
@@ -219,6 +220,95 @@ dict for {pin corners} $clock_pins {
 }
 puts "Clock repair: $moved registers moved nearer the mean"
 estimate_parasitics -placement
+
+# Delay each partition's clock pin until the partition's registers are clocked at the mean of
+# the top's. The tree builder balances a partition by its timing view, which gives only the
+# earliest and the latest register arrival (min_ and max_clock_tree_path), whereas the mean of
+# its registers comes 0.14 to 0.2 ns before the latest at the slow corner. In run 021 the four
+# partitions' registers were clocked 0.25 to 0.76 ns ahead of the top's at the slow corner and
+# 0.05 to 0.18 ns at the fast one (flat timing), so that the input ports, whose budgets count
+# from the mean clock arrival at the registers, read hold up to 0.44 ns worse flat than
+# through the views. The partition's mean comes from the latency file written with each
+# timing view. Buffers are added one at a time while the gap, counted in the last buffer's
+# delay and averaged over the corners, exceeds one half.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set corners [dict keys $clock_means]
+if { [llength $corners] == 0 } {
+  error "Clock repair: clk reaches no register of the top"
+}
+foreach corner $corners {
+  set path $::env(PARTITION_VIEWS)/lfc_partition_${corner}_latency.tcl
+  if { ![file readable $path] } {
+    error "Clock repair: no partition latency view $path"
+  }
+  source $path
+  if { ![info exists ::view_latency(lfc_partition,clk,$corner)] } {
+    error "Clock repair: $path gives no mean latency of clk at the $corner corner"
+  }
+}
+
+# {corner ns}: how much later the partition's clock pin should see the edge
+proc partition_clock_gap {inst corners means} {
+  # Bring the arrivals up to date after a change
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $arrivals clk] } {
+    error "Clock repair: no clk arrival at [$inst getName]/clk"
+  }
+  set gaps {}
+  foreach corner $corners {
+    set target [expr { 1e9 * [dict get $means $corner] - $::view_latency(lfc_partition,clk,$corner) }]
+    dict set gaps $corner [expr { $target - 1e9 * [dict get $arrivals clk $corner] }]
+  }
+  return $gaps
+}
+
+proc format_gaps {gaps} {
+  return [join [lmap {corner gap} $gaps { format "%s %+.3f" $corner $gap }] ", "]
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "lfc_partition" } {
+    continue
+  }
+  set clk [$inst findITerm clk]
+  set gaps [partition_clock_gap $inst $corners $clock_means]
+  puts "Clock repair: [$inst getName]/clk early by [format_gaps $gaps] ns against the top's mean"
+  # A first guess of one buffer's delay at each corner, measured after each insertion
+  set steps [dict map {corner gap} $gaps { expr { 0.1 } }]
+  set count 0
+  while { 1 } {
+    set units [tcl::mathop::+ {*}[lmap {corner gap} $gaps { expr { $gap / [dict get $steps $corner] } }]]
+    set units [expr { $units / [llength $corners] }]
+    if { $units <= 0.5 } {
+      break
+    }
+    if { $count >= 12 } {
+      error "Clock repair: [$inst getName]/clk still early by [format_gaps $gaps] ns after $count buffers"
+    }
+    set driver [[$clk getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set name [$inst getName]_clkdelay_$count
+    add_clock_buffer $name $buffer_master ${name}_net $x $y [$clk getNet] [list $clk]
+    estimate_parasitics -placement
+    set new_gaps [partition_clock_gap $inst $corners $clock_means]
+    foreach corner $corners {
+      set step [expr { [dict get $gaps $corner] - [dict get $new_gaps $corner] }]
+      if { $step < 0.02 } {
+        error "Clock repair: $name delayed [$inst getName]/clk by [format %.3f $step] ns at $corner"
+      }
+      dict set steps $corner $step
+    }
+    set gaps $new_gaps
+    incr count
+    incr delay_buffers
+  }
+  puts "Clock repair: [$inst getName]/clk delayed by $count buffers, now [format_gaps $gaps] ns off"
+}
+puts "Clock repair: $delay_buffers buffers delay the partitions' clock pins"
 
 # Repair setup and hold on the built tree, then legalize the new cells
 repair_timing_helper

@@ -99,6 +99,7 @@ export SKIP_GATE_CLONING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_wires.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.10
 

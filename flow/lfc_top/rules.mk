@@ -8,6 +8,9 @@ TOP_REPORTS = $(call reports,lfc_top)
 PARTITION_VIEWS ?= $(BUILD)/lfc_partition/views
 export PARTITION_VIEWS
 TOP_VIEWS = $(addprefix $(PARTITION_VIEWS)/,lfc_partition.lef lfc_partition_slow.lib lfc_partition_typ.lib lfc_partition_fast.lib)
+# The partition's mean register latency at each corner, against which the tree stage sets the
+# delay ahead of each partition's clock pin
+TOP_VIEW_LATENCIES = $(addprefix $(PARTITION_VIEWS)/,lfc_partition_slow_latency.tcl lfc_partition_fast_latency.tcl)
 
 # What the flow reads of the constraints; the mode files are for sign-off and the timing report
 TOP_CONSTRAINTS = $(PROJECT)/constraints/lfc_top/flow.sdc /opt/signoff/sdc.tcl
@@ -39,7 +42,7 @@ $(eval $(call flow_stage,top,lfc_top,place,gplace,place,\
 $(eval $(call flow_stage,top,lfc_top,cts,place,cts,\
   do-cts,\
   $(TOP_RESULTS)/4_cts.odb,\
-  $(TOP_CONSTRAINTS) $(TOP_VIEWS)))
+  $(TOP_CONSTRAINTS) $(TOP_VIEWS) $(TOP_VIEW_LATENCIES)))
 
 # Global route alone, where congestion and the repaired timing are judged
 $(eval $(call flow_stage,top,lfc_top,grt,cts,grt,\
