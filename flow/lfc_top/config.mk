@@ -92,6 +92,11 @@ export POST_RESIZE_TCL = $(LEVEL_DIR)/repair.tcl
 # outputs, and a clone left partitions on the ungated clock in shift
 export SKIP_GATE_CLONING = 1
 
+# Leave out the flow's metric reports. In run 022 the global-route report's register-to-register
+# report_checks ran for an hour without an end, as OpenSTA does when an input gates the clock
+# ahead of a port's reference pin; sign-off and the project's reports time the stages instead.
+export SKIP_REPORT_METRICS = 1
+
 # Clock tree: the kit's fanout limit of 8 binds the tree too. The trunks to the partitions run
 # about 5 mm, where buffers every 100 um gave 4.1 ns of latency at the partition clock pins and
 # 6.5 ns at the top's registers once balanced; 400 um is nearer the best spacing of a
