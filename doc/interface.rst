@@ -509,7 +509,16 @@ The test is March C- with solid data backgrounds:
 next address is {a[0] ^ a[t] ^ (a[n-1:1] == 0), a[n-1:1]}, with t = 3 for 1,024 words and t =
 4 for 512 words. This is the full-period LFSR address order of the reference thesis on VLSI
 memory test (section 4.2, table 4.1). "down" is the same sequence reversed. The 2P FIFO SRAMs
-are tested through their write port and read port. A run takes about 11,000 core cycles.
+are tested through their write port and read port.
+
+A run of the idle block has a fixed length, which you can use to place test patterns. The
+block is idle when every partition waits for ``pixK_first``, after a core reset or an earlier
+run, and the block holds no coded word and no motion word. ``pixK_ready`` is then high in every
+other cycle until the request closes it. The last cycle in which ``pixK_ready`` is high before
+the run and the first cycle in which it is high again after the run are exactly 10,253 core
+cycles apart. Of these, 10,240 are the March C- operations on 1,024 words. The figure does not
+depend on where the request lands in the core or TCK cycle, and the testbench's
+``bist_traffic`` run checks it for two request phases.
 
 At the end of a run, ``done`` is set, each failing SRAM's fail bit is set, ``cos_valid`` is
 cleared, the output buffer is empty, and every partition starts again as after a core reset:

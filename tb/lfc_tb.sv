@@ -62,10 +62,14 @@ module lfc_tb;
   // that the reset sweep covers
   localparam int SWEEP_CYCLES = 72;
 
-  // March C- on 1,024 words takes ten operations a word, and a whole run about 11,000 cycles;
-  // the upper bound leaves room for the TAP polling
+  // March C- on 1,024 words takes ten operations a word; the bound on the time until the TAP
+  // sees a run done leaves room for its polling
   localparam int MARCH_CYCLES = 10240;
   localparam int BIST_LIMIT_CYCLES = 13000;
+
+  // Core cycles from the last pixK_ready high before a BIST run of the idle block to the first
+  // after it
+  localparam int IDLE_RUN_CYCLES = 10253;
 
   // Words queued behind a stalled output when BIST is requested, and the stall after it
   localparam int QUEUED_WORDS = 300;
@@ -991,6 +995,25 @@ module lfc_tb;
       end
       if (coded_valid) begin
         fail("coded_valid high during a core reset");
+      end
+    end
+  end
+
+  // Closing and reopening of each pixel port
+  // A port that waits for pixK_first is high every other cycle, so a low spell of more than two
+  // cycles marks a reset, a BIST run or a stall.
+  longint ready_high_cycle [4] = '{4{0}};
+  longint ready_closed_cycle [4] = '{4{0}};
+  longint ready_reopened_cycle [4] = '{4{0}};
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (pix_ready[k]) begin
+        if (cycle - ready_high_cycle[k] > 2) begin
+          ready_closed_cycle[k] = ready_high_cycle[k];
+          ready_reopened_cycle[k] = cycle;
+        end
+        ready_high_cycle[k] = cycle;
       end
     end
   end
@@ -2052,6 +2075,45 @@ module lfc_tb;
     wait_scene(scene_timeout(0, 2));
   endtask
 
+  // Wait for a TCK edge at a given core cycle, modulo four, after the pixel ports last opened
+  task automatic wait_request_offset(input int offset);
+    do begin
+      @(posedge jtag_tck);
+    end while ((cycle - ready_reopened_cycle[0]) % 4 != offset);
+  endtask
+
+  // Check the time from a BIST request to the status capture that shows the run done
+  task automatic idle_run_time_check(input string what, input real requested);
+    real elapsed;
+    elapsed = ($realtime - requested) / clk_period;
+    $display("%s: seen done %0.0f core cycles after the request", what, elapsed);
+    if (elapsed < real'(MARCH_CYCLES) || elapsed > real'(BIST_LIMIT_CYCLES)) begin
+      fail($sformatf("%s took %0.0f core cycles, March C- on 1,024 words needs %0d and the bench allows %0d", what,
+                     elapsed, MARCH_CYCLES, BIST_LIMIT_CYCLES));
+    end
+  endtask
+
+  // Check the closing of every pixel port around a BIST run of the idle block, and return where
+  // in its four-cycle window after the last opening the request closed port 0
+  task automatic idle_run_check(input string what, input longint requested_cycle, input longint opened_cycle,
+                                output int offset);
+    longint length;
+    for (int k = 0; k < 4; k++) begin
+      length = ready_reopened_cycle[k] - ready_closed_cycle[k];
+      if (ready_closed_cycle[k] < requested_cycle) begin
+        fail($sformatf("%s: pix%0d_ready last high at cycle %0d, before the request at cycle %0d", what, k,
+                       ready_closed_cycle[k], requested_cycle));
+      end else if (length != IDLE_RUN_CYCLES) begin
+        fail($sformatf("%s: pix%0d_ready high again %0d core cycles after its last high, expected %0d", what, k,
+                       length, IDLE_RUN_CYCLES));
+      end
+    end
+    offset = int'((ready_closed_cycle[0] - opened_cycle) % 4);
+    $display("%s: pixK_ready last high at cycle %0d, %0d after opening, and high again %0d core cycles later", what,
+             ready_closed_cycle[0], ready_closed_cycle[0] - opened_cycle,
+             ready_reopened_cycle[0] - ready_closed_cycle[0]);
+  endtask
+
   // Wait for the end of a BIST run and check its result
   // The port checks look back from each status capture: no column may start between the
   // closing of the ports and a capture that shows the run not done, and no beat or coded word
@@ -2178,15 +2240,18 @@ module lfc_tb;
     end
   endtask
 
-  // TAP instructions, BIST of the idle block, and BIST with temporal prediction on and words
-  // queued behind a stalled output, followed by traffic that must stay spatial
-  // The second request comes in revolution 2, when the block holds the last motion word of the
-  // scene, so that no word is left on offer across that run.
+  // TAP instructions, two BIST runs of the idle block, and BIST with temporal prediction on and
+  // words queued behind a stalled output, followed by traffic that must stay spatial
+  // The request with traffic comes in revolution 2, when the block holds the last motion word of
+  // the scene, so that no word is left on offer across that run.
   task automatic test_bist_traffic();
     real requested;
-    real elapsed;
     real close_time;
     int refused;
+    longint opened;
+    longint requested_cycle;
+    int first_offset;
+    int second_offset;
     load_scene(0, "motion");
     load_scene(1, "quiet");
     watchdog_ns = 2.0 * (scene_timeout(0, 2) + scene_timeout(1, 3)) * clk_period + 6.0e6;
@@ -2216,10 +2281,31 @@ module lfc_tb;
     u_tap.captured_ir_update();
     u_tap.paused_idcode_check("IDCODE selected by Capture-IR and Update-IR alone");
 
-    // BIST of the idle block, with a second request during the run that must be ignored, and
-    // the scene's first motion word offered after the request; the block holds no word, but
-    // the port stays closed until the run ends, and the word becomes word 0 after it
-    $display("bist_traffic: run on the idle block at %0.1f ns", $realtime);
+    // BIST of the idle block twice
+    // The run length must not depend on where a request lands, so the two requests close the
+    // pixel ports at offsets two core cycles apart, modulo four (a bank read), from the cycle in
+    // which the ports last opened. The TAP scans ahead of the second request differ, so its TCK
+    // edge is picked at offset 3 rather than 2; the check after the second run fails if the two
+    // requests ever land at the same offset.
+    $display("bist_traffic: first run on the idle block at %0.1f ns", $realtime);
+    wait_request_offset(0);
+    opened = ready_reopened_cycle[0];
+    requested_cycle = cycle;
+    requested = $realtime;
+    u_tap.bist_request();
+    wait_cycles(BIST_CLOSE_CYCLES);
+    close_time = $realtime;
+    wait_bist("first idle BIST", close_time);
+    idle_run_time_check("first idle BIST", requested);
+    idle_run_check("first idle BIST", requested_cycle, opened, first_offset);
+
+    // The second run also has a second request during the run that must be ignored, and the
+    // scene's first motion word offered after the request; the block holds no word, but the
+    // port stays closed until the run ends, and the word becomes word 0 after it
+    $display("bist_traffic: second run on the idle block at %0.1f ns", $realtime);
+    wait_request_offset(3);
+    opened = ready_reopened_cycle[0];
+    requested_cycle = cycle;
     requested = $realtime;
     u_tap.bist_request();
     wait_cycles(BIST_CLOSE_CYCLES);
@@ -2230,12 +2316,12 @@ module lfc_tb;
     motion_enable = 1'b1;
     #3000;
     u_tap.bist_request();
-    wait_bist("idle BIST", close_time);
-    elapsed = ($realtime - requested) / clk_period;
-    $display("bist_traffic: idle BIST seen done %0.0f core cycles after the request", elapsed);
-    if (elapsed < real'(MARCH_CYCLES) || elapsed > real'(BIST_LIMIT_CYCLES)) begin
-      fail($sformatf("idle BIST took %0.0f core cycles, March C- on 1,024 words needs %0d and the run about 11,000",
-                     elapsed, MARCH_CYCLES));
+    wait_bist("second idle BIST", close_time);
+    idle_run_time_check("second idle BIST", requested);
+    idle_run_check("second idle BIST", requested_cycle, opened, second_offset);
+    if (second_offset == first_offset) begin
+      fail($sformatf("bist_traffic: both idle requests closed the pixel ports at offset %0d, modulo four, from their opening",
+                     first_offset));
     end
 
     // A TAP reset clears the status view of the finished run
