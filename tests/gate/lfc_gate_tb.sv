@@ -17,8 +17,9 @@ module lfc_gate_tb;
   localparam logic [3:0]  BYPASS         = 4'b1111;
   localparam logic [31:0] IDCODE_DEFAULT = 32'h14C46001;
 
-  // A run is March C- on 1,024 words (ten operations a word) and about 11,000 core cycles in
-  // all. The upper bound allows 10% over that for the TAP handshake and the status polling.
+  // A run is March C- on 1,024 words (ten operations a word), and the pixel ports of an idle
+  // block stay closed for 10,253 core cycles. The upper bound leaves room for the TAP handshake
+  // and the status polling.
   localparam int MARCH_CYCLES      = 10240;
   localparam int BIST_LIMIT_CYCLES = 12100;
 
