@@ -1,6 +1,8 @@
 # Test case generator
 
 import argparse
+import collections
+import copy
 import dataclasses
 import math
 import re
@@ -376,6 +378,66 @@ def plant_carry(columns, carry_azimuth, carries):
     return columns
 
 
+def plant_saturated(columns, partition, channel, first_azimuth, last_azimuth):
+    """Hold one channel at the top range code from first_azimuth to last_azimuth of every revolution."""
+    columns = [list(column) for column in columns]
+    for n, column in enumerate(columns):
+        if first_azimuth <= n % lfc_model.AZIMUTHS <= last_azimuth:
+            column[16 * partition + channel] = 0xFFFF
+    return columns
+
+
+def word_filling_column(beats, config, partition, start):
+    """Find the first column of a partition from start on whose ranges, replaced by their
+    spatial predictions, code to lane codes that fill whole words; return it and those ranges.
+
+    Every residual of such a column is zero, so its packet has no raw bits.
+    """
+    encoder = lfc_model.PartitionEncoder(partition, config)
+    for n in range(len(beats) // 4):
+        column_beats = beats[4 * n:4 * n + 4]
+        if n >= start and not encoder.waiting_for_first:
+            # Code the zero-residual column on a copy that shares no state with the encoder
+            trial = copy.copy(encoder)
+            trial.contexts = [[copy.copy(context) for context in row] for row in encoder.contexts]
+            trial.history = collections.deque(encoder.history, maxlen=encoder.history.maxlen)
+            trial.beats = []
+            ranges = []
+            for c in range(16):
+                ranges.append(trial.spatial_prediction(ranges, c))
+            packet = None
+            for j in range(4):
+                data = sum(ranges[4 * j + i] << (16 * i) for i in range(4))
+                packet = trial.accept_beat(column_beats[j][0], data)
+            if packet is not None and fills_words(packet, config.lanes):
+                return n, ranges
+        for first, data in column_beats:
+            encoder.accept_beat(first, data)
+    raise SystemExit("gen_cases: no column of partition {} from {} on fills whole words".format(partition, start))
+
+
+def fills_words(packet, lanes):
+    """Tell whether a packet's lane codes fill its payload words exactly, with no raw bits."""
+    header = packet[0]
+    code_bits = sum((header >> (38 - 8 * lane)) & 0xFF for lane in range(lanes))
+    return code_bits == 64 * (len(packet) - 1)
+
+
+class LimitProbe(lfc_model.PartitionEncoder):
+    """A partition encoder that counts the temporal predictions held at 65535."""
+
+    count = 0
+
+    def temporal_predictions(self, shift, distance):
+        predictions = super().temporal_predictions(shift, distance)
+        if distance != 0:
+            offset = (distance * lfc_model.signed(self.config.cosine[self.azimuth] & 0xFFFF, 16)) >> 15
+            for interpolated in super().temporal_predictions(shift, 0):
+                if interpolated + offset > 0xFFFF:
+                    LimitProbe.count += 1
+        return predictions
+
+
 class CarryProbe(lfc_model.LaneCoder):
     """A lane coder that notes the length of every run of held ones that a carry flips."""
 
@@ -397,16 +459,21 @@ class CarryProbe(lfc_model.LaneCoder):
 
 
 def encode_with_probe(streams, config):
-    """Encode like lfc_model.encode_block and return its results with the carried run lengths."""
-    # Swap the probe in for the model's lane coder, which code_column creates by name
-    plain = lfc_model.LaneCoder
+    """Encode like lfc_model.encode_block and return its results with the carried run lengths
+    and the number of temporal predictions held at 65535."""
+    # Swap the probes in for the model's classes, which it creates by name
+    plain_coder = lfc_model.LaneCoder
+    plain_encoder = lfc_model.PartitionEncoder
     CarryProbe.runs = set()
+    LimitProbe.count = 0
     lfc_model.LaneCoder = CarryProbe
+    lfc_model.PartitionEncoder = LimitProbe
     try:
         result = lfc_model.encode_block(streams, config)
     finally:
-        lfc_model.LaneCoder = plain
-    return result, CarryProbe.runs
+        lfc_model.LaneCoder = plain_coder
+        lfc_model.PartitionEncoder = plain_encoder
+    return result, CarryProbe.runs, LimitProbe.count
 
 
 def write_hex(path, values, digits):
@@ -430,12 +497,16 @@ def scene_settings():
             motion_words=[motion_word(5, 0), motion_word(-12, 0)],
             spread=0, random_share=0, world=11, furniture=False, noise=21, within_bound=True),
 
-        # Shift -40 is limited to -32, and the upper byte 0xA5 must be ignored
+        # Shift -40 is limited to -32, and the upper byte 0xA5 must be ignored. Channel 5 of
+        # partition 2 reads 65535 from azimuth 500 to 524, where the offset is positive, so that
+        # its temporal predictions there reach the limit. One column of partition 0 past column
+        # 1028 has zero residuals and lane codes that fill whole words.
         "motion": dict(
             columns=3 * 1024 + 8, junk=0, zero_motion=0, load_cosine=1, cos_valid=1,
             moves=[(-32, 0.40), (32, 0.36), (-27, 0.44)],
             motion_words=[motion_word(-40, -20), motion_word(32, -18), motion_word(-27, -22, upper=0xA5)],
-            spread=0, random_share=0, world=12, furniture=True, noise=22, within_bound=False),
+            spread=0, random_share=0, world=12, furniture=True, noise=22, within_bound=False,
+            saturated=(2, 5, 500, 524), word_filling=(0, lfc_model.TEMPORAL_START)),
 
         # Above the bound; its motion words are accepted and dropped under zero_motion
         "heavy": dict(
@@ -479,16 +550,37 @@ def generate(name, settings, lanes, output, cosine):
                          settings["spread"], settings["random_share"])
     if "carry_azimuth" in settings:
         columns = plant_carry(columns, settings["carry_azimuth"], settings["carries"])
+    if "saturated" in settings:
+        columns = plant_saturated(columns, *settings["saturated"])
     streams = beat_streams(columns, settings["junk"], settings["noise"] + 100)
 
-    print("  encoding", flush=True)
     config = lfc_model.BlockConfig(
         lanes=lanes, motion_words=settings["motion_words"],
         cosine=cosine if settings["load_cosine"] else None,
         zero_motion=bool(settings["zero_motion"]), cos_valid=bool(settings["cos_valid"]))
-    (partition_packets, words, held, temporal_pixels), runs = encode_with_probe(streams, config)
+
+    # Replace the first column that can fill whole words by its spatial predictions
+    if "word_filling" in settings:
+        partition, start = settings["word_filling"]
+        junk = settings["junk"]
+        n, ranges = word_filling_column(streams[partition][junk:], config, partition, start)
+        columns = [list(column) for column in columns]
+        columns[n][16 * partition:16 * partition + 16] = ranges
+        streams = beat_streams(columns, junk, settings["noise"] + 100)
+        print("  column {} of partition {} has zero residuals".format(n, partition))
+
+    print("  encoding", flush=True)
+    (partition_packets, words, held, temporal_pixels), runs, limited = encode_with_probe(streams, config)
     if held or any(len(packets) != settings["columns"] for packets in partition_packets):
         raise SystemExit("scene {}: the model did not code every column".format(name))
+
+    # Find the planted limit and word-filling packets
+    filling = sum(1 for packets in partition_packets for packet in packets if fills_words(packet, lanes))
+    print("  {} temporal predictions held at 65535, {} packets filled by their lane codes".format(limited, filling))
+    if "saturated" in settings and not limited:
+        raise SystemExit("scene {}: no temporal prediction reaches past 65535".format(name))
+    if "word_filling" in settings and not filling:
+        raise SystemExit("scene {}: no packet is filled by its lane codes".format(name))
 
     # Find the planned carries, which need the 32 bins of a lane at two lanes
     print("  longest carry over {} held ones".format(max(runs, default=0)))
