@@ -498,7 +498,7 @@ def scene_settings():
             spread=0, random_share=0, world=11, furniture=False, noise=21, within_bound=True),
 
         # Shift -40 is limited to -32, and the upper byte 0xA5 must be ignored. Channel 5 of
-        # partition 2 reads 65535 from azimuth 500 to 524, where the offset is positive, so that
+        # partition 0 reads 65535 from azimuth 500 to 524, where the offset is positive, so that
         # its temporal predictions there reach the limit. One column of partition 0 past column
         # 1028 has zero residuals and lane codes that fill whole words.
         "motion": dict(
@@ -506,7 +506,7 @@ def scene_settings():
             moves=[(-32, 0.40), (32, 0.36), (-27, 0.44)],
             motion_words=[motion_word(-40, -20), motion_word(32, -18), motion_word(-27, -22, upper=0xA5)],
             spread=0, random_share=0, world=12, furniture=True, noise=22, within_bound=False,
-            saturated=(2, 5, 500, 524), word_filling=(0, lfc_model.TEMPORAL_START)),
+            saturated=(0, 5, 500, 524), word_filling=(0, lfc_model.TEMPORAL_START)),
 
         # Above the bound; its motion words are accepted and dropped under zero_motion
         "heavy": dict(
