@@ -337,6 +337,14 @@ controller on gate 3. Inside each partition, and at the top, a test clock mux
 (``lfc_clock_mux``) puts the ring-domain flops on the level's core clock pin or gate 3 when
 ``test_mode`` is high. The TAP is not scanned.
 
+The top's tree is balanced so that the mean clock arrival at each partition's registers
+equals the mean at the top's own registers, because the port budgets count from the mean
+over the whole block. The partition's timing views give only its earliest and latest register
+arrival, so its mean latency is written beside each view (1.678 ns at the slow corner, 0.795
+ns at the fast one), and buffers ahead of the partition's ``clk`` pin make up the difference.
+The partitions' branches carry more wire than the top's, so a balance at the slow corner
+leaves them up to 0.25 ns late at the fast corner (run 022).
+
 Each level synchronizes its own resets with ``lfc_reset_sync``. The resets are asserted
 asynchronously and released synchronously, and bypassed in test mode.
 

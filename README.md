@@ -10,14 +10,14 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
 The design is not signed off. Both levels have been rebuilt from an empty build folder to
 GDS with the routed-database repair, the top with the four partitions placed in it (runs 017
-and 018), and the top again from its floorplan with supply spines at its taps (run 021). The
+and 018), and the top again from its floorplan, with supply spines at its taps (run 021) and
+then with its clock tree balanced against the partitions' registers (run 022). The
 partition's whole `signoff run` gives SIGNOFF PASS (run 019). The top's whole run passes every
-check but mutants (25 of 30) and one goal, which stay open as listed, and its static IR drop
-is now 0.34% against its share of 0.6% (run 021). Flat timing across the hierarchy misses hold
-at input ports, as listed.
+check but one goal, which stays open as listed (run 022). Flat timing across the hierarchy
+passes at the slow corner and misses hold at output ports at the fast corner, as listed.
 `signoff/pending` lists what is open, with its figure.
 
-![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/021-top-route.png)
+![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/022-top-route.png)
 
 ## RTL freeze
 
@@ -28,7 +28,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018), and 334,301 um2 after its rebuild (run 021).
+clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021) and 333,409 um2 in run 022.
 
 ## Targets
 
@@ -39,7 +39,7 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.482 ns in every mode (`signoff` slack) | 017, 021, b980007 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.295 ns in every mode (`signoff` slack) | 017, 022, 3fbae62 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`); the locked goal of 16 assumes four lanes and is pending | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
@@ -48,17 +48,17 @@ stage is final.
 | block outline | about 11,800 by 960 um | 12,654.72 by 1,058.40 um (11.96:1) | 014, b0890a5 |
 | channels between partitions | 40 um at most | 39.84 um | 014, b0890a5 |
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 019, 3a92e4b |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.482 ns, hold +0.008 ns; flat timing across the hierarchy misses hold at input ports by up to 0.176 ns (slow) and 0.088 ns (fast), where sign-off on the partition's views passes, pending | 021, b980007 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.295 ns, hold +0.049 ns; flat timing across the hierarchy passes at the slow corner and misses hold at output ports at the fast corner by up to 0.025 ns (func) and 0.157 ns (shift, `motion_ready`), where sign-off on the partition's views passes, pending | 022, 3fbae62 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 017, 3a92e4b |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 2.7% in the top, 0.5% in the block (`make targets-check`) | 017, 021, b980007 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 021, b980007 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 0.34% on VDD and 0.33% on VSS at 252.22 mW with each partition counted (run 021; 2.01% before the taps became spines, run 020) | 019, 021, b980007 |
+| hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 022, 3fbae62 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 022, 3fbae62 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 0.34% on VDD and 0.33% on VSS at 251.41 mW with each partition counted (run 022; 2.01% before the taps became spines, run 020) | 019, 022, 3fbae62 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 0.33% at 241.94 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 021) | 019, 021, b980007 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 25 of 30 and 16 of 20, pending | 019, 021, b980007 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 021: 28 checks pass, ir, drc, lvs and levels among them; mutants and goals open, see `signoff/pending`) | 019, 021, b980007 |
-| coverage | 90% of lines and branches | partition 99.65% and 99.10%, top 99.26% and 98.75% (`signoff` coverage) | 019, 021, b980007 |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 and 021); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 021, b980007 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs in 10,337 and 10,338 core cycles with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 021, b980007 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 26 of 30 and 16 of 20, with the idle BIST length checked exactly | 019, 022, c137ef2 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 022: 29 checks pass, mutants, ir, drc, lvs and levels among them; the goal `bench_column_cycles` open, see `signoff/pending`) | 019, 022, 3fbae62 |
+| coverage | 90% of lines and branches | partition 99.65% and 99.10% (run 019), top 99.37% and 99.03% (run 022, with the motion scene's planted limit and word-filling column) | 019, 022, 57bfa8a |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 to 022); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 021, b980007 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 022, 3fbae62 |
 
 ## Tools
 
@@ -82,7 +82,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. Its steps were run one by one from an empty build folder in runs 017 to 020: the flow targets, both levels' whole `signoff run`, both shift-power variants and every own check. `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, `make flat-timing` fails on hold, and the top's IR drop fails in both variants (pending) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. Its steps were run one by one from an empty build folder in runs 017 to 020: the flow targets, both levels' whole `signoff run`, both shift-power variants and every own check. On runs 017 and 022, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, `make flat-timing` fails on hold at the fast corner (pending), and both levels' IR drop passes in both variants |
 
 ## Layout of the repository
 
