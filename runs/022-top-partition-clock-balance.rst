@@ -103,7 +103,11 @@ Setup moved from ``coded_ready`` into ``u_fifo`` (+0.482 ns) to the merger's own
 top (26 of 30, 16 of 20), with the idle BIST length that the testbench now checks. The only
 open item is the listed goal ``bench_column_cycles``. The bench and the cases of this run were
 those of 57bfa8a; a later commit moved the planted 65535 channel from partition 2 to partition
-0, and its bench, coverage and mutants were judged in a run of their own.
+0, and ``signoff run --only bench,coverage,mutants`` on b3446d3 gives the same figures: 17
+bench items, lines 99.37% and branches 99.03%, mutants 26 of 30 and 16 of 20.
+
+The shift-power variant, ``signoff run signoff/lfc_top_shift.toml --only power,ir``, gives
+241.23 mW and 4.02 mV (0.33%) on VDD and 3.85 mV (0.32%) on VSS, and passes.
 
 .. list-table::
    :header-rows: 1
