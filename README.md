@@ -57,7 +57,7 @@ stage is final.
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 26 of 30 and 16 of 20, with the idle BIST length checked exactly | 019, 022, c137ef2 |
 | sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 022: 29 checks pass, mutants, ir, drc, lvs and levels among them; the goal `bench_column_cycles` open, see `signoff/pending`) | 019, 022, 3fbae62 |
 | coverage | 90% of lines and branches | partition 99.65% and 99.10% (run 019), top 99.37% and 99.03% (run 022, with the motion scene's planted limit and word-filling column) | 019, 022, 57bfa8a |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 to 022); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 021, b980007 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 to 022); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 022, 3fbae62 |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 022, 3fbae62 |
 
 ## Tools
@@ -75,7 +75,7 @@ sign-off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make cases-check` | regenerates the cases in a scratch folder and compares them with `tests/cases/` |
 | `make partition-final`, `make top-final` | builds a level to GDS, stage by stage, each stage redone when the content of its inputs changes; the final stage repairs the extracted routing |
-| `make partition-views`, `make top-views` | writes a level's abstract and one timing model per corner, each in an OpenROAD session of its own, with its GDS, netlist and SPEF |
+| `make partition-views`, `make top-views` | writes a level's abstract and one timing model per corner, each in an OpenROAD session of its own, with each clock's mean register latency at that corner (which the top's tree step reads), its GDS, netlist and SPEF |
 | `make partition-handoff`, `make top-handoff`, `make handoff` | collects the hand-off views of a level in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and one plain SDC per mode |
 | `make scan-check` | traces and shifts every scan chain (`SCAN_STAGE=6_final` for the final databases) and counts the scan flops on each shift edge |
 | `make gate-sim` | JTAG, memory BIST of all 19 SRAMs (and one stuck-bit run for each) and the scan flush, in a gate-level simulation of the block's netlists (`GATE_STAGE`) |
