@@ -51,26 +51,58 @@ include $(PROJECT)/flow/lfc_partition/rules.mk
 # Sign-off: every level from a clean checkout to GDS and its hand-off views, the command's whole
 # run on each level and its shift-power variant, then the project's own checks on the final
 # netlists. Every step runs, and the target fails at the end unless each run says SIGNOFF PASS
-# and each own check passes.
+# and each own check passes. With make -j the partition's runs go on beside the top's flow:
+# make -j4 signoff takes about five hours.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_RUNS = lfc_partition lfc_top lfc_partition_shift:power,ir lfc_top_shift:power,ir
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUNS = lfc_partition lfc_top lfc_partition_shift lfc_top_shift
 OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim
+signoff_only = $(if $(filter %_shift,$(1)),--only power$(comma)ir)
+comma := ,
+
+# Record each step's outcome in SIGNOFF_OUT/status, so that one miss stops no other step
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	mkdir -p $(SIGNOFF_OUT)/status
+	signoff run signoff/$*.toml $(call signoff_only,$*) --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) \
+	  2>&1 | tee $(SIGNOFF_OUT)/$*.log || true
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$*.log | tail -n 1); \
+	echo "$${verdict:-no verdict}" > $(SIGNOFF_OUT)/status/$*; \
+	echo "signoff: $*: $${verdict:-no verdict}"
+
+.PHONY: $(addprefix signoff-check-,$(OWN_CHECKS))
+$(addprefix signoff-check-,$(OWN_CHECKS)): signoff-check-%:
+	mkdir -p $(SIGNOFF_OUT)/status
+	if $(MAKE) --no-print-directory $* SCAN_STAGE=6_final GATE_STAGE=6_final TARGETS_STAGE=6_final \
+	  2>&1 | tee $(SIGNOFF_OUT)/$*.log; then echo PASS; else echo FAIL; fi > $(SIGNOFF_OUT)/status/$*
+	echo "signoff: $*: $$(cat $(SIGNOFF_OUT)/status/$*)"
+
+# The order of the steps. The top's run needs the partition's verdict, and flat timing reads
+# both runs' netlists and extracted parasitics.
+signoff-run-lfc_partition signoff-run-lfc_partition_shift: partition-handoff
+signoff-run-lfc_top: top-handoff signoff-run-lfc_partition
+signoff-run-lfc_top_shift: top-handoff
+signoff-check-scan-check signoff-check-gate-sim: handoff
+signoff-check-targets-check: handoff signoff-check-latency
+signoff-check-flat-timing: signoff-run-lfc_top signoff-run-lfc_partition
+
+# Keep one flow step of a level at a time under make -j. Each view is written in a session of
+# its own, and the top is built on the partition's views.
+partition-view-typ: partition-view-slow
+partition-view-fast: partition-view-typ
+top-view-typ: top-view-slow
+top-view-fast: top-view-typ
+ifeq ($(PARTITION_VIEWS),$(BUILD)/lfc_partition/views)
+top-synth: partition-views
+endif
 
 .PHONY: signoff
-signoff: handoff
-	mkdir -p $(SIGNOFF_OUT)
+signoff: $(addprefix signoff-run-,$(SIGNOFF_RUNS)) $(addprefix signoff-check-,$(OWN_CHECKS))
 	failed=""; \
-	for run in $(SIGNOFF_RUNS); do \
-	  config=$${run%%:*}; only=$${run#$$config}; only=$${only#:}; \
-	  signoff run signoff/$$config.toml $${only:+--only $$only} --out $(SIGNOFF_OUT)/$$config -j $(NUM_CORES) \
-	    2>&1 | tee $(SIGNOFF_OUT)/$$config.log || true; \
-	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$config.log | tail -n 1); \
-	  echo "signoff: $$config: $${verdict:-no verdict}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config";; esac; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_STAGE=6_final GATE_STAGE=6_final TARGETS_STAGE=6_final \
-	    2>&1 | tee $(SIGNOFF_OUT)/$$check.log || failed="$$failed $$check"; \
+	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
+	  status=$$(cat $(SIGNOFF_OUT)/status/$$step 2>/dev/null || echo "no status"); \
+	  echo "signoff: $$step: $$status"; \
+	  case "$$status" in "SIGNOFF PASS"*|PASS) ;; *) failed="$$failed $$step";; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"

@@ -20,6 +20,10 @@ SCRIPT = PROJECT / "scripts" / "flat_timing.tcl"
 MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("slow", "fast")
 
+# File names of the sign-off command's extracted parasitics, slow with maximum and fast with
+# minimum capacitance
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
 failures = []
 
 
@@ -39,11 +43,14 @@ def results(level):
 def arguments():
     parser = argparse.ArgumentParser(
         description="Time lfc_top flat over four copies of lfc_partition, every mode at the slow and fast corners. "
-                    "By default each level's netlist is written from its 6_final.odb and timed with its 6_final.spef.")
+                    "By default each level's netlist and each corner's parasitics come from the level's "
+                    "signoff run in build/signoff/LEVEL (layout/final.v, parasitics/CORNER.spef).")
     parser.add_argument("--out", type=Path, default=BUILD / "flat-timing")
     for level, name in (("top", "lfc_top"), ("partition", "lfc_partition")):
-        parser.add_argument(f"--{level}-netlist", type=Path, help="read this netlist instead of writing one")
-        parser.add_argument(f"--{level}-spef", type=Path, help="read this SPEF instead of 6_final.spef")
+        parser.add_argument(f"--{level}-signoff", type=Path, default=BUILD / "signoff" / name,
+                            help="the output folder of the level's signoff run")
+        parser.add_argument(f"--{level}-netlist", type=Path, help="read this netlist instead")
+        parser.add_argument(f"--{level}-spef", type=Path, help="read this SPEF at both corners instead")
         parser.add_argument(f"--{level}-odb", type=Path,
                             help="write the netlist from this database instead, and estimate its SPEF unless one is given")
     parser.add_argument("--sdc", type=Path, help="read this SDC in every mode instead of the mode's own")
@@ -123,18 +130,18 @@ def write_netlist(level, database, folder, threads, estimated):
 
 
 def level_inputs(level, name, options, out):
-    """Netlist and SPEF of one level, from the options."""
+    """Netlist and {corner: SPEF} of one level, from the options."""
     netlist = getattr(options, f"{level}_netlist")
     spef = getattr(options, f"{level}_spef")
     database = getattr(options, f"{level}_odb")
-    final_spef = results(name) / "6_final.spef"
-    if netlist:
-        return netlist.resolve(), (spef or final_spef).resolve()
+    signoff = getattr(options, f"{level}_signoff").resolve()
     if database:
         netlist, estimated = write_netlist(name, database.resolve(), out / "inputs", options.threads, spef is None)
-        return netlist, spef.resolve() if spef else estimated
-    netlist, _ = write_netlist(name, results(name) / "6_final.odb", out / "inputs", options.threads, False)
-    return netlist, (spef or final_spef).resolve()
+        return netlist, {corner: spef.resolve() if spef else estimated for corner in CORNERS}
+    netlist = netlist.resolve() if netlist else signoff / "layout" / "final.v"
+    if spef:
+        return netlist, {corner: spef.resolve() for corner in CORNERS}
+    return netlist, {corner: signoff / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef" for corner in CORNERS}
 
 
 def session(mode, corner, inputs, out, threads, timeout):
@@ -142,8 +149,11 @@ def session(mode, corner, inputs, out, threads, timeout):
     folder = out / corner / mode
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "sta.log"
+    # Give the session the files of its corner under the names that the Tcl side reads
+    chosen = {key.removesuffix(f"_{corner.upper()}"): value for key, value in inputs.items()
+              if not re.search(r"_(SLOW|FAST)$", key) or key.endswith(f"_{corner.upper()}")}
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder),
-                       **{key: str(value) for key, value in inputs.items()})
+                       **{key: str(value) for key, value in chosen.items()})
     command = ["sta", "-no_init", "-threads", str(threads), "-exit", str(SCRIPT)]
     figures = {"mode": mode, "corner": corner, "status": "FAIL", "sdc": constraints_digest(inputs)}
     started = time.monotonic()
@@ -241,15 +251,15 @@ def main():
     out = options.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
 
-    # Take the netlists and parasitics from the final databases, or as the options say
-    top_netlist, top_spef = level_inputs("top", "lfc_top", options, out)
-    partition_netlist, partition_spef = level_inputs("partition", "lfc_partition", options, out)
+    # Take the netlists and parasitics from the signoff runs, or as the options say
+    top_netlist, top_spefs = level_inputs("top", "lfc_top", options, out)
+    partition_netlist, partition_spefs = level_inputs("partition", "lfc_partition", options, out)
     inputs = {
         **({"FLAT_SDC": options.sdc.resolve()} if options.sdc else {}),
         "FLAT_TOP_NETLIST": top_netlist,
-        "FLAT_TOP_SPEF": top_spef,
+        **{f"FLAT_TOP_SPEF_{corner.upper()}": top_spefs[corner] for corner in options.corners},
         "FLAT_PARTITION_NETLIST": partition_netlist,
-        "FLAT_PARTITION_SPEF": partition_spef,
+        **{f"FLAT_PARTITION_SPEF_{corner.upper()}": partition_spefs[corner] for corner in options.corners},
     }
 
     # Check the inputs once here, so that a missing file stops before any session
@@ -258,8 +268,9 @@ def main():
             fail(f"missing {key.lower().removeprefix('flat_').replace('_', ' ')} {path}")
     if shutil.which("sta") is None:
         fail("sta is not installed")
-    if "PDK_ROOT" not in os.environ:
-        fail("PDK_ROOT is not set")
+    for variable in ("PDK_ROOT", "FLOW_HOME"):
+        if variable not in os.environ:
+            fail(f"{variable} is not set")
 
     rows = []
     corner_seconds = {}

@@ -74,8 +74,11 @@ proc elapsed {} {
   return [format "%.0f s" [expr {([clock milliseconds] - $::started) / 1000.0}]]
 }
 
-# Pick the corner's Liberty
+# Pick the corner's Liberty. The cells' comes from the flow's platform, as in the flow and in
+# sign-off: the kit's own release gives pin capacitance ranges, which made the clock trees up to
+# 0.03 ns faster at the fast corner.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 switch $corner {
   slow {
@@ -90,7 +93,7 @@ switch $corner {
     stop "unknown corner $corner"
   }
 }
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+set libraries [list $platform/sg13g2_stdcell_$cell_suffix.lib]
 foreach sram $srams {
   lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib
 }

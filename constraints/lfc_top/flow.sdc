@@ -32,17 +32,23 @@ set core_outputs [get_ports {pix*_ready coded_valid coded_data[*] coded_last mot
 set_input_delay {*}$core_clock -max 3.9 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 4.4 $core_outputs
-set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# Ask 0.3 ns more hold of the top's outputs than their budget gives. The budgets count from the
+# mean clock arrival at the block's registers, and the partitions' registers, which this session
+# sees only through their views, outnumber the top's by 14 to 1. In flat timing of run 022 that
+# mean came 0.12 ns (func) and 0.23 ns (shift, phase 0) after the top's own at the fast corner.
+set output_hold_guard 0.3
+set_output_delay {*}$core_clock -min [expr {-$output_hold_guard}] $core_outputs
 
 # Scan phase
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_phase[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_phase[*]}]
+set_output_delay {*}$core_clock -min [expr {-$output_hold_guard}] [get_ports {scan_phase[*]}]
 
 # Scan chains, against the core clock, so that shift paths get hold repair
 set_input_delay {*}$core_clock -max 3.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 4.4 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min [expr {-$output_hold_guard}] [get_ports {scan_out[*]}]
 # Drop setup on the scan ports, whose chains cross up to 12 mm of the strip and cannot make one
 # core cycle. The tester uses them only in shift, where each chain has a 38.832 ns phase, and
 # the shift mode times them there.
