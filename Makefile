@@ -20,7 +20,7 @@ OPENROAD ?= openroad
 STAMP = $(PYTHON) $(PROJECT)/flow/common/stamp.py
 
 # ORFS on one level ($(1), such as lfc_partition), from the project's root
-orfs = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -j1 -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(call level_cores,$(1))
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
