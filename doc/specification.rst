@@ -343,7 +343,11 @@ over the whole block. The partition's timing views give only its earliest and la
 arrival, so its mean latency is written beside each view (1.678 ns at the slow corner, 0.795
 ns at the fast one), and buffers ahead of the partition's ``clk`` pin make up the difference.
 The partitions' branches carry more wire than the top's, so a balance at the slow corner
-leaves them up to 0.25 ns late at the fast corner (run 022).
+leaves them up to 0.19 ns late at the fast corner (run 022, on sign-off's extracted
+parasitics). In shift each phase's reference is set almost wholly by its partition, and the
+top's flops on gate 0 come 0.29 ns before partition 0's at the fast corner. A flat session
+sees these references, while the top's own session sees only its flops, so the top's flow
+asks 0.3 ns more hold of its output ports than their budgets give.
 
 Each level synchronizes its own resets with ``lfc_reset_sync``. The resets are asserted
 asynchronously and released synchronously, and bypassed in test mode.

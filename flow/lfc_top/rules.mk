@@ -62,8 +62,8 @@ $(eval $(call flow_stage,top,lfc_top,final,route,final,\
     run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
     do-6_final.sdc do-6_report do-gds,\
   $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v,\
-  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(TOP_CONSTRAINTS) \
-  $(PARTITION_VIEWS)/lfc_partition.gds))
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PROJECT)/flow/lfc_top/eco_constraints.tcl \
+  $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/lfc_partition.gds))
 
 # Placed timing of every mode at the slow corner, and a picture of the placed strip
 TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -79,7 +79,7 @@ sign-off.
 | `make partition-handoff`, `make top-handoff`, `make handoff` | collects the hand-off views of a level in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and one plain SDC per mode |
 | `make scan-check` | traces and shifts every scan chain (`SCAN_STAGE=6_final` for the final databases) and counts the scan flops on each shift edge |
 | `make gate-sim` | JTAG, memory BIST of all 19 SRAMs (and one stuck-bit run for each) and the scan flush, in a gate-level simulation of the block's netlists (`GATE_STAGE`) |
-| `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from each level's final netlist and SPEF |
+| `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from the netlist of each level's `signoff run` and its extracted parasitics at that corner (`build/signoff/LEVEL`), with the platform's cell Liberty as in the flow and sign-off |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. Its steps were run one by one from an empty build folder in runs 017 to 020: the flow targets, both levels' whole `signoff run`, both shift-power variants and every own check. On runs 017 and 022, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, `make flat-timing` fails on hold at the fast corner (pending), and both levels' IR drop passes in both variants |
