@@ -416,6 +416,77 @@ def word_filling_column(beats, config, partition, start):
     raise SystemExit("gen_cases: no column of partition {} from {} on fills whole words".format(partition, start))
 
 
+def trial_encoder(encoder):
+    """Copy an encoder so that a trial column shares no state with it."""
+    trial = copy.copy(encoder)
+    trial.contexts = [[copy.copy(context) for context in row] for row in encoder.contexts]
+    trial.history = collections.deque(encoder.history, maxlen=encoder.history.maxlen)
+    trial.beats = []
+    return trial
+
+
+def code_ranges(encoder, residuals):
+    """Feed one column whose ranges give the wanted spatial residuals; return the packet and ranges."""
+    ranges = []
+    for c in range(16):
+        ranges.append((encoder.spatial_prediction(ranges, c) + residuals[c]) & 0xFFFF)
+    packet = None
+    for j in range(4):
+        data = sum(ranges[4 * j + i] << (16 * i) for i in range(4))
+        packet = encoder.accept_beat(int(encoder.azimuth == 0 and j == 0), data)
+    return packet, ranges
+
+
+def target_residual(rng, large_only):
+    """Draw a residual of a target column: mostly large and negative, else positive, small or zero."""
+    draw = 0 if large_only else rng.randrange(10)
+    if draw < 5:
+        return -rng.randrange(16384, 32768)
+    if draw < 7:
+        return rng.randrange(16384, 32768)
+    if draw < 8:
+        return -rng.randrange(1, 17)
+    if draw < 9:
+        return rng.randrange(1, 17)
+    return 0
+
+
+def long_packet_columns(beats, config, partition, targets, training, seed):
+    """Plan the columns of a partition before and at each target azimuth of revolution 0.
+
+    The training columns give every channel a large positive residual, so that the sign and
+    large contexts learn to expect them. In each target column the channels of lane 1 take
+    large negative residuals, which cost code and raw bits, and those of lane 0 a mix. The
+    mix is drawn again until one lane code is a whole number of words long and the packet
+    has at least 7 words. Return the planned ranges by column.
+    """
+    rng = random.Random(seed)
+    encoder = lfc_model.PartitionEncoder(partition, config)
+    planned = {}
+    for n in range(len(beats) // 4):
+        target = n in targets
+        if not target and not any(t - training <= n < t for t in targets):
+            for first, data in beats[4 * n:4 * n + 4]:
+                encoder.accept_beat(first, data)
+            continue
+        if not target:
+            residuals = [rng.randrange(16384, 32768) for _ in range(16)]
+            _, planned[n] = code_ranges(encoder, residuals)
+            continue
+        for _ in range(20000):
+            residuals = [target_residual(rng, c % config.lanes == 1) for c in range(16)]
+            packet, ranges = code_ranges(trial_encoder(encoder), residuals)
+            lengths = [(packet[0] >> (38 - 8 * lane)) & 0xFF for lane in range(config.lanes)]
+            if len(packet) >= 7 and any(length % 64 == 0 for length in lengths):
+                break
+        else:
+            raise SystemExit("gen_cases: no long packet of partition {} at column {}".format(partition, n))
+        _, planned[n] = code_ranges(encoder, residuals)
+        print("  column {} of partition {}: {} words, lane codes of {} bits".format(
+            n, partition, len(packet), " and ".join(str(length) for length in lengths)))
+    return planned
+
+
 def fills_words(packet, lanes):
     """Tell whether a packet's lane codes fill its payload words exactly, with no raw bits."""
     header = packet[0]
@@ -508,12 +579,14 @@ def scene_settings():
             spread=0, random_share=0, world=12, furniture=True, noise=22, within_bound=False,
             saturated=(0, 5, 500, 524), word_filling=(0, lfc_model.TEMPORAL_START)),
 
-        # Above the bound; its motion words are accepted and dropped under zero_motion
+        # Above the bound; its motion words are accepted and dropped under zero_motion. Two
+        # columns of partition 2 have packets of 7 words or more with a lane code of whole words.
         "heavy": dict(
             columns=256, junk=0, zero_motion=1, load_cosine=0, cos_valid=0,
             moves=[],
             motion_words=[motion_word(7, 300), motion_word(-3, -12), motion_word(20, 5)],
-            spread=3000, random_share=200, world=13, furniture=True, noise=23, within_bound=False),
+            spread=3000, random_share=200, world=13, furniture=True, noise=23, within_bound=False,
+            long_packets=(2, (100, 190), 80)),
 
         # Reset, ring and JTAG runs
         "short": dict(
@@ -568,6 +641,17 @@ def generate(name, settings, lanes, output, cosine):
         columns[n][16 * partition:16 * partition + 16] = ranges
         streams = beat_streams(columns, junk, settings["noise"] + 100)
         print("  column {} of partition {} has zero residuals".format(n, partition))
+
+    # Plan long packets with a lane code of whole words
+    if "long_packets" in settings:
+        partition, targets, training = settings["long_packets"]
+        junk = settings["junk"]
+        planned = long_packet_columns(streams[partition][junk:], config, partition, targets, training,
+                                      settings["noise"] + 200)
+        columns = [list(column) for column in columns]
+        for n, ranges in planned.items():
+            columns[n][16 * partition:16 * partition + 16] = ranges
+        streams = beat_streams(columns, junk, settings["noise"] + 100)
 
     print("  encoding", flush=True)
     (partition_packets, words, held, temporal_pixels), runs, limited = encode_with_probe(streams, config)
