@@ -170,7 +170,10 @@ n+1 of every partition, where revolution 0 is the one started by the first ``pix
 after that event. Revolution 0 needs no word. The block holds at most two words.
 ``motion_ready`` is low while it holds two, and a word is released when every partition has
 started the revolution after it. A partition that reaches azimuth 0 of revolution r >= 1 stops
-taking beats until the word for r is held.
+taking beats until the word for r is held. When that word is taken while the partition waits,
+its ``pixK_ready`` is high again at most 12 cycles after the cycle of the transfer on
+``motion_``, unless coded words back up from ``coded_ready`` or BIST is requested. The 12
+cycles hold with all four partitions waiting for the same word.
 
 With ``zero_motion`` set in the top's ``CTRL`` register, every revolution uses s = 0 and
 d = 0, ``motion_ready`` is high, and words are accepted and dropped.

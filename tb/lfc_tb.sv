@@ -92,6 +92,10 @@ module lfc_tb;
   // Core cycles for a BIST request to cross from the TAP and close the pixel ports
   localparam int BIST_CLOSE_CYCLES = 20;
 
+  // Core cycles from the transfer of a late motion word to pixK_ready high at every partition
+  // that waits for it at azimuth 0
+  localparam int MOTION_WAKE_CYCLES = 12;
+
   // Source, sink and motion modes
   localparam int IDLE = 0;
   localparam int SCENE = 1;
@@ -736,11 +740,28 @@ module lfc_tb;
   longint      motion_release_cycle = -1;
   real         motion_taken_time = -1.0;
 
+  // Pixel ports reopened by a late motion word
+  bit          wake_armed = 1'b0;
+  longint      wake_cycle = -1;
+  longint      wake_latency [4] = '{4{-1}};
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (wake_cycle >= 0 && wake_latency[k] < 0 && pix_ready[k]) begin
+        wake_latency[k] = cycle - wake_cycle;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     motion_random = next_random(motion_random);
     if (motion_valid && motion_ready) begin
       motion_accepted++;
       motion_taken_time = $realtime;
+      if (wake_armed) begin
+        wake_armed = 1'b0;
+        wake_cycle = cycle;
+      end
       if (motion_release_cycle >= 0) begin
         if (cycle - motion_release_cycle >= RELEASE_CYCLES) begin
           fail($sformatf("motion word taken %0d cycles after the core reset ended", cycle - motion_release_cycle));
@@ -1587,13 +1608,24 @@ module lfc_tb;
     end
 
     // Hold the last word back until every partition waits at azimuth 0 of its revolution, so
-    // that the first temporal column there starts from a late motion answer
+    // that the first temporal column there starts from a late motion answer, and time the
+    // reopening of every pixel port after the word
     last_revolution = scene_motion[0];
     if (scene_zero_motion[0] == 0 && scene_columns[0] > 1024 * last_revolution) begin
       motion_limit = last_revolution - 1;
     end
     motion_enable = 1'b1;
     if (motion_limit < MAX_MOTION) begin
+      // Stop partition 3 before azimuth 1022 until the others have started it. Its request for
+      // azimuth 1023 is then the last one answered before the word, so the round robin serves
+      // it last of the four when the word comes.
+      wait_started(1'b1, 1024 * last_revolution - 3, scene_timeout(0, 3));
+      source_stop[3] = 1'b1;
+      wait_started(1'b0, 1024 * last_revolution - 2, scene_timeout(0, 1));
+      wait_cycles(40);
+      source_mode[3] = SCENE;
+      source_stop[3] = 1'b0;
+
       wait_taken(1024 * last_revolution, scene_timeout(0, 3));
       wait_cycles(60);
       for (int k = 0; k < 4; k++) begin
@@ -1603,9 +1635,47 @@ module lfc_tb;
       end
       $display("motion: word %0d released with every partition at azimuth 0 of revolution %0d at %0.1f ns",
                last_revolution - 1, last_revolution, $realtime);
+      wake_armed = 1'b1;
       motion_limit = MAX_MOTION;
+      wake_check(last_revolution);
     end
     wait_scene(scene_timeout(0, 3));
+  endtask
+
+  // Wait until partition 3 alone, or every other partition, has started a column
+  task automatic wait_started(input bit last_only, input int column, input int timeout);
+    int waited;
+    bit started;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      started = last_only ? scene_column[3] >= column
+                          : scene_column[0] >= column && scene_column[1] >= column && scene_column[2] >= column;
+    end while (!started && waited < timeout);
+    if (!started) begin
+      fail($sformatf("column %0d not started after %0d cycles: partitions at %0d %0d %0d %0d", column, timeout,
+                     scene_column[0], scene_column[1], scene_column[2], scene_column[3]));
+    end
+  endtask
+
+  // Check that every pixel port reopens in time after the late word
+  task automatic wake_check(input int revolution);
+    int waited;
+    waited = 0;
+    while (waited < 4 * MOTION_WAKE_CYCLES
+           && (wake_latency[0] < 0 || wake_latency[1] < 0 || wake_latency[2] < 0 || wake_latency[3] < 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("motion: pixK_ready high %0d, %0d, %0d and %0d cycles after the word for revolution %0d", wake_latency[0],
+             wake_latency[1], wake_latency[2], wake_latency[3], revolution);
+    for (int k = 0; k < 4; k++) begin
+      if (wake_latency[k] < 0 || wake_latency[k] > MOTION_WAKE_CYCLES) begin
+        fail($sformatf("pix%0d_ready high %0d cycles after the motion word that it waited for, allowed %0d", k,
+                       wake_latency[k], MOTION_WAKE_CYCLES));
+      end
+    end
   endtask
 
   // Core reset in mid-traffic with its release placed at beat position j of partition 0
