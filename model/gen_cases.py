@@ -458,7 +458,8 @@ def long_packet_columns(beats, config, partition, targets, training, seed):
     large contexts learn to expect them. In each target column the channels of lane 1 take
     large negative residuals, which cost code and raw bits, and those of lane 0 a mix. The
     mix is drawn again until one lane code is a whole number of words long and the packet
-    has at least 7 words. Return the planned ranges by column.
+    has at least 7 words. At four lanes a lane has too few bins for a whole word, and only
+    the 7 words are planned. Return the planned ranges by column.
     """
     rng = random.Random(seed)
     encoder = lfc_model.PartitionEncoder(partition, config)
@@ -477,7 +478,7 @@ def long_packet_columns(beats, config, partition, targets, training, seed):
             residuals = [target_residual(rng, c % config.lanes == 1) for c in range(16)]
             packet, ranges = code_ranges(trial_encoder(encoder), residuals)
             lengths = [(packet[0] >> (38 - 8 * lane)) & 0xFF for lane in range(config.lanes)]
-            if len(packet) >= 7 and any(length % 64 == 0 for length in lengths):
+            if len(packet) >= 7 and (config.lanes != 2 or any(length % 64 == 0 for length in lengths)):
                 break
         else:
             raise SystemExit("gen_cases: no long packet of partition {} at column {}".format(partition, n))
