@@ -60,7 +60,8 @@ OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim
 signoff_only = $(if $(filter %_shift,$(1)),--only power$(comma)ir)
 comma := ,
 
-# Record each step's outcome in SIGNOFF_OUT/status, so that one miss stops no other step
+# Record each step's outcome in SIGNOFF_OUT/status, so that one miss stops no other step. A
+# shift-power variant runs power and ir alone, so its verdict is PARTIAL when both pass.
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 	mkdir -p $(SIGNOFF_OUT)/status
@@ -74,7 +75,8 @@ $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 $(addprefix signoff-check-,$(OWN_CHECKS)): signoff-check-%:
 	mkdir -p $(SIGNOFF_OUT)/status
 	if $(MAKE) --no-print-directory $* SCAN_STAGE=6_final GATE_STAGE=6_final TARGETS_STAGE=6_final \
-	  2>&1 | tee $(SIGNOFF_OUT)/$*.log; then echo PASS; else echo FAIL; fi > $(SIGNOFF_OUT)/status/$*
+	  2>&1 | tee $(SIGNOFF_OUT)/$*.log; then \
+	  echo PASS > $(SIGNOFF_OUT)/status/$*; else echo FAIL > $(SIGNOFF_OUT)/status/$*; fi
 	echo "signoff: $*: $$(cat $(SIGNOFF_OUT)/status/$*)"
 
 # The order of the steps. The top's run needs the partition's verdict, and flat timing reads
@@ -102,7 +104,11 @@ signoff: $(addprefix signoff-run-,$(SIGNOFF_RUNS)) $(addprefix signoff-check-,$(
 	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
 	  status=$$(cat $(SIGNOFF_OUT)/status/$$step 2>/dev/null || echo "no status"); \
 	  echo "signoff: $$step: $$status"; \
-	  case "$$status" in "SIGNOFF PASS"*|PASS) ;; *) failed="$$failed $$step";; esac; \
+	  case "$$step:$$status" in \
+	    *:"SIGNOFF PASS"*|*:PASS) ;; \
+	    *_shift:"SIGNOFF PARTIAL"*) case "$$status" in *failed*|*open:*) failed="$$failed $$step";; esac;; \
+	    *) failed="$$failed $$step";; \
+	  esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
