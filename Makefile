@@ -79,11 +79,10 @@ $(addprefix signoff-check-,$(OWN_CHECKS)): signoff-check-%:
 	  echo PASS > $(SIGNOFF_OUT)/status/$*; else echo FAIL > $(SIGNOFF_OUT)/status/$*; fi
 	echo "signoff: $*: $$(cat $(SIGNOFF_OUT)/status/$*)"
 
-# The order of the steps. The top's run needs the partition's verdict, and flat timing reads
-# both runs' netlists and extracted parasitics.
+# The order of the steps. The top's runs need the partition's, whose verdict and power they
+# read, and flat timing reads both runs' netlists and extracted parasitics.
 signoff-run-lfc_partition signoff-run-lfc_partition_shift: partition-handoff
-signoff-run-lfc_top: top-handoff signoff-run-lfc_partition
-signoff-run-lfc_top_shift: top-handoff
+signoff-run-lfc_top signoff-run-lfc_top_shift: top-handoff signoff-run-lfc_partition
 signoff-check-scan-check signoff-check-gate-sim: handoff
 signoff-check-targets-check: handoff signoff-check-latency
 signoff-check-flat-timing: signoff-run-lfc_top signoff-run-lfc_partition

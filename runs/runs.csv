@@ -21,3 +21,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 020,2026-12-24,lfc_top,signoff,0.513,0.000,0.003,0,0,335292,5701d0b,"run 018's database judged whole on run 019's passing partition: drc passes the kit's main rules (590, partitions as black boxes), lvs and levels pass; ir fails at 2.01% against the top's 0.6% share with each partition now counted (252.2 mW), listed, as is the shift variant's 1.96%; first whole run FAIL on ir, second with the rows SIGNOFF OPEN (27 passed; open: mutants, ir, goals)"
 021,2026-12-24,lfc_top,signoff,0.482,0.000,0.008,0,0,334301,b980007,"top rebuilt from the floorplan with each supply tap a 60 um TopMetal2 spine across four straps of its rail and 14 um straps, partition clk pins buffered, upper FIFO one row higher: both repair rounds route (no DRT-1231); ir passes at 0.34% VDD and 0.33% VSS (2.01% in run 020), shift variant 0.33%; whole signoff run SIGNOFF OPEN, 28 passed, open: mutants, goals; flat timing hold -0.176 ns at input ports, listed"
 022,2026-12-24,lfc_top,signoff,0.295,0.000,0.049,0,0,333409,3fbae62,"top rebuilt from the floorplan with clock wires estimated on Metal4 for the tree and each partition clk pin delayed toward the top's mean register arrival (one buffer); the first attempt hung in the global-route metric report, skipped since; whole signoff run SIGNOFF OPEN, 29 passed, open: goals (mutants 26 of 30 pass); flat timing passes at the slow corner and misses output hold at the fast one (-0.025 ns func, -0.157 ns shift), listed"
+023,2026-12-24,lfc_top,signoff,0.182,0.000,0.034,0,0,334156,14070f6,"top rebuilt from synthesis with 0.3 ns more hold asked of its outputs in the flow; flat timing now reads sign-off's netlists and per-corner parasitics and passes at the fast corner (func +0.038 ns, shift +0.094 ns); whole signoff run FAIL on electrical, one repair buffer (buf_1) at 357 fF against 300"
+024,2026-12-25,lfc_top,signoff,0.182,0.000,0.034,0,0,334701,4559a02,"run 023's final stage again with sg13g2_buf_1 left out of the routed-database repair; whole signoff run SIGNOFF OPEN, 29 passed, open: goals (mutants 27 of 30 and 17 of 20 with the bench of 7b06489); flat timing passes every mode at both corners; own checks pass"

@@ -11,13 +11,14 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 The design is not signed off. Both levels have been rebuilt from an empty build folder to
 GDS with the routed-database repair, the top with the four partitions placed in it (runs 017
 and 018), and the top again from its floorplan, with supply spines at its taps (run 021) and
-then with its clock tree balanced against the partitions' registers (run 022). The
-partition's whole `signoff run` gives SIGNOFF PASS (run 019). The top's whole run passes every
-check but one goal, which stays open as listed (run 022). Flat timing across the hierarchy
-passes at the slow corner and misses hold at output ports at the fast corner, as listed.
-`signoff/pending` lists what is open, with its figure.
+then with its clock tree balanced against the partitions' registers (run 022) and 0.3 ns of
+extra hold asked of its outputs (run 024). The partition's whole `signoff run` gives SIGNOFF
+PASS (run 019, and again from a clean clone in run 025). The top's whole run passes every
+check but one goal, which stays open as listed (run 024). Flat timing across the hierarchy
+passes every mode at both corners (run 024). `signoff/pending` lists what is open, with its
+figure.
 
-![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/022-top-route.png)
+![Routed strip: partitions 0 and 1, the top region with its SRAMs, partitions 2 and 3](runs/img/024-top-route.png)
 
 ## RTL freeze
 
@@ -28,7 +29,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021) and 333,409 um2 in run 022.
+clock repair of run 015, which run 017 repeats from an empty build folder. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022 and 334,701 um2 in run 024.
 
 ## Targets
 
@@ -39,7 +40,7 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.295 ns in every mode (`signoff` slack) | 017, 022, 3fbae62 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.209 ns and top setup +0.182 ns in every mode (`signoff` slack) | 017, 024, 4559a02 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`); the locked goal of 16 assumes four lanes and is pending | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
@@ -48,17 +49,17 @@ stage is final.
 | block outline | about 11,800 by 960 um | 12,654.72 by 1,058.40 um (11.96:1) | 014, b0890a5 |
 | channels between partitions | 40 um at most | 39.84 um | 014, b0890a5 |
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.209 ns, hold +0.088 ns | 019, 3a92e4b |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.295 ns, hold +0.049 ns; flat timing across the hierarchy passes at the slow corner and misses hold at output ports at the fast corner by up to 0.025 ns (func) and 0.157 ns (shift, `motion_ready`), where sign-off on the partition's views passes, pending | 022, 3fbae62 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.182 ns, hold +0.034 ns; flat timing across the hierarchy, on sign-off's extracted parasitics, passes every mode at both corners: setup +0.112 ns, hold +0.034 ns, shift hold +0.094 ns | 024, 4559a02 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.894 to 0.904 ns and 0.419 to 0.429 ns after the tree | 017, 3a92e4b |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 022, 3fbae62 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 022, 3fbae62 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 0.34% on VDD and 0.33% on VSS at 251.41 mW with each partition counted (run 022; 2.01% before the taps became spines, run 020) | 019, 022, 3fbae62 |
+| hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 024, 4559a02 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 024, 4559a02 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 0.35% on VDD and 0.33% on VSS at 251.67 mW with each partition counted (run 024; 2.01% before the taps became spines, run 020) | 019, 024, 4559a02 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 0.33% on VDD and 0.32% on VSS at 241.23 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 022) | 019, 022, 3fbae62 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 26 of 30 and 16 of 20, with the idle BIST length checked exactly | 019, 022, c137ef2 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 022: 29 checks pass, mutants, ir, drc, lvs and levels among them; the goal `bench_column_cycles` open, see `signoff/pending`) | 019, 022, 3fbae62 |
-| coverage | 90% of lines and branches | partition 99.65% and 99.10% (run 019), top 99.37% and 99.03% (run 022, with the motion scene's planted limit and word-filling column) | 019, 022, 57bfa8a |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 to 022); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 022, 3fbae62 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 022, 3fbae62 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20, with the heavy scene's long packets in partition 2 | 019, 024, 7b06489 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 024: 29 checks pass, mutants, ir, drc, lvs and levels among them; the goal `bench_column_cycles` open, see `signoff/pending`) | 019, 024, 4559a02 |
+| coverage | 90% of lines and branches | partition 99.65% and 99.10% (run 019), top 99.37% and 99.03% (run 024) | 019, 024, 7b06489 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 019); top DRC passes the kit's main rules and LVS passes 12 of 12 items, each with the partitions as black boxes judged by their own run (runs 020 to 024); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 019, 024, 4559a02 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 017, 024, 4559a02 |
 
 ## Tools
 
@@ -82,7 +83,7 @@ sign-off.
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from the netlist of each level's `signoff run` and its extracted parasitics at that corner (`build/signoff/LEVEL`), with the platform's cell Liberty as in the flow and sign-off |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`), then the project's own checks, and fails unless each says pass. It has not yet been run end to end. Its steps were run one by one from an empty build folder in runs 017 to 020: the flow targets, both levels' whole `signoff run`, both shift-power variants and every own check. On runs 017 and 022, `make scan-check`, `make gate-sim`, `make latency` and `make targets-check` pass, `make flat-timing` fails on hold at the fast corner (pending), and both levels' IR drop passes in both variants |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 025 ran it from a clean clone, see its record for how far it got |
 
 ## Layout of the repository
 
