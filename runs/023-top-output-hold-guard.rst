@@ -183,6 +183,9 @@ sign-off outputs and run 019's partition) passes every mode at both corners::
   capture  slow        0.115       0.000      0.181       0.000    159s  2c154ac390d8  PASS
   mbist    slow        0.112       0.000      0.151       0.000    165s  2c154ac390d8  PASS
 
+The shift-power variant, ``signoff run signoff/lfc_top_shift.toml --only power,ir``, gives
+241.24 mW and 4.03 mV (0.34%) on VDD and 3.85 mV (0.32%) on VSS, and passes.
+
 The slow setup item is the same input path as sign-off's, 0.07 ns tighter flat. ``make
 scan-check``, ``make latency``, ``make targets-check`` and ``make gate-sim`` pass on this
 database.

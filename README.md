@@ -54,7 +54,7 @@ stage is final.
 | hold buffers | under 10% of cell area | 0.3% in the partition, 3.1% in the top, 0.5% in the block (`make targets-check`) | 017, 024, 4559a02 |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 017, 024, 4559a02 |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.042% (56.94 mW, run 019); top 0.35% on VDD and 0.33% on VSS at 251.67 mW with each partition counted (run 024; 2.01% before the taps became spines, run 020) | 019, 024, 4559a02 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 0.33% on VDD and 0.32% on VSS at 241.23 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 022) | 019, 022, 3fbae62 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.012% at 26.33 mW (run 019); top 0.34% on VDD and 0.32% on VSS at 241.24 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 024) | 019, 024, 4559a02 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20, with the heavy scene's long packets in partition 2 | 019, 024, 7b06489 |
 | sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top SIGNOFF OPEN (run 024: 29 checks pass, mutants, ir, drc, lvs and levels among them; the goal `bench_column_cycles` open, see `signoff/pending`) | 019, 024, 4559a02 |
 | coverage | 90% of lines and branches | partition 99.65% and 99.10% (run 019), top 99.37% and 99.03% (run 024) | 019, 024, 7b06489 |
