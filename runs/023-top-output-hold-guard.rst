@@ -227,10 +227,16 @@ top's ``eco_constraints.tcl``. Its steps and times:
      - SIGNOFF PASS, 29 passed (setup +0.209 ns, hold +0.088 ns, mutants 27 of 30 and 18
        of 20, DRC 6,604 s)
    * - top, whole ``signoff run``
-     - RUN025_TOP
-     - RUN025_TOP_OUTCOME
+     - 03:28
+     - SIGNOFF FAIL, 28 passed, failed: record, open: goals. Setup +0.254 ns, hold +0.015 ns,
+       DRC, LVS, electrical, slack and mutants pass. The record check fails on
+       ``excepted_endpoints``, 9,664 against the 9,624 that runs/signoff.csv held at 4559a02,
+       because the top's placement differs (below)
+   * - flat timing
+     - not ended
+     - it started after the top's run, and the session ended before it did
 
-Three faults of the target came out of it, and each is mended in the repository since:
+The run was not complete when this record was written. Three faults of the target came out of it, and each is mended in the repository since:
 the shift-power variants' verdict is PARTIAL with ``--only`` and was counted as a miss; an own
 check's status file took its whole log; and the top's shift-power variant must wait for the
 partition's run, as the top's whole run does.
