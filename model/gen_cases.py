@@ -387,6 +387,15 @@ def plant_saturated(columns, partition, channel, first_azimuth, last_azimuth):
     return columns
 
 
+def trial_encoder(encoder):
+    """Copy an encoder so that a trial column shares no state with it."""
+    trial = copy.copy(encoder)
+    trial.contexts = [[copy.copy(context) for context in row] for row in encoder.contexts]
+    trial.history = collections.deque(encoder.history, maxlen=encoder.history.maxlen)
+    trial.beats = []
+    return trial
+
+
 def word_filling_column(beats, config, partition, start):
     """Find the first column of a partition from start on whose ranges, replaced by their
     spatial predictions, code to lane codes that fill whole words; return it and those ranges.
@@ -398,10 +407,7 @@ def word_filling_column(beats, config, partition, start):
         column_beats = beats[4 * n:4 * n + 4]
         if n >= start and not encoder.waiting_for_first:
             # Code the zero-residual column on a copy that shares no state with the encoder
-            trial = copy.copy(encoder)
-            trial.contexts = [[copy.copy(context) for context in row] for row in encoder.contexts]
-            trial.history = collections.deque(encoder.history, maxlen=encoder.history.maxlen)
-            trial.beats = []
+            trial = trial_encoder(encoder)
             ranges = []
             for c in range(16):
                 ranges.append(trial.spatial_prediction(ranges, c))
@@ -414,15 +420,6 @@ def word_filling_column(beats, config, partition, start):
         for first, data in column_beats:
             encoder.accept_beat(first, data)
     raise SystemExit("gen_cases: no column of partition {} from {} on fills whole words".format(partition, start))
-
-
-def trial_encoder(encoder):
-    """Copy an encoder so that a trial column shares no state with it."""
-    trial = copy.copy(encoder)
-    trial.contexts = [[copy.copy(context) for context in row] for row in encoder.contexts]
-    trial.history = collections.deque(encoder.history, maxlen=encoder.history.maxlen)
-    trial.beats = []
-    return trial
 
 
 def code_ranges(encoder, residuals):

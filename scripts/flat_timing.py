@@ -36,10 +36,6 @@ def fail(message):
     report(f"FAIL {message}")
 
 
-def results(level):
-    return BUILD / level / "results" / "ihp-sg13g2" / level / "base"
-
-
 def arguments():
     parser = argparse.ArgumentParser(
         description="Time lfc_top flat over four copies of lfc_partition, every mode at the slow and fast corners. "

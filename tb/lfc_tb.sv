@@ -1619,9 +1619,9 @@ module lfc_tb;
       // Stop partition 3 before azimuth 1022 until the others have started it. Its request for
       // azimuth 1023 is then the last one answered before the word, so the round robin serves
       // it last of the four when the word comes.
-      wait_started(1'b1, 1024 * last_revolution - 3, scene_timeout(0, 3));
+      wait_started(4'b1000, 1024 * last_revolution - 3, scene_timeout(0, 3));
       source_stop[3] = 1'b1;
-      wait_started(1'b0, 1024 * last_revolution - 2, scene_timeout(0, 1));
+      wait_started(4'b0111, 1024 * last_revolution - 2, scene_timeout(0, 1));
       wait_cycles(40);
       source_mode[3] = SCENE;
       source_stop[3] = 1'b0;
@@ -1642,16 +1642,20 @@ module lfc_tb;
     wait_scene(scene_timeout(0, 3));
   endtask
 
-  // Wait until partition 3 alone, or every other partition, has started a column
-  task automatic wait_started(input bit last_only, input int column, input int timeout);
+  // Wait until every partition in a mask has started a column
+  task automatic wait_started(input logic [3:0] partitions, input int column, input int timeout);
     int waited;
     bit started;
     waited = 0;
     do begin
       @(posedge clk);
       waited++;
-      started = last_only ? scene_column[3] >= column
-                          : scene_column[0] >= column && scene_column[1] >= column && scene_column[2] >= column;
+      started = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (partitions[k] && scene_column[k] < column) begin
+          started = 1'b0;
+        end
+      end
     end while (!started && waited < timeout);
     if (!started) begin
       fail($sformatf("column %0d not started after %0d cycles: partitions at %0d %0d %0d %0d", column, timeout,
