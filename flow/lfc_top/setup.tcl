@@ -40,7 +40,13 @@ proc clock_sinks {net} {
       }
     }
   }
-  return [lsort -unique $sinks]
+  # Sort by name, not by handle: a handle spells the object's address, which differs from
+  # one process to the next, and the swap and stitch order would follow it
+  set by_name {}
+  foreach inst $sinks {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
 }
 
 # Shift phase k, found as the net on partition k's clock pin
