@@ -372,8 +372,10 @@ the north. From west to east it holds partitions 0 and 1, the top's own logic an
 partitions 2 and 3, so that the merger and the ``coded_`` port sit in the middle of the north
 edge and each pixel stream enters the south edge under its own partition. The ring enters on
 the west edge and leaves on the east edge, in the order of its nodes, and so do the scan
-chains. ``scan_phase`` sits on the north edge beside ``clk``, because it is timed against the
-core clock with the output budget of the other core ports.
+chains. Each ``scan_out`` pin is driven by a buffer beside it, so that the wire along the
+strip ends on a cell input, which the flow's repair buffers; it buffers no wire that ends on
+an output port. ``scan_phase`` sits on the north edge beside ``clk``, because it is timed
+against the core clock with the output budget of the other core ports.
 
 A partition is about three times as wide as it is high. Its four banks form two stacked pairs,
 one pair at each end. In each pair the upper bank is placed R0 and the lower one MX, so the
