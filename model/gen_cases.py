@@ -408,13 +408,7 @@ def word_filling_column(beats, config, partition, start):
         if n >= start and not encoder.waiting_for_first:
             # Code the zero-residual column on a copy that shares no state with the encoder
             trial = trial_encoder(encoder)
-            ranges = []
-            for c in range(16):
-                ranges.append(trial.spatial_prediction(ranges, c))
-            packet = None
-            for j in range(4):
-                data = sum(ranges[4 * j + i] << (16 * i) for i in range(4))
-                packet = trial.accept_beat(column_beats[j][0], data)
+            packet, ranges = code_ranges(trial, [0] * 16, [first for first, _ in column_beats])
             if packet is not None and fills_words(packet, config.lanes):
                 return n, ranges
         for first, data in column_beats:
@@ -422,15 +416,20 @@ def word_filling_column(beats, config, partition, start):
     raise SystemExit("gen_cases: no column of partition {} from {} on fills whole words".format(partition, start))
 
 
-def code_ranges(encoder, residuals):
-    """Feed one column whose ranges give the wanted spatial residuals; return the packet and ranges."""
+def code_ranges(encoder, residuals, firsts=None):
+    """Feed one column whose ranges give the wanted spatial residuals; return the packet and ranges.
+
+    firsts gives each beat's first-of-revolution flag; by default only the first beat of
+    azimuth 0 carries it.
+    """
     ranges = []
     for c in range(16):
         ranges.append((encoder.spatial_prediction(ranges, c) + residuals[c]) & 0xFFFF)
     packet = None
     for j in range(4):
         data = sum(ranges[4 * j + i] << (16 * i) for i in range(4))
-        packet = encoder.accept_beat(int(encoder.azimuth == 0 and j == 0), data)
+        first = firsts[j] if firsts is not None else int(encoder.azimuth == 0 and j == 0)
+        packet = encoder.accept_beat(first, data)
     return packet, ranges
 
 
