@@ -43,7 +43,7 @@ endef
 help:
 	@echo "Levels: partition (lfc_partition) and top (lfc_top)."
 	@echo "Stages: LEVEL-synth -floorplan -gplace -place -cts -route -final -views"
-	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, signoff"
+	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, antenna-check, signoff"
 
 include $(PROJECT)/flow/lfc_partition/rules.mk
 -include $(PROJECT)/flow/lfc_top/rules.mk
@@ -56,7 +56,7 @@ include $(PROJECT)/flow/lfc_partition/rules.mk
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS = lfc_partition lfc_top lfc_partition_shift lfc_top_shift
-OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim
+OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim antenna-check
 signoff_only = $(if $(filter %_shift,$(1)),--only power$(comma)ir)
 comma := ,
 
@@ -83,7 +83,7 @@ $(addprefix signoff-check-,$(OWN_CHECKS)): signoff-check-%:
 # read, and flat timing reads both runs' netlists and extracted parasitics.
 signoff-run-lfc_partition signoff-run-lfc_partition_shift: partition-handoff
 signoff-run-lfc_top signoff-run-lfc_top_shift: top-handoff signoff-run-lfc_partition
-signoff-check-scan-check signoff-check-gate-sim: handoff
+signoff-check-scan-check signoff-check-gate-sim signoff-check-antenna-check: handoff
 signoff-check-targets-check: handoff signoff-check-latency
 signoff-check-flat-timing: signoff-run-lfc_top signoff-run-lfc_partition
 
@@ -167,6 +167,17 @@ gate-sim:
 .PHONY: latency
 latency:
 	LATENCY_BUILD=$(BUILD)/latency bash $(PROJECT)/tests/latency/run.sh
+
+# Strict antenna check of the top's final GDS, partitions merged in, with a copy of the kit's
+# deck that counts no diode or driver: the kit's deck counts one that only a higher metal
+# joins, and the sign-off command's notes on closing say that its own check misses such gates
+ANTENNA_CORES ?= 4
+ANTENNA_GDS ?= $(call results,lfc_top)/6_final.gds
+
+.PHONY: antenna-check
+antenna-check:
+	$(PYTHON) $(PROJECT)/scripts/antenna_check.py --gds $(ANTENNA_GDS) --top-cell lfc_top \
+	  --threads $(ANTENNA_CORES) --out $(BUILD)/antenna-check
 
 # Floorplan, hold buffer and latency targets on the databases of one stage. The latency is
 # read from the bench log named by BENCH_LOG, which make latency writes.

@@ -82,6 +82,7 @@ sign-off.
 | `make gate-sim` | JTAG, memory BIST of all 19 SRAMs (and one stuck-bit run for each) and the scan flush, in a gate-level simulation of the block's netlists (`GATE_STAGE`) |
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from the netlist of each level's `signoff run` and its extracted parasitics at that corner (`build/signoff/LEVEL`), with the platform's cell Liberty as in the flow and sign-off |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
+| `make antenna-check` | runs a copy of the kit's antenna deck that counts no diode or driver, written at run time, on the top's final GDS with the partitions merged in, and fails on any gate above a cumulative ratio of 220 (the rule's 200 is listed), on any other item, and on a missing report |
 | `make targets-check` | partition utilization, channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 025 ran it from a clean clone, see its record for how far it got |
 
