@@ -48,12 +48,17 @@ for {set chain 0} {$chain < 20} {incr chain} {
   set pin_box [$bterm getBBox]
   set name scan_out_buffer_$chain
   set buffer [odb::dbInst_create $block $port_buffer_master $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $port_net setSigType SIGNAL
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+
+  # The port keeps its net, whose name may be the port's own: a new net takes the cells
+  # that were on it, and the buffer joins the two
+  set inner_net [odb::dbNet_create $block ${name}_in]
+  $inner_net setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $net
 
   # On the row that holds the pin, flush with the core's east edge; the detailed placer
   # moves it to the nearest free site
