@@ -52,7 +52,7 @@ include $(PROJECT)/flow/lfc_partition/rules.mk
 # run on each level and its shift-power variant, then the project's own checks on the final
 # netlists. Every step runs, and the target fails at the end unless each run says SIGNOFF PASS
 # and each own check passes. With make -j the partition's runs go on beside the top's flow:
-# make -j4 signoff takes about five hours.
+# make -j4 signoff took 295 minutes in run 026.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS = lfc_partition lfc_top lfc_partition_shift lfc_top_shift

@@ -24,3 +24,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 023,2026-12-24,lfc_top,signoff,0.182,0.000,0.034,0,0,334156,14070f6,"top rebuilt from synthesis with 0.3 ns more hold asked of its outputs in the flow; flat timing now reads sign-off's netlists and per-corner parasitics and passes at the fast corner (func +0.038 ns, shift +0.094 ns); whole signoff run FAIL on electrical, one repair buffer (buf_1) at 357 fF against 300"
 024,2026-12-25,lfc_top,signoff,0.182,0.000,0.034,0,0,334701,4559a02,"run 023's final stage again with sg13g2_buf_1 left out of the routed-database repair; whole signoff run SIGNOFF OPEN, 29 passed, open: goals (mutants 27 of 30 and 17 of 20 with the bench of 7b06489); flat timing passes every mode at both corners; own checks pass"
 025,2026-12-25,lfc_top,signoff,0.254,0.000,0.015,0,0,336420,4559a02,"first make -j4 signoff from a clean clone (c9cd693, moved to 4559a02 before the top's stages): partition views equal run 017's byte for byte and its whole run gives SIGNOFF PASS; the top's placement differs from run 024's with the same netlist, and its whole run gives SIGNOFF FAIL on record (excepted_endpoints 9,664 against 9,624); flat timing had not ended"
+026,2026-12-25,lfc_top,signoff,0.287,0.000,0.019,0,0,338117,2ccd35f,"make -j4 signoff from a clean clone, 294.5 min: partition repeats run 017 and gives SIGNOFF PASS; top placement now repeats between checkouts (registers sorted by name) and each scan_out has a buffer at its pin; top whole run SIGNOFF FAIL on record alone (excepted_endpoints 9,594 against 9,616, recorded again), goal open; flat timing and own checks pass; strict antenna check fails (510 on partition 3 ring_clk, 241 on a bank BIST_BM tie net)"
