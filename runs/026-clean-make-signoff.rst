@@ -97,7 +97,7 @@ No ``scan_out`` port is in the repair's slew report any more. The top's whole ru
   97, 98, 104); coverage 99.37% and 99.03%.
 - The shift variant: 241.33 mW, IR 0.335% on VDD and 0.321% on VSS, power and ir pass.
 
-The excepted endpoint count follows the placement, which differs from run 024's by design of
+The excepted endpoint count follows the placement, which differs from run 024's because of
 a1dd0bf and 76208d0. It was recorded again from this build with ``signoff run
 signoff/lfc_top.toml --only exceptions --record`` (``excepted_endpoints`` 9,616 to 9,594 in
 ``runs/signoff.csv``); the other recorded figures were within their bounds.
