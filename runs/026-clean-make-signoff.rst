@@ -98,9 +98,12 @@ No ``scan_out`` port is in the repair's slew report any more. The top's whole ru
 - The shift variant: 241.33 mW, IR 0.335% on VDD and 0.321% on VSS, power and ir pass.
 
 The excepted endpoint count follows the placement, which differs from run 024's because of
-a1dd0bf and 76208d0. It was recorded again from this build with ``signoff run
-signoff/lfc_top.toml --only exceptions --record`` (``excepted_endpoints`` 9,616 to 9,594 in
-``runs/signoff.csv``); the other recorded figures were within their bounds.
+a1dd0bf and 76208d0. The top's figures in ``runs/signoff.csv`` were recorded again from this
+build: ``signoff run signoff/lfc_top.toml --only exceptions --record`` (``excepted_endpoints``
+9,616 to 9,594, 4.5 minutes), then ``--only placement,routing,power,slack,constrained,size
+--record`` (cell area, wire length, power, setup and hold slack and timed endpoints, 8.7
+minutes), so that every top figure there is run 026's. The bench figures did not change. A
+whole top run against the new file was not made.
 
 Own checks, all on this build: ``scan-check`` PASS (20 chains, 27.3% on ``shift_clk1``),
 ``gate-sim`` PASS (637 s), ``latency`` PASS (10 cycles), ``targets-check`` PASS (top hold

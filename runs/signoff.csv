@@ -22,16 +22,16 @@ lfc_top,bench_heavy_column_cycles,32
 lfc_top,bench_shift_power_end_ns,201734
 lfc_top,bench_shift_power_start_ns,191793
 lfc_top,bench_throttled_column_cycles,49.371
-lfc_top,cell_area_um2,334701
+lfc_top,cell_area_um2,338117
 lfc_top,core_area_um2,1.3288e+07
 lfc_top,die_area_um2,1.33938e+07
 lfc_top,excepted_endpoints,9594
 lfc_top,exceptions,37
-lfc_top,hold_slack_ns,0.033607
+lfc_top,hold_slack_ns,0.0194
 lfc_top,max_delays_ns,98.54
 lfc_top,period_ns,9.708
-lfc_top,power_mw,251.667
-lfc_top,setup_slack_ns,0.182425
+lfc_top,power_mw,251.862
+lfc_top,setup_slack_ns,0.287468
 lfc_top,synth_cells,10983
-lfc_top,timed_endpoints,27621
-lfc_top,wire_length_um,2.79758e+06
+lfc_top,timed_endpoints,27619
+lfc_top,wire_length_um,2.78599e+06
