@@ -5,14 +5,12 @@ The kit's antenna deck counts a protection diode or driver on a net even where o
 above the layer being judged joins it, so it passes gates that the layer's own etch can
 charge. The sign-off command's notes on closing ('ihp-sg13g2') say that its own antenna
 check does not see such gates, and the flow's check_antennas cannot see inside the
-partition's abstract. This check runs a copy of the kit's deck, written
-at run time into the output folder, that counts no diode or driver at all, on the final GDS
-of the top with its four partitions merged in, and judges each gate by its worst cumulative
-ratio.
+partition's abstract. This check runs a copy of the kit's deck, written at run time into the
+output folder, that counts no diode or driver at all, on the final GDS of the top with its
+four partitions merged in, and judges each gate by its worst cumulative ratio.
 
 A gate above ALLOWANCE fails. A gate between the rule's 200 and ALLOWANCE is listed, since
-the notes on closing of the sign-off command ('ihp-sg13g2') let a ratio up to 220 stand
-against this stricter deck. Anything else in the report (another rule, an item without a
+the same notes let a ratio up to 220 stand against this stricter deck. Anything else in the report (another rule, an item without a
 ratio, a missing report) fails, as does a deck whose text no longer matches the edits.
 """
 
