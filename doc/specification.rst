@@ -372,22 +372,27 @@ the north. From west to east it holds partitions 0 and 1, the top's own logic an
 partitions 2 and 3, so that the merger and the ``coded_`` port sit in the middle of the north
 edge and each pixel stream enters the south edge under its own partition. The ring enters on
 the west edge and leaves on the east edge, in the order of its nodes, and so do the scan
-chains. Each ``scan_out`` pin is driven by a buffer beside it, so that the wire along the
-strip ends on a cell input, which the flow's repair buffers; it buffers no wire that ends on
-an output port. ``scan_phase`` sits on the north edge beside ``clk``, because it is timed
+chains. Each output pin is driven by a buffer beside it, so that a wire along the strip,
+such as a ``scan_out`` chain's, ends on a cell input, which the flow's repair buffers. It
+buffers no wire that ends on an output port. ``scan_phase`` sits on the north edge beside ``clk``, because it is timed
 against the core clock with the output budget of the other core ports.
 
 A partition is about three times as wide as it is high. Its four banks form two stacked pairs,
 one pair at each end. In each pair the upper bank is placed R0 and the lower one MX, so the
 pins of both, which lie along one long edge of the macro, face a channel between them that
 opens toward the middle. The read capture and write data registers sit in those channels.
+Global placement leaves a few of them out toward the logic they feed, so the flow then moves
+each of those beside its bank pin, and detailed placement gives it a site there.
 The pixel pins are on the south edge and the ``code_``, ``mot_`` and ``mbist_`` pins on the
 north edge, both in the middle, where the logic is. Ring and scan pins are on the short edges.
 
 The outline follows from the cell area. Utilization is the final standard-cell area (after
-scan, the clock tree and repair, fill excluded) over the core area less the SRAM footprints.
-The outline is set from the first synthesis at 54%, with about 25% growth from the
-synthesized netlist to the final one.
+scan, the clock tree and repair, fill excluded) over the core area less the SRAM footprints,
+and it must be 54% within half a point. The first outline was set from the first synthesis,
+with about 25% growth from the synthesized netlist to the final one. The present one is set
+from the final cells of run 017 (815,544 um2, antenna diodes left out). With the banks' 1,055,785 um2 that needs a core
+of 2.566 mm2, and 244 rows of 5,796 sites give a core of 2,782.08 by 922.32 um and a die of
+2,801.28 by 937.44 um (2.99:1). The top's outline follows from the partition's.
 
 Layers and supply
 =================
@@ -409,3 +414,11 @@ functional workload and for shift at 50% data toggle. Static drop is linear in c
 the limit at the simulated power is 2% / 1.25 = 1.6%. The drops of the two levels add, so it
 is split 1.0% to the partition (its pins to its cells) and 0.6% to the top (the taps to the
 partition pins).
+
+Repair after routing
+====================
+
+Each level's routed database is extracted and then repaired for slew, capacitance, setup and
+hold, followed by an incremental route. A net that the repair splits has no extracted
+parasitics and is sized from wire-load models, which can put a weak buffer on a long wire.
+The repair therefore never uses ``sg13g2_buf_1``, at either level.

@@ -3,6 +3,7 @@
 """Measure the targets that sign-off does not, on one stage of the partition and top databases."""
 
 import argparse
+import math
 import json
 import os
 import re
@@ -17,10 +18,12 @@ LEVELS = ("lfc_partition", "lfc_top")
 
 # Targets of the specification
 UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.005
 CHANNEL_UM = 40.0
 STRIP_ASPECT = 12.0
 PARTITION_ASPECT = 3.0
 ASPECT_TOLERANCE = 0.10
+UTILIZATION_LIMIT = f"{UTILIZATION:.0%} within 0.5 point"
 HOLD_SHARE = 0.10
 LATENCY_CYCLES = 10
 
@@ -183,24 +186,25 @@ def percent(value):
 
 
 def outline_for(figures, bank_area):
-    """The smallest 3:1 outline on the kit's rows and sites at which the cells fill 54%."""
+    """The outline on the kit's rows and sites, nearest 3:1, at which the cells fill 54%."""
     die = figures["die"]
     core = figures["core"]
     site_width, row_height = figures["site"]
     margin_x = width(die) - width(core)
     margin_y = height(die) - height(core)
     needed = figures["cell_area"] / UTILIZATION + bank_area
-    rows = 1
-    while True:
+    best = None
+    rows = round(math.sqrt(needed / PARTITION_ASPECT) / row_height)
+    for rows in range(rows - 5, rows + 6):
         core_height = rows * row_height
-        die_height = core_height + margin_y
-        sites = round((PARTITION_ASPECT * die_height - margin_x) / site_width)
+        sites = round(needed / core_height / site_width)
         core_width = sites * site_width
-        if core_width * core_height >= needed:
-            return {"rows": rows, "sites": sites, "core": (core_width, core_height),
-                    "die": (core_width + margin_x, die_height),
-                    "utilization": figures["cell_area"] / (core_width * core_height - bank_area)}
-        rows += 1
+        die_size = (core_width + margin_x, core_height + margin_y)
+        error = abs(die_size[0] / die_size[1] - PARTITION_ASPECT)
+        if best is None or error < best[0]:
+            best = (error, {"rows": rows, "sites": sites, "core": (core_width, core_height), "die": die_size,
+                            "utilization": figures["cell_area"] / (core_width * core_height - bank_area)})
+    return best[1]
 
 
 def check_utilization(partition, rows):
@@ -208,17 +212,17 @@ def check_utilization(partition, rows):
     banks = [macro for macro in partition["macros"] if re.match(r"u_bank\d", macro["name"])]
     if len(banks) != BANKS:
         fail(f"partition: {len(banks)} u_bank macros found, not {BANKS}")
-        rows.append(["partition utilization", f"{UTILIZATION:.0%} or less", "not measured", "FAIL"])
+        rows.append(["partition utilization", UTILIZATION_LIMIT, "not measured", "FAIL"])
         return
 
     # Count only the part of each bank inside the core
     bank_area = sum(overlap(bank["box"], core) for bank in banks)
     free = width(core) * height(core) - bank_area
     utilization = partition["cell_area"] / free
-    verdict = "pass" if round(100 * utilization) <= round(100 * UTILIZATION) else "FAIL"
+    verdict = "pass" if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL"
     if verdict != "pass":
-        fail(f"partition utilization {percent(utilization)} rounds above {UTILIZATION:.0%}")
-    rows.append(["partition utilization", f"{UTILIZATION:.0%} or less", percent(utilization), verdict])
+        fail(f"partition utilization {percent(utilization)} is not within half a point of {UTILIZATION:.0%}")
+    rows.append(["partition utilization", UTILIZATION_LIMIT, percent(utilization), verdict])
     report(f"partition: {partition['cell_area']:.0f} um2 of cells over {free:.0f} um2 of core less "
            f"{bank_area:.0f} um2 of banks")
     left_out = ", ".join(f"{count} {kind} ({area:.0f} um2)"
@@ -366,7 +370,7 @@ def main():
     if partition:
         check_utilization(partition, rows)
     else:
-        rows.append(["partition utilization", f"{UTILIZATION:.0%} or less", "not measured", "FAIL"])
+        rows.append(["partition utilization", UTILIZATION_LIMIT, "not measured", "FAIL"])
 
     if top:
         check_channels(top, rows)

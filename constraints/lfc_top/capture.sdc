@@ -23,6 +23,10 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Limit slew on every net, as the flow does. The partitions' views set no limit on their pins,
+# so without this the links to them are held only to the cells' 2.5 ns.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Pixel streams, coded stream, motion words and the register ring, driven and sampled on the core clock

@@ -16,6 +16,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Keep sg13g2_buf_1 out of the repair at both levels. A net that the repair splits has no
+# extracted parasitics and is sized from wire-load models, which put a buf_1 on 2 mm of a BIST
+# enable net at the top. Routed, it drove 357 fF at the slow corner against its 300 fF limit
+# (run 023).
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+puts "ECO: sg13g2_buf_1 left out of the repair"
+
 # Add the level's own repair constraints
 if { [file exists $::env(LEVEL_DIR)/eco_constraints.tcl] } {
   source $::env(LEVEL_DIR)/eco_constraints.tcl

@@ -103,3 +103,58 @@ proc keep_out {inst halo pin_halo} {
     [expr { min([$box yMax] + $width(top), [$core yMax]) }]]
   return $blockage
 }
+
+# Drive each output pin from a buffer beside it. The flow's repair buffers no wire that ends
+# on an output port, so a long wire there kept its slew. With a cell at the pin, the wire
+# ends on a cell input, which the repair buffers like any other. The port buffer that the
+# flow added before global placement is moved to the pin, and a port that a scan chain meets
+# directly gets a new buffer of the given master.
+proc buffer_output_pins {buffer_master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set moved 0
+  set added 0
+  foreach bterm [lsort -command compare_names [$block getBTerms]] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set drivers [$net getITerms]
+    set driver [lindex $drivers 0]
+    if { [llength $drivers] == 1 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      set buffer [$driver getInst]
+      incr moved
+    } else {
+      # The port keeps its net, whose name may be the port's own: a new net takes the cells
+      # that were on it, and the buffer joins the two
+      set name port_buffer_$added
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set inner_net [odb::dbNet_create $block ${name}_in]
+      $inner_net setSigType SIGNAL
+      foreach iterm $drivers {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm X] connect $net
+      incr added
+    }
+
+    # On the site and row nearest the pin, inside the core; the detailed placer moves it to
+    # the nearest free site
+    set master [$buffer getMaster]
+    set pin_box [$bterm getBBox]
+    set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]),
+                      [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]),
+                      [$core yMax] - $row_height) }]
+    $buffer setLocation [expr { [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width }] \
+      [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "Output pins: $moved port buffers moved beside their pins, $added added"
+}

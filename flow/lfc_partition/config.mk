@@ -39,13 +39,14 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
 #
-# Outline from the routed partition of run 011: 815,613 um2 of final cells at 53% of the
-# core less the four banks (1,055,785 um2) needs a core of 2.59 mm2. At 3:1 that is 5,843
-# sites by 245 rows (2,804.64 by 926.10 um). The first synthesis, grown by 1.25, had
-# asked for 2,723.04 by 907.20 um, and the final netlist filled that to 57.7%.
+# Outline for the specification's 54% utilization: run 017's routed partition has 815,544 um2
+# of final cells (antenna diodes left out), which need 1,510,267 um2 of core less the four banks
+# (1,055,785 um2), so a core of 2.566 mm2. 244 rows of 5,796 sites (2,782.08 by 922.32 um) give that, with a die
+# of 2,801.28 by 937.44 um at 2.99:1. The exact 3:1 dies on the row grid either side of it
+# fill 53.6% and 54.4%, too close to the half-point limits for a netlist that still changes.
 # Margins of 20 sites and two rows hold the pins clear of the rails.
-export DIE_AREA = 0 0 2823.84 941.22
-export CORE_AREA = 9.60 7.56 2814.24 933.66
+export DIE_AREA = 0 0 2801.28 937.44
+export CORE_AREA = 9.60 7.56 2791.68 929.88
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
@@ -88,6 +89,9 @@ export CAP_MARGIN = 20
 
 # Hold margin: at 0.05 ns the fast corner still missed by 0.038 ns at global route (run 009)
 export HOLD_SLACK_MARGIN = 0.10
+
+# Global routing, after the bank inputs on long nets get their antenna diodes
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl
 
 # Routing and fill: decap cells break Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -32,10 +32,12 @@ $(eval $(call flow_stage,partition,lfc_partition,cts,place,cts,\
   $(PARTITION_RESULTS)/4_cts.odb,\
   $(PARTITION_CONSTRAINTS)))
 
-# Global route alone, where congestion and the repaired timing are judged
+# Global route alone, where congestion and the repaired timing are judged, after the bank
+# inputs on long nets get their antenna diodes
 $(eval $(call flow_stage,partition,lfc_partition,grt,cts,grt,\
   do-5_1_grt,\
-  $(PARTITION_RESULTS)/5_1_grt.odb))
+  $(PARTITION_RESULTS)/5_1_grt.odb,\
+  $(PROJECT)/flow/common/antenna.tcl))
 
 $(eval $(call flow_stage,partition,lfc_partition,route,grt,route,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\

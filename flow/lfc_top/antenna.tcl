@@ -2,25 +2,14 @@
 
 # The partition's abstract carries no antenna areas, so the router's check cannot see the gate
 # inside a partition that a top wire reaches, nor the partition's output driver behind a top
-# gate. Put a diode beside each partition input pin and beside each top gate input that a
-# partition drives, before the wires are laid.
+# gate. Put a diode beside each partition input pin, clock pins included, and beside each top
+# gate input that a partition drives, before the wires are laid. Run 026 left the clock pins
+# out, and partition 3's ring clock mux input reached a ratio of 510 on the top's ring_clk.
+source $::env(COMMON_DIR)/antenna.tcl
 set block [ord::get_db_block]
-set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set ::site_width [ord::microns_to_dbu 0.48]
-set ::row_height [ord::microns_to_dbu 3.78]
-
-# Place a diode on a net at a point, snapped to the row grid, and connect it
-proc add_diode {net x y index} {
-  set block [ord::get_db_block]
-  set diode [odb::dbInst_create $block $::diode_master partition_antenna_$index]
-  [$diode findITerm A] connect $net
-  set core [$block getCoreArea]
-  set x [expr { [$core xMin] + (($x - [$core xMin]) / $::site_width) * $::site_width }]
-  set y [expr { [$core yMin] + (($y - [$core yMin]) / $::row_height) * $::row_height }]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  return $diode
-}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 
 # Collect the signal pins of every partition instance
 set count 0
@@ -31,7 +20,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
 
@@ -40,16 +29,16 @@ foreach inst [$block getInsts] {
       set pin_box [$iterm getBBox]
       set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
       set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-      if { $y >= [$box yMax] - $::row_height } {
-        set y [expr { [$box yMax] + $::row_height }]
-      } elseif { $y <= [$box yMin] + $::row_height } {
-        set y [expr { [$box yMin] - 2 * $::row_height }]
-      } elseif { $x <= [$box xMin] + $::row_height } {
-        set x [expr { [$box xMin] - 4 * $::site_width }]
+      if { $y >= [$box yMax] - $row_height } {
+        set y [expr { [$box yMax] + $row_height }]
+      } elseif { $y <= [$box yMin] + $row_height } {
+        set y [expr { [$box yMin] - 2 * $row_height }]
+      } elseif { $x <= [$box xMin] + $row_height } {
+        set x [expr { [$box xMin] - 4 * $site_width }]
       } else {
-        set x [expr { [$box xMax] + $::site_width }]
+        set x [expr { [$box xMax] + $site_width }]
       }
-      add_diode $net $x $y $count
+      add_diode $net $x $y partition_antenna_$count
       incr count
       continue
     }
@@ -61,12 +50,15 @@ foreach inst [$block getInsts] {
         continue
       }
       set location [$load_inst getLocation]
-      add_diode $net [lindex $location 0] [lindex $location 1] $count
+      add_diode $net [lindex $location 0] [lindex $location 1] partition_antenna_$count
       incr count
     }
   }
 }
 puts "Partition antenna diodes: $count"
+
+# Guard the top SRAMs' inputs on long nets
+guard_sram_inputs 50 sram_antenna
 
 # Connect their supplies and legalize them among the placed cells
 global_connect

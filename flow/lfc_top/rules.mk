@@ -48,7 +48,7 @@ $(eval $(call flow_stage,top,lfc_top,cts,place,cts,\
 $(eval $(call flow_stage,top,lfc_top,grt,cts,grt,\
   do-5_1_grt,\
   $(TOP_RESULTS)/5_1_grt.odb,\
-  $(PROJECT)/flow/lfc_top/antenna.tcl))
+  $(PROJECT)/flow/lfc_top/antenna.tcl $(PROJECT)/flow/common/antenna.tcl))
 
 $(eval $(call flow_stage,top,lfc_top,route,grt,route,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
@@ -62,7 +62,7 @@ $(eval $(call flow_stage,top,lfc_top,final,route,final,\
     run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
     do-6_final.sdc do-6_report do-gds,\
   $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v,\
-  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PROJECT)/flow/lfc_top/eco_constraints.tcl \
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl \
   $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/lfc_partition.gds))
 
 # Placed timing of every mode at the slow corner, and a picture of the placed strip
