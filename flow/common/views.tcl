@@ -20,15 +20,58 @@ if { $source ne "3_place" } {
   set_propagated_clock [all_clocks]
 }
 
-# Take the routed database's extracted parasitics, and estimate them before routing
+# Take the routed database's extracted parasitics at the corner's RC, and estimate them before
+# routing. The kit's extraction rules are nominal only, so the max and min RC files scale every
+# capacitance by the spread of the kit's other rule sets through the SPEF's C_UNIT, as sign-off
+# does: the slow view is then timed on max RC and the fast view on min RC.
+set spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+file delete $spef
 if { $source eq "6_final" } {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set nominal [open $::env(RESULTS_DIR)/6_final.spef r]
+  set scaled [open $spef w]
+  fconfigure $nominal -translation binary
+  fconfigure $scaled -translation binary
+  set unit_found 0
+  while { [gets $nominal line] >= 0 } {
+    if { [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit] } {
+      puts $scaled [format "*C_UNIT %g %s" [expr { $value * $scale }] $unit]
+      set unit_found 1
+      break
+    }
+    puts $scaled $line
+  }
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+  if { !$unit_found } {
+    error "views: no *C_UNIT line in $::env(RESULTS_DIR)/6_final.spef"
+  }
+  puts "Wrote $spef (capacitance times $scale)"
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-puts "Wrote $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib"
+set liberty $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $liberty
+
+# Give the model the outline's area. write_timing_model writes the sum of the cells' areas,
+# without the semicolon, which undercounts the block in the level above.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set outline_area [expr { double([$die dx]) * [$die dy] / $microns / $microns }]
+set handle [open $liberty r]
+set model [read $handle]
+close $handle
+if { [regsub {\n(\s*)area : [0-9.]+ *;? *\n} $model [format "\n\\1area : %.3f ;\n" $outline_area] model] != 1 } {
+  error "views: no cell area in $liberty"
+}
+set handle [open $liberty w]
+puts -nonewline $handle $model
+close $handle
+puts "Wrote $liberty"
 
 # Write each clock's mean arrival at the level's registers, from a sharp edge at its port,
 # counted as sign-off's port budgets count it (midway between early and late, SRAMs left
@@ -62,12 +105,18 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
   puts "Wrote $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef"
 
-  # Hand the layout, netlist and parasitics of a routed level on with its views
+  # Hand the layout and netlist of a routed level on with its views
+  set lvs_netlist $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_lvs.v
   if { $source eq "6_final" } {
-    foreach suffix {gds v spef} {
+    foreach suffix {gds v} {
       file copy -force $::env(RESULTS_DIR)/6_final.$suffix $::env(VIEWS_DIR)/$::env(DESIGN_NAME).$suffix
     }
+
+    # Write the netlist that LVS compares with the layout: supply pins, and every cell of the
+    # layout, fill and antenna diodes too, which the flow's netlist leaves out
+    write_verilog -include_pwr_gnd $lvs_netlist
+    puts "Wrote $lvs_netlist"
   } else {
-    file delete $::env(VIEWS_DIR)/$::env(DESIGN_NAME).gds
+    file delete $::env(VIEWS_DIR)/$::env(DESIGN_NAME).gds $lvs_netlist
   }
 }

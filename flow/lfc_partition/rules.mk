@@ -115,16 +115,18 @@ partition-place-image: partition-place
 	$(PYTHON) $(PROJECT)/flow/common/congestion_map.py $(PARTITION_REPORTS)/3_place.guide \
 	  $(PARTITION_REPORTS)/3_place_congestion.png Metal2:5.25 Metal3:8.5 Metal4:12.75 Metal5:14.45
 
-# Hand-off: GDS, LEF, Liberty per corner, netlist, SPEF and one plain SDC per mode, written
-# from the final database of a level
+# Hand-off: GDS, LEF, Liberty and SPEF per corner, the netlist and the netlist that LVS reads,
+# and one plain SDC per mode, written from the final database of a level
 HANDOFF = $(BUILD)/handoff
 MODES = func shift capture mbist
 define handoff_level
 .PHONY: $(1)-handoff
 $(1)-handoff: $(1)-views
+	rm -rf $(HANDOFF)/$(2)
 	mkdir -p $(HANDOFF)/$(2)
 	cp $(BUILD)/$(2)/views/$(2).gds $(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2).v \
-	  $(BUILD)/$(2)/views/$(2).spef $(foreach corner,slow typ fast,$(BUILD)/$(2)/views/$(2)_$(corner).lib) \
+	  $(BUILD)/$(2)/views/$(2)_lvs.v \
+	  $(foreach corner,slow typ fast,$(BUILD)/$(2)/views/$(2)_$(corner).lib $(BUILD)/$(2)/views/$(2)_$(corner).spef) \
 	  $(HANDOFF)/$(2)/
 	for mode in $(MODES); do \
 	  $$(call orfs,$(2)) run RUN_SCRIPT=$(PROJECT)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$$$mode \
