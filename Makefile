@@ -43,7 +43,7 @@ endef
 help:
 	@echo "Levels: partition (lfc_partition) and top (lfc_top)."
 	@echo "Stages: LEVEL-synth -floorplan -gplace -place -cts -route -final -views"
-	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, antenna-check, signoff"
+	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, antenna-check, views-check, signoff"
 
 include $(PROJECT)/flow/lfc_partition/rules.mk
 -include $(PROJECT)/flow/lfc_top/rules.mk
@@ -56,7 +56,7 @@ include $(PROJECT)/flow/lfc_partition/rules.mk
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS = lfc_partition lfc_top lfc_partition_shift lfc_top_shift
-OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim antenna-check
+OWN_CHECKS = scan-check flat-timing latency targets-check gate-sim antenna-check views-check
 signoff_only = $(if $(filter %_shift,$(1)),--only power$(comma)ir)
 comma := ,
 
@@ -85,6 +85,7 @@ signoff-run-lfc_partition signoff-run-lfc_partition_shift: partition-handoff
 signoff-run-lfc_top signoff-run-lfc_top_shift: top-handoff signoff-run-lfc_partition
 signoff-check-scan-check signoff-check-gate-sim signoff-check-antenna-check: handoff
 signoff-check-targets-check: handoff signoff-check-latency
+signoff-check-views-check: handoff
 signoff-check-flat-timing: signoff-run-lfc_top signoff-run-lfc_partition
 
 # Keep one flow step of a level at a time under make -j. Each view is written in a session of
@@ -112,17 +113,19 @@ signoff: $(addprefix signoff-run-,$(SIGNOFF_RUNS)) $(addprefix signoff-check-,$(
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
 
-# Test cases from the reference model
+# Test cases from the reference model, and the BIST pattern
 CASES ?= $(PROJECT)/tests/cases
 
 .PHONY: cases cases-check
 cases:
 	$(PYTHON) $(PROJECT)/model/gen_cases.py --output $(CASES)
+	$(PYTHON) $(PROJECT)/tests/gate/gen_bist_pattern.py --output $(CASES)
 
 # Regenerate the cases in a scratch folder and compare them with the committed ones
 cases-check:
 	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
 	$(PYTHON) $(PROJECT)/model/gen_cases.py --output "$$scratch" >/dev/null; \
+	$(PYTHON) $(PROJECT)/tests/gate/gen_bist_pattern.py --output "$$scratch" >/dev/null; \
 	if diff -r -q -x README.rst "$$scratch" $(CASES); then \
 	  echo "cases-check: $(CASES) matches the generator"; \
 	else \
@@ -137,12 +140,30 @@ CI_CHECKS ?=
 ci:
 	bash $(PROJECT)/scripts/ci_checks.sh $(CI_CHECKS)
 
-# Scan shift simulation of every chain, on the databases of one stage
+# Scan shift simulation of every chain, on the databases of one stage. On the final databases it
+# also holds every flop of the hand-off's chain description to its place in the simulation.
+# SCAN_BUILD names the build folder to read and SCAN_OUT the folder to write.
 SCAN_STAGE ?= 3_place
+SCAN_BUILD ?= $(BUILD)
+SCAN_OUT ?= $(BUILD)/scan-check
+SCAN_CHAINS ?= $(HANDOFF)/lfc_scan_chains.txt
 
 .PHONY: scan-check
 scan-check:
-	$(PYTHON) $(PROJECT)/scripts/scan_check.py --stage $(SCAN_STAGE) --out $(BUILD)/scan-check
+	$(PYTHON) $(PROJECT)/scripts/scan_check.py --build $(SCAN_BUILD) --stage $(SCAN_STAGE) --out $(SCAN_OUT) \
+	  $(if $(filter 6_final,$(SCAN_STAGE)),--chains $(SCAN_CHAINS))
+
+# Scan chain description of the final netlists of SCAN_BUILD, written by the hand-off after its
+# views, or alone
+scan_chains = $(PYTHON) $(PROJECT)/scripts/scan_chains.py --build $(SCAN_BUILD) --output $(SCAN_CHAINS)
+
+.PHONY: scan-chains
+scan-chains:
+	$(scan_chains)
+
+handoff: partition-handoff top-handoff
+	$(scan_chains)
+	$(MAKE) --no-print-directory manifest
 
 # Flat timing of the top over four copies of the partition, every mode at both corners, one
 # sta session at a time. It reads each level's final netlist and SPEF. Before those exist,
@@ -155,7 +176,8 @@ flat-timing:
 	$(PYTHON) $(PROJECT)/scripts/flat_timing.py --threads $(FLAT_TIMING_CORES) --out $(BUILD)/flat-timing \
 	  $(FLAT_TIMING_ARGS)
 
-# JTAG, memory BIST and scan shift in a gate-level simulation of the block, on one stage
+# JTAG, memory BIST, the BIST pattern and scan shift in a gate-level simulation of the block,
+# on one stage
 GATE_STAGE ?= 6_final
 
 .PHONY: gate-sim
@@ -188,3 +210,22 @@ BENCH_LOG ?= $(BUILD)/latency/workload.log
 targets-check:
 	$(PYTHON) $(PROJECT)/scripts/check_targets.py --stage $(TARGETS_STAGE) \
 	  $(if $(BENCH_LOG),--bench-log $(abspath $(BENCH_LOG))) --out $(BUILD)/targets
+
+# The hand-off views read as chip integration reads them: LEF against GDS, Liberty against the
+# netlist and the SDC, and the SDC against the specification's clocks and port budgets. The top's
+# netlist is linked with the partition views that it was built with.
+VIEWS_CHECK_CORES ?= 2
+
+.PHONY: views-check
+views-check:
+	$(PYTHON_EXE) $(PROJECT)/scripts/check_views.py --handoff $(HANDOFF) --partition-views $(PARTITION_VIEWS) \
+	  --threads $(VIEWS_CHECK_CORES) --out $(BUILD)/views-check
+
+# Release manifest of the hand-off views: every file's size and SHA-256 checksum, with the commit
+# and the run that built them (HANDOFF_RUN, as numbered in runs/runs.csv)
+HANDOFF_RUN ?= unnumbered
+MANIFEST ?= $(PROJECT)/runs/release-views.rst
+
+.PHONY: manifest
+manifest:
+	$(PYTHON) $(PROJECT)/runs/manifest.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --out $(MANIFEST)

@@ -8,16 +8,34 @@ synth = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/1_2_yosys.v"
 odb = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.odb"
 gds = "build/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.gds"
 
-# Previous revolution banks
+# Previous revolution banks. The SRAM models wrap the kit's core models and can stick a read
+# bit, which the BIST pattern runs below ask for.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/cells/kit_sram_models.sv"]
 
 # SRAMs of the top, which the bench simulates around the partition
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = ["tb/cells/kit_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/cells/kit_sram_models.sv"]
+
+# The BIST pattern replayed around the partition on a clean block and with a read bit stuck in
+# a bank of partition 0 and of partition 2, where it must fail on exactly that bank's fail bit.
+# These runs count for coverage and mutants only.
+[[extra_bench]]
+top = "lfc_tb_bist"
+files = ["rtl/jtag_tap.sv", "rtl/lfc_clock_gate.sv", "rtl/lfc_sram_1p1024x16.sv", "rtl/lfc_sram_2p512x32.sv",
+         "rtl/lfc_top.sv", "rtl/mbist_controller.sv", "rtl/motion_unit.sv", "rtl/output_fifo.sv",
+         "rtl/scan_clock_control.sv", "rtl/stream_merger.sv", "tb/lfc_tb_tap.sv", "tb/lfc_tb_bist.sv"]
+plusargs = [
+  "+pattern=tests/cases/mbist.svf",
+  "+stuck_sram=u_part0,u_bank3 +stuck_bit=12 +stuck_value=0 +fail=00008",
+  "+stuck_sram=u_part2,u_bank1 +stuck_bit=37 +stuck_value=1 +fail=00200",
+]
 
 # Modes, functional first
 [[mode]]

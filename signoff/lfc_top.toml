@@ -20,15 +20,19 @@ gds = "build/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.gds"
 [decks]
 extra_rules = false
 
-# Cosine table, output FIFO and the banks inside each partition
+# Cosine table, output FIFO and the banks inside each partition. Their models wrap the kit's
+# core models and can stick a read bit, which the BIST pattern runs below ask for.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = ["tb/cells/kit_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/cells/kit_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/cells/kit_sram_models.sv"]
 
 # Hardened partition, four copies
 [[macro]]
@@ -36,6 +40,21 @@ name = "lfc_partition"
 lef = "$partition_views/lfc_partition.lef"
 gds = "$partition_views/lfc_partition.gds"
 lib = { slow = "$partition_views/lfc_partition_slow.lib", typical = "$partition_views/lfc_partition_typ.lib", fast = "$partition_views/lfc_partition_fast.lib" }
+
+# The BIST pattern replayed on a clean block and with a read bit stuck in a bank, in the cosine
+# table and in each output FIFO, where it must fail on exactly that SRAM's fail bit. The
+# design's bench has the twelve runs that it may have, so these runs count for coverage and
+# mutants only.
+[[extra_bench]]
+top = "lfc_tb_bist"
+files = ["tb/lfc_tb_tap.sv", "tb/lfc_tb_bist.sv"]
+plusargs = [
+  "+pattern=tests/cases/mbist.svf",
+  "+stuck_sram=u_part2,u_bank1 +stuck_bit=37 +stuck_value=1 +fail=00200",
+  "+stuck_sram=u_cosine +stuck_bit=0 +stuck_value=0 +fail=10000",
+  "+stuck_sram=u_fifo_low +stuck_bit=31 +stuck_value=1 +fail=20000",
+  "+stuck_sram=u_fifo_high +stuck_bit=6 +stuck_value=0 +fail=40000",
+]
 
 # Modes, functional first
 [[mode]]

@@ -35,6 +35,12 @@ module lfc_gate_tb;
   logic        jtag_tms = 1'b1;
   logic        jtag_tdi = 1'b0;
   logic        jtag_tdo;
+  wire         tap_trst_n;
+  wire         tap_tms;
+  wire         tap_tdi;
+  wire         player_tms;
+  wire         player_tdi;
+  bit          replaying = 1'b0;
   logic [3:0]  pix_ready;
   logic        coded_valid;
   logic [63:0] coded_data;
@@ -78,9 +84,9 @@ module lfc_gate_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .jtag_tck       (jtag_tck),
-    .jtag_trst_n    (jtag_trst_n),
-    .jtag_tms       (jtag_tms),
-    .jtag_tdi       (jtag_tdi),
+    .jtag_trst_n    (tap_trst_n),
+    .jtag_tms       (tap_tms),
+    .jtag_tdi       (tap_tdi),
     .jtag_tdo       (jtag_tdo),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
@@ -88,6 +94,18 @@ module lfc_gate_tb;
     .scan_out       (scan_out),
     .scan_phase     (scan_phase)
   );
+
+  // Pattern player, which takes the TAP pins while it replays
+  lfc_tb_tap u_player (
+    .jtag_tck (jtag_tck),
+    .jtag_tms (player_tms),
+    .jtag_tdi (player_tdi),
+    .jtag_tdo (jtag_tdo)
+  );
+
+  assign tap_trst_n = jtag_trst_n & u_player.trst_n;
+  assign tap_tms = replaying ? player_tms : jtag_tms;
+  assign tap_tdi = replaying ? player_tdi : jtag_tdi;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
@@ -97,10 +115,16 @@ module lfc_gate_tb;
   int          errors[string];
   logic [31:0] idcode_expected;
   logic [18:0] fail_expected;
+  string       pattern_path;
   int          cycle = 0;
+  int          tck_cycle = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge jtag_tck) begin
+    tck_cycle <= tck_cycle + 1;
   end
 
   // Report one miss of the running check
@@ -172,13 +196,19 @@ module lfc_gate_tb;
     end
   endtask
 
-  // Scan a data register from Run-Test/Idle back to it; the cycle of Capture-DR is returned
+  // Scan a data register from Run-Test/Idle back to it; the cycle of Capture-DR is returned, and
+  // the TCK and core cycles of the edge that captures are kept
+  int capture_tck;
+  int capture_core;
+
   task automatic scan_dr(input int length, input logic [63:0] value, output logic [63:0] captured,
                          output int capture_cycle);
     move(1'b1);
     move(1'b0);
     capture_cycle = cycle;
     move(1'b0);
+    capture_tck = tck_cycle;
+    capture_core = cycle;
     shift(length, value, captured);
     move(1'b1);
     move(1'b0);
@@ -282,6 +312,16 @@ module lfc_gate_tb;
     end
     if (motion_ready) begin
       ready_high[4] <= cycle;
+    end
+  end
+
+  // First core cycle with a pixK_ready high once a run has been seen
+  bit reopen_watch = 1'b0;
+  int reopen_cycle = -1;
+
+  always @(posedge clk) begin
+    if (reopen_watch && |pix_ready && reopen_cycle < 0) begin
+      reopen_cycle <= cycle;
     end
   end
 
@@ -394,9 +434,21 @@ module lfc_gate_tb;
     int          open_count;
     int          last_open;
     int          unused;
+    int          request_tck;
+    int          request_core;
+    int          waiting_tck;
+    int          waiting_core;
+    int          done_tck;
+    int          done_core;
     running_cycle = -1;
     last_running_cycle = -1;
     done_cycle = -1;
+    waiting_tck = -1;
+    waiting_core = -1;
+    done_tck = -1;
+    done_core = -1;
+    reopen_watch = 1'b0;
+    reopen_cycle = -1;
 
     // Request, then poll the status
     load(MBIST_START);
@@ -409,6 +461,8 @@ module lfc_gate_tb;
     open_cycles.delete();
     port_watch = 1'b1;
     move(1'b0);
+    request_tck = tck_cycle;
+    request_core = cycle;
     $display("lfc_gate_tb: bist: %s requested at %0.1f ns, core cycle %0d", what, $realtime, request_cycle);
     load(MBIST_STATUS);
     while (cycle - request_cycle < BIST_LIMIT_CYCLES + 2000) begin
@@ -425,8 +479,16 @@ module lfc_gate_tb;
       if (running) begin
         last_running_cycle = capture_cycle;
       end
+      if (!done) begin
+        waiting_tck = capture_tck;
+        waiting_core = capture_core;
+      end else if (done_tck < 0) begin
+        done_tck = capture_tck;
+        done_core = capture_core;
+      end
       if (running && running_cycle < 0) begin
         running_cycle = capture_cycle;
+        reopen_watch = 1'b1;
         $display("lfc_gate_tb: bist: %s running from core cycle %0d or earlier", what, running_cycle);
       end
 
@@ -483,6 +545,11 @@ module lfc_gate_tb;
 
     // No run left behind, and the ports open again
     repeat (READY_WINDOW) @(posedge clk);
+    reopen_watch = 1'b0;
+    $display("lfc_gate_tb: bist: %s done first captured %0d TCK cycles (%0d core cycles) after the request's Update-DR",
+             what, done_tck - request_tck, done_core - request_core);
+    $display("lfc_gate_tb: bist: %s not done at %0d TCK cycles (%0d core cycles), pixK_ready high at %0d core cycles",
+             what, waiting_tck - request_tck, waiting_core - request_core, reopen_cycle - request_core);
     status(running, done, fail_bits, capture_cycle);
     if (running || !done || fail_bits != fail_expected) begin
       fail($sformatf("%s: MBIST_STATUS running %0d done %0d fail %h after the run, expected done and fail %h",
@@ -513,7 +580,28 @@ module lfc_gate_tb;
     end
   endtask
 
+  // Replay the BIST pattern file, which must go as the stuck SRAMs, if any, make it go
+  task automatic test_pattern();
+    string verdict;
+    check_name = "pattern";
+    $display("lfc_gate_tb: pattern: replaying %s, expecting fail bits %h", pattern_path, fail_expected);
+    replaying = 1'b1;
+    u_player.play_pattern(pattern_path);
+    replaying = 1'b0;
+    if (u_player.errors != 0) begin
+      fail($sformatf("the player reported %0d errors", u_player.errors));
+    end
+    if (u_player.pattern_verdict(fail_expected, verdict)) begin
+      $display("lfc_gate_tb: pattern: %0d TCK cycles, as expected: %s", u_player.pattern_tck_cycles, verdict);
+    end else begin
+      fail($sformatf("not as expected: %s", verdict));
+    end
+  endtask
+
   initial begin
+    if (!$value$plusargs("pattern=%s", pattern_path)) begin
+      pattern_path = "tests/cases/mbist.svf";
+    end
     if (!$value$plusargs("idcode=%h", idcode_expected)) begin
       idcode_expected = IDCODE_DEFAULT;
     end
@@ -537,6 +625,7 @@ module lfc_gate_tb;
 
     test_jtag();
     test_bist();
+    test_pattern();
 
     // One result line for each check
     foreach (errors[name]) begin
@@ -544,6 +633,7 @@ module lfc_gate_tb;
     end
     $display("lfc_gate_tb: check jtag %s", errors.exists("jtag") || errors.exists("reset") ? "FAIL" : "pass");
     $display("lfc_gate_tb: check bist %s", errors.exists("bist") ? "FAIL" : "pass");
+    $display("lfc_gate_tb: check pattern %s", errors.exists("pattern") ? "FAIL" : "pass");
     $finish;
   end
 

@@ -67,6 +67,14 @@ module scan_shift_block_tb;
   int log_file;
   string log_name;
 
+  // Every described flop, and where the check writes their values
+`ifdef SCAN_OBSERVE
+  `include "scan_observe.svh"
+  int window;
+  int observe_file;
+  string observe_name;
+`endif
+
   initial begin
     if (!$value$plusargs("shifts=%d", shifts)) begin
       $fatal(1, "scan_shift_block_tb: +shifts=N is missing");
@@ -78,6 +86,15 @@ module scan_shift_block_tb;
     if (log_file == 0) begin
       $fatal(1, "scan_shift_block_tb: cannot open %s", log_name);
     end
+`ifdef SCAN_OBSERVE
+    if (!$value$plusargs("observe=%s", observe_name) || !$value$plusargs("window=%d", window)) begin
+      $fatal(1, "scan_shift_block_tb: +observe=FILE and +window=N are missing");
+    end
+    observe_file = $fopen(observe_name, "w");
+    if (observe_file == 0) begin
+      $fatal(1, "scan_shift_block_tb: cannot open %s", observe_name);
+    end
+`endif
 
     // Enter shift with every reset asserted, then release them. Five cycles of reset leave
     // a phase counter that the reset misses away from 0.
@@ -106,12 +123,24 @@ module scan_shift_block_tb;
         end
       end
       $fdisplay(log_file, "%0d %05h %05h", scan_phase, scan_in, scan_out);
+`ifdef SCAN_OBSERVE
+      if (cycle >= 4 * shifts - window) begin
+        $fwrite(observe_file, "%0d", cycle);
+        for (int word = OBSERVED_WORDS - 1; word >= 0; word--) begin
+          $fwrite(observe_file, " %h", observed[word * 4096 +: 4096]);
+        end
+        $fwrite(observe_file, "\n");
+      end
+`endif
       if (cycle % 2000 == 1999) begin
         $display("scan_shift_block_tb: %0d of %0d cycles", cycle + 1, 4 * shifts);
       end
     end
 
     $fclose(log_file);
+`ifdef SCAN_OBSERVE
+    $fclose(observe_file);
+`endif
     $display("scan_shift_block_tb: done");
     $finish;
   end

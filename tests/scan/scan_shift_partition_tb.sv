@@ -55,6 +55,14 @@ module scan_shift_partition_tb;
   int log_file;
   string log_name;
 
+  // Every described flop, and where the check writes their values
+`ifdef SCAN_OBSERVE
+  `include "scan_observe.svh"
+  int window;
+  int observe_file;
+  string observe_name;
+`endif
+
   initial begin
     if (!$value$plusargs("shifts=%d", shifts)) begin
       $fatal(1, "scan_shift_partition_tb: +shifts=N is missing");
@@ -66,6 +74,15 @@ module scan_shift_partition_tb;
     if (log_file == 0) begin
       $fatal(1, "scan_shift_partition_tb: cannot open %s", log_name);
     end
+`ifdef SCAN_OBSERVE
+    if (!$value$plusargs("observe=%s", observe_name) || !$value$plusargs("window=%d", window)) begin
+      $fatal(1, "scan_shift_partition_tb: +observe=FILE and +window=N are missing");
+    end
+    observe_file = $fopen(observe_name, "w");
+    if (observe_file == 0) begin
+      $fatal(1, "scan_shift_partition_tb: cannot open %s", observe_name);
+    end
+`endif
 
     // Enter shift with both resets asserted, then release them
     test_mode  = 1'b1;
@@ -84,12 +101,24 @@ module scan_shift_partition_tb;
       @(negedge clk);
       scan_in = 4'($urandom);
       $fdisplay(log_file, "0 %01h %01h", scan_in, scan_out);
+`ifdef SCAN_OBSERVE
+      if (cycle >= shifts - window) begin
+        $fwrite(observe_file, "%0d", cycle);
+        for (int word = OBSERVED_WORDS - 1; word >= 0; word--) begin
+          $fwrite(observe_file, " %h", observed[word * 4096 +: 4096]);
+        end
+        $fwrite(observe_file, "\n");
+      end
+`endif
       if (cycle % 1000 == 999) begin
         $display("scan_shift_partition_tb: %0d of %0d cycles", cycle + 1, shifts);
       end
     end
 
     $fclose(log_file);
+`ifdef SCAN_OBSERVE
+    $fclose(observe_file);
+`endif
     $display("scan_shift_partition_tb: done");
     $finish;
   end

@@ -97,6 +97,7 @@ foreach bterm [$block getBTerms] {
 set inputs [lsort -integer -index 0 $inputs]
 
 set trace [open $::env(SCAN_TRACE) w]
+set order [open $::env(SCAN_ORDER) w]
 set problems 0
 
 # Follow each chain from its input port to an output port
@@ -131,6 +132,7 @@ foreach item $inputs {
         set pin [[$object getMTerm] getName]
         regsub {scan_in} $pin scan_out exit_pin
         lappend through "[$inst getName]:$pin"
+        puts $order "block $index $parity [$inst getName] $pin"
         set exit_iterm [$inst findITerm $exit_pin]
         if { $exit_iterm eq "NULL" } {
           set broken "[$inst getName] has no pin $exit_pin"
@@ -145,6 +147,7 @@ foreach item $inputs {
           break
         }
         dict set scan_flops $name 1
+        puts $order "flop $index $parity $name"
         incr count
         if { $first eq "" } {
           set first $name
@@ -176,4 +179,5 @@ foreach name [lrange $loose 0 19] {
   puts $trace "loose $name"
 }
 close $trace
+close $order
 puts "trace_chains: [dict size $scan_flops] scan flops, [llength $loose] on no chain, $problems broken chains"
