@@ -229,3 +229,16 @@ MANIFEST ?= $(PROJECT)/runs/release-views.rst
 .PHONY: manifest
 manifest:
 	$(PYTHON) $(PROJECT)/runs/manifest.py --handoff $(HANDOFF) --run $(HANDOFF_RUN) --out $(MANIFEST)
+
+# Picture of the block for the README: partitions, channels, SRAMs and placed cell area, drawn
+# from the final databases of both levels in RELEASE_IMAGE_BUILD as they stand, so it builds
+# nothing and fails on a missing database. RELEASE_IMAGE_RUN names the run in the caption.
+RELEASE_IMAGE_BUILD ?= $(BUILD)
+RELEASE_IMAGE_RUN ?= $(HANDOFF_RUN)
+RELEASE_IMAGE ?= $(BUILD)/release-image.png
+
+.PHONY: release-image
+release-image:
+	$(PYTHON_EXE) $(PROJECT)/flow/common/release_image.py --openroad $(OPENROAD) --run $(RELEASE_IMAGE_RUN) \
+	  $(RELEASE_IMAGE_BUILD)/lfc_top/results/ihp-sg13g2/lfc_top/base/6_final.odb \
+	  $(RELEASE_IMAGE_BUILD)/lfc_partition/results/ihp-sg13g2/lfc_partition/base/6_final.odb $(RELEASE_IMAGE)
