@@ -182,6 +182,38 @@ Note that the source must restart its count with the event. A core reset or BIST
 source does not see shifts every later word by the number of words that were held. This is an
 open item of the design review.
 
+Resynchronization
+-----------------
+
+A resynchronization (see `Framing`_) starts a new revolution in its partition alone. From then
+on that partition counts one revolution more than the others, so it uses the word after the one
+that the others use at the same time. The next ``pixK_first`` at the source's azimuth 0
+resynchronizes it again, so the lead stays until the next core reset or BIST run.
+
+A partition that starts revolution r, with r >= 3, while another partition has not yet started
+revolution r - 1 stops the block. It needs the word for r, but the block holds the words for
+r - 2 and r - 1 and releases the older one only when every partition has started revolution
+r - 1. The other partition never gets there, because its packets wait behind those of the
+first partition in the fixed packet order. This happens when ``pixK_first`` marks beat 0 of
+another azimuth twice on one partition while the others stay in their revolution. After two
+such marks in revolution 0, which needs no word, the partition starts revolution 3 at the next
+``pixK_first`` at azimuth 0, where the others start revolution 1. After three marks in
+revolution 0, it starts revolution 3 at the third.
+
+The partition codes the column that starts revolution r and then takes no more beats. Within a
+few columns the whole block stops:
+
+- every ``pixK_ready`` stays low;
+- ``motion_ready`` stays low with two words held (``STATUS`` bits [5:4] read 2), and a word on
+  offer waits;
+- the coded stream ends after the last packet that the fixed order allows;
+- the ring and the TAP still answer.
+
+Only a core reset or a BIST run ends the stop. A BIST request drains the packets that the fixed
+order allows and drops the rest, as in `Memory BIST`_. Either event starts every partition again
+as after a core reset, with no word held, so the source must restart its word count with it.
+This is an open item of the design review, together with the one above.
+
 Coded stream
 ============
 
@@ -381,7 +413,15 @@ register or a write of a read-only one counts as unmapped), or the register belo
 core side while the core is in reset or still busy with the previous core-side write. A write
 with ``err`` has no effect. A read returns its data in bytes 2 and 3. Other nodes pass the
 frame unchanged. A frame that comes back with neither ``ack`` nor ``err`` named no node of
-this block. A frame shorter than five bytes is passed on and ignored.
+this block. A frame shorter than five bytes has no effect and gets no status byte. Its bytes
+pass every node unchanged, except that a read frame of three or four bytes takes the named
+node's read data in bytes 2 and 3, as a full read would.
+
+A frame longer than five bytes acts as a frame of its first five bytes. The node named in
+byte 0 acts on them and answers in byte 4 as above. Every later byte passes every node
+unchanged and is never taken as the start of a frame, so the frame comes back with all its
+bytes. A new frame starts only after a cycle with ``ring_in_valid`` low, and the next frame is
+served as usual.
 
 Top registers (node 4)
 ----------------------
@@ -600,6 +640,9 @@ Where requests meet
        cleared, then takes effect; later core-side writes get ``err`` while it waits
    * - motion word against requests
      - a request for revolution r waits for its word; a third word waits on ``motion_ready``
+   * - request for revolution r >= 3 while another partition has not started revolution r - 1
+     - never answered; the block stops until a core reset or BIST run, see
+       `Resynchronization`_
    * - packets of the four partitions
      - fixed order 0, 1, 2, 3, never by arrival
    * - BIST request against traffic

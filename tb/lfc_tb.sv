@@ -96,6 +96,14 @@ module lfc_tb;
   // that waits for it at azimuth 0
   localparam int MOTION_WAKE_CYCLES = 12;
 
+  // Partition that the motion run resynchronizes while the others stay in their revolution,
+  // the scene column of its first resynchronization, and the cycles after which the block
+  // must have stopped and for which the stop is checked
+  localparam int AHEAD_PARTITION = 2;
+  localparam int AHEAD_COLUMN = 8;
+  localparam int AHEAD_SETTLE_CYCLES = 1000;
+  localparam int AHEAD_STOP_CYCLES = 2000;
+
   // Source, sink and motion modes
   localparam int IDLE = 0;
   localparam int SCENE = 1;
@@ -522,6 +530,9 @@ module lfc_tb;
   real         last_coded_valid_time = -1.0;
   longint      release_cycle = -1;
   bit          release_pending [4];
+  int          resync_column  [4] = '{4{0}};
+  int          resync_spacing [4] = '{4{0}};
+  int          resync_left    [4] = '{4{0}};
 
   initial begin
     for (int k = 0; k < 4; k++) begin
@@ -656,6 +667,13 @@ module lfc_tb;
       beat = {4'h0, source_random[k], next_random(source_random[k] ^ 32'hC3C3_A5A5)};
     end else begin
       beat = beat_store[(slot * 4 + k) * MAX_BEATS + source_index[k]];
+    end
+
+    // Set pixK_first on beat 0 of a chosen column, which resynchronizes the partition
+    if (resync_left[k] > 0 && source_index[k] == scene_junk[slot] + 4 * resync_column[k]) begin
+      beat[64] = 1'b1;
+      resync_left[k]--;
+      resync_column[k] += resync_spacing[k];
     end
     pix_valid[k] <= 1'b1;
     pix_data[k] <= beat[63:0];
@@ -822,6 +840,7 @@ module lfc_tb;
   longint      last_word_cycle = -1;
   longint      ready_idle_cycles = 0;
   bit          count_idle = 1'b0;
+  bit          sink_unchecked = 1'b0;
 
   // Start comparing from the first word of a scene
   task automatic sink_restart(input int slot, input int next_slot);
@@ -881,6 +900,11 @@ module lfc_tb;
       first_word_cycle = cycle;
     end
     last_word_cycle = cycle;
+
+    // A resynchronized partition leaves the scene's framing, so its words are only counted
+    if (sink_unchecked) begin
+      return;
+    end
     if (!sink_active) begin
       fail($sformatf("coded word %h while no word was due", data));
       return;
@@ -1559,7 +1583,8 @@ module lfc_tb;
   endtask
 
   // Motion scene with the cosine table loaded over the ring during revolution 0 and stalls on
-  // every port, after a minimum core reset with junk on the ports
+  // every port, after a minimum core reset with junk on the ports, then one partition
+  // resynchronized two revolutions ahead of the others
   task automatic test_motion();
     int last_revolution;
     load_scene(0, "motion");
@@ -1640,6 +1665,117 @@ module lfc_tb;
       wake_check(last_revolution);
     end
     wait_scene(scene_timeout(0, 3));
+    two_ahead();
+  endtask
+
+  // Resynchronize one partition a number of times from a scene column on, with the sink
+  // counting words without comparing them
+  task automatic resync_start(input int count, input int spacing);
+    $display("two_ahead: partition %0d resynchronizes %0d times from column %0d at %0.1f ns", AHEAD_PARTITION, count,
+             AHEAD_COLUMN, $realtime);
+    resync_column[AHEAD_PARTITION] = AHEAD_COLUMN;
+    resync_spacing[AHEAD_PARTITION] = spacing;
+    resync_left[AHEAD_PARTITION] = count;
+    start_scene(0, -1);
+    sink_unchecked = 1'b1;
+  endtask
+
+  // Wait until the resynchronized partition has taken a column whole, then check that it never
+  // starts the next one, that the others stay in a revolution, and that the whole block stops
+  // with two motion words held and the next one waiting on motion_ready
+  task automatic stop_check(input string what, input int last_column, input int others_revolution);
+    int waited;
+    int ready_cycles;
+    int valid_cycles;
+    int taken;
+    waited = 0;
+    while (columns_taken[AHEAD_PARTITION] <= last_column && waited < 4 * 1024 * 64 / lanes) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(AHEAD_SETTLE_CYCLES);
+    $display("%s: partition %0d at column %0d, the others at %0d, %0d and %0d, %0d words out at %0.1f ns", what,
+             AHEAD_PARTITION, scene_column[AHEAD_PARTITION], scene_column[(AHEAD_PARTITION + 1) % 4],
+             scene_column[(AHEAD_PARTITION + 2) % 4], scene_column[(AHEAD_PARTITION + 3) % 4], words_received,
+             $realtime);
+    if (scene_column[AHEAD_PARTITION] != last_column || columns_taken[AHEAD_PARTITION] != last_column + 1) begin
+      fail($sformatf("%s: partition %0d started column %0d and took %0d whole, expected to stop after column %0d", what,
+                     AHEAD_PARTITION, scene_column[AHEAD_PARTITION], columns_taken[AHEAD_PARTITION], last_column));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (k != AHEAD_PARTITION && scene_column[k] / 1024 != others_revolution) begin
+        fail($sformatf("%s: partition %0d at column %0d, outside revolution %0d", what, k, scene_column[k],
+                       others_revolution));
+      end
+    end
+
+    ready_cycles = 0;
+    valid_cycles = 0;
+    taken = motion_accepted;
+    repeat (AHEAD_STOP_CYCLES) begin
+      @(posedge clk);
+      if (pix_ready != 4'h0) begin
+        ready_cycles++;
+      end
+      if (coded_valid) begin
+        valid_cycles++;
+      end
+    end
+    if (ready_cycles != 0 || valid_cycles != 0 || motion_accepted != taken) begin
+      fail($sformatf("%s: in %0d cycles, pixK_ready high in %0d, coded_valid in %0d, %0d motion words taken", what,
+                     AHEAD_STOP_CYCLES, ready_cycles, valid_cycles, motion_accepted - taken));
+    end
+    if (!motion_valid) begin
+      fail($sformatf("%s: no motion word waits on the motion port", what));
+    end
+    wait_status(TOP_NODE, 16'h0020, 16'h0030, {what, ": two motion words held"});
+  endtask
+
+  // One partition resynchronizes twice in revolution 0. The scene's pixK_first at column 1024
+  // resynchronizes it a third time, into its revolution 3, while the others start revolution 1,
+  // and the block stops until a BIST run. Then three resynchronizations in revolution 0 stop it
+  // at the third, and a core reset ends that. The workload scene follows, compared with the
+  // model until 16 columns past the temporal start, so that the first motion word after the
+  // reset must apply to revolution 1.
+  task automatic two_ahead();
+    load_scene(1, "workload");
+    watchdog_ns = $realtime + (3.0 * 1024 * 64 / lanes + scene_timeout(1, 3) + 40000) * clk_period + 4.0e6;
+    mid_cycle();
+    core_reset_assert(0);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 4; k++) begin
+      source_gap[k] = 0;
+    end
+
+    // Two resynchronizations eight columns apart
+    resync_start(2, 8);
+    stop_check("two_ahead, twice", 1024, 1);
+    u_tap.reset_by_tms();
+    u_tap.move(1'b0);
+    u_tap.bist_request();
+    wait_bist("two_ahead: BIST after the stop", -1.0);
+
+    // Three resynchronizations four columns apart
+    resync_start(3, 4);
+    stop_check("two_ahead, three times", AHEAD_COLUMN + 8, 0);
+
+    // A core reset, then traffic into revolution 1 with its motion word
+    $display("two_ahead: core reset at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(1);
+    start_scene(1, -1);
+    sink_unchecked = 1'b0;
+    resync_left[AHEAD_PARTITION] = 0;
+    for (int k = 0; k < 4; k++) begin
+      source_drop[k] = 1'b1;
+    end
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    configure(1, 1'b1);
+    wait_columns(TEMPORAL_COLUMNS + 16, scene_timeout(1, 2));
+    $display("two_ahead: %0d words of scene %s compared at %0.1f ns", sink_index, scene_name[sink_slot], $realtime);
   endtask
 
   // Wait until every partition in a mask has started a column
@@ -1998,7 +2134,7 @@ module lfc_tb;
     $display("reset_min: sweep done at %0.1f ns", $realtime);
   endtask
 
-  // Every register of every node, unmapped addresses, frames for no node and short frames
+  // Every register of every node, unmapped addresses, frames for no node, short and long frames
   task automatic test_ring();
     logic [15:0] value;
     logic [7:0] status;
@@ -2060,6 +2196,32 @@ module lfc_tb;
       u_ring.wait_result(id, content, lost);
     end
     u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL after short frames");
+
+    // Long frames act on their first five bytes and pass the later ones unchanged
+    $display("ring: frames longer than five bytes at %0.1f ns", $realtime);
+    u_ring.long_check(1'b1, TOP_NODE, CTRL_REGISTER, 16'h0001, 6, {8'hA5, 80'h0}, ACK, 16'h0001, "CTRL write of six bytes");
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0001, 16'hFFFF, "top CTRL after a write of six bytes");
+    u_ring.long_check(1'b0, 3, ID_REGISTER, 16'h0000, 9, {32'h0F1E_2D3C, 56'h0}, ACK, 16'h5003, "ID read of nine bytes");
+    u_ring.long_check(1'b1, 1, 8'h10, 16'hFFFF, 7, {16'hFFFF, 72'h0}, ERR, 16'hFFFF, "unmapped write of seven bytes");
+
+    // Bytes 8 to 12 of a 16-byte frame hold a write of the top's CTRL, which must not be
+    // decoded as a frame of its own
+    u_ring.long_check(1'b0, TOP_NODE, ID_REGISTER, 16'h0000, 16, {24'h3C5A96, 40'hC0_01_0000_00, 24'h112233}, ACK,
+                      16'h4C46, "ID read of 16 bytes with a frame inside");
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0001, 16'hFFFF, "top CTRL after a frame inside a long frame");
+
+    // The ring serves a frame one gap cycle after a long one
+    u_ring.send(u_ring.make_frame(1'b0, 2, ID_REGISTER, 16'h0), 12, 1'b0, 1'b0, ids[0], {88{1'b1}});
+    u_ring.send(u_ring.make_frame(1'b1, TOP_NODE, CTRL_REGISTER, 16'h0000), 5, 1'b0, 1'b0, ids[1]);
+    u_ring.wait_result(ids[0], content, lost);
+    if (lost || content[7:0] != ACK || content[23:8] != 16'h5002) begin
+      fail($sformatf("ID read of 12 bytes came back as %h", content));
+    end
+    u_ring.wait_result(ids[1], content, lost);
+    if (lost || content[7:0] != ACK) begin
+      fail($sformatf("CTRL write one gap after a long frame came back as %h", content));
+    end
+    u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL written one gap after a long frame");
 
     // Frames one gap cycle apart
     for (int i = 0; i < 8; i++) begin

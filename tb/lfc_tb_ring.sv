@@ -16,6 +16,9 @@ module lfc_tb_ring (
   localparam int RETURN_TIMEOUT = 40;
   localparam int RESULT_SLOTS = 4096;
 
+  // Bytes after the fifth that a long frame may carry
+  localparam int TAIL_BYTES = 11;
+
   localparam logic [7:0] ACK = 8'h80;
   localparam logic [7:0] ERR = 8'h40;
 
@@ -24,6 +27,7 @@ module lfc_tb_ring (
     longint      drive_edge;
     int          length;
     logic [39:0] content;
+    logic [8*TAIL_BYTES-1:0] tail;
   } sent_frame_t;
 
   int     errors = 0;
@@ -41,6 +45,7 @@ module lfc_tb_ring (
   logic [39:0] result_content [RESULT_SLOTS];
 
   logic [39:0] receive_content = '0;
+  logic [8*TAIL_BYTES-1:0] receive_tail = '0;
   int          receive_length = 0;
   longint      receive_first_edge = 0;
 
@@ -65,6 +70,10 @@ module lfc_tb_ring (
 
   function automatic logic [7:0] frame_byte(input logic [39:0] content, input int index);
     return content[39 - 8 * index -: 8];
+  endfunction
+
+  function automatic logic [7:0] tail_byte(input logic [8*TAIL_BYTES-1:0] tail, input int index);
+    return tail[8 * TAIL_BYTES - 1 - 8 * index -: 8];
   endfunction
 
   // Count edges
@@ -93,9 +102,12 @@ module lfc_tb_ring (
       if (receive_length == 0) begin
         receive_first_edge = edge_count;
         receive_content = '0;
+        receive_tail = '0;
       end
       if (receive_length < 5) begin
         receive_content[39 - 8 * receive_length -: 8] = ring_out_data;
+      end else if (receive_length < 5 + TAIL_BYTES) begin
+        receive_tail[8 * TAIL_BYTES - 1 - 8 * (receive_length - 5) -: 8] = ring_out_data;
       end
       receive_length++;
     end else if (receive_length > 0) begin
@@ -131,9 +143,17 @@ module lfc_tb_ring (
     if (sent.length < 5 && ((receive_content ^ sent.content) & ({40{1'b1}} << (40 - 8 * sent.length))) != 40'h0) begin
       fail($sformatf("short frame %0d changed from %h to %h", sent.id, sent.content, receive_content));
     end
-    if (sent.length == 5 && receive_content[5:0] != 6'h00) begin
+    if (sent.length >= 5 && receive_content[5:0] != 6'h00) begin
       fail($sformatf("frame %0d: status byte %h has bits other than ack and err", sent.id,
                      frame_byte(receive_content, 4)));
+    end
+
+    // Bytes after the fifth pass every node unchanged
+    for (int i = 5; i < sent.length && i < receive_length; i++) begin
+      if (tail_byte(receive_tail, i - 5) != tail_byte(sent.tail, i - 5)) begin
+        fail($sformatf("long frame %0d: byte %0d came back as %h, sent %h", sent.id, i,
+                       tail_byte(receive_tail, i - 5), tail_byte(sent.tail, i - 5)));
+      end
     end
     result_content[sent.id % RESULT_SLOTS] = receive_content;
     result_lost[sent.id % RESULT_SLOTS] = 1'b0;
@@ -143,9 +163,15 @@ module lfc_tb_ring (
   // Send one frame and return its id without waiting for it
   // With immediate set, the first byte is driven at once, so that the block takes it on the
   // next edge; otherwise it is driven after the next edge. Bytes stop when the ring reset is
-  // asserted, unless during_reset is set, in which case nothing is expected back.
+  // asserted, unless during_reset is set, in which case nothing is expected back. A frame
+  // longer than five bytes takes its later bytes from tail.
   task automatic send(input logic [39:0] content, input int length, input bit immediate,
-                      input bit during_reset, output int id);
+                      input bit during_reset, output int id,
+                      input logic [8*TAIL_BYTES-1:0] tail = '0);
+    if (length > 5 + TAIL_BYTES) begin
+      fail($sformatf("a frame of %0d bytes is longer than the bench can check", length));
+      length = 5 + TAIL_BYTES;
+    end
     while (sending) begin
       @(posedge ring_clk);
     end
@@ -164,7 +190,7 @@ module lfc_tb_ring (
       return;
     end
     if (!during_reset) begin
-      sent_queue.push_back('{id, immediate ? edge_count - 1 : edge_count, length, content});
+      sent_queue.push_back('{id, immediate ? edge_count - 1 : edge_count, length, content, tail});
     end
     for (int i = 0; i < length; i++) begin
       if (i > 0) begin
@@ -173,7 +199,7 @@ module lfc_tb_ring (
       if (!ring_rst_n && !during_reset) begin
         break;
       end
-      ring_in_data <= frame_byte(content, i);
+      ring_in_data <= i < 5 ? frame_byte(content, i) : tail_byte(tail, i - 5);
       ring_in_valid <= 1'b1;
     end
     @(posedge ring_clk);
@@ -309,6 +335,26 @@ module lfc_tb_ring (
       fail($sformatf("frame for node %0d was lost", node));
     end else if (content != sent) begin
       fail($sformatf("frame for node %0d came back as %h, sent %h", node, content, sent));
+    end
+  endtask
+
+  // Send a frame longer than five bytes and check its first five bytes as the answer to a
+  // frame of five; finish_frame checks its length and its later bytes
+  task automatic long_check(input bit write, input int node, input logic [7:0] address, input logic [15:0] data,
+                            input int length, input logic [8*TAIL_BYTES-1:0] tail, input logic [7:0] expected_status,
+                            input logic [15:0] expected_data, input string what);
+    int id;
+    logic [39:0] sent;
+    logic [39:0] content;
+    bit lost;
+    sent = make_frame(write, node, address, data);
+    send(sent, length, 1'b0, 1'b0, id, tail);
+    wait_result(id, content, lost);
+    if (lost) begin
+      fail($sformatf("%s: frame of %0d bytes to node %0d was lost", what, length, node));
+    end else if (content[39:24] != sent[39:24] || content[7:0] != expected_status || content[23:8] != expected_data) begin
+      fail($sformatf("%s: frame of %0d bytes came back as %h, expected status %h and data %h", what, length, content,
+                     expected_status, expected_data));
     end
   endtask
 
