@@ -209,10 +209,10 @@ driver = "sg13g2_buf_2"
 # Supply taps from the core ring, three on each long edge, 40 um either side of 1/6, 1/2 and
 # 5/6 of the strip. Each tap is the edge end of a 60 um TopMetal2 spine that crosses its
 # rail's first four straps: on the south edge VSS east of each point and VDD west, on the
-# north edge VDD east and VSS west. The points lie 10 um inside the die of 12,654.72 by
-# 1,058.40 um (flow/lfc_top/pdn.tcl and taps.tcl).
+# north edge VDD east and VSS west. The points lie 10 um inside the die of 12,564.48 by
+# 1,054.62 um (flow/lfc_top/pdn.tcl and taps.tcl).
 [power.sources]
-VDD = [["TopMetal2", 2069.12, 10.0], ["TopMetal2", 6287.36, 10.0], ["TopMetal2", 10505.60, 10.0],
-       ["TopMetal2", 2149.12, 1048.40], ["TopMetal2", 6367.36, 1048.40], ["TopMetal2", 10585.60, 1048.40]]
-VSS = [["TopMetal2", 2149.12, 10.0], ["TopMetal2", 6367.36, 10.0], ["TopMetal2", 10585.60, 10.0],
-       ["TopMetal2", 2069.12, 1048.40], ["TopMetal2", 6287.36, 1048.40], ["TopMetal2", 10505.60, 1048.40]]
+VDD = [["TopMetal2", 2054.08, 10.00], ["TopMetal2", 6242.24, 10.00], ["TopMetal2", 10430.40, 10.00],
+       ["TopMetal2", 2134.08, 1044.62], ["TopMetal2", 6322.24, 1044.62], ["TopMetal2", 10510.40, 1044.62]]
+VSS = [["TopMetal2", 2134.08, 10.00], ["TopMetal2", 6322.24, 10.00], ["TopMetal2", 10510.40, 10.00],
+       ["TopMetal2", 2054.08, 1044.62], ["TopMetal2", 6242.24, 1044.62], ["TopMetal2", 10430.40, 1044.62]]
