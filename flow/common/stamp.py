@@ -27,8 +27,9 @@ VOLATILE = re.compile(
     r"KLAYOUT_VERSION|KLAYOUT_ENV_VAR_IN_PATH|TIME_CMD|TIME_TEST|NUM_CORES|"
     # The project's own make variables, which reach ORFS from make's command line but
     # choose only among its stages and checks
-    r"PARTITION_VIEW_STAGE|PARTITION_CORES|TOP_CORES|SCAN_STAGE|GATE_STAGE|CI_CHECKS|"
-    r"FLAT_TIMING_[A-Z_]*|TARGETS_[A-Z_]*)$")
+    r"PARTITION_VIEW_STAGE|PARTITION_CORES|TOP_CORES|SCAN_[A-Z_]*|GATE_STAGE|CI_CHECKS|"
+    r"FLAT_TIMING_[A-Z_]*|TARGETS_[A-Z_]*|HANDOFF_RUN|MANIFEST|RELEASE_IMAGE[A-Z_]*|"
+    r"VIEWS_CHECK_CORES|ANTENNA_[A-Z_]*|SIGNOFF_JOBS|BENCH_LOG)$")
 
 
 def orfs_settings(orfs, stages):
