@@ -25,3 +25,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 024,2026-12-25,lfc_top,signoff,0.182,0.000,0.034,0,0,334701,4559a02,"run 023's final stage again with sg13g2_buf_1 left out of the routed-database repair; whole signoff run SIGNOFF OPEN, 29 passed, open: goals (mutants 27 of 30 and 17 of 20 with the bench of 7b06489); flat timing passes every mode at both corners; own checks pass"
 025,2026-12-25,lfc_top,signoff,0.254,0.000,0.015,0,0,336420,4559a02,"first make -j4 signoff from a clean clone (c9cd693, moved to 4559a02 before the top's stages): partition views equal run 017's byte for byte and its whole run gives SIGNOFF PASS; the top's placement differs from run 024's with the same netlist, and its whole run gives SIGNOFF FAIL on record (excepted_endpoints 9,664 against 9,624); flat timing had not ended"
 026,2026-12-25,lfc_top,signoff,0.287,0.000,0.019,0,0,338117,2ccd35f,"make -j4 signoff from a clean clone, 294.5 min: partition repeats run 017 and gives SIGNOFF PASS; top placement now repeats between checkouts (registers sorted by name) and each scan_out has a buffer at its pin; top whole run SIGNOFF FAIL on record alone (excepted_endpoints 9,594 against 9,616, recorded again), goal open; flat timing and own checks pass; strict antenna check fails (510 on partition 3 ring_clk, 241 on a bank BIST_BM tie net)"
+027,2026-12-25,lfc_partition,signoff,0.063,0.000,0.086,0,0,821200,3654fc3,"partition at the 54% outline (2801.28 by 937.44 um, 54.2% by make targets-check), bank registers moved into their channels, output port buffers at the pins, diodes on long SRAM input nets; whole signoff run SIGNOFF FAIL only on goals (the met die-area goal's pending row, removed since) and record (excepted_endpoints 96 against 88, recorded again); strict antenna check of the partition: no gate reported"
+027,2026-12-25,lfc_top,signoff,0.267,0.000,-0.039,0,0,330186,3654fc3,"top around the 54% partition (12564.48 by 1054.62 um); strict antenna check of the block passes with no gate reported; whole signoff run fails electrical (one net at 1.226 ns against the 1 ns limit now in sign-off's modes) and slack (one hold miss of 0.039 ns into a FIFO BIST address at the fast corner), and errored on ir (old supply points, moved since) and lvs (the partition's run was in another folder)"
