@@ -4,19 +4,19 @@ lfc_partition,bench_heavy_column_cycles,32
 lfc_partition,bench_shift_power_end_ns,201734
 lfc_partition,bench_shift_power_start_ns,191793
 lfc_partition,bench_throttled_column_cycles,49.25
-lfc_partition,cell_area_um2,815696
-lfc_partition,core_area_um2,2.59738e+06
-lfc_partition,die_area_um2,2.65785e+06
-lfc_partition,excepted_endpoints,88
+lfc_partition,cell_area_um2,821205
+lfc_partition,core_area_um2,2.56597e+06
+lfc_partition,die_area_um2,2.62603e+06
+lfc_partition,excepted_endpoints,96
 lfc_partition,exceptions,19
-lfc_partition,hold_slack_ns,0.087958
+lfc_partition,hold_slack_ns,0.085666
 lfc_partition,max_delays_ns,59.708
 lfc_partition,period_ns,9.708
-lfc_partition,power_mw,56.9377
-lfc_partition,setup_slack_ns,0.209403
+lfc_partition,power_mw,57.0922
+lfc_partition,setup_slack_ns,0.063448
 lfc_partition,synth_cells,50326
 lfc_partition,timed_endpoints,68490
-lfc_partition,wire_length_um,2.90022e+06
+lfc_partition,wire_length_um,2.93851e+06
 lfc_top,bench_column_cycles,32
 lfc_top,bench_heavy_column_cycles,32
 lfc_top,bench_shift_power_end_ns,201734
