@@ -124,11 +124,41 @@ The whole top run, started before the partition's had ended::
 - ``lvs``: the top looks for the partition's sign-off under its own build folder, and the
   partition's run of this build was in the clone's. Not run again.
 
+Checks run again
+----------------
+
+- ``signoff run signoff/lfc_top.toml --only ir,lvs`` after 3654fc3, with the partition's run
+  of this build copied under the top's build folder: ``PASS ir 2 of 2`` with a worst drop of
+  0.33% on VDD (4.01 mV) and 0.33% on VSS (3.95 mV), each partition counted with its run's
+  power, and ``PASS lvs 12 of 12``.
+- ``make flat-timing`` on both levels' sign-off netlists and parasitics of this run: FAIL at
+  the fast corner on the same hold path as the top's ``slack``, and every other mode and
+  corner passes::
+
+    mode     corner  setup WNS   setup TNS   hold WNS    hold TNS   status
+    func     slow        0.157       0.000      0.075       0.000   PASS
+    shift    slow        2.087       0.000      0.308       0.000   PASS
+    capture  slow        0.160       0.000      0.075       0.000   PASS
+    mbist    slow        0.157       0.000      0.075       0.000   PASS
+    func     fast        3.437       0.000     -0.039      -0.039   FAIL
+    shift    fast        3.437       0.000      0.094       0.000   PASS
+    capture  fast        3.332       0.000     -0.039      -0.039   FAIL
+    mbist    fast        3.437       0.000     -0.039      -0.039   FAIL
+
+  The worst setup path is ``motion_valid`` into ``u_motion.slot_distance[20]`` (+0.157 ns).
+- ``make scan-chains``, then ``make scan-check SCAN_STAGE=6_final``: PASS in 565 s. All 24
+  chains match the description flop by flop; the flops per shift edge are 24.4%, 27.3%, 24.5%
+  and 23.8%.
+- ``make gate-sim``: PASS in 711 s, with the BIST pattern clean and each of the 19 stuck-bit
+  runs naming its own SRAM's fail bit.
+- ``.ci/run`` on a clean clone of 41015b3 with an empty environment: 10 of 10 passed, both
+  lanes in 1,193 s (19.9 minutes) while the sign-off runs above shared the machine.
+
 Not run, and open
 -----------------
 
-- Flat timing, ``scan-check``, ``gate-sim``, ``views-check`` and the hand-off of this build
-  were not run. ``make handoff HANDOFF_RUN=027`` rebuilt the partition's first stages
+- ``views-check`` and the hand-off of this build were not run. ``make handoff HANDOFF_RUN=027``
+  rebuilt the partition's first stages
   instead, because make passes command-line variables to ORFS and the stage stamps hashed
   ``HANDOFF_RUN``; the rebuild was stopped at the tree. The tree's stamp then no longer
   matched, so the rebuilt placement differs from this run's, made at the same eight threads;

@@ -50,27 +50,29 @@ stage is final.
 | block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1) | 027, 3654fc3 |
 | channels between partitions | 40 um at most | 39.84 um | 027, 3654fc3 |
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.063 ns, hold +0.086 ns | 027, 3654fc3 |
-| top setup and hold, every mode, both corners | signed off | `slack` passes 75 of 78 items: one endpoint misses hold by 0.039 ns at the fast corner in func, capture and mbist (`u_mbist.fifo_bist_read_addr[6]` into an output FIFO's `A_BIST_ADDR[6]`). Flat timing was last run on run 026 (setup +0.209 ns, hold +0.019 ns, shift hold +0.094 ns) | 027, 3654fc3 |
+| top setup and hold, every mode, both corners | signed off | `slack` passes 75 of 78 items: one endpoint misses hold by 0.039 ns at the fast corner in func, capture and mbist (`u_mbist.fifo_bist_read_addr[6]` into an output FIFO's `A_BIST_ADDR[6]`). Flat timing across the hierarchy (run 027) passes every mode at the slow corner (setup +0.157 ns, hold +0.075 ns) and shift at the fast one (hold +0.094 ns), and fails func, capture and mbist at the fast corner on the same path (-0.039 ns) | 027, 3654fc3 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
 | hold buffers | under 10% of cell area | 0.3% in the partition, 3.3% in the top, 0.6% in the block (`make targets-check`) | 027, 3654fc3 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists, all 20 chains shift through (`make scan-check`) | 026, 2ccd35f |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% (57.09 mW, run 027); top 0.35% on VDD and 0.33% on VSS at 251.86 mW with each partition counted (run 026; run 027's top `ir` errored on the old supply points) | 026, 027 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 027, 3654fc3 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% (57.09 mW, run 027); top 0.33% on VDD and 0.33% on VSS with each partition counted at its run's power (run 027, `--only ir,lvs` after the supply points moved with the die) | 027, 3654fc3 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW (run 027); top 0.34% on VDD and 0.32% on VSS at 241.33 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 026) | 026, 027 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20 (run 027); top 27 of 30 and 17 of 20 (run 026) | 026, 027 |
 | sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL in run 027 on `goals` (a pending row under a met goal, removed since) and `record` (excepted endpoints 96 against 88, recorded again), 28 passed; top SIGNOFF FAIL in run 027 on `electrical` and `slack` (listed in `signoff/pending`), with `ir` and `lvs` in error (see its record); partition SIGNOFF PASS in run 026 | 026, 027 |
 | coverage | 90% of lines and branches | partition 100% and 99.78% (run 027, bench of eebc1fa); with the ring and motion runs of 9842c85, `--only bench,coverage`: top 99.94% and 99.86%, partition 100% and 100% | 027, 9842c85 |
 | DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 027); top DRC passes the kit's main rules and LVS passed 12 of 12 items in run 026, with the partitions as black boxes judged by their own run, and errored in run 027 on finding no partition run of its build; the top leaves out the kit's extra rules, as the release bars do above 10,000 cells. The strict antenna deck (`make antenna-check`) reports no gate on the block with its partitions merged in | 026, 027 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, two BIST runs of all 19 SRAMs with no fail bit, one stuck-bit run per SRAM (`make gate-sim`) | 026, 2ccd35f |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 027, 3654fc3 |
 
 ## Open
 
 - The top's slew on `u_fifo.read_men` (1.226 ns against 1 ns) and hold into an output FIFO's
   `A_BIST_ADDR[6]` (-0.039 ns at the fast corner), both in run 027 and listed in
   `signoff/pending`. They need a scripted ECO on the routed database.
-- The top's `ir` and `lvs` were not run again after run 027's errors, nor a whole run of either
-  level against the re-recorded `runs/signoff.csv`. Flat timing, `scan-check`, `gate-sim`,
-  `views-check` and the hand-off were not run on run 027's build. `make signoff` from a clean
-  clone has not been run on the present commit.
+- After run 027's errors the top's `ir` and `lvs` passed when run again (0.33% on each rail,
+  12 of 12), but no whole run of either level was made against the re-recorded
+  `runs/signoff.csv`. Flat timing fails at the fast corner on the same hold path and passes
+  everywhere else; `scan-check` and `gate-sim` pass. `views-check` and the hand-off were not
+  run on run 027's build. `make signoff` from a clean clone has not been run on the present
+  commit.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
