@@ -154,11 +154,16 @@ Checks run again
 - ``.ci/run`` on a clean clone of 41015b3 with an empty environment: 10 of 10 passed, both
   lanes in 1,193 s (19.9 minutes) while the sign-off runs above shared the machine.
 
+- The hand-off, with the stamped view stages held as they were: ``make -o partition-views -o
+  top-views handoff HANDOFF_RUN=027`` (3.3 minutes) wrote 29 files and the manifest
+  ``runs/release-views.rst``, whose commit column is the commit at which the folder was
+  assembled (b65ef7c, which changes no flow file since 94c9822). ``make views-check``: PASS.
+  It lists as not checked that the Liberty views give VDD and VSS as plain input pins.
+
 Not run, and open
 -----------------
 
-- ``views-check`` and the hand-off of this build were not run. ``make handoff HANDOFF_RUN=027``
-  rebuilt the partition's first stages
+- A first ``make handoff HANDOFF_RUN=027`` rebuilt the partition's first stages
   instead, because make passes command-line variables to ORFS and the stage stamps hashed
   ``HANDOFF_RUN``; the rebuild was stopped at the tree. The tree's stamp then no longer
   matched, so the rebuilt placement differs from this run's, made at the same eight threads;
