@@ -70,9 +70,9 @@ stage is final.
 - After run 027's errors the top's `ir` and `lvs` passed when run again (0.33% on each rail,
   12 of 12), but no whole run of either level was made against the re-recorded
   `runs/signoff.csv`. Flat timing fails at the fast corner on the same hold path and passes
-  everywhere else; `scan-check` and `gate-sim` pass. `views-check` and the hand-off were not
-  run on run 027's build. `make signoff` from a clean clone has not been run on the present
-  commit.
+  everywhere else; `scan-check`, `gate-sim` and `views-check` pass, and the hand-off's
+  manifest is `runs/release-views.rst`. `make signoff` from a clean clone has not been run on
+  the present commit.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
