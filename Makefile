@@ -161,6 +161,7 @@ scan_chains = $(PYTHON) $(PROJECT)/scripts/scan_chains.py --build $(SCAN_BUILD) 
 scan-chains:
 	$(scan_chains)
 
+.PHONY: handoff
 handoff: partition-handoff top-handoff
 	$(scan_chains)
 	$(MAKE) --no-print-directory manifest

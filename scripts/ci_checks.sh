@@ -101,10 +101,9 @@ run_lane() {
 
     # Print the failure in one write, so that the other lane's lines stay out of it
     excerpt=$(tail -n 20 "$logs/$current.log" | sed 's/^/    /')
+    excerpt="ci: $current FAILED in $seconds s, from $logs/$current.log:"$'\n'"$excerpt"
     if [ "$status" -eq 124 ]; then
-      excerpt="ci: $current timed out"$'\n'"ci: $current FAILED in $seconds s, from $logs/$current.log:"$'\n'"$excerpt"
-    else
-      excerpt="ci: $current FAILED in $seconds s, from $logs/$current.log:"$'\n'"$excerpt"
+      excerpt="ci: $current timed out"$'\n'"$excerpt"
     fi
     printf '%s\n' "$excerpt"
   done

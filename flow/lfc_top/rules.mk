@@ -104,9 +104,6 @@ $(foreach corner,slow typ fast,$(eval $(call flow_stage,top,lfc_top,view-$(corne
 top-views: top-view-slow top-view-typ top-view-fast
 $(eval $(call handoff_level,top,lfc_top))
 
-.PHONY: handoff
-handoff: partition-handoff top-handoff
-
 # Picture of the final strip, from the DEF that the final report writes
 .PHONY: top-final-image
 top-final-image: top-final
