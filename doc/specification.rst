@@ -419,6 +419,15 @@ Repair after routing
 ====================
 
 Each level's routed database is extracted and then repaired for slew, capacitance, setup and
-hold, followed by an incremental route. A net that the repair splits has no extracted
-parasitics and is sized from wire-load models, which can put a weak buffer on a long wire.
-The repair therefore never uses ``sg13g2_buf_1``, at either level.
+hold, followed by an incremental route, in two rounds. The repair times the extracted wires at
+each corner's RC as sign-off does: the nominal capacitance times 1.12 at the slow corner and
+0.88 at the fast one.
+
+A net that the repair splits has no extracted parasitics and is sized from wire-load models,
+which can put a weak buffer on a long wire. The repair therefore never uses
+``sg13g2_buf_1``, at either level. The same models put no wire on an extracted net, so a net
+still over the slew limit after the slew repair gets an ``sg13g2_buf_8`` at its driver, which
+then drives only that buffer.
+
+Hold is repaired with 0.02 ns of margin in the partition and 0.05 ns at the top, whose
+rerouted hold buffers lost 0.06 ns against the repair's estimate in run 027.

@@ -28,8 +28,16 @@ if { [file exists $::env(LEVEL_DIR)/eco_constraints.tcl] } {
   source $::env(LEVEL_DIR)/eco_constraints.tcl
 }
 
-# Time the routed wires as extracted beforehand. The resizer takes its parasitics from the SPEF.
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+# Time the routed wires as extracted beforehand, at each corner's RC as sign-off takes it: the
+# nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one. Run 027's top
+# timed both corners on the nominal wires and missed sign-off's fast hold by 0.04 ns. The
+# resizer takes the parasitics of the nets that it leaves alone from the SPEF.
+source [file join [file dirname [info script]] spef.tcl]
+foreach corner {slow fast} {
+  set spef $::env(RESULTS_DIR)/6_eco_$corner.spef
+  write_scaled_spef $::env(RESULTS_DIR)/6_eco.spef $spef [corner_capacitance_scale $corner]
+  read_spef -corner $corner $spef
+}
 foreach corner {slow fast} {
   puts [format "ECO before: %s setup %.3f ns hold %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
@@ -116,12 +124,62 @@ foreach inst [$block getInsts] {
 puts "ECO: $port_buffers port buffers and $macro_buffers macro output buffers"
 
 # Repair slew, capacitance and then timing, with the global router tracking the changes. The
-# setup margin covers sign-off's slow corner, which takes the extracted capacitance 1.12 times.
+# setup margin was set to cover sign-off's 1.12 times the nominal capacitance, before the
+# wires were timed at the scaled capacitance, and is kept.
 set slew_margin [expr { [info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20 }]
 set cap_margin [expr { [info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 20 }]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Buffer at its driver every net whose pins repair_design left over the slew limit. Its
+# rebuffering sizes from wire-load models (EST-0027), which put no wire on an extracted net:
+# in run 027 it left a nor2b_2 driving 370 um at the top at 1.23 ns against 1 ns.
+proc slew_violator_pins {} {
+  sta::with_output_to_variable report { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+# Find every net first, since a buffer puts the driver's pin on a new net
+set slew_nets [dict create]
+foreach name [slew_violator_pins] {
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+  if { $net ne "NULL" && ![dict exists $slew_nets [$net getName]] } {
+    dict set slew_nets [$net getName] [list $net $name]
+  }
+}
+set slew_buffers 0
+dict for {net_name found} $slew_nets {
+  lassign $found net name
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" || [[[$driver getInst] getMaster] isBlock] } {
+    puts "ECO: slew at $name left, since no cell drives its net $net_name"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $net_name] \
+    -location [pin_location [$driver getBBox]] -buffer_name eco_slew_$slew_buffers
+  puts "ECO: buffered $net_name at its driver [[$driver getInst] getName], for $name"
+  incr slew_buffers
+}
+puts "ECO: $slew_buffers slew buffers at drivers"
+
+# Repair setup, then hold with the level's margin above sign-off's fast corner
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin $hold_margin
+foreach corner {slow fast} {
+  puts [format "ECO repaired: %s setup %.3f ns hold %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -violators
 
 # Legalize only new and resized cells: the others are locked in place meanwhile
 set kept {}

@@ -20,34 +20,13 @@ if { $source ne "3_place" } {
   set_propagated_clock [all_clocks]
 }
 
-# Take the routed database's extracted parasitics at the corner's RC, and estimate them before
-# routing. The kit's extraction rules are nominal only, so the max and min RC files scale every
-# capacitance by the spread of the kit's other rule sets through the SPEF's C_UNIT, as sign-off
-# does: the slow view is then timed on max RC and the fast view on min RC.
+# Take the routed database's extracted parasitics at the corner's RC, as sign-off does, and
+# estimate them before routing: the slow view is timed on max RC and the fast view on min RC
+source [file join [file dirname [info script]] spef.tcl]
 set spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 file delete $spef
 if { $source eq "6_final" } {
-  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-  set nominal [open $::env(RESULTS_DIR)/6_final.spef r]
-  set scaled [open $spef w]
-  fconfigure $nominal -translation binary
-  fconfigure $scaled -translation binary
-  set unit_found 0
-  while { [gets $nominal line] >= 0 } {
-    if { [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit] } {
-      puts $scaled [format "*C_UNIT %g %s" [expr { $value * $scale }] $unit]
-      set unit_found 1
-      break
-    }
-    puts $scaled $line
-  }
-  fcopy $nominal $scaled
-  close $nominal
-  close $scaled
-  if { !$unit_found } {
-    error "views: no *C_UNIT line in $::env(RESULTS_DIR)/6_final.spef"
-  }
-  puts "Wrote $spef (capacitance times $scale)"
+  write_scaled_spef $::env(RESULTS_DIR)/6_final.spef $spef [corner_capacitance_scale $corner]
   read_spef $spef
 } else {
   estimate_parasitics -placement

@@ -50,7 +50,7 @@ $(eval $(call flow_stage,partition,lfc_partition,final,route,final,\
     run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
     do-6_final.sdc do-6_report do-gds,\
   $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v,\
-  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PROJECT)/flow/lfc_partition/eco_constraints.tcl \
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PROJECT)/flow/common/spef.tcl $(PROJECT)/flow/lfc_partition/eco_constraints.tcl \
     $(PARTITION_CONSTRAINTS)))
 
 # Views of the partition for the top: an abstract and a timing model per corner, each corner
@@ -65,7 +65,7 @@ $(foreach corner,slow typ fast,$(eval $(call flow_stage,partition,lfc_partition,
     VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_SDC=$(PROJECT)/constraints/lfc_partition/views.sdc VIEWS_DIR=$(PARTITION_VIEWS_DIR),\
   $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner).lib $(PARTITION_VIEWS_DIR)/lfc_partition_$(corner)_latency.tcl \
     $(if $(filter slow,$(corner)),$(PARTITION_VIEWS_DIR)/lfc_partition.lef),\
-  $(PROJECT)/flow/common/views.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
+  $(PROJECT)/flow/common/views.tcl $(PROJECT)/flow/common/spef.tcl $(PROJECT)/constraints/lfc_partition/views.sdc)))
 
 .PHONY: partition-views
 partition-views: partition-view-slow partition-view-typ partition-view-fast

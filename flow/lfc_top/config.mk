@@ -117,3 +117,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Routed-database repair: reroute all nets of an SRAM or partition that the repair reaches,
 # since the incremental route found no access point at the output FIFO's pins otherwise
 export ECO_MACRO_REROUTE = 1
+# and hold the fast corner 0.05 ns clear, since the rerouted hold buffers of run 027 lost 0.06 ns
+# against the repair's estimate (-0.039 ns at sign-off on the output FIFO's BIST address)
+export ECO_HOLD_MARGIN = 0.05

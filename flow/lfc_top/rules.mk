@@ -62,7 +62,7 @@ $(eval $(call flow_stage,top,lfc_top,final,route,final,\
     run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
     do-6_final.sdc do-6_report do-gds,\
   $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v,\
-  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl \
+  $(PROJECT)/flow/common/eco_extract.tcl $(PROJECT)/flow/common/eco.tcl $(PROJECT)/flow/common/spef.tcl \
   $(TOP_CONSTRAINTS) $(PARTITION_VIEWS)/lfc_partition.gds))
 
 # Placed timing of every mode at the slow corner, and a picture of the placed strip
@@ -98,7 +98,7 @@ $(foreach corner,slow typ fast,$(eval $(call flow_stage,top,lfc_top,view-$(corne
   run RUN_SCRIPT=$(PROJECT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
     VIEW_SOURCE=6_final VIEW_SDC=$(PROJECT)/constraints/lfc_top/views.sdc VIEWS_DIR=$(TOP_VIEWS_DIR),\
   $(TOP_VIEWS_DIR)/lfc_top_$(corner).lib $(if $(filter slow,$(corner)),$(TOP_VIEWS_DIR)/lfc_top.lef),\
-  $(PROJECT)/flow/common/views.tcl $(PROJECT)/constraints/lfc_top/views.sdc)))
+  $(PROJECT)/flow/common/views.tcl $(PROJECT)/flow/common/spef.tcl $(PROJECT)/constraints/lfc_top/views.sdc)))
 
 .PHONY: top-views
 top-views: top-view-slow top-view-typ top-view-fast
