@@ -2197,6 +2197,60 @@ module lfc_tb;
     end
     u_ring.read_check(TOP_NODE, CTRL_REGISTER, 16'h0000, 16'hFFFF, "top CTRL after short frames");
 
+    // Short frames to every node, each followed one gap cycle later by a full frame
+    $display("ring: frames shorter than five bytes at %0.1f ns", $realtime);
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      logic [15:0] id_value;
+      logic [39:0] frame;
+      id_value = node == TOP_NODE ? 16'h4C46 : 16'h5000 + 16'(node);
+
+      // Write the other CTRL value in one to four bytes, with CTRL at 1 and then at 0
+      for (int held = 1; held >= 0; held--) begin
+        u_ring.write_check(node, CTRL_REGISTER, 16'(held), "CTRL write before short writes");
+        for (int length = 1; length < 5; length++) begin
+          u_ring.short_check(u_ring.make_frame(1'b1, node, CTRL_REGISTER, 16'(held == 0)), length, 16'h0000,
+                             u_ring.make_frame(1'b0, node, CTRL_REGISTER, 16'h0000), ACK, 16'(held), 16'hFFFF,
+                             $sformatf("node %0d CTRL write", node));
+        end
+        u_ring.read_check(node, CTRL_REGISTER, 16'(held), 16'hFFFF, "CTRL after short writes");
+      end
+
+      // Read ID and CTRL in one to four bytes, with every data bit sent inverted
+      u_ring.write_check(node, CTRL_REGISTER, 16'h0001, "CTRL write before short reads");
+      for (int length = 1; length < 5; length++) begin
+        frame = u_ring.make_frame(1'b0, node, ID_REGISTER, 16'h0000);
+        frame[23:8] = ~id_value;
+        u_ring.short_check(frame, length, id_value, u_ring.make_frame(1'b0, node, CTRL_REGISTER, 16'h0000), ACK,
+                           16'h0001, 16'hFFFF, $sformatf("node %0d ID read", node));
+        frame = u_ring.make_frame(1'b0, node, CTRL_REGISTER, 16'h0000);
+        frame[23:8] = 16'hFFFE;
+        u_ring.short_check(frame, length, 16'h0001, u_ring.make_frame(1'b0, node, ID_REGISTER, 16'h0000), ACK,
+                           id_value, 16'hFFFF, $sformatf("node %0d CTRL read", node));
+      end
+      u_ring.write_check(node, CTRL_REGISTER, 16'h0000, "CTRL write after short reads");
+      u_ring.read_check(node, CTRL_REGISTER, 16'h0000, 16'hFFFF, "CTRL after short reads");
+    end
+
+    // Send short reads that name no node of the block, which pass unchanged
+    for (int node = 5; node < 8; node++) begin
+      for (int length = 1; length < 5; length++) begin
+        logic [39:0] frame;
+        frame = u_ring.make_frame(1'b0, node, ID_REGISTER, 16'h0000);
+        frame[23:8] = 16'hA55A;
+        u_ring.short_check(frame, length, 16'h0000, u_ring.make_frame(1'b0, 1, ID_REGISTER, 16'h0000), ACK,
+                           16'h5001, 16'hFFFF, $sformatf("node %0d ID read", node));
+      end
+    end
+
+    // Send COS_VALID writes of one to four bytes, which must leave cos_valid clear
+    for (int length = 1; length < 5; length++) begin
+      u_ring.short_check(u_ring.make_frame(1'b1, TOP_NODE, COS_VALID_REGISTER, 16'h0001), length, 16'h0000,
+                         u_ring.make_frame(1'b0, TOP_NODE, STATUS_REGISTER, 16'h0000), ACK, 16'h0000, 16'h0003,
+                         "top COS_VALID write");
+    end
+    wait_ring_cycles(20);
+    u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0003, "cos_valid after short COS_VALID writes");
+
     // Long frames act on their first five bytes and pass the later ones unchanged
     $display("ring: frames longer than five bytes at %0.1f ns", $realtime);
     u_ring.long_check(1'b1, TOP_NODE, CTRL_REGISTER, 16'h0001, 6, {8'hA5, 80'h0}, ACK, 16'h0001, "CTRL write of six bytes");

@@ -22,6 +22,9 @@ module lfc_tb_ring (
   localparam logic [7:0] ACK = 8'h80;
   localparam logic [7:0] ERR = 8'h40;
 
+  // Nodes 0 to 3 are the partitions and 4 the top
+  localparam int BLOCK_NODES = 5;
+
   typedef struct packed {
     int          id;
     longint      drive_edge;
@@ -43,6 +46,7 @@ module lfc_tb_ring (
   bit          result_done    [RESULT_SLOTS];
   bit          result_lost    [RESULT_SLOTS];
   logic [39:0] result_content [RESULT_SLOTS];
+  int          result_length  [RESULT_SLOTS];
 
   logic [39:0] receive_content = '0;
   logic [8*TAIL_BYTES-1:0] receive_tail = '0;
@@ -56,6 +60,7 @@ module lfc_tb_ring (
       result_done[i] = 1'b0;
       result_lost[i] = 1'b0;
       result_content[i] = '0;
+      result_length[i] = 0;
     end
   end
 
@@ -70,6 +75,17 @@ module lfc_tb_ring (
 
   function automatic logic [7:0] frame_byte(input logic [39:0] content, input int index);
     return content[39 - 8 * index -: 8];
+  endfunction
+
+  // Bytes of a short frame that must pass unchanged: every byte sent, except bytes 2 and 3 of a
+  // read that names a node of the block, which take its read data
+  function automatic logic [39:0] short_mask(input logic [39:0] content, input int length);
+    logic [39:0] mask;
+    mask = {40{1'b1}} << (40 - 8 * length);
+    if (!content[39] && int'(content[38:36]) < BLOCK_NODES) begin
+      mask[23:8] = 16'h0000;
+    end
+    return mask;
   endfunction
 
   function automatic logic [7:0] tail_byte(input logic [8*TAIL_BYTES-1:0] tail, input int index);
@@ -140,7 +156,7 @@ module lfc_tb_ring (
       fail($sformatf("frame %0d: bytes 0 and 1 changed from %h to %h", sent.id, sent.content[39:24],
                      receive_content[39:24]));
     end
-    if (sent.length < 5 && ((receive_content ^ sent.content) & ({40{1'b1}} << (40 - 8 * sent.length))) != 40'h0) begin
+    if (sent.length < 5 && ((receive_content ^ sent.content) & short_mask(sent.content, sent.length)) != 40'h0) begin
       fail($sformatf("short frame %0d changed from %h to %h", sent.id, sent.content, receive_content));
     end
     if (sent.length >= 5 && receive_content[5:0] != 6'h00) begin
@@ -156,6 +172,7 @@ module lfc_tb_ring (
       end
     end
     result_content[sent.id % RESULT_SLOTS] = receive_content;
+    result_length[sent.id % RESULT_SLOTS] = receive_length;
     result_lost[sent.id % RESULT_SLOTS] = 1'b0;
     result_done[sent.id % RESULT_SLOTS] = 1'b1;
   endtask
@@ -355,6 +372,51 @@ module lfc_tb_ring (
     end else if (content[39:24] != sent[39:24] || content[7:0] != expected_status || content[23:8] != expected_data) begin
       fail($sformatf("%s: frame of %0d bytes came back as %h, expected status %h and data %h", what, length, content,
                      expected_status, expected_data));
+    end
+  endtask
+
+  // Send a frame shorter than five bytes and a full frame one gap cycle after it. The short
+  // frame must come back with no status byte and with the bytes sent, except that a read of
+  // three or four bytes naming a node of the block carries read_data in bytes 2 and 3. The
+  // full frame must be answered with next_status and, under next_mask, next_data.
+  task automatic short_check(input logic [39:0] sent, input int length, input logic [15:0] read_data,
+                             input logic [39:0] next, input logic [7:0] next_status, input logic [15:0] next_data,
+                             input logic [15:0] next_mask, input string what);
+    int short_id;
+    int next_id;
+    logic [39:0] expected;
+    logic [39:0] content;
+    bit lost;
+    expected = sent;
+    if (!sent[39] && int'(sent[38:36]) < BLOCK_NODES) begin
+      expected[23:8] = read_data;
+    end
+    expected &= {40{1'b1}} << (40 - 8 * length);
+    send(sent, length, 1'b0, 1'b0, short_id);
+    send(next, 5, 1'b0, 1'b0, next_id);
+
+    // Check the short frame
+    wait_result(short_id, content, lost);
+    if (lost) begin
+      fail($sformatf("%s: frame of %0d bytes was lost", what, length));
+    end else begin
+      if (result_length[short_id % RESULT_SLOTS] != length) begin
+        fail($sformatf("%s: frame of %0d bytes came back with %0d, expected no status byte", what, length,
+                       result_length[short_id % RESULT_SLOTS]));
+      end
+      if (content != expected) begin
+        fail($sformatf("%s: frame of %0d bytes came back as %h, expected %h", what, length, content, expected));
+      end
+    end
+
+    // Check the full frame one gap later
+    wait_result(next_id, content, lost);
+    if (lost) begin
+      fail($sformatf("%s: full frame one gap after the short one was lost", what));
+    end else if (content[39:24] != next[39:24] || content[7:0] != next_status
+                 || (content[23:8] & next_mask) != (next_data & next_mask)) begin
+      fail($sformatf("%s: full frame %h one gap after the short one came back as %h, expected status %h and data %h under %h",
+                     what, next, content, next_status, next_data, next_mask));
     end
   endtask
 

@@ -76,8 +76,9 @@ stage is final.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
-- No bench run sends a ring read frame shorter than five bytes, whose outcome the interface
-  now states.
+- Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
+  fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
+  writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
 - Design review items S2 and S7 stay open (`doc/design_review.rst`); the integration notes give
   the rules that the chip must follow until they are removed.
 - Release 1.0 (`signoff run --release` on both levels and the release notes) waits for a signed-
