@@ -26,7 +26,9 @@ whether ``scan_out`` gives the complement of what entered at ``scan_in``. One ``
 each flop follows in shift order, position 0 next to ``scan_in``, with 1 where the flop holds
 the complement of the bit that entered. Block chains name each partition flop with its instance
 first, for example ``u_part2/u_packer.queue_data[254]$_DFFE_PN0P_``. The netlists write these
-names as escaped identifiers. No chain of run 026 inverts.
+names as escaped identifiers. No chain of run 026 inverts. The line formats, the writer and the
+reader are one module, ``scripts/scan_description.py``, which both ``scan_chains.py`` and
+``scripts/scan_check.py`` use; the writer stops on a line that the reader would not parse.
 
 ``make scan-check SCAN_STAGE=6_final`` reads the description and holds it to the final netlists.
 It compares every chain flop by flop with the chain traced on the final database, shifts random
