@@ -30,7 +30,8 @@ model = ["tb/cells/kit_sram_models.sv"]
 top = "lfc_tb_bist"
 files = ["rtl/jtag_tap.sv", "rtl/lfc_clock_gate.sv", "rtl/lfc_sram_1p1024x16.sv", "rtl/lfc_sram_2p512x32.sv",
          "rtl/lfc_top.sv", "rtl/mbist_controller.sv", "rtl/motion_unit.sv", "rtl/output_fifo.sv",
-         "rtl/scan_clock_control.sv", "rtl/stream_merger.sv", "tb/lfc_tb_tap.sv", "tb/lfc_tb_bist.sv"]
+         "rtl/scan_clock_control.sv", "rtl/stream_merger.sv", "tb/lfc_tb_tap.sv", "tb/lfc_tb_idle_top.sv",
+         "tb/lfc_tb_bist.sv"]
 plusargs = [
   "+pattern=tests/cases/mbist.svf",
   "+stuck_sram=u_part0,u_bank3 +stuck_bit=12 +stuck_value=0 +fail=00008",

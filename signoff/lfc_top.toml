@@ -47,7 +47,7 @@ lib = { slow = "$partition_views/lfc_partition_slow.lib", typical = "$partition_
 # mutants only.
 [[extra_bench]]
 top = "lfc_tb_bist"
-files = ["tb/lfc_tb_tap.sv", "tb/lfc_tb_bist.sv"]
+files = ["tb/lfc_tb_tap.sv", "tb/lfc_tb_idle_top.sv", "tb/lfc_tb_bist.sv"]
 plusargs = [
   "+pattern=tests/cases/mbist.svf",
   "+stuck_sram=u_part2,u_bank1 +stuck_bit=37 +stuck_value=1 +fail=00200",

@@ -67,57 +67,23 @@ module lfc_tb_bist;
   wire         jtag_tdi;
   wire         jtag_tdo;
   wire  [3:0]  pix_ready;
-  wire         coded_valid;
-  wire  [63:0] coded_data;
-  wire         coded_last;
-  wire         motion_ready;
-  wire  [7:0]  ring_out_data;
-  wire         ring_out_valid;
-  wire  [19:0] scan_out;
-  wire  [1:0]  scan_phase;
 
-  lfc_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pix0_valid     (1'b0),
-    .pix0_ready     (pix_ready[0]),
-    .pix0_data      (64'h0),
-    .pix0_first     (1'b0),
-    .pix1_valid     (1'b0),
-    .pix1_ready     (pix_ready[1]),
-    .pix1_data      (64'h0),
-    .pix1_first     (1'b0),
-    .pix2_valid     (1'b0),
-    .pix2_ready     (pix_ready[2]),
-    .pix2_data      (64'h0),
-    .pix2_first     (1'b0),
-    .pix3_valid     (1'b0),
-    .pix3_ready     (pix_ready[3]),
-    .pix3_data      (64'h0),
-    .pix3_first     (1'b0),
-    .coded_valid    (coded_valid),
-    .coded_ready    (1'b1),
-    .coded_data     (coded_data),
-    .coded_last     (coded_last),
-    .motion_valid   (1'b0),
-    .motion_ready   (motion_ready),
-    .motion_data    (32'h0),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (8'h0),
-    .ring_in_valid  (1'b0),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
-    .jtag_tck       (jtag_tck),
-    .jtag_trst_n    (jtag_trst_n),
-    .jtag_tms       (jtag_tms),
-    .jtag_tdi       (jtag_tdi),
-    .jtag_tdo       (jtag_tdo),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (20'h0),
-    .scan_out       (scan_out),
-    .scan_phase     (scan_phase)
+  lfc_tb_idle_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .jtag_tck     (jtag_tck),
+    .jtag_trst_n  (jtag_trst_n),
+    .jtag_tms     (jtag_tms),
+    .jtag_tdi     (jtag_tdi),
+    .jtag_tdo     (jtag_tdo),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (20'h0),
+    .pix_ready    (pix_ready),
+    .coded_valid  (),
+    .motion_ready ()
   );
 
   lfc_tb_tap u_tap (

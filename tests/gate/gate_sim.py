@@ -22,6 +22,7 @@ THREADS = "3"
 
 CELL_MODELS = PROJECT / "tb" / "cells" / "kit_cell_models.sv"
 TAP_MASTER = PROJECT / "tb" / "lfc_tb_tap.sv"
+IDLE_TOP = PROJECT / "tb" / "lfc_tb_idle_top.sv"
 PATTERN = PROJECT / "tests" / "cases" / "mbist.svf"
 
 # The project's SRAM models, with the stuck-bit hook, around the kit's core models
@@ -334,7 +335,7 @@ def main():
     # JTAG, BIST and the pattern
     verdicts = {}
     if cells and srams and design and pattern.is_file():
-        sources = cells + srams + design + [TAP_MASTER]
+        sources = cells + srams + design + [TAP_MASTER, IDLE_TOP]
         verdicts = simulate(sources, out, arguments.idcode, arguments.seed, arguments.sim_timeout, pattern)
     for check in CHECKS:
         verdict = verdicts.get(check, "not run")

@@ -43,56 +43,24 @@ module lfc_gate_tb;
   bit          replaying = 1'b0;
   logic [3:0]  pix_ready;
   logic        coded_valid;
-  logic [63:0] coded_data;
-  logic        coded_last;
   logic        motion_ready;
-  logic [7:0]  ring_out_data;
-  logic        ring_out_valid;
-  logic [19:0] scan_out;
-  logic [1:0]  scan_phase;
 
-  lfc_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pix0_valid     (1'b0),
-    .pix0_ready     (pix_ready[0]),
-    .pix0_data      (64'd0),
-    .pix0_first     (1'b0),
-    .pix1_valid     (1'b0),
-    .pix1_ready     (pix_ready[1]),
-    .pix1_data      (64'd0),
-    .pix1_first     (1'b0),
-    .pix2_valid     (1'b0),
-    .pix2_ready     (pix_ready[2]),
-    .pix2_data      (64'd0),
-    .pix2_first     (1'b0),
-    .pix3_valid     (1'b0),
-    .pix3_ready     (pix_ready[3]),
-    .pix3_data      (64'd0),
-    .pix3_first     (1'b0),
-    .coded_valid    (coded_valid),
-    .coded_ready    (1'b1),
-    .coded_data     (coded_data),
-    .coded_last     (coded_last),
-    .motion_valid   (1'b0),
-    .motion_ready   (motion_ready),
-    .motion_data    (32'd0),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (8'd0),
-    .ring_in_valid  (1'b0),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
-    .jtag_tck       (jtag_tck),
-    .jtag_trst_n    (tap_trst_n),
-    .jtag_tms       (tap_tms),
-    .jtag_tdi       (tap_tdi),
-    .jtag_tdo       (jtag_tdo),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (20'd0),
-    .scan_out       (scan_out),
-    .scan_phase     (scan_phase)
+  lfc_tb_idle_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .jtag_tck     (jtag_tck),
+    .jtag_trst_n  (tap_trst_n),
+    .jtag_tms     (tap_tms),
+    .jtag_tdi     (tap_tdi),
+    .jtag_tdo     (jtag_tdo),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (20'd0),
+    .pix_ready    (pix_ready),
+    .coded_valid  (coded_valid),
+    .motion_ready (motion_ready)
   );
 
   // Pattern player, which takes the TAP pins while it replays
