@@ -431,3 +431,9 @@ then drives only that buffer.
 
 Hold is repaired with 0.02 ns of margin in the partition and 0.05 ns at the top, whose
 rerouted hold buffers lost 0.06 ns against the repair's estimate in run 027.
+
+Each round repairs the antenna rule on the rerouted wires with diodes, once. A gate that the
+routed wires still leave over the rule gets an ``sg13g2_buf_4`` beside it at the start of the
+next round, so that the long wire ends on the buffer's input, and a third round runs while the
+second leaves one. In run 029 the router joined the diodes of a 264 um Metal2 net on Metal3,
+which left the gate at the top's cosine table read-back at 239 against 200.

@@ -181,6 +181,44 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -violators
 
+# Buffer beside each gate that the routed wires leave over the antenna rule, so that the long
+# wire ends on the buffer's larger input gate. The diode repair below can leave such a gate when
+# the router joins its diode on a higher metal than the long wire: in run 029 it left
+# u_motion.table_dout[6] at the top, 264 um of Metal2 into a scan flop's D at a ratio of 239
+# against 200, with two diodes joined on Metal3.
+proc antenna_violator_pins {report} {
+  set pins {}
+  set pin ""
+  set file [open $report r]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] } {
+      continue
+    }
+    if { [string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins } {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+set antenna_buffers 0
+if { [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna_before.rpt] } {
+  foreach pin [antenna_violator_pins $::env(REPORTS_DIR)/6_eco_antenna_before.rpt] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+      puts "ECO: antenna violation at $pin left, since it is not a cell's pin"
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin $pin] \
+      -location [pin_location [$iterm getBBox]] -buffer_name eco_antenna_$antenna_buffers
+    puts "ECO: buffered $pin against the antenna rule"
+    incr antenna_buffers
+  }
+}
+puts "ECO: $antenna_buffers antenna buffers"
+
 # Legalize only new and resized cells: the others are locked in place meanwhile
 set kept {}
 foreach inst [$block getInsts] {
@@ -302,11 +340,13 @@ if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verb
   exit
 }
 
-# Repair antennas on the rerouted wires, once
-if { [check_antennas] } {
+# Repair antennas on the rerouted wires with diodes, once. What this leaves is buffered in a
+# further round.
+set antenna_left [check_antennas]
+if { $antenna_left } {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  check_antennas
+  set antenna_left [check_antennas]
 }
 
 # Fill the rows again and connect the supplies
@@ -317,9 +357,10 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "ECO: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 
-# Repair once more what the new wires broke, in a new session on the new database
+# Repair once more what the new wires broke, in a new session on the new database, and a third
+# time where an antenna violation is left
 set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
-if { $round < 2 } {
+if { $round < 2 || ($round < 3 && $antenna_left) } {
   set ::env(ECO_ROUND) [expr { $round + 1 }]
   puts "ECO: round $::env(ECO_ROUND)"
   if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr } message] } {
