@@ -29,8 +29,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - LANES = 3 splits a column 6, 5 and 5, so the busiest lane needs 24 cycles against 64/3.
      - high
      - LANES is 2 or 4 only.
-     - ``test=workload`` prints ``column_cycles`` (32 at the two lanes built; the locked
-       goal of 16 assumes four and is listed as open)
+     - ``test=workload`` prints ``column_cycles`` (32 at the two lanes built, which meets
+       the locked goal of at most 32)
    * - R3
      - Temporal prediction enabled at azimuth 0 of the second revolution read addresses 1020
        to 1023 before they were written (s = -32).

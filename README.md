@@ -8,18 +8,18 @@ four coded streams into one 64-bit stream, computes the motion offsets, and hold
 ring node, a JTAG TAP, the memory BIST controller and the scan clock generator. It is built in
 IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
-The design is not signed off. Run 027 rebuilt both levels with the partition on the outline
-for the specification's 54% utilization (54.2%), and the block around it. Both die-area goals
-are met. The partition's whole `signoff run` failed only on bookkeeping that has since been
-mended: the pending row of its met die-area goal and its excepted endpoint count, recorded
-again. The top's whole run fails `electrical` on one net's slew and `slack` on one hold path
-of 0.039 ns, both listed in `signoff/pending`, and it errored on `ir` and `lvs` for reasons of
-that run's set-up, mended or explained in the run's record. The strict antenna check of the
-block passes with no gate reported. `make signoff` from a clean clone has not been run on the
-present commit; run 026 was the last. `signoff/pending` lists what is open in sign-off, with
-its figure, and the Open section below the rest.
+The design is not signed off. Run 029 was `make -j4 signoff` from a clean clone of 3cfa2a4, the
+first build with the routed-database repair at sign-off's corner RC (run 028). The partition
+gave SIGNOFF PASS (30 checks). The top's slew and hold misses of run 027 are gone: setup +0.519
+ns and hold +0.042 ns in every mode and corner, and `targets-check`, `latency`, `scan-check`,
+`views-check` and `gate-sim` pass. One net of the top breaks the antenna rule, in sign-off's
+`antenna` (239 against 200) and in the strict `antenna-check` (240 against 220); the repair
+that buffers such a gate is committed and was tried on run 029's database. The top's whole run
+had not ended when this was written; see the Open section and `runs/029-clean-make-signoff.rst`.
+`signoff/pending` lists what is open in sign-off, with its figure, and the Open section below
+the rest.
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 027)](runs/img/027-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 029)](runs/img/029-block.png)
 
 ## RTL freeze
 
@@ -30,7 +30,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, and 330,186 um2 in run 027 (`make targets-check`).
+clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027 and 330,761 um2 in run 029 (`make targets-check`).
 
 ## Targets
 
@@ -41,48 +41,50 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.063 ns in every mode (`signoff` slack); top setup met in every mode, with one hold miss (below) | 027, 3654fc3 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.229 ns in every mode (`signoff` slack, whole run); top setup +0.519 ns in every mode (`signoff run --only slack` and the other record checks on the same build) | 029, 3cfa2a4 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,129 um2 of standard cells, antenna diodes left out, `make targets-check`) | 027, 3654fc3 |
-| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1) | 027, 3654fc3 |
-| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1) | 027, 3654fc3 |
-| channels between partitions | 40 um at most | 39.84 um | 027, 3654fc3 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.063 ns, hold +0.086 ns | 027, 3654fc3 |
-| top setup and hold, every mode, both corners | signed off | `slack` passes 75 of 78 items: one endpoint misses hold by 0.039 ns at the fast corner in func, capture and mbist (`u_mbist.fifo_bist_read_addr[6]` into an output FIFO's `A_BIST_ADDR[6]`). Flat timing across the hierarchy (run 027) passes every mode at the slow corner (setup +0.157 ns, hold +0.075 ns) and shift at the fast one (hold +0.094 ns), and fails func, capture and mbist at the fast corner on the same path (-0.039 ns) | 027, 3654fc3 |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,285 um2 of standard cells, antenna diodes left out, `make targets-check`) | 029, 3cfa2a4 |
+| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 029, 3cfa2a4 |
+| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1) | 029, 3cfa2a4 |
+| channels between partitions | 40 um at most | 39.84 um | 029, 3cfa2a4 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.229 ns, hold +0.086 ns | 029, 3cfa2a4 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.519 ns, hold +0.042 ns at the fast corner (run 029, `--only` the record checks). Run 027's hold miss into an output FIFO's `A_BIST_ADDR[6]` is gone. Flat timing across the hierarchy was last run on run 027 (see its record) | 029, 3cfa2a4 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 3.3% in the top, 0.6% in the block (`make targets-check`) | 027, 3654fc3 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 027, 3654fc3 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% (57.09 mW, run 027); top 0.33% on VDD and 0.33% on VSS with each partition counted at its run's power (run 027, `--only ir,lvs` after the supply points moved with the die) | 027, 3654fc3 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW (run 027); top 0.34% on VDD and 0.32% on VSS at 241.33 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 026) | 026, 027 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20 (run 027); top 27 of 30 and 17 of 20 (run 026) | 026, 027 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL in run 027 on `goals` (a pending row under a met goal, removed since) and `record` (excepted endpoints 96 against 88, recorded again), 28 passed; top SIGNOFF FAIL in run 027 on `electrical` and `slack` (listed in `signoff/pending`), with `ir` and `lvs` in error (see its record); partition SIGNOFF PASS in run 026 | 026, 027 |
-| coverage | 90% of lines and branches | partition 100% and 99.78% (run 027, bench of eebc1fa); with the ring and motion runs of 9842c85, `--only bench,coverage`: top 99.94% and 99.86%, partition 100% and 100% | 027, 9842c85 |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 027); top DRC passes the kit's main rules and LVS passed 12 of 12 items in run 026, with the partitions as black boxes judged by their own run, and errored in run 027 on finding no partition run of its build; the top leaves out the kit's extra rules, as the release bars do above 10,000 cells. The strict antenna deck (`make antenna-check`) reports no gate on the block with its partitions merged in | 026, 027 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 027, 3654fc3 |
+| hold buffers | under 10% of cell area | 0.3% in the partition, 3.3% in the top (672 cells), 0.6% in the block (`make targets-check`) | 029, 3cfa2a4 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 029, 3cfa2a4 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% at 57.09 mW (run 029); top 0.33% on VDD and 0.33% on VSS with each partition counted at its run's power (run 027, `--only ir,lvs`); the top's power on run 029's build is 252.12 mW | 027, 029 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW (run 029); top 0.34% on VDD and 0.32% on VSS at 241.33 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 026) | 026, 029 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20 (run 029); top 27 of 30 and 17 of 20 (`--only coverage,mutants` on 8cc2d06's bench, the survivors of run 027) | 029, 8cc2d06 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks passed, in run 029's `make signoff` from a clean clone; top: the whole run of run 029 fails `antenna` on one net (see Open); its other results are in the run's record | 029, 3cfa2a4 |
+| coverage | 90% of lines and branches | partition 100% and 100% (run 029); top 99.94% and 99.86% with the extra bench, 99.5% and 99.3% by the design's own bench (`--only coverage`) | 029, 8cc2d06 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 029); top DRC passes the kit's main rules and LVS passed 12 of 12 items in run 026, with the partitions as black boxes judged by their own run, and 12 of 12 again on run 027 (`--only ir,lvs`); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 026, 027, 029 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 029, 3cfa2a4 |
 
 ## Open
 
-- The top's slew on `u_fifo.read_men` (1.226 ns against 1 ns) and hold into an output FIFO's
-  `A_BIST_ADDR[6]` (-0.039 ns at the fast corner), both in run 027 and listed in
-  `signoff/pending`. They need a scripted ECO on the routed database.
-- After run 027's errors the top's `ir` and `lvs` passed when run again (0.33% on each rail,
-  12 of 12), but no whole run of either level was made against the re-recorded
-  `runs/signoff.csv`. Flat timing fails at the fast corner on the same hold path and passes
-  everywhere else; `scan-check`, `gate-sim` and `views-check` pass, and the hand-off's
-  manifest is `runs/release-views.rst`. `make signoff` from a clean clone has not been run on
-  the present commit.
+- The top's whole run of run 029 fails `antenna` on `u_motion.table_dout[6]`: 264 um of
+  Metal2 from the cosine table's output buffer into the D input of
+  `u_motion.bist_read_data[6]`, at 239 against 200, and the strict `antenna-check` reports the
+  same gate at 240. The routed-database repair's diodes were joined on Metal3 and left it. The
+  repair now buffers any gate that the route leaves over the rule and runs a third round while
+  one is left; tried on run 029's database, see its record. No build has yet gone through it.
+- The top's whole run of run 029 and flat timing had not ended when this was written. The
+  next `make signoff` from a clean clone of the final commit decides both levels and the
+  release.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
   fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
   writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
+- Mutants that survive the design's own bench: 3 of 30 and 2 of 20 in the partition, 3 of 30
+  and 3 of 20 at the top, named in each sign-off run.
 - Design review items S2 and S7 stay open (`doc/design_review.rst`); the integration notes give
   the rules that the chip must follow until they are removed.
-- Release 1.0 (`signoff run --release` on both levels and the release notes) waits for a signed-
-  off build.
+- Release 1.0 (`signoff run --release` on both levels) waits for a signed-off build;
+  `doc/release_notes.rst` names its candidate.
 
 ## Tools
 
