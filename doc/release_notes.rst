@@ -42,8 +42,8 @@ Run 029 at 3cfa2a4. Each figure below is from that run's build.
      - SIGNOFF PARTIAL, both passed
      - 26.32 mW, IR 0.015%
    * - ``signoff run`` on ``lfc_top``
-     - not ended at 21:40; ``antenna`` fails
-     - one net at 239 against 200 (``u_motion.table_dout[6]``), mended since in 1b68a0b; electrical 37 of 37 and slack 78 of 78 pass, setup +0.519 ns, hold +0.042 ns, 252.12 mW
+     - SIGNOFF FAIL: ``antenna`` and ``record``, 28 passed
+     - one net at 239 against 200 (``u_motion.table_dout[6]``), mended since in 1b68a0b; setup slack against run 026's record, recorded again since; setup +0.519 ns, hold +0.042 ns, 252.12 mW, IR 0.33%, coverage 99.94% and 99.86%, mutants 90% and 85%, DRC and LVS clean
    * - ``lfc_top_shift`` (power and ir)
      - SIGNOFF PARTIAL, both passed: 241.71 mW, IR 0.325%
      -
@@ -66,7 +66,7 @@ Run 029 at 3cfa2a4. Each figure below is from that run's build.
      - FAIL
      - one gate at 240 against 220, the net that sign-off's ``antenna`` names at the top
    * - ``flat-timing``
-     - not run: it waits for the top's whole run
+     - not ended at landing
      -
 
 

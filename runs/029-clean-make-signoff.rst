@@ -89,18 +89,27 @@ ns at the fast corner, 336,961 um2 of cells, 2,754,500 um of wire, 9,594 excepte
 every item of slack passed.
 
 The top's whole run (``build/signoff/lfc_top``) started when the partition's ended, at 20:53,
-and had not ended when this record was written (21:40). Its results up to then::
+and ended at 22:02 (69 minutes at four jobs)::
 
+  FAIL  antenna      0 of 1 items passed, 480 s
+          fail nets: 1 nets break an antenna rule: u_motion.table_dout[6] on Metal2 at
+          u_motion.bist_read_data[6]$_DFF_PN0_/D (ratio 239.29, at most 200.00)
   PASS  electrical   37 of 37 items passed, 1633 s
   PASS  slack        78 of 78 items passed, 2168 s
-  FAIL  antenna      0 of 1 items passed, 480 s
-  PASS  size, design, structure, placement, crossings, grid, routing, bench, parasitics,
-        corners, macros, power
+  PASS  lvs          12 of 12 items passed, 3026 s
+  PASS  drc          3 of 3 items passed, 3433 s
+  PASS  gatesim      24 of 24 items passed, 3508 s
+  FAIL  record       19 of 20 items passed
+          fail setup_slack_ns: 0.51932, recorded as 0.28747 (within 0.194)
+  SIGNOFF FAIL lfc_top (not signed off): 28 passed; failed: antenna, record; not applicable:
+  lock, frozen, rebuilt, faults
 
 Run 027's slew on ``u_fifo.read_men`` and its hold miss into the output FIFO's
-``A_BIST_ADDR[6]`` did not come back. ``ir``, ``drc``, ``lvs``, ``gatesim``, ``coverage``,
-``mutants``, ``equiv`` and the rest had not reported, nor had ``flat-timing``, which waits for
-the top's run. The shift variant: 241.71 mW, IR 0.325%, power and ir pass.
+``A_BIST_ADDR[6]`` did not come back. ``ir`` passes at 0.33% with each partition at its run's
+57.09 mW, and 252.12 mW in all; coverage 99.94% and 99.86%, mutants 90% and 85%, no DRC
+marker. ``record`` failed on the setup slack recorded from run 026, which is now recorded again
+from this build. The shift variant: 241.71 mW, IR 0.325%, power and ir pass. ``flat-timing``,
+which waits for the top's run, had not ended when this record was written.
 
 Antenna
 -------

@@ -29,4 +29,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 027,2026-12-25,lfc_top,signoff,0.267,0.000,-0.039,0,0,330186,3654fc3,"top around the 54% partition (12564.48 by 1054.62 um); strict antenna check of the block passes with no gate reported; whole signoff run fails electrical (one net at 1.226 ns against the 1 ns limit now in sign-off's modes) and slack (one hold miss of 0.039 ns into a FIFO BIST address at the fast corner), and errored on ir (old supply points, moved since) and lvs (the partition's run was in another folder)"
 028,2026-12-25,lfc_top,final,0.371,0.000,0.059,0,,,cc819dc,"routed-database repair of cc819dc on run 027's routed top in a scratch build: extraction scaled to sign-off's corner RC, a buffer at the driver of each net still over the slew limit, top hold margin 0.05 ns; signoff --only parasitics,electrical,slack: the slew and hold misses are gone, only their pending rows failed (removed)"
 029,2026-12-25,lfc_partition,signoff,0.229,0.000,0.086,0,0,821355,3cfa2a4,"make -j4 signoff from a clean clone (partition stages to routing built at ad606d9, unchanged inputs); repair at sign-off's corner RC; whole signoff run SIGNOFF PASS, 30 checks; shift variant power and ir pass (26.32 mW, IR 0.015%)"
-029,2026-12-25,lfc_top,signoff,0.519,0.000,0.042,0,,336961,3cfa2a4,"same make signoff: slew and hold misses of run 027 gone; antenna fails on u_motion.table_dout[6] (239 against 200, strict check 240), which the repair's new antenna buffer round clears on a copy of this database (1b68a0b); targets-check, latency, scan-check, views-check and gate-sim pass; the whole top run had not ended at landing; figures from --only exceptions,placement,routing,power,slack,constrained,size on this build"
+029,2026-12-25,lfc_top,signoff,0.519,0.000,0.042,0,,336961,3cfa2a4,"same make signoff: slew and hold misses of run 027 gone; antenna fails on u_motion.table_dout[6] (239 against 200, strict check 240), which the repair's new antenna buffer round clears on a copy of this database (1b68a0b); whole top run SIGNOFF FAIL on antenna and record (setup slack of run 026, recorded again), 28 passed; targets-check, latency, scan-check, views-check and gate-sim pass"

@@ -10,14 +10,14 @@ IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
 The design is not signed off. Run 029 was `make -j4 signoff` from a clean clone of 3cfa2a4, the
 first build with the routed-database repair at sign-off's corner RC (run 028). The partition
-gave SIGNOFF PASS (30 checks). The top's slew and hold misses of run 027 are gone: setup +0.519
-ns and hold +0.042 ns in every mode and corner, and `targets-check`, `latency`, `scan-check`,
-`views-check` and `gate-sim` pass. One net of the top breaks the antenna rule, in sign-off's
-`antenna` (239 against 200) and in the strict `antenna-check` (240 against 220); the repair
-that buffers such a gate is committed and was tried on run 029's database. The top's whole run
-had not ended when this was written; see the Open section and `runs/029-clean-make-signoff.rst`.
-`signoff/pending` lists what is open in sign-off, with its figure, and the Open section below
-the rest.
+gave SIGNOFF PASS (30 checks). The top's whole run passed 28 checks, among them electrical,
+slack (setup +0.519 ns, hold +0.042 ns), DRC, LVS, IR and gate-level simulation, and failed
+two. `antenna` failed on one net (239 against 200, and 240 against 220 in the strict
+`antenna-check`). `record` failed on a setup slack recorded from run 026, which has since been
+recorded again. The repair that buffers such a gate is committed and was tried on run 029's
+database, where `antenna` then passes. `targets-check`, `latency`, `scan-check`, `views-check`
+and `gate-sim` pass. `signoff/pending` lists what is open in sign-off, with its figure, and the
+Open section below the rest.
 
 ![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 029)](runs/img/029-block.png)
 
@@ -57,7 +57,7 @@ stage is final.
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% at 57.09 mW (run 029); top 0.33% on VDD and 0.33% on VSS with each partition counted at its run's power (run 027, `--only ir,lvs`); the top's power on run 029's build is 252.12 mW | 027, 029 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW (run 029); top 0.34% on VDD and 0.32% on VSS at 241.33 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 026) | 026, 029 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20 (run 029); top 27 of 30 and 17 of 20 (`--only coverage,mutants` on 8cc2d06's bench, the survivors of run 027) | 029, 8cc2d06 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks passed, in run 029's `make signoff` from a clean clone; top: the whole run of run 029 fails `antenna` on one net (see Open); its other results are in the run's record | 029, 3cfa2a4 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks passed, in run 029's `make signoff` from a clean clone; top SIGNOFF FAIL in the same run, 28 passed, failed `antenna` (one net, see Open) and `record` (setup slack of run 026, recorded again) | 029, 3cfa2a4 |
 | coverage | 90% of lines and branches | partition 100% and 100% (run 029); top 99.94% and 99.86% with the extra bench, 99.5% and 99.3% by the design's own bench (`--only coverage`) | 029, 8cc2d06 |
 | DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 029); top DRC passes the kit's main rules and LVS passed 12 of 12 items in run 026, with the partitions as black boxes judged by their own run, and 12 of 12 again on run 027 (`--only ir,lvs`); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 026, 027, 029 |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 029, 3cfa2a4 |
@@ -70,9 +70,8 @@ stage is final.
   same gate at 240. The routed-database repair's diodes were joined on Metal3 and left it. The
   repair now buffers any gate that the route leaves over the rule and runs a third round while
   one is left; tried on run 029's database, see its record. No build has yet gone through it.
-- The top's whole run of run 029 and flat timing had not ended when this was written. The
-  next `make signoff` from a clean clone of the final commit decides both levels and the
-  release.
+- Flat timing of run 029 had not ended when this was written. The next `make signoff` from a
+  clean clone of the final commit decides both levels and the release.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
