@@ -78,9 +78,6 @@ module lfc_tb_bist;
     .jtag_tms     (jtag_tms),
     .jtag_tdi     (jtag_tdi),
     .jtag_tdo     (jtag_tdo),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
-    .scan_in      (20'h0),
     .pix_ready    (pix_ready),
     .coded_valid  (),
     .motion_ready ()

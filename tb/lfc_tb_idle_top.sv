@@ -11,15 +11,12 @@ module lfc_tb_idle_top (
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   output logic        jtag_tdo,
-  input  logic        test_mode,
-  input  logic        scan_en,
-  input  logic [19:0] scan_in,
   output logic [3:0]  pix_ready,
   output logic        coded_valid,
   output logic        motion_ready
 );
 
-  // No pixel, motion or ring input, and the coded stream always taken
+  // No pixel, motion or ring input, the coded stream always taken, and functional mode
   lfc_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -57,9 +54,9 @@ module lfc_tb_idle_top (
     .jtag_tms       (jtag_tms),
     .jtag_tdi       (jtag_tdi),
     .jtag_tdo       (jtag_tdo),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (20'h0),
     .scan_out       (),
     .scan_phase     ()
   );

@@ -55,9 +55,6 @@ module lfc_gate_tb;
     .jtag_tms     (tap_tms),
     .jtag_tdi     (tap_tdi),
     .jtag_tdo     (jtag_tdo),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
-    .scan_in      (20'd0),
     .pix_ready    (pix_ready),
     .coded_valid  (coded_valid),
     .motion_ready (motion_ready)
