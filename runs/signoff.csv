@@ -25,7 +25,7 @@ lfc_top,bench_throttled_column_cycles,49.371
 lfc_top,cell_area_um2,336961
 lfc_top,core_area_um2,1.31457e+07
 lfc_top,die_area_um2,1.32508e+07
-lfc_top,excepted_endpoints,9594
+lfc_top,excepted_endpoints,9596
 lfc_top,exceptions,37
 lfc_top,hold_slack_ns,0.041828
 lfc_top,max_delays_ns,98.54
