@@ -7,25 +7,22 @@ Release 1.0
 
 Release 1.0 is the first hand-off of Markdale-LFC to chip integration and the test team: the
 block ``lfc_top`` with four hardened copies of ``lfc_partition``, its views, its test
-descriptions and its integration notes. It is not yet made. The last ``make signoff`` fell
-short at the top on one antenna violation, whose repair is committed since (1b68a0b) and has
-not yet run in a whole build. Release 1.0 waits for a ``make signoff`` from a clean clone of
-the final commit that passes every step, and then for ``signoff run --release`` at both levels
+descriptions and its integration notes. It is not yet made. The last ``make signoff`` (run
+030) signed off the partition, and the top fell short on one figure of the record alone, which
+is recorded again since (99c732f). Release 1.0 waits for a ``make signoff`` from a clean clone
+of the final commit that passes every step, and for ``signoff run --release`` at both levels
 on that commit.
 
 Last build
 ----------
 
-``make -j4 signoff`` ran on a clean clone of commit 3cfa2a4 with an empty build folder (run
-029; ``runs/029-clean-make-signoff.rst``). The partition's stages up to routing were built in
-the same clone while it was at ad606d9. The clone was then brought to 3cfa2a4 before the
-partition's final stage began. No file that the stages up to routing read differs between the
-two commits.
+``make -j4 signoff`` ran on a clean clone of commit a2449ec with an empty build folder (run
+030; ``runs/030-clean-make-signoff.rst``). Every stage of both levels ran at that commit.
 
 Verdicts
 --------
 
-Run 029 at 3cfa2a4. Each figure below is from that run's build.
+Run 030 at a2449ec. Each figure below is from that run's build.
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +33,25 @@ Run 029 at 3cfa2a4. Each figure below is from that run's build.
      - figures
    * - ``signoff run`` on ``lfc_partition``
      - SIGNOFF PASS
-     - 30 checks passed; setup +0.229 ns, hold +0.086 ns, 57.09 mW, IR 0.058%, coverage
-       100% and 100%, mutants 90% and 90%
+     - 30 checks passed; setup +0.213 ns, hold +0.086 ns, 57.09 mW, IR 0.058%, coverage
+       100% and 100%, mutants 90% and 90%, DRC and LVS clean
    * - ``lfc_partition_shift`` (power and ir)
      - SIGNOFF PARTIAL, both passed
      - 26.32 mW, IR 0.015%
    * - ``signoff run`` on ``lfc_top``
-     - SIGNOFF FAIL: ``antenna`` and ``record``, 28 passed
-     - one net at 239 against 200 (``u_motion.table_dout[6]``), mended since in 1b68a0b; setup slack against run 026's record, recorded again since; setup +0.519 ns, hold +0.042 ns, 252.12 mW, IR 0.33%, coverage 99.94% and 99.86%, mutants 90% and 85%, DRC and LVS clean
+     - SIGNOFF FAIL: ``record``, 29 passed
+     - excepted endpoints 9596 against 9594 recorded from run 029, recorded again since;
+       setup +0.403 ns, hold +0.062 ns, 252.04 mW, IR 0.334%, coverage 99.94% and 99.86%,
+       mutants 90% and 85%, antenna, DRC and LVS clean
    * - ``lfc_top_shift`` (power and ir)
-     - SIGNOFF PARTIAL, both passed: 241.71 mW, IR 0.325%
-     -
+     - SIGNOFF PARTIAL, both passed
+     - 241.8 mW, IR 0.325%
    * - ``latency``
      - PASS
      - 10 cycles from port to lane
    * - ``targets-check``
      - PASS
-     - partition 54.2%, channels 39.84 um, strip 11.91:1, hold buffers 0.3%, 3.3% and 0.6%
+     - partition 54.2%, channels 39.84 um, strip 11.91:1, hold buffers 0.3%, 3.6% and 0.6%
    * - ``scan-check``
      - PASS
      - 24 chains against the chain description, 27.3% of scan flops on ``shift_clk1``
@@ -63,20 +62,28 @@ Run 029 at 3cfa2a4. Each figure below is from that run's build.
      - PASS
      -
    * - ``antenna-check``
-     - FAIL
-     - one gate at 240 against 220, the net that sign-off's ``antenna`` names at the top
+     - PASS
+     - no gate above 220; the highest at 200.4
    * - ``flat-timing``
-     - not ended at landing
-     -
-
+     - PASS
+     - four modes at both corners; setup +0.320 ns, hold +0.062 ns
 
 The release bars
 ----------------
 
-``signoff run --release`` has not been run on either level. It follows a ``make signoff``
-whose every step passes. It differs from the whole run in three ways. The extra bench
+``signoff run --release`` differs from the whole run in three ways. The extra bench
 (``lfc_tb_bist``) counts neither for coverage nor for mutants. The partition leaves out the
-kit's extra DRC rules, as the top already does. No row of ``signoff/pending`` may match.
+kit's extra DRC rules, as the top already does. No row of ``signoff/pending`` may match. On run
+030's build, from a clone of a2449ec:
+
+- ``lfc_partition``: SIGNOFF PASS, 30 passed; by the design's bench alone coverage 99.83% and
+  99.78%, mutants 27 of 30 and 18 of 20.
+- ``lfc_top``: SIGNOFF FAIL, 29 passed, failed ``record`` on the excepted endpoints, as the
+  whole run did; by the design's bench alone coverage 99.49% and 99.31%, mutants 27 of 30 and
+  17 of 20.
+
+A whole run and a release run of the top on 99c732f, on run 030's build, had not ended when
+this was written.
 
 Views
 -----
@@ -100,5 +107,5 @@ Known open items
   19 SRAMs. ``coverage_cosine_command``: an empty default item that serves no function and
   goes with the next RTL change.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet.
-- Mutants that survive the design's own bench: 3 of 30 and 3 of 20 in control logic at the
-  top, listed by the sign-off run.
+- Mutants that survive the design's own bench: in the partition 3 of 30, and 2 of the 20 in
+  control logic; at the top 3 of 30 and 3 of 20, listed by each sign-off run.

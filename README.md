@@ -8,18 +8,18 @@ four coded streams into one 64-bit stream, computes the motion offsets, and hold
 ring node, a JTAG TAP, the memory BIST controller and the scan clock generator. It is built in
 IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
-The design is not signed off. Run 029 was `make -j4 signoff` from a clean clone of 3cfa2a4, the
-first build with the routed-database repair at sign-off's corner RC (run 028). The partition
-gave SIGNOFF PASS (30 checks). The top's whole run passed 28 checks, among them electrical,
-slack (setup +0.519 ns, hold +0.042 ns), DRC, LVS, IR and gate-level simulation, and failed
-two. `antenna` failed on one net (239 against 200, and 240 against 220 in the strict
-`antenna-check`). `record` failed on a setup slack recorded from run 026, which has since been
-recorded again. The repair that buffers such a gate is committed and was tried on run 029's
-database, where `antenna` then passes. `targets-check`, `latency`, `scan-check`, `views-check`
-and `gate-sim` pass. `signoff/pending` lists what is open in sign-off, with its figure, and the
-Open section below the rest.
+The design is not yet signed off at the top. Run 030 was `make -j4 signoff` from a clean clone
+of a2449ec with an empty build folder. The partition gave SIGNOFF PASS (30 checks), and
+`signoff run --release` on it passed too. The top's whole run passed 29 checks, among them
+antenna, electrical, slack (setup +0.403 ns, hold +0.062 ns), DRC, LVS, IR and gate-level
+simulation, and failed `record` alone: the antenna buffers of the routed-database repair moved
+the count of excepted endpoints from 9594 to 9596, which the record holds exactly. That figure
+is recorded again from run 030's build (99c732f). Every own check passes: `targets-check`,
+`latency`, `scan-check`, `views-check`, `gate-sim`, the strict `antenna-check` and
+`flat-timing` (four modes at both corners, setup +0.320 ns, hold +0.062 ns). `signoff/pending` lists what sign-off cannot judge, with its figure, and the Open
+section below the rest.
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 029)](runs/img/029-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 030)](runs/img/030-block.png)
 
 ## RTL freeze
 
@@ -30,7 +30,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027 and 330,761 um2 in run 029 (`make targets-check`).
+clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027, 330,761 um2 in run 029 and 331,752 um2 in run 030 (`make targets-check`).
 
 ## Targets
 
@@ -41,37 +41,35 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.229 ns in every mode (`signoff` slack, whole run); top setup +0.519 ns in every mode (`signoff run --only slack` and the other record checks on the same build) | 029, 3cfa2a4 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.213 ns and top setup +0.403 ns in every mode (`signoff` slack, whole runs) | 030, a2449ec |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,285 um2 of standard cells, antenna diodes left out, `make targets-check`) | 029, 3cfa2a4 |
-| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 029, 3cfa2a4 |
-| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1) | 029, 3cfa2a4 |
-| channels between partitions | 40 um at most | 39.84 um | 029, 3cfa2a4 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.229 ns, hold +0.086 ns | 029, 3cfa2a4 |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.519 ns, hold +0.042 ns at the fast corner (run 029, `--only` the record checks). Run 027's hold miss into an output FIFO's `A_BIST_ADDR[6]` is gone. Flat timing across the hierarchy was last run on run 027 (see its record) | 029, 3cfa2a4 |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,336 um2 of standard cells, antenna diodes left out, `make targets-check`) | 030, a2449ec |
+| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 030, a2449ec |
+| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 030, a2449ec |
+| channels between partitions | 40 um at most | 39.84 um | 030, a2449ec |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.213 ns, hold +0.086 ns | 030, a2449ec |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.403 ns, hold +0.062 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.320 ns and hold +0.062 ns | 030, a2449ec |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| hold buffers | under 10% of cell area | 0.3% in the partition, 3.3% in the top (672 cells), 0.6% in the block (`make targets-check`) | 029, 3cfa2a4 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 029, 3cfa2a4 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% at 57.09 mW (run 029); top 0.33% on VDD and 0.33% on VSS with each partition counted at its run's power (run 027, `--only ir,lvs`); the top's power on run 029's build is 252.12 mW | 027, 029 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW (run 029); top 0.34% on VDD and 0.32% on VSS at 241.33 mW, with each partition counted at its functional power, which is what the tool takes for a block (run 026) | 026, 029 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20 (run 029); top 27 of 30 and 17 of 20 (`--only coverage,mutants` on 8cc2d06's bench, the survivors of run 027) | 029, 8cc2d06 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks passed, in run 029's `make signoff` from a clean clone; top SIGNOFF FAIL in the same run, 28 passed, failed `antenna` (one net, see Open) and `record` (setup slack of run 026, recorded again) | 029, 3cfa2a4 |
-| coverage | 90% of lines and branches | partition 100% and 100% (run 029); top 99.94% and 99.86% with the extra bench, 99.5% and 99.3% by the design's own bench (`--only coverage`) | 029, 8cc2d06 |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass (run 029); top DRC passes the kit's main rules and LVS passed 12 of 12 items in run 026, with the partitions as black boxes judged by their own run, and 12 of 12 again on run 027 (`--only ir,lvs`); the top leaves out the kit's extra rules, as the release bars do above 10,000 cells | 026, 027, 029 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 029, 3cfa2a4 |
+| hold buffers | under 10% of cell area | 0.3% in the partition (148 cells), 3.6% in the top (722 cells), 0.6% in the block (`make targets-check`) | 030, a2449ec |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,831 of 28,726), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 030, a2449ec |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% on VDD and 0.033% on VSS at 57.09 mW; top 0.334% on VDD and 0.329% on VSS at 252.04 mW, each partition counted at its run's power | 030, a2449ec |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW; top 0.325% on VDD and 0.322% on VSS at 241.8 mW, with each partition counted at its functional power, which is what the tool takes for a block | 030, a2449ec |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20; the same by the design's own bench alone in `signoff run --release` | 030, a2449ec |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks, in run 030's `make signoff` and in `signoff run --release`; top SIGNOFF FAIL in the same run on `record` alone (excepted endpoints, recorded again in 99c732f), 29 passed. A whole top run and a release run on 99c732f, on run 030's build, had not ended when this was written | 030, a2449ec |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.94% and 99.86% with the extra bench; by the design's own bench alone (`--release`) partition 99.83% and 99.78%, top 99.49% and 99.31% | 030, a2449ec |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 030, a2449ec |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 030, a2449ec |
 
 ## Open
 
-- The top's whole run of run 029 fails `antenna` on `u_motion.table_dout[6]`: 264 um of
-  Metal2 from the cosine table's output buffer into the D input of
-  `u_motion.bist_read_data[6]`, at 239 against 200, and the strict `antenna-check` reports the
-  same gate at 240. The routed-database repair's diodes were joined on Metal3 and left it. The
-  repair now buffers any gate that the route leaves over the rule and runs a third round while
-  one is left; tried on run 029's database, see its record. No build has yet gone through it.
-- Flat timing of run 029 had not ended when this was written. The next `make signoff` from a
-  clean clone of the final commit decides both levels and the release.
+- The top's whole run of run 030 failed `record` alone, on the count of excepted endpoints
+  (9596 against 9594), which is recorded again from run 030's build in 99c732f.
+  A whole top run on 99c732f, on run 030's build, had not ended when this was written.
+- Release 1.0 is not made: `signoff run --release` passed on the partition and failed the top's
+  `record` in the same way (run 030). A `make signoff` from a clean clone of the final commit
+  then decides both levels and the release; `doc/release_notes.rst` names its candidate.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
@@ -82,8 +80,6 @@ stage is final.
   and 3 of 20 at the top, named in each sign-off run.
 - Design review items S2 and S7 stay open (`doc/design_review.rst`); the integration notes give
   the rules that the chip must follow until they are removed.
-- Release 1.0 (`signoff run --release` on both levels) waits for a signed-off build;
-  `doc/release_notes.rst` names its candidate.
 
 ## Tools
 
