@@ -9,9 +9,9 @@ Release 1.0 is the first hand-off of Markdale-LFC to chip integration and the te
 block ``lfc_top`` with four hardened copies of ``lfc_partition``, its views, its test
 descriptions and its integration notes. It is not yet made. The last ``make signoff`` (run
 030) signed off the partition, and the top fell short on one figure of the record alone, which
-is recorded again since (99c732f). Release 1.0 waits for a ``make signoff`` from a clean clone
-of the final commit that passes every step, and for ``signoff run --release`` at both levels
-on that commit.
+is recorded again since (99c732f). On that commit and run 030's build, ``signoff run
+--release`` gave SIGNOFF PASS at both levels. Release 1.0 waits for a ``make signoff`` from a
+clean clone of the final commit that passes every step.
 
 Last build
 ----------
@@ -82,8 +82,12 @@ kit's extra DRC rules, as the top already does. No row of ``signoff/pending`` ma
   whole run did; by the design's bench alone coverage 99.49% and 99.31%, mutants 27 of 30 and
   17 of 20.
 
-A whole run and a release run of the top on 99c732f, on run 030's build, had not ended when
-this was written.
+With the excepted endpoints recorded again (99c732f), ``signoff run --release`` of the top on
+that commit, on run 030's build, gave SIGNOFF PASS with 30 checks passed and ``record`` 20 of
+20. 99c732f changes only the top's rows of ``runs/signoff.csv``, so the partition's release
+verdict stands for it as well. The candidate for release 1.0 is 99c732f, with the records and
+documents committed after it. It is made once a ``make signoff`` from a clean clone of the
+final commit passes every step.
 
 Views
 -----

@@ -111,7 +111,8 @@ and 0.329% on VSS, coverage 99.94% and 99.86% (``rtl/motion_unit.sv:386``, the r
 of wire. The shift variant: 241.8 mW, IR 0.325%, power and ir pass.
 
 A whole top run on 99c732f, on this build and from a clone of that commit, was started at
-03:20; its verdict is in the next section when it ended before this record was written.
+03:20 beside the release run below, and stopped at 03:31 to give ``.ci/run`` the cores. The
+release run runs every check of a whole run.
 
 Own checks
 ----------
@@ -168,6 +169,18 @@ Release runs
 
 99c732f changes only the top's rows of ``runs/signoff.csv``; the partition's runs compare its
 own rows, which are the same at both commits.
+
+Then on 99c732f, from a clone of that commit whose build folder linked to this build (03:20 to
+04:14, six jobs)::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  slack        78 of 78 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS lfc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Its figures equal the whole run's (setup +0.403 ns, hold +0.062 ns, 252.04 mW).
 
 Pictures: ``runs/img/030-block.png`` (``make release-image``) and
 ``runs/img/030-partition-route.png`` (the routed partition, Metal2 and Metal3).

@@ -14,7 +14,8 @@ of a2449ec with an empty build folder. The partition gave SIGNOFF PASS (30 check
 antenna, electrical, slack (setup +0.403 ns, hold +0.062 ns), DRC, LVS, IR and gate-level
 simulation, and failed `record` alone: the antenna buffers of the routed-database repair moved
 the count of excepted endpoints from 9594 to 9596, which the record holds exactly. That figure
-is recorded again from run 030's build (99c732f). Every own check passes: `targets-check`,
+is recorded again from run 030's build (99c732f), and `signoff run --release` of the top on that
+commit and build gave SIGNOFF PASS. Every own check passes: `targets-check`,
 `latency`, `scan-check`, `views-check`, `gate-sim`, the strict `antenna-check` and
 `flat-timing` (four modes at both corners, setup +0.320 ns, hold +0.062 ns). `signoff/pending` lists what sign-off cannot judge, with its figure, and the Open
 section below the rest.
@@ -57,7 +58,7 @@ stage is final.
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% on VDD and 0.033% on VSS at 57.09 mW; top 0.334% on VDD and 0.329% on VSS at 252.04 mW, each partition counted at its run's power | 030, a2449ec |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW; top 0.325% on VDD and 0.322% on VSS at 241.8 mW, with each partition counted at its functional power, which is what the tool takes for a block | 030, a2449ec |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20; the same by the design's own bench alone in `signoff run --release` | 030, a2449ec |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks, in run 030's `make signoff` and in `signoff run --release`; top SIGNOFF FAIL in the same run on `record` alone (excepted endpoints, recorded again in 99c732f), 29 passed. A whole top run and a release run on 99c732f, on run 030's build, had not ended when this was written | 030, a2449ec |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks, in run 030's `make signoff` and in `signoff run --release`; top SIGNOFF FAIL in the same run on `record` alone (excepted endpoints, recorded again in 99c732f), 29 passed. `signoff run --release` of the top on 99c732f, on run 030's build, gave SIGNOFF PASS with 30 checks | 030, a2449ec |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.94% and 99.86% with the extra bench; by the design's own bench alone (`--release`) partition 99.83% and 99.78%, top 99.49% and 99.31% | 030, a2449ec |
 | DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 030, a2449ec |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 030, a2449ec |
@@ -65,11 +66,13 @@ stage is final.
 ## Open
 
 - The top's whole run of run 030 failed `record` alone, on the count of excepted endpoints
-  (9596 against 9594), which is recorded again from run 030's build in 99c732f.
-  A whole top run on 99c732f, on run 030's build, had not ended when this was written.
-- Release 1.0 is not made: `signoff run --release` passed on the partition and failed the top's
-  `record` in the same way (run 030). A `make signoff` from a clean clone of the final commit
-  then decides both levels and the release; `doc/release_notes.rst` names its candidate.
+  (9596 against 9594), which is recorded again from run 030's build in 99c732f. On that
+  commit, `signoff run --release` of the top, on run 030's build, gave SIGNOFF PASS (30
+  checks), and the record check passed.
+- Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS on both levels of run
+  030's build: the partition at a2449ec and the top at 99c732f, which differ only in the top's
+  rows of the record. A `make signoff` from a clean clone of the final commit has not yet run.
+  That run decides both levels and the release, and `doc/release_notes.rst` names its candidate.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
