@@ -9,8 +9,8 @@ tried only on a copy of its routed top. Every stage of both levels ran at a2449e
 How it ran
 ----------
 
-- 22:38 to 03:28: one ``make -j4 signoff``, which ended with ``not signed off: lfc_top``. The partition flow ran at eight threads, the
-  top's at six, each ``signoff run`` at four jobs.
+- 22:38 to 03:28: one ``make -j4 signoff``, which ended with ``not signed off: lfc_top``. The
+  partition flow ran at eight threads, the top's at six, each ``signoff run`` at four jobs.
 - Beside it, from a second clone of a2449ec whose build folder linked to this build:
   ``signoff run --release`` on the partition (00:40 onward, once its final stage was written)
   and on the top (02:10 onward, once the partition's run had written its report).
@@ -111,7 +111,7 @@ and 0.329% on VSS, coverage 99.94% and 99.86% (``rtl/motion_unit.sv:386``, the r
 of wire. The shift variant: 241.8 mW, IR 0.325%, power and ir pass.
 
 A whole top run on 99c732f, on this build and from a clone of that commit, was started at
-03:20 beside the release run below, and stopped at 03:31 to give ``.ci/run`` the cores. The
+03:20 beside the release run below, and stopped at 03:29 to give ``.ci/run`` the cores. The
 release run runs every check of a whole run.
 
 Own checks

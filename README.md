@@ -17,8 +17,9 @@ the count of excepted endpoints from 9594 to 9596, which the record holds exactl
 is recorded again from run 030's build (99c732f), and `signoff run --release` of the top on that
 commit and build gave SIGNOFF PASS. Every own check passes: `targets-check`,
 `latency`, `scan-check`, `views-check`, `gate-sim`, the strict `antenna-check` and
-`flat-timing` (four modes at both corners, setup +0.320 ns, hold +0.062 ns). `signoff/pending` lists what sign-off cannot judge, with its figure, and the Open
-section below the rest.
+`flat-timing` (four modes at both corners, setup +0.320 ns, hold +0.062 ns).
+`signoff/pending` lists what sign-off cannot judge, with its figure, and the Open section
+below the rest.
 
 ![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 030)](runs/img/030-block.png)
 
