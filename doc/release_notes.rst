@@ -7,22 +7,22 @@ Release 1.0
 
 Release 1.0 is the first hand-off of Markdale-LFC to chip integration and the test team: the
 block ``lfc_top`` with four hardened copies of ``lfc_partition``, its views, its test
-descriptions and its integration notes. It is not yet made. The last ``make signoff`` (run
-030) signed off the partition, and the top fell short on one figure of the record alone, which
-is recorded again since (99c732f). On that commit and run 030's build, ``signoff run
---release`` gave SIGNOFF PASS at both levels. Release 1.0 waits for a ``make signoff`` from a
-clean clone of the final commit that passes every step.
+descriptions and its integration notes. Release 1.0 is commit 4feed51. Its ``make signoff``
+(run 031) signed off both levels, and every own check passed.
 
-Last build
-----------
+Build
+-----
 
-``make -j4 signoff`` ran on a clean clone of commit a2449ec with an empty build folder (run
-030; ``runs/030-clean-make-signoff.rst``). Every stage of both levels ran at that commit.
+``make -j4 signoff`` ran on a clean clone of commit 4feed51 with an empty build folder (run
+031; ``runs/031-clean-make-signoff.rst``), from 05:03 to 10:06 on 2026-12-26, 303 minutes.
+Every stage of both levels ran at that commit. Its final databases equal those of run 030
+(a2449ec) by MD5 sum, since 4feed51 changes records and documents only; 4feed51's record
+holds the figures of that build, and the record check compares them.
 
 Verdicts
 --------
 
-Run 030 at a2449ec. Each figure below is from that run's build.
+Run 031 at 4feed51. Each figure below is from that run's build.
 
 .. list-table::
    :header-rows: 1
@@ -34,15 +34,14 @@ Run 030 at a2449ec. Each figure below is from that run's build.
    * - ``signoff run`` on ``lfc_partition``
      - SIGNOFF PASS
      - 30 checks passed; setup +0.213 ns, hold +0.086 ns, 57.09 mW, IR 0.058%, coverage
-       100% and 100%, mutants 90% and 90%, DRC and LVS clean
+       100% and 100%, mutants 90% and 90%, antenna, DRC and LVS clean
    * - ``lfc_partition_shift`` (power and ir)
      - SIGNOFF PARTIAL, both passed
      - 26.32 mW, IR 0.015%
    * - ``signoff run`` on ``lfc_top``
-     - SIGNOFF FAIL: ``record``, 29 passed
-     - excepted endpoints 9596 against 9594 recorded from run 029, recorded again since;
-       setup +0.403 ns, hold +0.062 ns, 252.04 mW, IR 0.334%, coverage 99.94% and 99.86%,
-       mutants 90% and 85%, antenna, DRC and LVS clean
+     - SIGNOFF PASS
+     - 30 checks passed; setup +0.403 ns, hold +0.062 ns, 252.04 mW, IR 0.334%, coverage
+       99.94% and 99.86%, mutants 90% and 85%, antenna, DRC and LVS clean, record 20 of 20
    * - ``lfc_top_shift`` (power and ir)
      - SIGNOFF PARTIAL, both passed
      - 241.8 mW, IR 0.325%
@@ -74,20 +73,12 @@ The release bars
 ``signoff run --release`` differs from the whole run in three ways. The extra bench
 (``lfc_tb_bist``) counts neither for coverage nor for mutants. The partition leaves out the
 kit's extra DRC rules, as the top already does. No row of ``signoff/pending`` may match. On run
-030's build, from a clone of a2449ec:
+031's build, from a clone of 4feed51:
 
 - ``lfc_partition``: SIGNOFF PASS, 30 passed; by the design's bench alone coverage 99.83% and
   99.78%, mutants 27 of 30 and 18 of 20.
-- ``lfc_top``: SIGNOFF FAIL, 29 passed, failed ``record`` on the excepted endpoints, as the
-  whole run did; by the design's bench alone coverage 99.49% and 99.31%, mutants 27 of 30 and
-  17 of 20.
-
-With the excepted endpoints recorded again (99c732f), ``signoff run --release`` of the top on
-that commit, on run 030's build, gave SIGNOFF PASS with 30 checks passed and ``record`` 20 of
-20. 99c732f changes only the top's rows of ``runs/signoff.csv``, so the partition's release
-verdict stands for it as well. The candidate for release 1.0 is 99c732f, with the records and
-documents committed after it. It is made once a ``make signoff`` from a clean clone of the
-final commit passes every step.
+- ``lfc_top``: SIGNOFF PASS, 30 passed, ``record`` 20 of 20; by the design's bench alone
+  coverage 99.49% and 99.30%, mutants 27 of 30 and 17 of 20.
 
 Views
 -----

@@ -32,3 +32,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 029,2026-12-25,lfc_top,signoff,0.519,0.000,0.042,0,,336961,3cfa2a4,"same make signoff: slew and hold misses of run 027 gone; antenna fails on u_motion.table_dout[6] (239 against 200, strict check 240), which the repair's new antenna buffer round clears on a copy of this database (1b68a0b); whole top run SIGNOFF FAIL on antenna and record (setup slack of run 026, recorded again), 28 passed; targets-check, latency, scan-check, views-check and gate-sim pass"
 030,2026-12-26,lfc_partition,signoff,0.213,0.000,0.086,0,0,821346,a2449ec,"make -j4 signoff from a clean clone with an empty build folder, every stage at a2449ec; databases up to routing equal run 029's, the repair's antenna round buffered 6 gates; whole signoff run SIGNOFF PASS, 30 checks; shift variant power and ir pass (26.32 mW, IR 0.015%); signoff run --release SIGNOFF PASS"
 030,2026-12-26,lfc_top,signoff,0.403,0.000,0.062,0,0,337908,a2449ec,"same make signoff: the repair's antenna round buffered 27 gates and left 0 violations; whole top run SIGNOFF FAIL on record alone (excepted endpoints 9596 against 9594 of run 029, recorded again in 99c732f), 29 passed with antenna, electrical, slack, DRC, LVS, IR 0.33% and gatesim; every own check passes, the strict antenna check at 200.4 at most; signoff run --release of the top on 99c732f on this build SIGNOFF PASS, 30 checks"
+031,2026-12-26,lfc_partition,signoff,0.213,0.000,0.086,0,0,821346,4feed51,"make -j4 signoff from a clean clone of the release commit with an empty build folder, 303 minutes; final databases equal run 030's by MD5; whole signoff run SIGNOFF PASS, 30 checks, record 20 of 20 on the record of run 030's build; shift variant power and ir pass (26.32 mW, IR 0.015%); signoff run --release SIGNOFF PASS"
+031,2026-12-26,lfc_top,signoff,0.403,0.000,0.062,0,0,337908,4feed51,"same make signoff: whole top run SIGNOFF PASS, 30 checks, record 20 of 20; shift variant power and ir pass (241.8 mW, IR 0.325%); every own check passes, flat timing in four modes at both corners (setup +0.320 ns, hold +0.062 ns), strict antenna check at 200.4 at most; signoff run --release SIGNOFF PASS, 30 checks; release 1.0"

@@ -8,20 +8,19 @@ four coded streams into one 64-bit stream, computes the motion offsets, and hold
 ring node, a JTAG TAP, the memory BIST controller and the scan clock generator. It is built in
 IHP SG13G2 for 103 MHz as a 12:1 strip of about 12.7 by 1.06 mm with 19 SRAMs.
 
-The design is not yet signed off at the top. Run 030 was `make -j4 signoff` from a clean clone
-of a2449ec with an empty build folder. The partition gave SIGNOFF PASS (30 checks), and
-`signoff run --release` on it passed too. The top's whole run passed 29 checks, among them
-antenna, electrical, slack (setup +0.403 ns, hold +0.062 ns), DRC, LVS, IR and gate-level
-simulation, and failed `record` alone: the antenna buffers of the routed-database repair moved
-the count of excepted endpoints from 9594 to 9596, which the record holds exactly. That figure
-is recorded again from run 030's build (99c732f), and `signoff run --release` of the top on that
-commit and build gave SIGNOFF PASS. Every own check passes: `targets-check`,
-`latency`, `scan-check`, `views-check`, `gate-sim`, the strict `antenna-check` and
-`flat-timing` (four modes at both corners, setup +0.320 ns, hold +0.062 ns).
+Release 1.0 is commit 4feed51, signed off at both levels by run 031: `make -j4 signoff` from a
+clean clone of that commit with an empty build folder. The partition and the top each gave
+SIGNOFF PASS (30 checks), among them antenna, electrical, slack (partition setup +0.213 ns and
+hold +0.086 ns, top setup +0.403 ns and hold +0.062 ns), DRC, LVS, IR, gate-level simulation,
+mutants and the record; both shift-power variants pass power and ir. Every own check passes:
+`targets-check`, `latency`, `scan-check`, `views-check`, `gate-sim`, the strict
+`antenna-check` and `flat-timing` (four modes at both corners, setup +0.320 ns, hold
++0.062 ns). `signoff run --release` on run 031's build, from a clone of 4feed51, gave SIGNOFF
+PASS at both levels. The commits after 4feed51 hold run records and documents only.
 `signoff/pending` lists what sign-off cannot judge, with its figure, and the Open section
 below the rest.
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 030)](runs/img/030-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 031)](runs/img/031-block.png)
 
 ## RTL freeze
 
@@ -32,7 +31,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027, 330,761 um2 in run 029 and 331,752 um2 in run 030 (`make targets-check`).
+clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027, 330,761 um2 in run 029 and 331,752 um2 in runs 030 and 031 (`make targets-check`).
 
 ## Targets
 
@@ -43,37 +42,30 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.213 ns and top setup +0.403 ns in every mode (`signoff` slack, whole runs) | 030, a2449ec |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.213 ns and top setup +0.403 ns in every mode (`signoff` slack, whole runs) | 031, 4feed51 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,336 um2 of standard cells, antenna diodes left out, `make targets-check`) | 030, a2449ec |
-| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 030, a2449ec |
-| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 030, a2449ec |
-| channels between partitions | 40 um at most | 39.84 um | 030, a2449ec |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.213 ns, hold +0.086 ns | 030, a2449ec |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.403 ns, hold +0.062 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.320 ns and hold +0.062 ns | 030, a2449ec |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,336 um2 of standard cells, antenna diodes left out, `make targets-check`) | 031, 4feed51 |
+| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 031, 4feed51 |
+| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 031, 4feed51 |
+| channels between partitions | 40 um at most | 39.84 um | 031, 4feed51 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.213 ns, hold +0.086 ns | 031, 4feed51 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.403 ns, hold +0.062 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.320 ns and hold +0.062 ns | 031, 4feed51 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| hold buffers | under 10% of cell area | 0.3% in the partition (148 cells), 3.6% in the top (722 cells), 0.6% in the block (`make targets-check`) | 030, a2449ec |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,831 of 28,726), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 030, a2449ec |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% on VDD and 0.033% on VSS at 57.09 mW; top 0.334% on VDD and 0.329% on VSS at 252.04 mW, each partition counted at its run's power | 030, a2449ec |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW; top 0.325% on VDD and 0.322% on VSS at 241.8 mW, with each partition counted at its functional power, which is what the tool takes for a block | 030, a2449ec |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20; the same by the design's own bench alone in `signoff run --release` | 030, a2449ec |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks, in run 030's `make signoff` and in `signoff run --release`; top SIGNOFF FAIL in the same run on `record` alone (excepted endpoints, recorded again in 99c732f), 29 passed. `signoff run --release` of the top on 99c732f, on run 030's build, gave SIGNOFF PASS with 30 checks | 030, a2449ec |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.94% and 99.86% with the extra bench; by the design's own bench alone (`--release`) partition 99.83% and 99.78%, top 99.49% and 99.31% | 030, a2449ec |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 030, a2449ec |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 030, a2449ec |
+| hold buffers | under 10% of cell area | 0.3% in the partition (148 cells), 3.6% in the top (722 cells), 0.6% in the block (`make targets-check`) | 031, 4feed51 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,831 of 28,726), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 031, 4feed51 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% on VDD and 0.033% on VSS at 57.09 mW; top 0.334% on VDD and 0.329% on VSS at 252.04 mW, each partition counted at its run's power | 031, 4feed51 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW; top 0.325% on VDD and 0.322% on VSS at 241.8 mW, with each partition counted at its functional power, which is what the tool takes for a block | 031, 4feed51 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20; the same by the design's own bench alone in `signoff run --release` | 031, 4feed51 |
+| sign-off verdict | SIGNOFF PASS | partition and top SIGNOFF PASS, 30 checks each, in run 031's `make signoff` from a clean clone, and in `signoff run --release` on its build | 031, 4feed51 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.94% and 99.86% with the extra bench; by the design's own bench alone (`--release`) partition 99.83% and 99.78%, top 99.49% and 99.30% (714 of 719 branches) | 031, 4feed51 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 031, 4feed51 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 031, 4feed51 |
 
 ## Open
 
-- The top's whole run of run 030 failed `record` alone, on the count of excepted endpoints
-  (9596 against 9594), which is recorded again from run 030's build in 99c732f. On that
-  commit, `signoff run --release` of the top, on run 030's build, gave SIGNOFF PASS (30
-  checks), and the record check passed.
-- Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS on both levels of run
-  030's build: the partition at a2449ec and the top at 99c732f, which differ only in the top's
-  rows of the record. A `make signoff` from a clean clone of the final commit has not yet run.
-  That run decides both levels and the release, and `doc/release_notes.rst` names its candidate.
+- Release 1.0 (4feed51, run 031) is signed off. What follows stays open in it.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
   netlist runs plant no stuck bit, which `make gate-sim` does.
@@ -110,7 +102,7 @@ sign-off.
 | `make antenna-check` | runs a copy of the kit's antenna deck that counts no diode or driver, written at run time, on the top's final GDS with the partitions merged in, and fails on any gate above a cumulative ratio of 220 (the rule's 200 is listed), on any other item, and on a missing report |
 | `make targets-check` | partition utilization (54% within half a point), channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
 | `make release-image` | draws the block from both levels' final databases: partitions, channels, SRAMs and placed cell area |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 026 ran it from a clean clone in 295 minutes |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 031 ran it from a clean clone in 303 minutes |
 
 ## Layout of the repository
 
