@@ -31,11 +31,14 @@ Stage ends::
 
 Every final database repeats run 030's: the MD5 sums of ``6_final.odb``, ``6_final.def`` and
 ``6_final.v`` of the partition, and of ``6_final.odb`` and ``6_final.v`` of the top, equal
-those of run 030's build. The GDS files differ in their bytes, which hold the time of writing.
-The repair's log gives the same lines as run 030's: in the partition 1 port buffer, 10 macro
-output buffers, 2 slew buffers and 5 antenna buffers in the first round; at the top 43 macro
-output buffers, 1 slew buffer and 27 antenna buffers, and one violation left after detailed
-routing, which its diode settles.
+those of run 030's build. The hand-off GDS files differ in their bytes; read record by record
+with the dates of the library and structure headers left out (418 headers at the top, 205 in
+the partition; a one-off Python comparison, not committed), both levels' GDS equal run 030's.
+The ``ECO``, ``ANT-0002`` and ``GRT-0015`` lines of the repair's log equal run 030's: in the
+partition 1 port buffer, 10 macro output buffers, 2 slew buffers and 5 antenna buffers in the
+first round and 1 antenna buffer in the second; at the top 43 macro output buffers, 1 slew
+buffer and 27 antenna buffers, and one violation left after detailed routing, which its diode
+settles.
 
 The partition
 -------------
@@ -149,9 +152,9 @@ Release runs
 
 ``runs/release-views.rst`` is the manifest of this run's hand-off folder (``make manifest
 HANDOFF_RUN=031``): the SHA-256 of every LEF, Liberty, netlist and SDC equals run 030's. The
-GDS files, the SPEF files and the scan chain description differ: the GDS bytes and the SPEF's
-``*DATE`` line hold the time of writing, and the chain description's header names the build
-folder it read (the netlist checksums in that header are the same).
+GDS files, the SPEF files and the scan chain description differ: the GDS files in the header
+dates above, the SPEF files in their ``*DATE`` line alone, and the chain description in the two
+header lines that name the build folder it read (the netlist checksums in them are the same).
 
 Pictures: ``runs/img/031-block.png`` (``make release-image`` on this build). The partition's
 final DEF is the same file as run 030's, so ``runs/img/030-partition-route.png`` shows it.
