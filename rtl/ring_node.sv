@@ -84,34 +84,37 @@ module ring_node #(
     end
   end
 
-  // Keep the header and write data
-  // Capture on the byte position alone, so that the ring inputs pass one mux before their flops.
-  // A byte taken in a gap is replaced by the next frame before it is used.
+  // Keep the header
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      frame_node    <= 3'd0;
-      frame_write   <= 1'b0;
-      frame_address <= 8'd0;
-      write_data    <= 16'd0;
-    end else begin
-      case (frame_position)
-        3'd0: begin
-          frame_node  <= in_data[6:4];
-          frame_write <= in_data[7];
-        end
-        3'd1: begin
-          frame_address <= in_data;
-        end
-        3'd2: begin
-          write_data[15:8] <= in_data;
-        end
-        3'd3: begin
-          write_data[7:0] <= in_data;
-        end
-        default: begin
-        end
-      endcase
+      frame_node  <= 3'd0;
+      frame_write <= 1'b0;
+    end else if (frame_position == 3'd0) begin
+      frame_node  <= in_data[6:4];
+      frame_write <= in_data[7];
     end
+  end
+
+  // Keep the address and write data
+  // Capture on the byte position alone, so that the ring inputs pass one mux before their flops.
+  // A byte taken in a gap is replaced by the next frame before it is used. These flops and
+  // frame_commit have no ring reset because they load the core-side command, which only the core
+  // reset clears. An asynchronous ring reset could otherwise clear some of them just before the
+  // command is taken.
+  always_ff @(posedge ring_clk) begin
+    case (frame_position)
+      3'd1: begin
+        frame_address <= in_data;
+      end
+      3'd2: begin
+        write_data[15:8] <= in_data;
+      end
+      3'd3: begin
+        write_data[7:0] <= in_data;
+      end
+      default: begin
+      end
+    endcase
   end
 
   // Register the node number, which comes from pins tied at the top, so that the ports into
@@ -147,12 +150,11 @@ module ring_node #(
   // Commit a write in the cycle after its status byte
   assign frame_accept = (frame_position == 3'd4) && frame_match && frame_write && !frame_error;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      frame_commit <= 1'b0;
-    end else begin
-      frame_commit <= byte_valid && frame_accept;
-    end
+  // Clear on the first ring_clk edge of a ring reset, since byte_valid is then low. A reset that
+  // meets this edge can leave the flop metastable, and it has a whole ring_clk cycle to settle
+  // before the command half and ctrl_bit take it.
+  always_ff @(posedge ring_clk) begin
+    frame_commit <= byte_valid && frame_accept;
   end
 
   // Read data
