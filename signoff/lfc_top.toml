@@ -100,10 +100,14 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
 reason = "each partition synchronizes its core and ring resets inside with lfc_reset_sync, which its own sign-off checks"
 
+# The ring reset also meets the top ring node's command half, which only the core reset view
+# clears, at the edge where that half loads a command. The path stays on ring_clk, so the
+# crossings check lists no crossing there and an entry of its own would match nothing. The
+# reason below states it.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n", "jtag_trst_n"]
-reason = "block reset ports, asserted at any time and released through lfc_reset_sync in the core, ring and TAP domains"
+reason = "block reset ports, asserted at any time and released through lfc_reset_sync in the core, ring and TAP domains. The top ring node loads its core-side command from frame_commit, frame_address and write_data, which the ring reset does not clear, so a ring reset asserted at any time passes the command whole or drops it"
 
 # Ring to core
 [[crossing]]
