@@ -195,19 +195,22 @@ module jtag_tap (
   always_ff @(posedge jtag_tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       instruction_shift <= INSTRUCTION_IDCODE;
-      instruction       <= INSTRUCTION_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        instruction_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
+    end
+  end
 
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= INSTRUCTION_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
+  // Update the instruction on the falling edge, as IEEE 1149.1 asks of every update stage, so
+  // that it holds with TCK stopped low in any state
+  always_ff @(negedge jtag_tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -246,8 +249,9 @@ module jtag_tap (
 
   assign start_update = (state == UPDATE_DR) && (instruction == INSTRUCTION_MBIST_START) && data_shift[0];
 
-  // Hand the request over and mark the status view valid once the handshake is closed
-  always_ff @(posedge jtag_tck or negedge tap_rst_n) begin
+  // Hand the request over and mark the status view valid once the handshake is closed. The
+  // request is the update stage of MBIST_START, so it rises on the falling edge in Update-DR.
+  always_ff @(negedge jtag_tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       mbist_request <= 1'b0;
       release_wait  <= 1'b0;
