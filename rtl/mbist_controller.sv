@@ -84,7 +84,12 @@ module mbist_controller (
   logic       expect_second;
 
   // Request from the TAP
-  lfc_sync u_request_sync (
+  // A core reset sets the synchronized request and the acknowledge, so that a request that is
+  // still high when the reset ends is never taken. The TAP holds the request until it sees the
+  // acknowledge on a TCK edge, which may be long after a run when TCK stops.
+  lfc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (mbist_request),
@@ -93,7 +98,7 @@ module mbist_controller (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_acknowledge <= 1'b0;
+      mbist_acknowledge <= 1'b1;
     end else begin
       mbist_acknowledge <= request_clk;
     end
