@@ -507,7 +507,9 @@ JTAG
 ====
 
 The TAP follows IEEE 1149.1 with a four-bit instruction register. Test-Logic-Reset, entered by
-``jtag_trst_n`` or five TCK cycles with ``jtag_tms`` high, selects ``IDCODE``.
+``jtag_trst_n`` or five TCK cycles with ``jtag_tms`` high, selects ``IDCODE``. The instruction
+and the BIST request are updated on the falling edge of TCK in Update-IR and Update-DR, and
+the TAP keeps its state for as long as TCK is stopped low.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +522,7 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register. Test-Logic-Res
      - 32 bits, 0x14C46001: version 1, part 0x4C46, manufacturer field 0x000 until chip integration assigns one
    * - ``MBIST_START``
      - 1000
-     - 1 bit. Update-DR with a 1 requests a BIST run.
+     - 1 bit. Update-DR with a 1 requests a BIST run, on the falling edge of TCK.
    * - ``MBIST_STATUS``
      - 1001
      - 21 bits, captured in Capture-DR: bit 20 running, bit 19 done, bits [18:0] fail
@@ -650,10 +652,17 @@ Where requests meet
        fixed order up to the first one that will never be made, later ones are dropped whole;
        BIST starts when idle
    * - ``MBIST_START`` during a run
-     - ignored
+     - ignored. So is a request whose Update-DR comes within six running TCK cycles of the
+       previous request's, because the TAP still waits for the previous acknowledge.
    * - ``MBIST_START`` and a core reset
-     - a request made while ``rst_n`` is low starts its run when the reset ends; a core reset
-       during a run ends the run, and ``MBIST_STATUS`` then reads 0
+     - The core takes a request three or four core cycles after the falling edge of TCK in
+       its Update-DR. A core reset ends the request in every phase, whether TCK runs or is
+       stopped, and ``MBIST_STATUS`` then reads 0. A request that the core has not taken
+       when the reset comes starts no run. This includes a request whose Update-DR comes
+       while ``rst_n`` is low or less than two core cycles after it rises, while one that
+       comes three or more core cycles after the rise is taken. A reset while the block
+       drains for a run opens the ports as after any core reset, and no run follows. A reset
+       during the test ends the test, and no run follows.
 
 Scan access
 ===========

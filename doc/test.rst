@@ -457,8 +457,9 @@ two rising edges of ``jtag_tck`` after the release. TDO changes on the falling e
 the TCK domain through a two-flop synchronizer, so it is up to two TCK cycles old. The fail
 bits settle before ``done`` rises, so a capture that shows ``done`` also shows the final fail
 bits. The status reads 0 from a request until its test starts, and after ``jtag_trst_n`` until
-the next request. A request during a test is ignored. A core reset during a test ends it, and
-the status then reads 0.
+the next request. A request during a test is ignored. A core reset ends a request at any
+point, before the test, during the drain or during the test, whether TCK runs or not, and the
+status then reads 0. The interface lists the exact cases.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +495,8 @@ A test takes these steps:
 #. Reset the TAP with ``jtag_trst_n`` and hold ``jtag_tms`` high for three TCK cycles, then go
    to Run-Test/Idle.
 #. Read ``IDCODE`` to check the chain.
-#. Load ``MBIST_START`` and scan a 1 through its register. Its Update-DR requests the test.
+#. Load ``MBIST_START`` and scan a 1 through its register. The falling edge of TCK in its
+   Update-DR requests the test.
 #. Load ``MBIST_STATUS`` and wait in Run-Test/Idle.
 #. Read ``MBIST_STATUS``. The block passes when it reads 0x080000, ``done`` with no fail bit.
    ``done`` with fail bits names each SRAM that failed. ``running`` means that the test has not
@@ -530,42 +532,51 @@ assumes a TCK of 25 MHz, as its ``FREQUENCY`` command states.
      - ``RUNTEST 1722 TCK``, ``SDR 21``
      - all 21 bits, 0x080000
 
-The pattern is 2,856 TCK cycles long, 114.24 us at 25 MHz. The final status is captured 2,761
-TCK cycles after the Update-DR of the request.
+The pattern is 2,856 TCK cycles long, 114.24 us at 25 MHz. The final status is captured
+2,761.5 TCK cycles after the falling edge of TCK in the Update-DR of the request.
 
 Run length
 ----------
 
 The March test makes 10 accesses to each of 1,024 words, one a core cycle, which is 10,240 core
 cycles. The rest of a run is the request handshake, the drain of the idle block and the
-collection of the results. The table gives the figures of the gate-level simulation of run
-026's final netlists (``tests/gate/gate_sim.py`` on both ``6_final`` netlists, as ``make
-gate-sim`` runs it), which read the status every 26 TCK cycles. The same bench on the RTL
-(``gate_sim.py --rtl``) gave the same figures.
+collection of the results. Each figure in the table is counted from the falling edge of TCK in
+the Update-DR of ``MBIST_START``, and given as its range over where that edge falls in the TCK
+and core cycles. Core cycles count the rising edges of ``clk`` up to the one that sets the
+signal, or up to the TCK edge of the capture. A status capture is taken on a rising TCK edge,
+so its TCK cycles end in a half.
+
+The figures come from a simulation of the RTL of the idle block with TCK at 25 MHz and
+``clk`` at 9.708 ns, in which the falling edge of the request was stepped in 0.1 ns steps over
+eight core cycles (777 requests), and in which a Capture-DR could come on any rising TCK edge.
+The upper ends of the core-cycle ranges came from the request that met a ``clk`` edge, which
+the synchronizer takes one core cycle later.
 
 .. list-table::
    :header-rows: 1
 
-   * - from the Update-DR of ``MBIST_START`` to
+   * - from the falling edge of TCK in the Update-DR of ``MBIST_START`` to
      - core cycles
      - TCK cycles
-   * - the last status capture that read ``running``
-     - 10,230 to 10,231
-     - 2,483
+   * - the last status capture that reads ``running``
+     - 10,257 to 10,262
+     - 2,489.5 to 2,490.5
    * - the first ``pixK_ready`` high after the test
-     - 10,257
+     - 10,256 to 10,258
      -
-   * - the first status capture that read ``done``
-     - 10,338
-     - 2,509
+   * - the first status capture that reads ``done``
+     - 10,262 to 10,266
+     - 2,490.5 to 2,491.5
    * - the final status capture of the pattern
-     - about 11,376
-     - 2,761
+     - about 11,378
+     - 2,761.5
 
-Every ``pixK_ready`` stays low for 10,253 core cycles around the test, in sign-off's runs of
-the pattern bench ``lfc_tb_bist`` on the RTL. The pattern's final
-read comes 10% after the first capture that read ``done``, so it holds for a core clock period
-of up to 10.6 ns. For a slower core clock, lengthen the last ``RUNTEST`` in proportion.
+Every ``pixK_ready`` stays low for 10,253 core cycles around the test, at every request phase
+of that simulation and in sign-off's runs of the pattern bench ``lfc_tb_bist`` on the RTL. The
+pattern's final read comes 270 TCK cycles after the latest first capture that reads ``done``.
+``done`` is set at most 10,256 core cycles after the request and can be read at most 160 ns
+later, so the pattern holds for a core clock period of up to 10.7 ns. For a slower core clock,
+lengthen the last ``RUNTEST`` in proportion.
 
 March test and address order
 ----------------------------
