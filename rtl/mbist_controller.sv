@@ -56,6 +56,8 @@ module mbist_controller (
   state_t     state_next;
   logic       request_clk;
   logic       request_rise;
+  logic [1:0] request_settle;
+  logic       request_previous;
   logic [2:0] element;
   logic       phase;
   logic [9:0] cosine_address;
@@ -84,12 +86,7 @@ module mbist_controller (
   logic       expect_second;
 
   // Request from the TAP
-  // A core reset sets the synchronized request and the acknowledge, so that a request that is
-  // still high when the reset ends is never taken. The TAP holds the request until it sees the
-  // acknowledge on a TCK edge, which may be long after a run when TCK stops.
-  lfc_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+  lfc_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (mbist_request),
@@ -98,13 +95,28 @@ module mbist_controller (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_acknowledge <= 1'b1;
+      mbist_acknowledge <= 1'b0;
     end else begin
       mbist_acknowledge <= request_clk;
     end
   end
 
-  assign request_rise = request_clk && !mbist_acknowledge;
+  // Take a request only on a rise seen after the synchronizer has settled from a core reset.
+  // The TAP holds its request until it sees the acknowledge on a TCK edge, which can be long
+  // after a run when TCK stops, so a request that is still high after a reset counts as old.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_settle   <= 2'd0;
+      request_previous <= 1'b1;
+    end else if (request_settle != 2'd2) begin
+      request_settle   <= request_settle + 2'd1;
+      request_previous <= 1'b1;
+    end else begin
+      request_previous <= request_clk;
+    end
+  end
+
+  assign request_rise = request_clk && !request_previous;
 
   // Walk the elements up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   assign element_up      = (element != 3'd3) && (element != 3'd4);
