@@ -56,6 +56,8 @@ module mbist_controller (
   state_t     state_next;
   logic       request_clk;
   logic       request_rise;
+  logic [1:0] request_settle;
+  logic       request_previous;
   logic [2:0] element;
   logic       phase;
   logic [9:0] cosine_address;
@@ -99,7 +101,22 @@ module mbist_controller (
     end
   end
 
-  assign request_rise = request_clk && !mbist_acknowledge;
+  // Take a request only on a rise seen after the synchronizer has settled from a core reset.
+  // The TAP holds its request until it sees the acknowledge on a TCK edge, which can be long
+  // after a run when TCK stops, so a request that is still high after a reset counts as old.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_settle   <= 2'd0;
+      request_previous <= 1'b1;
+    end else if (request_settle != 2'd2) begin
+      request_settle   <= request_settle + 2'd1;
+      request_previous <= 1'b1;
+    end else begin
+      request_previous <= request_clk;
+    end
+  end
+
+  assign request_rise = request_clk && !request_previous;
 
   // Walk the elements up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   assign element_up      = (element != 3'd3) && (element != 3'd4);
