@@ -138,7 +138,8 @@ partition counts as beat 0 of a column:
 - at another azimuth with ``pixK_first`` high, the partition resynchronizes: the beat starts a
   new revolution at azimuth 0, and the history is invalid as after a reset;
 - at azimuth 0 with ``pixK_first`` low, the beat is dropped, and beats are dropped until one
-  with ``pixK_first`` high, which resynchronizes as above.
+  with ``pixK_first`` high, which starts, at azimuth 0 and with the history invalid, the
+  revolution that the partition was about to start.
 
 ``pixK_first`` on beats 1 to 3 is ignored. A dropped beat is accepted at the handshake but
 produces nothing.
@@ -168,15 +169,20 @@ Motion words
 The n-th word accepted after a core reset or a BIST run (n = 0, 1, ...) applies to revolution
 n+1 of every partition, where revolution 0 is the one started by the first ``pixK_first``
 after that event. Revolution 0 needs no word. The block holds at most two words.
-``motion_ready`` is low while it holds two, and a word is released when every partition has
-started the revolution after it. A partition that reaches azimuth 0 of revolution r >= 1 stops
-taking beats until the word for r is held. When that word is taken while the partition waits,
-its ``pixK_ready`` is high again at most 12 cycles after the cycle of the transfer on
-``motion_``, unless coded words back up from ``coded_ready`` or BIST is requested. The 12
-cycles hold with all four partitions waiting for the same word.
+``motion_ready`` is low while it holds two. A word is released when every partition has taken
+beat 0 of azimuth 1023 of the revolution that it applies to, or has started a later
+revolution, and ``motion_ready`` then rises within 24 cycles unless BIST is requested. A
+partition that reaches azimuth 0 of revolution r >= 1 stops taking beats until the word for r
+is held. When that word is taken while the partition waits, its ``pixK_ready`` is high again
+at most 12 cycles after the cycle of the transfer on ``motion_``, unless coded words back up
+from ``coded_ready`` or BIST is requested. The 12 cycles hold with all four partitions waiting
+for the same word.
 
 With ``zero_motion`` set in the top's ``CTRL`` register, every revolution uses s = 0 and
-d = 0, ``motion_ready`` is high, and words are accepted and dropped.
+d = 0, ``motion_ready`` is high, and words are accepted and dropped. Change ``zero_motion``
+only before any partition has taken beat 0 of azimuth 1023 of revolution 0 after a core reset
+or BIST run. Setting it drops the words held, and words taken while it is set are not counted,
+so the first word taken after it is cleared applies to revolution 1.
 
 Note that the source must restart its count with the event. A core reset or BIST run that the
 source does not see shifts every later word by the number of words that were held. This is an
@@ -185,16 +191,18 @@ open item of the design review.
 Resynchronization
 -----------------
 
-A resynchronization (see `Framing`_) starts a new revolution in its partition alone. From then
-on that partition counts one revolution more than the others, so it uses the word after the one
-that the others use at the same time. The next ``pixK_first`` at the source's azimuth 0
+A resynchronization, which is a ``pixK_first`` mark at an azimuth other than 0 (see
+`Framing`_), starts a new revolution in its partition alone. From then on that partition
+counts one revolution more than the others, so it uses the word after the one that the others
+use at the same time. The next ``pixK_first`` at the source's azimuth 0
 resynchronizes it again, so the lead stays until the next core reset or BIST run.
 
 A partition that starts revolution r, with r >= 3, while another partition has not yet started
 revolution r - 1 stops the block. It needs the word for r, but the block holds the words for
-r - 2 and r - 1 and releases the older one only when every partition has started revolution
-r - 1. The other partition never gets there, because its packets wait behind those of the
-first partition in the fixed packet order. This happens when ``pixK_first`` marks beat 0 of
+r - 2 and r - 1 and releases the older one only when every partition has taken beat 0 of
+azimuth 1023 of revolution r - 2 or started revolution r - 1. The other partition never gets
+there, because its packets wait behind those of the first partition in the fixed packet
+order. This happens when ``pixK_first`` marks beat 0 of
 another azimuth twice on one partition while the others stay in their revolution. After two
 such marks in revolution 0, which needs no word, the partition starts revolution 3 at the next
 ``pixK_first`` at azimuth 0, where the others start revolution 1. After three marks in
@@ -224,7 +232,7 @@ partition 0. A partition whose packet is not ready holds the others back, so the
 depends on timing.
 
 While ``coded_ready`` is high the block sends one word every cycle, as long as it has words.
-The output buffer holds 512 words.
+The output FIFO holds 512 words, and the merger and packers hold more ahead of it.
 
 Header
 ------
@@ -299,10 +307,10 @@ the cosine table. The temporal prediction is the interpolated range plus o, limi
 65535.
 
 Temporal enable. A partition counts the columns that it has coded since the last core reset,
-resynchronization or BIST run. The temporal predictor is used for a column when that count is
-1,028 or more, the top's ``cos_valid`` or ``zero_motion`` is set, and the partition's
-``temporal_off`` is clear. Started at azimuth 0, the count reaches 1,028 at azimuth 4 of
-revolution 1, the first column whose reads find only written data for any shift.
+BIST run, resynchronization or dropped azimuth 0. The temporal predictor is used for a column
+when that count is 1,028 or more, the top's ``cos_valid`` or ``zero_motion`` is set, and the
+partition's ``temporal_off`` is clear. Started at azimuth 0, the count reaches 1,028 at azimuth
+4 of revolution 1, the first column whose reads find only written data for any shift.
 
 Residual and choice. A residual is r = (x - p) mod 65536, read as a 16-bit two's complement
 number. With the temporal predictor in use, a pixel takes the temporal residual when its
@@ -409,13 +417,15 @@ partition 3, and leaves on the east edge. Each node delays every byte by exactly
 
 The node named in byte 0 acts on the frame and sets ``ack``. It sets ``err`` instead, with
 ``ack`` clear, when the address is not in its map for that access (a read of a write-only
-register or a write of a read-only one counts as unmapped), or the register belongs to the
-core side while the core is in reset or still busy with the previous core-side write. A write
-with ``err`` has no effect. A read returns its data in bytes 2 and 3. Other nodes pass the
-frame unchanged. A frame that comes back with neither ``ack`` nor ``err`` named no node of
-this block. A frame shorter than five bytes has no effect and gets no status byte. Its bytes
-pass every node unchanged, except that a read frame of three or four bytes takes the named
-node's read data in bytes 2 and 3, as a full read would.
+register or a write of a read-only one counts as unmapped), or the register belongs to the core
+side while the core is in reset or still busy with the previous core-side write. A write with
+``err`` has no effect. A core-side write that starts 12 or more ``ring_clk`` cycles after the
+start of the previous one is not refused as busy, unless either frame comes between a BIST
+request and the end of its run. A read returns its data in bytes 2 and 3, and a read that gets
+``err`` returns 0 there. Other nodes pass the frame unchanged. A frame that comes back with
+neither ``ack`` nor ``err`` named no node of this block. A frame shorter than five bytes has no
+effect and gets no status byte. Its bytes pass every node unchanged, except that a read frame
+of three or four bytes takes the named node's read data in bytes 2 and 3, as a full read would.
 
 A frame longer than five bytes acts as a frame of its first five bytes. The node named in
 byte 0 acts on them and answers in byte 4 as above. Every later byte passes every node
@@ -443,7 +453,7 @@ Top registers (node 4)
      - ``CTRL``
      - RW
      - ring
-     - bit 0 ``zero_motion``; reset 0
+     - bit 0 ``zero_motion``, other bits read 0; reset 0
    * - 0x02
      - ``STATUS``
      - R
@@ -453,7 +463,8 @@ Top registers (node 4)
      - ``COS_ADDR``
      - W
      - core
-     - the cosine table address for the next ``COS_DATA`` write
+     - bits [9:0], the cosine table address for the next ``COS_DATA`` write, other bits
+       ignored; 0 after a core reset, kept through a BIST run
    * - 0x04
      - ``COS_DATA``
      - W
@@ -490,13 +501,15 @@ Partition registers (node K)
      - ``CTRL``
      - RW
      - ring
-     - bit 0 ``temporal_off``; reset 0
+     - bit 0 ``temporal_off``, other bits read 0; reset 0
    * - 0x02
      - ``STATUS``
      - R
      - ring
-     - bit 0 temporal predictor in use for the current column, bit 1 core in reset,
-       bit 2 waiting for ``pixK_first``
+     - bit 0 temporal predictor in use for the column in progress, bit 1 core in reset,
+       bit 2 waiting for ``pixK_first``. Between columns bit 0 shows the last or the next
+       column. While the partition waits for ``pixK_first``, bit 0 reads 0 after the first
+       cycle of the wait in which ``pixK_ready`` is high.
 
 Ring-side bits that the core reads, and status bits that the ring reads, pass through two-flop
 synchronizers and are one to three cycles of the receiving clock old. A ``CTRL`` write takes
@@ -602,11 +615,12 @@ While ``rst_n`` is low, and for up to three core cycles after it rises, ``pixK_r
 frame that starts after ``rst_n`` rises is answered by the core. The first transfer after a
 reset may come in the first cycle that ``ready`` is high.
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored. The nodes
-take ring input again from the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A
-frame that has a byte before that edge is ignored whole and is not passed on, so start the
-first frame on the fifth edge or later. A ring reset alone in the middle of a frame loses that
-frame.
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored. A frame
+that starts before the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises is
+ignored whole and is not passed on. A frame that starts on the fourth edge is either served or
+ignored whole, so start the first frame on the fifth edge or later. A ring reset alone in the
+middle of a frame loses that frame. A core-side write whose status byte has passed the top
+node may have taken effect. Write ``COS_ADDR`` again before you repeat a ``COS_DATA`` write.
 
 After ``jtag_trst_n`` rises, hold ``jtag_tms`` high for three ``jtag_tck`` cycles. The TAP
 ignores ``jtag_tms`` on the first two rising edges of ``jtag_tck`` after the release, because the
@@ -628,7 +642,7 @@ Where requests meet
    * - bank read and delayed write of the same bank
      - never in the same cycle, by the fixed slot schedule; a read of an azimuth always returns
        the previous revolution's range
-   * - ring write to ``CTRL`` while the core uses it
+   * - ring write to a partition's ``CTRL`` while the core uses it
      - takes effect at a column boundary; the header's ``temporal`` bit tells which
    * - ``COS_DATA`` write while the motion unit reads the table
      - the write waits for a free cycle and is never lost; a read of that entry gets the old or
@@ -637,7 +651,9 @@ Where requests meet
      - ``err`` returned, no effect
    * - core-side ring write after a BIST request
      - ``ack`` returned, and the write waits until the run has ended and ``cos_valid`` has been
-       cleared, then takes effect; later core-side writes get ``err`` while it waits
+       cleared, then takes effect; later core-side writes get ``err`` while it waits. A write
+       whose frame is on the ring when the request is made may instead take effect before the
+       run, which then overwrites the table and clears ``cos_valid``.
    * - motion word against requests
      - a request for revolution r waits for its word; a third word waits on ``motion_ready``
    * - request for revolution r >= 3 while another partition has not started revolution r - 1
@@ -664,7 +680,8 @@ phase K. Chains 16 to 19 belong to the top and shift on phases 0 to 3. ``scan_ph
 the phase whose shift edge comes with the next rising edge of ``clk``. Change ``scan_in[4K+3:4K]``
 and ``scan_in[16+K]`` in a cycle in which ``scan_phase`` is not K, and strobe the matching
 ``scan_out`` bits in the cycle before ``scan_phase`` equals K again. A core reset sets the
-phase counter to 0 in every mode, so ``scan_phase`` is known from the reset on.
+phase counter to 0 in every mode, so ``scan_phase`` is known from the reset on. The counter
+counts only while ``test_mode`` is 1 and holds its value otherwise.
 
 In scan capture (``test_mode`` = 1, ``scan_en`` = 0) each fall of ``scan_en`` gives every
 level two ``clk`` pulses, for launch and capture, two core cycles after the fall.

@@ -328,8 +328,8 @@ Clocks, resets and modes
 flops. In functional and BIST modes every gate is open. In shift, gate k opens only when the
 counter equals k, so phase k has the period of four core cycles and the high time of ``clk``.
 In capture, each gate passes two ``clk`` pulses after ``scan_en`` falls. The counter and the
-capture sequencer run on ``clk`` in every mode and are not scanned. The counter is reset by
-``rst_n`` in every mode, and ``scan_phase`` shows it.
+capture sequencer are clocked by ``clk`` in every mode and are not scanned. The counter counts
+only in test mode, is reset by ``rst_n`` in every mode, and ``scan_phase`` shows it.
 
 The top's own flops are split by unit over the four gated clocks: the motion unit on gate 0,
 the merger on gate 1, the output FIFO on gate 2, and the ring node's core side and the BIST
