@@ -174,9 +174,9 @@ partition number is tied at the top and has 1 ns.
    * - ``mot_ans_shift[6:0]``
      - in
      - s, -32 to +32
-   * - ``mot_ans_offset[15:0]``
+   * - ``mot_ans_offset[16:0]``
      - in
-     - o = (d * cos[a]) >> 15
+     - o = (d * cos[a]) >> 15, two's complement, -32,767 to +32,768
    * - ``mot_ans_enable``
      - in
      - ``cos_valid`` or ``zero_motion`` at the top

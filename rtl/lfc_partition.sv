@@ -20,7 +20,7 @@ module lfc_partition (
   output logic        mot_req_word,
   input  logic        mot_ans_valid,
   input  logic [6:0]  mot_ans_shift,
-  input  logic [15:0] mot_ans_offset,
+  input  logic [16:0] mot_ans_offset,
   input  logic        mot_ans_enable,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_valid,
@@ -66,7 +66,7 @@ module lfc_partition (
   logic                          column_azimuth_zero;
   logic                          column_temporal;
   logic [2:0]                    column_fraction;
-  logic [15:0]                   column_offset;
+  logic [16:0]                   column_offset;
   logic [255:0]                  column_pixels;
   logic                          in_column;
   logic                          waiting_first;

@@ -75,7 +75,7 @@ module lfc_top (
   logic [3:0]       mot_req_word;
   logic [3:0]       mot_ans_valid;
   logic [6:0]       mot_ans_shift;
-  logic [15:0]      mot_ans_offset;
+  logic [16:0]      mot_ans_offset;
   logic             mot_ans_enable;
   logic [3:0]       part_mbist_idle;
   logic [3:0]       part_mbist_done;

@@ -22,7 +22,7 @@ module motion_unit (
   input  logic [3:0]       request_word,
   output logic [3:0]       answer_valid,
   output logic [6:0]       answer_shift,
-  output logic [15:0]      answer_offset,
+  output logic [16:0]      answer_offset,
   output logic             answer_enable,
 
   // Cosine table commands from the ring node
@@ -469,14 +469,14 @@ module motion_unit (
     end
   end
 
-  // Stage 4: sum and shift by 15
+  // Stage 4: sum and shift by 15, keeping 17 bits, since d = cos = -32768 gives +32768
   assign product = (32'(product_high) <<< 8) + 32'(product_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_valid  <= 4'd0;
       answer_shift  <= 7'd0;
-      answer_offset <= 16'd0;
+      answer_offset <= 17'd0;
       answer_enable <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -484,7 +484,7 @@ module motion_unit (
       end
       if (stage4_valid) begin
         answer_shift  <= stage4_shift;
-        answer_offset <= product[30:15];
+        answer_offset <= product[31:15];
         answer_enable <= stage4_enable;
       end
     end

@@ -15,7 +15,7 @@ module pixel_input (
   output logic         mot_req_word,
   input  logic         mot_ans_valid,
   input  logic [6:0]   mot_ans_shift,
-  input  logic [15:0]  mot_ans_offset,
+  input  logic [16:0]  mot_ans_offset,
   input  logic         mot_ans_enable,
   input  logic         hold,
   input  logic         temporal_off,
@@ -33,7 +33,7 @@ module pixel_input (
   output logic         column_azimuth_zero,
   output logic         column_temporal,
   output logic [2:0]   column_fraction,
-  output logic [15:0]  column_offset,
+  output logic [16:0]  column_offset,
   output logic [255:0] column_pixels,
   output logic         in_column,
   output logic         waiting_first
@@ -66,7 +66,7 @@ module pixel_input (
   logic         next_valid;
   logic         next_temporal;
   logic [2:0]   next_fraction;
-  logic [15:0]  next_offset;
+  logic [16:0]  next_offset;
   logic [10:0]  column_count;
   logic         request_due;
 
@@ -82,7 +82,7 @@ module pixel_input (
 
   logic         answer_q;
   logic [6:0]   shift_q;
-  logic [15:0]  offset_q;
+  logic [16:0]  offset_q;
   logic         enable_q;
   logic [12:0]  position;
 
@@ -209,7 +209,7 @@ module pixel_input (
     if (!rst_n) begin
       answer_q <= 1'b0;
       shift_q  <= 7'd0;
-      offset_q <= 16'd0;
+      offset_q <= 17'd0;
       enable_q <= 1'b0;
     end else begin
       answer_q <= mot_ans_valid;
@@ -231,12 +231,12 @@ module pixel_input (
       next_valid    <= 1'b0;
       next_temporal <= 1'b0;
       next_fraction <= 3'd0;
-      next_offset   <= 16'd0;
+      next_offset   <= 17'd0;
     end else if (restart) begin
       next_valid    <= 1'b0;
       next_temporal <= 1'b0;
       next_fraction <= 3'd0;
-      next_offset   <= 16'd0;
+      next_offset   <= 17'd0;
     end else if (answer_valid) begin
       next_valid    <= 1'b1;
       next_temporal <= answer_temporal;
@@ -301,11 +301,11 @@ module pixel_input (
     if (!rst_n) begin
       temporal_q      <= 1'b0;
       column_fraction <= 3'd0;
-      column_offset   <= 16'd0;
+      column_offset   <= 17'd0;
     end else if (restart) begin
       temporal_q      <= 1'b0;
       column_fraction <= 3'd0;
-      column_offset   <= 16'd0;
+      column_offset   <= 17'd0;
     end else if (ready_q && expect_start) begin
       temporal_q      <= next_temporal;
       column_fraction <= next_fraction;

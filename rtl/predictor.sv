@@ -11,7 +11,7 @@ module predictor (
   input  logic                               column_azimuth_zero,
   input  logic                               column_temporal,
   input  logic [2:0]                         column_fraction,
-  input  logic [15:0]                        column_offset,
+  input  logic [16:0]                        column_offset,
   input  logic [3:0][63:0]                   first_word,
   input  logic [3:0][63:0]                   second_word,
   output logic [15:0]                        left_select,
@@ -83,7 +83,7 @@ module predictor (
   logic [15:0]         r1_spatial_carry;
   logic                r1_spatial_round;
   logic [15:0]         spatial_residual;
-  logic [15:0]         r1_offset;
+  logic [16:0]         r1_offset;
   logic [15:0]         r1_select;
   logic [2:0]          r1_fraction;
   logic [15:0]         first_range;
@@ -101,7 +101,7 @@ module predictor (
   logic [15:0]         r2_spatial_magnitude;
   logic [15:0]         r2_value;
   logic [15:0]         r2_value_less_offset;
-  logic [15:0]         r2_offset;
+  logic [16:0]         r2_offset;
   logic [15:0]         r2_interpolated;
   logic [17:0]         temporal_sum;
   logic [15:0]         temporal_residual;
@@ -249,7 +249,7 @@ module predictor (
       r1_spatial_sum       <= 16'd0;
       r1_spatial_carry     <= 16'd0;
       r1_spatial_round     <= 1'b0;
-      r1_offset            <= 16'd0;
+      r1_offset            <= 17'd0;
       r1_select            <= 16'd0;
       r1_fraction          <= 3'd0;
     end else begin
@@ -301,7 +301,7 @@ module predictor (
       r2_spatial_magnitude <= 16'd0;
       r2_value             <= 16'd0;
       r2_value_less_offset <= 16'd0;
-      r2_offset            <= 16'd0;
+      r2_offset            <= 17'd0;
       r2_interpolated      <= 16'd0;
     end else begin
       r2_valid             <= r1_valid && !restart;
@@ -311,14 +311,14 @@ module predictor (
       r2_spatial_negative  <= spatial_residual[15];
       r2_spatial_magnitude <= magnitude_of(spatial_residual);
       r2_value             <= r1_value;
-      r2_value_less_offset <= r1_value - r1_offset;
+      r2_value_less_offset <= r1_value - r1_offset[15:0];
       r2_offset            <= r1_offset;
       r2_interpolated      <= interpolated[18:3];
     end
   end
 
   // Limit the prediction to 0 and 65535; the residual is x, x + 1 or x - o - interpolated, decided beside the subtraction
-  assign temporal_sum = {2'b00, r2_interpolated} + {{2{r2_offset[15]}}, r2_offset};
+  assign temporal_sum = {2'b00, r2_interpolated} + {r2_offset[16], r2_offset};
 
   always_comb begin
     if (temporal_sum[17]) begin

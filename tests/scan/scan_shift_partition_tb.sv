@@ -31,7 +31,7 @@ module scan_shift_partition_tb;
     .mot_req_word    (),
     .mot_ans_valid   (1'b0),
     .mot_ans_shift   (7'd0),
-    .mot_ans_offset  (16'd0),
+    .mot_ans_offset  (17'd0),
     .mot_ans_enable  (1'b0),
     .ring_in_data    (8'd0),
     .ring_in_valid   (1'b0),
