@@ -127,8 +127,8 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        A revolution tag in the motion word and beside ``pixK_first`` is the planned fix,
        which adds block ports and needs its own review.
      - open; ``model/check_roundtrip.py`` prints how the mispairing shows after a reset that
-       the source does not see; ``test=motion`` ends the S7 stop with a core reset and a
-       source that restarts its count, and checks the workload scene against the model past
+       the source does not see; ``test=motion`` follows a core reset with a source that
+       restarts its count, and checks the workload scene against the model past
        the temporal start, where the first word after the reset must apply to revolution 1
    * - S3
      - No block port gave the shift phase, and the divider's start state was unknown, so the
@@ -166,10 +166,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        partition has moved on, and the others cannot move on because the fixed packet order
        waits for the first one. Every pixel port stops until a core reset or a BIST run.
      - high
-     - None yet. The interface document states the stop and that only a core reset or a BIST
-       run ends it. It belongs with S2, since a revolution tag would let the motion unit
-       release words by revolution.
-     - open; ``test=motion`` marks two other azimuths of partition 2 in revolution 0, and the
-       block stops at the scene's next ``pixK_first`` at azimuth 0 until a BIST run; then
-       three marks stop it at the third until a core reset, and the workload scene follows
-       against the model
+     - Closed. A motion word serves 1,024 columns of a count that starts at the first
+       ``pixK_first`` after a core reset or BIST run, and a resynchronization restarts only
+       the azimuth count. Every partition takes the word of the same column numbers, so the
+       two held words serve all of them. The reference model and decoder follow the same rule.
+     - ``model/check_roundtrip.py`` (every stream resynchronized at column 300, then again at
+       its next ``pixK_first``)

@@ -59,7 +59,7 @@ Ports
    * - ``motion_data[31:0]``
      - in
      - ``clk``
-     - motion word, one for each revolution
+     - motion word, one for every 1,024 columns
    * - ``ring_clk``
      - in
      -
@@ -146,7 +146,7 @@ produces nothing.
 Motion words
 ============
 
-``motion_data`` holds one motion word for each revolution:
+``motion_data`` holds one motion word for every 1,024 columns:
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +165,19 @@ Motion words
      -
      - ignored
 
-The n-th word accepted after a core reset or a BIST run (n = 0, 1, ...) applies to revolution
-n+1 of every partition, where revolution 0 is the one started by the first ``pixK_first``
-after that event. Revolution 0 needs no word. The block holds at most two words.
+Each partition counts the columns that it codes, from column 0, which the first ``pixK_first``
+after a core reset or a BIST run starts. Dropped beats are not counted. The n-th word accepted
+after that event (n = 0, 1, ...) applies to columns 1,024(n+1) to 1,024(n+1) + 1,023 of every
+partition, and columns 0 to 1,023 need no word. While ``pixK_first`` marks only azimuth 0 and
+no beat is dropped, these columns are revolution n+1. The block holds at most two words.
 ``motion_ready`` is low while it holds two, and a word is released when every partition has
-started the revolution after it. A partition that reaches azimuth 0 of revolution r >= 1 stops
-taking beats until the word for r is held. When that word is taken while the partition waits,
-its ``pixK_ready`` is high again at most 12 cycles after the cycle of the transfer on
-``motion_``, unless coded words back up from ``coded_ready`` or BIST is requested. The 12
-cycles hold with all four partitions waiting for the same word.
+moved on to the columns after those of the word. A partition that reaches column 1,024r, with
+r >= 1, stops taking beats until the word for it is held. When that word is taken while the
+partition waits, its ``pixK_ready`` is high again at most 12 cycles after the cycle of the
+transfer on ``motion_``, unless coded words back up from ``coded_ready`` or BIST is requested.
+The 12 cycles hold with all four partitions waiting for the same word.
 
-With ``zero_motion`` set in the top's ``CTRL`` register, every revolution uses s = 0 and
+With ``zero_motion`` set in the top's ``CTRL`` register, every column uses s = 0 and
 d = 0, ``motion_ready`` is high, and words are accepted and dropped.
 
 Note that the source must restart its count with the event. A core reset or BIST run that the
@@ -185,34 +187,17 @@ open item of the design review.
 Resynchronization
 -----------------
 
-A resynchronization (see `Framing`_) starts a new revolution in its partition alone. From then
-on that partition counts one revolution more than the others, so it uses the word after the one
-that the others use at the same time. The next ``pixK_first`` at the source's azimuth 0
-resynchronizes it again, so the lead stays until the next core reset or BIST run.
+A resynchronization (see `Framing`_) restarts the azimuth count of its partition alone and
+leaves the column count as it is. The partition therefore goes on using the word of the
+columns that it is in, and its word changes at column 1,024r whatever its azimuth, so one of
+its revolutions can use two words. For example, a partition that resynchronizes at column 300
+uses no word up to column 1,023 and word 0 from column 1,024 to 2,047, as the other partitions
+do. Its temporal predictor stays off for 1,028 columns after the resynchronization (see
+`Predictions`_).
 
-A partition that starts revolution r, with r >= 3, while another partition has not yet started
-revolution r - 1 stops the block. It needs the word for r, but the block holds the words for
-r - 2 and r - 1 and releases the older one only when every partition has started revolution
-r - 1. The other partition never gets there, because its packets wait behind those of the
-first partition in the fixed packet order. This happens when ``pixK_first`` marks beat 0 of
-another azimuth twice on one partition while the others stay in their revolution. After two
-such marks in revolution 0, which needs no word, the partition starts revolution 3 at the next
-``pixK_first`` at azimuth 0, where the others start revolution 1. After three marks in
-revolution 0, it starts revolution 3 at the third.
-
-The partition codes the column that starts revolution r and then takes no more beats. Within a
-few columns the whole block stops:
-
-- every ``pixK_ready`` stays low;
-- ``motion_ready`` stays low with two words held (``STATUS`` bits [5:4] read 2), and a word on
-  offer waits;
-- the coded stream ends after the last packet that the fixed order allows;
-- the ring and the TAP still answer.
-
-Only a core reset or a BIST run ends the stop. A BIST request drains the packets that the fixed
-order allows and drops the rest, as in `Memory BIST`_. Either event starts every partition again
-as after a core reset, with no word held, so the source must restart its word count with it.
-This is an open item of the design review, together with the one above.
+Since every partition takes the word of the same column numbers, and the fixed packet order
+keeps the partitions within a few columns of each other, the two words that the block holds
+serve every partition, whatever ``pixK_first`` marks arrive.
 
 Coded stream
 ============
@@ -639,10 +624,8 @@ Where requests meet
      - ``ack`` returned, and the write waits until the run has ended and ``cos_valid`` has been
        cleared, then takes effect; later core-side writes get ``err`` while it waits
    * - motion word against requests
-     - a request for revolution r waits for its word; a third word waits on ``motion_ready``
-   * - request for revolution r >= 3 while another partition has not started revolution r - 1
-     - never answered; the block stops until a core reset or BIST run, see
-       `Resynchronization`_
+     - a partition at column 1,024r waits for the word of that column; a third word waits on
+       ``motion_ready``
    * - packets of the four partitions
      - fixed order 0, 1, 2, 3, never by arrival
    * - BIST request against traffic

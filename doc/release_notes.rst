@@ -93,10 +93,9 @@ and ``doc/test.rst`` how to run scan and memory BIST.
 Known open items
 ----------------
 
-- Design review items S2 and S7 (``doc/design_review.rst``): a partition that resynchronizes
-  twice while the others stay in their revolution stops the motion offsets until a reset.
-  ``doc/integration.rst`` gives the rules that the chip must follow until a later release
-  removes the stop.
+- Design review item S2 (``doc/design_review.rst``): a core reset alone loses the motion
+  words that the block holds. ``doc/integration.rst`` gives the rule that the chip must follow
+  until a later release removes it.
 - ``signoff/pending`` keeps two rows that sign-off cannot judge. ``coverage_bist_fail``:
   sign-off's netlist runs plant no stuck bit, which ``make gate-sim`` does for each of the
   19 SRAMs. ``coverage_cosine_command``: an empty default item that serves no function and

@@ -49,7 +49,7 @@ Units
    * - unit
      - job
    * - ``pixel_input``
-     - port register, beat pacing, framing, column and revolution counters, the column
+     - port register, beat pacing, framing, azimuth and column counters, the column
        input buffer
    * - ``bank_control``
      - the four 1024x64 banks ``u_bank0`` to ``u_bank3``, their read and write schedule, read
@@ -164,10 +164,11 @@ partition number is tied at the top and has 1 ns.
      - azimuth of the column asked for
    * - ``mot_req_rev[1:0]``
      - out
-     - revolution number of that column, modulo 4
+     - the column's number in the interface's column count, divided by 1,024, modulo 4; it
+       selects the motion word
    * - ``mot_req_word``
      - out
-     - 1 when that revolution needs a motion word (revolution 1 onwards)
+     - 1 when that column needs a motion word (column 1,024 onwards)
    * - ``mot_ans_valid``
      - in
      - one-cycle answer to the oldest request; at most one request is outstanding
@@ -222,6 +223,11 @@ after a core reset.
 The motion request for a column is made while the column before it is coded. The motion unit
 serves the partitions in turn and answers within 12 cycles unless the request waits for a
 motion word. The partition stalls at a column boundary if its answer is not back.
+``pixel_input`` keeps the interface's column count modulo 4,096 and takes the word number from
+its top two bits. A resynchronization restarts only the azimuth count, so it never moves a
+partition to another word. The fixed packet order keeps the four partitions within a few
+columns of each other, so their word numbers differ by at most one and the two words that the
+motion unit holds serve all of them.
 
 Top
 ===

@@ -154,8 +154,8 @@ def check_temporal_off(scene):
 def check_resynchronize(scene):
     """Raise pixK_first on beat 0 of column 300 of every stream, which restarts the history.
 
-    The revolution started there and the one started again by the next pixK_first at column
-    1024 each take a motion word, so the last word is repeated twice.
+    The next pixK_first, at column 1024, resynchronizes again. The motion words still change
+    every 1,024 columns, so the scene's own words serve it.
     """
     streams = []
     for beats in scene.beats:
@@ -163,9 +163,8 @@ def check_resynchronize(scene):
         index = scene.junk + 4 * 300
         beats[index] = (1, beats[index][1])
         streams.append(beats)
-    motion_words = scene.motion_words + scene.motion_words[-1:] * 2
-    words = encode(streams, scene.config(motion_words=motion_words))
-    compare_columns(scene.decoder(motion_words=motion_words).decode(words), scene.source_columns())
+    words = encode(streams, scene.config())
+    compare_columns(scene.decoder().decode(words), scene.source_columns())
 
 
 def check_drop(scene):

@@ -107,18 +107,20 @@ class PartitionDecoder:
         self.partition = partition
         self.block = block
         self.columns = []
-        self.revolution = -1
+        self.started = False
+        self.columns_decoded = 0
         self.next_azimuth = 0
         self.columns_since_start = 0
         self.states = None
         self.previous_bins = None
 
-    def motion_of_revolution(self):
-        if self.block.zero_motion or self.revolution == 0:
+    def motion_of_column(self):
+        span = self.columns_decoded // AZIMUTH_COUNT
+        if self.block.zero_motion or span == 0:
             return 0, 0
-        if self.revolution - 1 >= len(self.block.motion_words):
-            raise DecodeError("no motion word for revolution {}".format(self.revolution))
-        return shift_and_distance(self.block.motion_words[self.revolution - 1])
+        if span - 1 >= len(self.block.motion_words):
+            raise DecodeError("no motion word for column {}".format(self.columns_decoded))
+        return shift_and_distance(self.block.motion_words[span - 1])
 
     def reference_prediction(self, azimuth, shift, distance):
         position = (8 * azimuth + shift) % 8192
@@ -165,10 +167,10 @@ class PartitionDecoder:
             if self.next_azimuth != 0:
                 self.columns = []
                 self.columns_since_start = 0
-            self.revolution += 1
+            self.started = True
             self.states = [[[0, 256] for _ in range(7)] for _ in range(CHANNEL_COUNT)]
             self.previous_bins = [(0, 0, 0)] * CHANNEL_COUNT
-        elif azimuth != self.next_azimuth or self.revolution < 0:
+        elif azimuth != self.next_azimuth or not self.started:
             raise DecodeError("azimuth {} where {} was expected".format(azimuth, self.next_azimuth))
 
         expected = self.block.expected_temporal(self.partition, self.columns_since_start)
@@ -217,7 +219,7 @@ class PartitionDecoder:
             raise DecodeError("padding not zero or a spare word")
 
         # Rebuild the ranges
-        shift, distance = self.motion_of_revolution()
+        shift, distance = self.motion_of_column()
         reference = self.reference_prediction(azimuth, shift, distance) if temporal else None
         ranges = []
         for c in range(CHANNEL_COUNT):
@@ -241,6 +243,7 @@ class PartitionDecoder:
         self.previous_bins = [(b[0], b[1], int(b[1] and b[3])) for b in bins]
         self.columns.append((azimuth, ranges))
         self.columns_since_start += 1
+        self.columns_decoded += 1
         self.next_azimuth = (azimuth + 1) % AZIMUTH_COUNT
         return ranges
 

@@ -112,7 +112,7 @@ class PartitionEncoder:
         self.waiting_for_first = True
         self.beat = 0
         self.azimuth = 0
-        self.revolution = -1
+        self.columns_coded = 0
         self.column_count = 0
         self.temporal_pixels = 0
         self.history = deque(maxlen=TEMPORAL_START)
@@ -124,9 +124,6 @@ class PartitionEncoder:
         self.last_large = [0] * CHANNELS
 
     def start_revolution(self, resynchronize):
-        # Number a revolution started by a resynchronization like any other, so that the
-        # motion words keep their order
-        self.revolution += 1
         self.azimuth = 0
         if resynchronize:
             self.column_count = 0
@@ -166,12 +163,14 @@ class PartitionEncoder:
         return packet
 
     def motion(self):
-        if self.config.zero_motion or self.revolution == 0:
+        # Word n serves columns 1024(n + 1) to 1024(n + 1) + 1023, whatever the resynchronizations
+        span = self.columns_coded // AZIMUTHS
+        if self.config.zero_motion or span == 0:
             return 0, 0
-        index = self.revolution - 1
+        index = span - 1
         if index >= len(self.config.motion_words):
             raise MissingMotionWord(
-                "partition {} waits for the word of revolution {}".format(self.partition, self.revolution))
+                "partition {} waits for the word of column {}".format(self.partition, self.columns_coded))
         return motion_fields(self.config.motion_words[index])
 
     def temporal_enabled(self):
@@ -278,6 +277,7 @@ class PartitionEncoder:
         self.previous = ranges
         self.history.append(ranges)
         self.column_count += 1
+        self.columns_coded += 1
         return self.pack(codes, "".join(raw), temporal)
 
     def pack(self, codes, raw, temporal):

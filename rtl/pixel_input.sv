@@ -61,7 +61,7 @@ module pixel_input (
   logic [63:0]  column_beat [3];
 
   logic [9:0]   next_azimuth;
-  logic [1:0]   next_revolution;
+  logic [11:0]  next_column;
   logic         next_word;
   logic         next_valid;
   logic         next_temporal;
@@ -71,10 +71,8 @@ module pixel_input (
   logic         request_due;
 
   logic [9:0]   start_azimuth;
-  logic [1:0]   start_revolution;
-  logic         start_word;
   logic [9:0]   following_azimuth;
-  logic [1:0]   following_revolution;
+  logic [11:0]  following_column;
   logic         following_word;
 
   logic [9:0]   azimuth_q;
@@ -118,12 +116,12 @@ module pixel_input (
   assign start        = transfer && expect_start && !drop;
 
   // Name the column that starts and the one after it
-  assign start_azimuth        = resync ? 10'd0 : next_azimuth;
-  assign start_revolution     = resync ? next_revolution + 2'd1 : next_revolution;
-  assign start_word           = resync || next_word;
-  assign following_azimuth    = start_azimuth + 10'd1;
-  assign following_revolution = start_revolution + {1'b0, start_azimuth == 10'd1023};
-  assign following_word       = start_word || start_azimuth == 10'd1023;
+  // The motion word changes every 1,024 columns counted since the restart, whatever the azimuth,
+  // so that a resynchronization never takes a partition past the two words that the top holds.
+  assign start_azimuth     = resync ? 10'd0 : next_azimuth;
+  assign following_azimuth = start_azimuth + 10'd1;
+  assign following_column  = next_column + 12'd1;
+  assign following_word    = next_word || next_column[9:0] == 10'd1023;
 
   // Framing and column counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +129,7 @@ module pixel_input (
       waiting_first   <= 1'b1;
       beat_count      <= 2'd0;
       next_azimuth    <= 10'd0;
-      next_revolution <= 2'd0;
+      next_column     <= 12'd0;
       next_word       <= 1'b0;
       column_count    <= 11'd0;
       azimuth_q       <= 10'd0;
@@ -139,7 +137,7 @@ module pixel_input (
       waiting_first   <= 1'b1;
       beat_count      <= 2'd0;
       next_azimuth    <= 10'd0;
-      next_revolution <= 2'd0;
+      next_column     <= 12'd0;
       next_word       <= 1'b0;
       column_count    <= 11'd0;
       azimuth_q       <= 10'd0;
@@ -151,7 +149,7 @@ module pixel_input (
       if (start) begin
         waiting_first   <= 1'b0;
         next_azimuth    <= following_azimuth;
-        next_revolution <= following_revolution;
+        next_column     <= following_column;
         next_word       <= following_word;
         azimuth_q       <= start_azimuth;
         if (resync) begin
@@ -191,13 +189,13 @@ module pixel_input (
     end else if (start) begin
       mot_req_valid   <= 1'b1;
       mot_req_azimuth <= following_azimuth;
-      mot_req_rev     <= following_revolution;
+      mot_req_rev     <= following_column[11:10];
       mot_req_word    <= following_word;
     end else if (request_due) begin
       request_due     <= 1'b0;
       mot_req_valid   <= 1'b1;
       mot_req_azimuth <= next_azimuth;
-      mot_req_rev     <= next_revolution;
+      mot_req_rev     <= next_column[11:10];
       mot_req_word    <= next_word;
     end else if (mot_req_ready) begin
       mot_req_valid <= 1'b0;
@@ -249,8 +247,8 @@ module pixel_input (
     end
   end
 
-  // Let a column of revolution 0 start before its answer, which it cannot use, so that beats
-  // flow from the first cycles after a reset; the answer still on its way is then dropped.
+  // Let one of the first 1,024 columns start before its answer, which it cannot use, so that
+  // beats flow from the first cycles after a reset; the answer still on its way is then dropped.
   assign request_taken     = mot_req_valid && mot_req_ready;
   assign unanswered_start  = start && !next_valid && !answer_valid;
   assign answers_owed_next = answers_owed + 2'(request_taken) - 2'(answer_q);
