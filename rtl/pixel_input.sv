@@ -15,7 +15,7 @@ module pixel_input (
   output logic         mot_req_word,
   input  logic         mot_ans_valid,
   input  logic [6:0]   mot_ans_shift,
-  input  logic [15:0]  mot_ans_offset,
+  input  logic [16:0]  mot_ans_offset,
   input  logic         mot_ans_enable,
   input  logic         hold,
   input  logic         temporal_off,
@@ -33,7 +33,7 @@ module pixel_input (
   output logic         column_azimuth_zero,
   output logic         column_temporal,
   output logic [2:0]   column_fraction,
-  output logic [15:0]  column_offset,
+  output logic [16:0]  column_offset,
   output logic [255:0] column_pixels,
   output logic         in_column,
   output logic         waiting_first
@@ -61,20 +61,18 @@ module pixel_input (
   logic [63:0]  column_beat [3];
 
   logic [9:0]   next_azimuth;
-  logic [1:0]   next_revolution;
+  logic [11:0]  next_column;
   logic         next_word;
   logic         next_valid;
   logic         next_temporal;
   logic [2:0]   next_fraction;
-  logic [15:0]  next_offset;
+  logic [16:0]  next_offset;
   logic [10:0]  column_count;
   logic         request_due;
 
   logic [9:0]   start_azimuth;
-  logic [1:0]   start_revolution;
-  logic         start_word;
   logic [9:0]   following_azimuth;
-  logic [1:0]   following_revolution;
+  logic [11:0]  following_column;
   logic         following_word;
 
   logic [9:0]   azimuth_q;
@@ -82,7 +80,7 @@ module pixel_input (
 
   logic         answer_q;
   logic [6:0]   shift_q;
-  logic [15:0]  offset_q;
+  logic [16:0]  offset_q;
   logic         enable_q;
   logic [12:0]  position;
 
@@ -118,12 +116,12 @@ module pixel_input (
   assign start        = transfer && expect_start && !drop;
 
   // Name the column that starts and the one after it
-  assign start_azimuth        = resync ? 10'd0 : next_azimuth;
-  assign start_revolution     = resync ? next_revolution + 2'd1 : next_revolution;
-  assign start_word           = resync || next_word;
-  assign following_azimuth    = start_azimuth + 10'd1;
-  assign following_revolution = start_revolution + {1'b0, start_azimuth == 10'd1023};
-  assign following_word       = start_word || start_azimuth == 10'd1023;
+  // The motion word changes every 1,024 columns counted since the restart, whatever the azimuth,
+  // so that a resynchronization never takes a partition past the two words that the top holds.
+  assign start_azimuth     = resync ? 10'd0 : next_azimuth;
+  assign following_azimuth = start_azimuth + 10'd1;
+  assign following_column  = next_column + 12'd1;
+  assign following_word    = next_word || next_column[9:0] == 10'd1023;
 
   // Framing and column counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +129,7 @@ module pixel_input (
       waiting_first   <= 1'b1;
       beat_count      <= 2'd0;
       next_azimuth    <= 10'd0;
-      next_revolution <= 2'd0;
+      next_column     <= 12'd0;
       next_word       <= 1'b0;
       column_count    <= 11'd0;
       azimuth_q       <= 10'd0;
@@ -139,7 +137,7 @@ module pixel_input (
       waiting_first   <= 1'b1;
       beat_count      <= 2'd0;
       next_azimuth    <= 10'd0;
-      next_revolution <= 2'd0;
+      next_column     <= 12'd0;
       next_word       <= 1'b0;
       column_count    <= 11'd0;
       azimuth_q       <= 10'd0;
@@ -151,7 +149,7 @@ module pixel_input (
       if (start) begin
         waiting_first   <= 1'b0;
         next_azimuth    <= following_azimuth;
-        next_revolution <= following_revolution;
+        next_column     <= following_column;
         next_word       <= following_word;
         azimuth_q       <= start_azimuth;
         if (resync) begin
@@ -191,13 +189,13 @@ module pixel_input (
     end else if (start) begin
       mot_req_valid   <= 1'b1;
       mot_req_azimuth <= following_azimuth;
-      mot_req_rev     <= following_revolution;
+      mot_req_rev     <= following_column[11:10];
       mot_req_word    <= following_word;
     end else if (request_due) begin
       request_due     <= 1'b0;
       mot_req_valid   <= 1'b1;
       mot_req_azimuth <= next_azimuth;
-      mot_req_rev     <= next_revolution;
+      mot_req_rev     <= next_column[11:10];
       mot_req_word    <= next_word;
     end else if (mot_req_ready) begin
       mot_req_valid <= 1'b0;
@@ -209,7 +207,7 @@ module pixel_input (
     if (!rst_n) begin
       answer_q <= 1'b0;
       shift_q  <= 7'd0;
-      offset_q <= 16'd0;
+      offset_q <= 17'd0;
       enable_q <= 1'b0;
     end else begin
       answer_q <= mot_ans_valid;
@@ -231,12 +229,12 @@ module pixel_input (
       next_valid    <= 1'b0;
       next_temporal <= 1'b0;
       next_fraction <= 3'd0;
-      next_offset   <= 16'd0;
+      next_offset   <= 17'd0;
     end else if (restart) begin
       next_valid    <= 1'b0;
       next_temporal <= 1'b0;
       next_fraction <= 3'd0;
-      next_offset   <= 16'd0;
+      next_offset   <= 17'd0;
     end else if (answer_valid) begin
       next_valid    <= 1'b1;
       next_temporal <= answer_temporal;
@@ -249,8 +247,8 @@ module pixel_input (
     end
   end
 
-  // Let a column of revolution 0 start before its answer, which it cannot use, so that beats
-  // flow from the first cycles after a reset; the answer still on its way is then dropped.
+  // Let one of the first 1,024 columns start before its answer, which it cannot use, so that
+  // beats flow from the first cycles after a reset; the answer still on its way is then dropped.
   assign request_taken     = mot_req_valid && mot_req_ready;
   assign unanswered_start  = start && !next_valid && !answer_valid;
   assign answers_owed_next = answers_owed + 2'(request_taken) - 2'(answer_q);
@@ -301,11 +299,11 @@ module pixel_input (
     if (!rst_n) begin
       temporal_q      <= 1'b0;
       column_fraction <= 3'd0;
-      column_offset   <= 16'd0;
+      column_offset   <= 17'd0;
     end else if (restart) begin
       temporal_q      <= 1'b0;
       column_fraction <= 3'd0;
-      column_offset   <= 16'd0;
+      column_offset   <= 17'd0;
     end else if (ready_q && expect_start) begin
       temporal_q      <= next_temporal;
       column_fraction <= next_fraction;
