@@ -66,8 +66,16 @@ class Scene:
         if any(last > 1 for last, _ in self.expect) or any(first > 1 for beats in self.beats for first, _ in beats):
             raise CheckFailure("bits above the flag bit are set")
 
+        # Note a scene in which pixK_first also marks columns at other azimuths
+        self.resynchronized = any(first for beats in self.beats for n, (first, _) in enumerate(beats[self.junk::4])
+                                  if n % 1024)
+
     def source_columns(self):
-        """Return the ranges of each partition's columns, read from the beats after the junk."""
+        """Return the ranges of each partition's columns, read from the beats after the junk.
+
+        pixK_first must mark beat 0 of azimuth 0 and may mark beat 0 of another column, which
+        resynchronizes the partition.
+        """
         columns = []
         for k in range(4):
             beats = self.beats[k][self.junk:]
@@ -78,7 +86,7 @@ class Scene:
                 ranges = []
                 for j in range(4):
                     first, data = beats[4 * n + j]
-                    if first != int(j == 0 and n % 1024 == 0):
+                    if (j == 0 and n % 1024 == 0 and not first) or (j > 0 and first):
                         raise CheckFailure("pix{}.hex: first flag wrong at column {} beat {}".format(k, n, j))
                     ranges.extend((data >> (16 * i)) & 0xFFFF for i in range(4))
                 partition.append(ranges)
@@ -231,7 +239,7 @@ def checks_of(scene):
     ]
     if scene.columns > 300:
         checks.append(("round trip with a resynchronization at column 300", check_resynchronize))
-    if scene.columns > 2048:
+    if scene.columns > 2048 and not scene.resynchronized:
         checks.append(("round trip with beats dropped from azimuth 0 of revolution 1", check_drop))
     if scene.columns > 1024 and not scene.zero_motion:
         checks.append(("stop without the motion word", check_motion_wait))

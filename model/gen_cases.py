@@ -232,8 +232,11 @@ def columns_of(solids, poses, count, seed, spread=0, random_share=0):
     return columns[:count]
 
 
-def beat_streams(columns, junk, seed):
-    """Split 64-channel columns into four partition streams of (first, data) beats."""
+def beat_streams(columns, junk, seed, marks=()):
+    """Split 64-channel columns into four partition streams of (first, data) beats.
+
+    Beat 0 of azimuth 0 carries first, and so does beat 0 of each (partition, column) in marks.
+    """
     rng = random.Random(seed)
     streams = []
     for k in range(4):
@@ -243,7 +246,7 @@ def beat_streams(columns, junk, seed):
                 data = 0
                 for i in range(4):
                     data |= column[16 * k + 4 * j + i] << (16 * i)
-                beats.append((int(n % 1024 == 0 and j == 0), data))
+                beats.append((int(j == 0 and (n % 1024 == 0 or (k, n) in marks)), data))
         streams.append(beats)
     return streams
 
@@ -387,6 +390,31 @@ def plant_saturated(columns, partition, channel, first_azimuth, last_azimuth):
     return columns
 
 
+def plant_offsets(columns, entries, distance, seed):
+    """Plant revolutions 0 and 1 at each azimuth whose cosine entry gives the distance an offset
+    of +32768 or -32767, the largest of either sign, so that the temporal prediction with s = 0
+    wins there by far.
+
+    In revolution 0, channel c reads 40,000 + 1,000c when c mod 5 is 4 and 27,946 + 97c
+    otherwise. In revolution 1, every range lies within 3 of its temporal prediction, which
+    with o = +32768 is held at 65535 for the first group, and with o = -32767 at 0 for the
+    second.
+    """
+    rng = random.Random(seed)
+    columns = [list(column) for column in columns]
+    for azimuth, entry in entries.items():
+        offset = (distance * lfc_model.signed(entry, 16)) >> 15
+        if abs(offset) < 32767:
+            continue
+        for channel in range(64):
+            c = channel % 16
+            before = 40000 + 1000 * c if c % 5 == 4 else 27946 + 97 * c
+            prediction = max(0, min(0xFFFF, before + offset))
+            columns[azimuth][channel] = before
+            columns[lfc_model.AZIMUTHS + azimuth][channel] = max(0, min(0xFFFF, prediction + rng.randrange(-3, 4)))
+    return columns
+
+
 def trial_encoder(encoder):
     """Copy an encoder so that a trial column shares no state with it."""
     trial = copy.copy(encoder)
@@ -492,14 +520,18 @@ def fills_words(packet, lanes):
 
 
 class LimitProbe(lfc_model.PartitionEncoder):
-    """A partition encoder that counts the temporal predictions held at 65535."""
+    """A partition encoder that counts the temporal predictions held at 65535 and the temporal
+    columns whose offset is +32768."""
 
     count = 0
+    top_offset_columns = 0
 
     def temporal_predictions(self, shift, distance):
         predictions = super().temporal_predictions(shift, distance)
         if distance != 0:
             offset = (distance * lfc_model.signed(self.config.cosine[self.azimuth] & 0xFFFF, 16)) >> 15
+            if offset == 0x8000:
+                LimitProbe.top_offset_columns += 1
             for interpolated in super().temporal_predictions(shift, 0):
                 if interpolated + offset > 0xFFFF:
                     LimitProbe.count += 1
@@ -527,13 +559,14 @@ class CarryProbe(lfc_model.LaneCoder):
 
 
 def encode_with_probe(streams, config):
-    """Encode like lfc_model.encode_block and return its results with the carried run lengths
-    and the number of temporal predictions held at 65535."""
+    """Encode like lfc_model.encode_block and return its results with the carried run lengths,
+    the number of temporal predictions held at 65535 and of temporal columns with o = +32768."""
     # Swap the probes in for the model's classes, which it creates by name
     plain_coder = lfc_model.LaneCoder
     plain_encoder = lfc_model.PartitionEncoder
     CarryProbe.runs = set()
     LimitProbe.count = 0
+    LimitProbe.top_offset_columns = 0
     lfc_model.LaneCoder = CarryProbe
     lfc_model.PartitionEncoder = LimitProbe
     try:
@@ -541,7 +574,7 @@ def encode_with_probe(streams, config):
     finally:
         lfc_model.LaneCoder = plain_coder
         lfc_model.PartitionEncoder = plain_encoder
-    return result, CarryProbe.runs, LimitProbe.count
+    return result, CarryProbe.runs, LimitProbe.count, LimitProbe.top_offset_columns
 
 
 def write_hex(path, values, digits):
@@ -609,6 +642,29 @@ def scene_settings():
             motion_words=[],
             spread=0, random_share=0, world=16, furniture=True, noise=26, within_bound=False,
             carry_azimuth=110, carries=((0, 14), (3, 6)), temporal_off=1),
+
+        # Just past column 1028 with d = -32768 and s = 0 in revolution 1, against a table of
+        # zeros with -32768 at azimuths 5 and 18, which gives o = +32768, and 32767 at azimuth 12,
+        # which gives o = -32767. Revolutions 0 and 1 are planted there so that the temporal
+        # predictions win.
+        "offset": dict(
+            columns=1024 + 24, junk=0, zero_motion=0, load_cosine=1, cos_valid=1,
+            moves=[(0, 0.0)],
+            motion_words=[motion_word(0, -32768)],
+            spread=0, random_share=0, world=17, furniture=True, noise=27, within_bound=False,
+            cosine_entries={5: 0x8000, 12: 0x7FFF, 18: 0x8000}),
+
+        # Three revolutions and 16 columns, in which partition 2 is resynchronized at columns 8
+        # and 208 and again by the pixK_first of revolution 1, while the others stay in their
+        # revolution. Its model numbers a resynchronized revolution like any other, so it takes
+        # words 3 and 4 where the others take words 1 and 2.
+        "resync": dict(
+            columns=3 * 1024 + 16, junk=0, zero_motion=0, load_cosine=0, cos_valid=1,
+            moves=[(5, 0.03), (-12, 0.02), (20, 0.04)],
+            motion_words=[motion_word(5, 0), motion_word(-12, 0), motion_word(20, 0), motion_word(-7, 0),
+                          motion_word(9, 0)],
+            spread=0, random_share=0, world=18, furniture=False, noise=28, within_bound=False,
+            marks=((2, 8), (2, 208))),
     }
 
 
@@ -622,7 +678,15 @@ def generate(name, settings, lanes, output, cosine):
         columns = plant_carry(columns, settings["carry_azimuth"], settings["carries"])
     if "saturated" in settings:
         columns = plant_saturated(columns, *settings["saturated"])
-    streams = beat_streams(columns, settings["junk"], settings["noise"] + 100)
+
+    # Replace the cosine table by the scene's own entries, zero elsewhere
+    if "cosine_entries" in settings:
+        entries = settings["cosine_entries"]
+        cosine = [lfc_model.signed(entries.get(a, 0), 16) for a in range(1024)]
+        distance = lfc_model.motion_fields(settings["motion_words"][0])[1]
+        columns = plant_offsets(columns, entries, distance, settings["noise"] + 300)
+    marks = settings.get("marks", ())
+    streams = beat_streams(columns, settings["junk"], settings["noise"] + 100, marks)
 
     config = lfc_model.BlockConfig(
         lanes=lanes, motion_words=settings["motion_words"],
@@ -636,7 +700,7 @@ def generate(name, settings, lanes, output, cosine):
         n, ranges = word_filling_column(streams[partition][junk:], config, partition, start)
         columns = [list(column) for column in columns]
         columns[n][16 * partition:16 * partition + 16] = ranges
-        streams = beat_streams(columns, junk, settings["noise"] + 100)
+        streams = beat_streams(columns, junk, settings["noise"] + 100, marks)
         print("  column {} of partition {} has zero residuals".format(n, partition))
 
     # Plan long packets with a lane code of whole words
@@ -648,10 +712,10 @@ def generate(name, settings, lanes, output, cosine):
         columns = [list(column) for column in columns]
         for n, ranges in planned.items():
             columns[n][16 * partition:16 * partition + 16] = ranges
-        streams = beat_streams(columns, junk, settings["noise"] + 100)
+        streams = beat_streams(columns, junk, settings["noise"] + 100, marks)
 
     print("  encoding", flush=True)
-    (partition_packets, words, held, temporal_pixels), runs, limited = encode_with_probe(streams, config)
+    (partition_packets, words, held, temporal_pixels), runs, limited, top_offset = encode_with_probe(streams, config)
     if held or any(len(packets) != settings["columns"] for packets in partition_packets):
         raise SystemExit("scene {}: the model did not code every column".format(name))
 
@@ -662,6 +726,11 @@ def generate(name, settings, lanes, output, cosine):
         raise SystemExit("scene {}: no temporal prediction reaches past 65535".format(name))
     if "word_filling" in settings and not filling:
         raise SystemExit("scene {}: no packet is filled by its lane codes".format(name))
+    if "cosine_entries" in settings:
+        print("  {} temporal columns with the offset +32768".format(top_offset))
+        if not top_offset or not limited:
+            raise SystemExit("scene {}: no temporal column with o = +32768 and a prediction held at 65535".format(
+                name))
 
     # Find the planned carries, which need the 32 bins of a lane at two lanes
     print("  longest carry over {} held ones".format(max(runs, default=0)))

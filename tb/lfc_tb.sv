@@ -96,13 +96,13 @@ module lfc_tb;
   // that waits for it at azimuth 0
   localparam int MOTION_WAKE_CYCLES = 12;
 
-  // Partition that the motion run resynchronizes while the others stay in their revolution,
-  // the scene column of its first resynchronization, and the cycles after which the block
-  // must have stopped and for which the stop is checked
-  localparam int AHEAD_PARTITION = 2;
-  localparam int AHEAD_COLUMN = 8;
-  localparam int AHEAD_SETTLE_CYCLES = 1000;
-  localparam int AHEAD_STOP_CYCLES = 2000;
+  // Partition that the resync scene resynchronizes while the others stay in their revolution
+  localparam int RESYNC_PARTITION = 2;
+
+  // Core cycles in which a pixel port with beats on offer must take one, and a partition with
+  // columns taken must send a packet, while coded_ready is high and a motion word is on offer.
+  // A port takes a beat every 16/LANES cycles and waits at most 12 for a word.
+  localparam int LIVENESS_CYCLES = 2048;
 
   // Source, sink and motion modes
   localparam int IDLE = 0;
@@ -530,9 +530,6 @@ module lfc_tb;
   real         last_coded_valid_time = -1.0;
   longint      release_cycle = -1;
   bit          release_pending [4];
-  int          resync_column  [4] = '{4{0}};
-  int          resync_spacing [4] = '{4{0}};
-  int          resync_left    [4] = '{4{0}};
 
   initial begin
     for (int k = 0; k < 4; k++) begin
@@ -669,12 +666,6 @@ module lfc_tb;
       beat = beat_store[(slot * 4 + k) * MAX_BEATS + source_index[k]];
     end
 
-    // Set pixK_first on beat 0 of a chosen column, which resynchronizes the partition
-    if (resync_left[k] > 0 && source_index[k] == scene_junk[slot] + 4 * resync_column[k]) begin
-      beat[64] = 1'b1;
-      resync_left[k]--;
-      resync_column[k] += resync_spacing[k];
-    end
     pix_valid[k] <= 1'b1;
     pix_data[k] <= beat[63:0];
     pix_first[k] <= beat[64];
@@ -840,7 +831,14 @@ module lfc_tb;
   longint      last_word_cycle = -1;
   longint      ready_idle_cycles = 0;
   bit          count_idle = 1'b0;
-  bit          sink_unchecked = 1'b0;
+  longint      packet_cycle [4] = '{4{0}};
+
+  // Comparison packet by packet, each with the model's packet of its partition and column, for
+  // a scene in which a partition resynchronizes. The temporal packets of loose_partition are
+  // held only to the header fields above the word count.
+  bit          sink_by_partition = 1'b0;
+  int          loose_partition = -1;
+  bit          sink_packet_loose = 1'b0;
 
   // Start comparing from the first word of a scene
   task automatic sink_restart(input int slot, input int next_slot);
@@ -858,6 +856,14 @@ module lfc_tb;
   endtask
 
   function automatic bit sink_done();
+    if (sink_by_partition) begin
+      for (int k = 0; k < 4; k++) begin
+        if (sink_columns[k] < scene_columns[sink_slot]) begin
+          return 1'b0;
+        end
+      end
+      return sink_active;
+    end
     return sink_active && sink_next_slot < 0 && sink_index >= scene_words[sink_slot];
   endfunction
 
@@ -874,12 +880,12 @@ module lfc_tb;
     if (partition != sink_next_partition) begin
       fail($sformatf("packet of partition %0d where partition %0d was due", partition, sink_next_partition));
     end
-    if (data[61:52] != sink_azimuth[partition]) begin
+    if (!sink_by_partition && data[61:52] != sink_azimuth[partition]) begin
       fail($sformatf("partition %0d packet for azimuth %0d where azimuth %0d was due", partition, data[61:52],
                      sink_azimuth[partition]));
     end
-    if (temporal != (temporal_allowed && !temporal_off_set[partition]
-                     && sink_columns[partition] >= TEMPORAL_COLUMNS)) begin
+    if (!sink_by_partition && temporal != (temporal_allowed && !temporal_off_set[partition]
+                                           && sink_columns[partition] >= TEMPORAL_COLUMNS)) begin
       fail($sformatf("partition %0d azimuth %0d: temporal bit %0d after %0d columns%s", partition, data[61:52], temporal,
                      sink_columns[partition], temporal_off_set[partition] ? " with temporal_off set" : ""));
     end
@@ -895,16 +901,13 @@ module lfc_tb;
   // Compare one word with the model and follow the packet structure
   task automatic take_word(input logic [63:0] data, input logic last);
     logic [67:0] expected;
+    int partition;
     words_received++;
     if (first_word_cycle < 0) begin
       first_word_cycle = cycle;
     end
     last_word_cycle = cycle;
 
-    // A resynchronized partition leaves the scene's framing, so its words are only counted
-    if (sink_unchecked) begin
-      return;
-    end
     if (!sink_active) begin
       fail($sformatf("coded word %h while no word was due", data));
       return;
@@ -923,16 +926,40 @@ module lfc_tb;
       end
       $display("scene %s: output follows at %0.1f ns", scene_name[sink_slot], $realtime);
     end
-    if (sink_index >= scene_words[sink_slot]) begin
+    // Find the model's packet of the partition and column that a header starts
+    if (sink_by_partition && !sink_in_packet) begin
+      partition = data[63:62];
+      if (sink_columns[partition] >= scene_columns[sink_slot]) begin
+        fail($sformatf("partition %0d sent a packet beyond the %0d columns of scene %s", partition,
+                       scene_columns[sink_slot], scene_name[sink_slot]));
+        sink_index = scene_words[sink_slot];
+      end else begin
+        sink_index = packet_start[sink_slot][partition][sink_columns[partition]];
+      end
+    end
+    if (sink_index >= scene_words[sink_slot] && !(sink_in_packet && sink_packet_loose)) begin
       fail($sformatf("coded word %h beyond the %0d words of scene %s", data, scene_words[sink_slot], scene_name[sink_slot]));
       return;
     end
 
-    expected = word_store[sink_slot * MAX_WORDS + sink_index];
-    if (data != expected[63:0] || last != expected[64]) begin
-      fail($sformatf("scene %s word %0d (partition %0d azimuth %0d): got %h last %0d, expected %h last %0d",
-                     scene_name[sink_slot], sink_index, sink_in_packet ? sink_packet_partition : int'(data[63:62]),
-                     sink_in_packet ? sink_packet_azimuth : int'(data[61:52]), data, last, expected[63:0], expected[64]));
+    // Compare the word, or only the header fields of a loose packet
+    if (!sink_in_packet) begin
+      expected = word_store[sink_slot * MAX_WORDS + sink_index];
+      sink_packet_loose = sink_by_partition && int'(data[63:62]) == loose_partition && expected[51];
+    end
+    if (sink_packet_loose) begin
+      if (!sink_in_packet && data[63:51] != expected[63:51]) begin
+        fail($sformatf("scene %s word %0d: header %h, expected %h in bits 63:51", scene_name[sink_slot], sink_index, data,
+                       expected[63:0]));
+      end
+    end else begin
+      expected = word_store[sink_slot * MAX_WORDS + sink_index];
+      if (data != expected[63:0] || last != expected[64]) begin
+        fail($sformatf("scene %s word %0d (partition %0d azimuth %0d): got %h last %0d, expected %h last %0d",
+                       scene_name[sink_slot], sink_index, sink_in_packet ? sink_packet_partition : int'(data[63:62]),
+                       sink_in_packet ? sink_packet_azimuth : int'(data[61:52]), data, last, expected[63:0],
+                       expected[64]));
+      end
     end
     sink_index++;
 
@@ -952,6 +979,7 @@ module lfc_tb;
     end
     if (last) begin
       sink_in_packet = 1'b0;
+      packet_cycle[sink_packet_partition] = cycle;
       sink_azimuth[sink_packet_partition] = (sink_packet_azimuth + 1) % 1024;
       sink_columns[sink_packet_partition]++;
       sink_next_partition = (sink_packet_partition + 1) % 4;
@@ -1584,7 +1612,7 @@ module lfc_tb;
 
   // Motion scene with the cosine table loaded over the ring during revolution 0 and stalls on
   // every port, after a minimum core reset with junk on the ports, then one partition
-  // resynchronized two revolutions ahead of the others
+  // resynchronized twice in revolution 0 while the others stay in their revolution
   task automatic test_motion();
     int last_revolution;
     load_scene(0, "motion");
@@ -1665,109 +1693,95 @@ module lfc_tb;
       wake_check(last_revolution);
     end
     wait_scene(scene_timeout(0, 3));
-    two_ahead();
+    resync_twice();
   endtask
 
-  // Resynchronize one partition a number of times from a scene column on, with the sink
-  // counting words without comparing them
-  task automatic resync_start(input int count, input int spacing);
-    $display("two_ahead: partition %0d resynchronizes %0d times from column %0d at %0.1f ns", AHEAD_PARTITION, count,
-             AHEAD_COLUMN, $realtime);
-    resync_column[AHEAD_PARTITION] = AHEAD_COLUMN;
-    resync_spacing[AHEAD_PARTITION] = spacing;
-    resync_left[AHEAD_PARTITION] = count;
-    start_scene(0, -1);
-    sink_unchecked = 1'b1;
-  endtask
-
-  // Wait until the resynchronized partition has taken a column whole, then check that it never
-  // starts the next one, that the others stay in a revolution, and that the whole block stops
-  // with two motion words held and the next one waiting on motion_ready
-  task automatic stop_check(input string what, input int last_column, input int others_revolution);
+  // Wait for the whole scene with coded_ready high, and fail at once when a pixel port with
+  // beats on offer takes none, or a partition with columns due sends no packet, for
+  // LIVENESS_CYCLES. Return whether every word came.
+  task automatic wait_scene_live(input string what, input int timeout, output bit live);
     int waited;
-    int ready_cycles;
-    int valid_cycles;
-    int taken;
+    longint start;
+    longint quiet;
+    logic [15:0] value;
     waited = 0;
-    while (columns_taken[AHEAD_PARTITION] <= last_column && waited < 4 * 1024 * 64 / lanes) begin
+    start = cycle;
+    live = 1'b1;
+    while (!sink_done() && waited < timeout && live) begin
       @(posedge clk);
       waited++;
-    end
-    wait_cycles(AHEAD_SETTLE_CYCLES);
-    $display("%s: partition %0d at column %0d, the others at %0d, %0d and %0d, %0d words out at %0.1f ns", what,
-             AHEAD_PARTITION, scene_column[AHEAD_PARTITION], scene_column[(AHEAD_PARTITION + 1) % 4],
-             scene_column[(AHEAD_PARTITION + 2) % 4], scene_column[(AHEAD_PARTITION + 3) % 4], words_received,
-             $realtime);
-    if (scene_column[AHEAD_PARTITION] != last_column || columns_taken[AHEAD_PARTITION] != last_column + 1) begin
-      fail($sformatf("%s: partition %0d started column %0d and took %0d whole, expected to stop after column %0d", what,
-                     AHEAD_PARTITION, scene_column[AHEAD_PARTITION], columns_taken[AHEAD_PARTITION], last_column));
-    end
-    for (int k = 0; k < 4; k++) begin
-      if (k != AHEAD_PARTITION && scene_column[k] / 1024 != others_revolution) begin
-        fail($sformatf("%s: partition %0d at column %0d, outside revolution %0d", what, k, scene_column[k],
-                       others_revolution));
+      for (int k = 0; k < 4 && live; k++) begin
+        quiet = cycle - (last_accept[k] > start ? last_accept[k] : start);
+        if (source_mode[k] == SCENE && source_index[k] < scene_beats(source_slot[k]) && quiet > LIVENESS_CYCLES) begin
+          fail($sformatf("%s: pix%0d took no beat for %0d cycles; columns taken %0d %0d %0d %0d, packets %0d %0d %0d %0d",
+                         what, k, quiet, columns_taken[0], columns_taken[1], columns_taken[2], columns_taken[3],
+                         sink_columns[0], sink_columns[1], sink_columns[2], sink_columns[3]));
+          live = 1'b0;
+        end
+        quiet = cycle - (packet_cycle[k] > start ? packet_cycle[k] : start);
+        if (live && sink_columns[k] < columns_taken[k] && quiet > LIVENESS_CYCLES) begin
+          fail($sformatf("%s: partition %0d sent no packet for %0d cycles with %0d of its columns taken and %0d sent",
+                         what, k, quiet, columns_taken[k], sink_columns[k]));
+          live = 1'b0;
+        end
       end
     end
-
-    ready_cycles = 0;
-    valid_cycles = 0;
-    taken = motion_accepted;
-    repeat (AHEAD_STOP_CYCLES) begin
-      @(posedge clk);
-      if (pix_ready != 4'h0) begin
-        ready_cycles++;
-      end
-      if (coded_valid) begin
-        valid_cycles++;
-      end
+    if (!live) begin
+      u_ring.read_value(TOP_NODE, STATUS_REGISTER, value);
+      $display("%s: stopped at %0.1f ns with STATUS %h, %0d motion words held, pixK_ready %b, motion_valid %0d", what,
+               $realtime, value, value[5:4], pix_ready, motion_valid);
+      return;
     end
-    if (ready_cycles != 0 || valid_cycles != 0 || motion_accepted != taken) begin
-      fail($sformatf("%s: in %0d cycles, pixK_ready high in %0d, coded_valid in %0d, %0d motion words taken", what,
-                     AHEAD_STOP_CYCLES, ready_cycles, valid_cycles, motion_accepted - taken));
+    if (!sink_done()) begin
+      fail($sformatf("%s: packets %0d %0d %0d %0d of %0d after %0d cycles", what, sink_columns[0], sink_columns[1],
+                     sink_columns[2], sink_columns[3], scene_columns[sink_slot], timeout));
+      live = 1'b0;
+      return;
     end
-    if (!motion_valid) begin
-      fail($sformatf("%s: no motion word waits on the motion port", what));
-    end
-    wait_status(TOP_NODE, 16'h0020, 16'h0030, {what, ": two motion words held"});
+    $display("%s: every packet of scene %s came at %0.1f ns", what, scene_name[sink_slot], $realtime);
   endtask
 
-  // One partition resynchronizes twice in revolution 0. The scene's pixK_first at column 1024
-  // resynchronizes it a third time, into its revolution 3, while the others start revolution 1,
-  // and the block stops until a BIST run. Then three resynchronizations in revolution 0 stop it
-  // at the third, and a core reset ends that. The workload scene follows, compared with the
-  // model until 16 columns past the temporal start, so that the first motion word after the
-  // reset must apply to revolution 1.
-  task automatic two_ahead();
-    load_scene(1, "workload");
-    watchdog_ns = $realtime + (3.0 * 1024 * 64 / lanes + scene_timeout(1, 3) + 40000) * clk_period + 4.0e6;
-    mid_cycle();
-    core_reset_assert(0);
-    #(CORE_RESET_MINIMUM);
-    core_reset_release();
-    ready_mode = READY_HIGH;
-    for (int k = 0; k < 4; k++) begin
-      source_gap[k] = 0;
+  // Partition 2 is resynchronized at columns 8 and 208 of revolution 0, and again by the
+  // scene's pixK_first of revolution 1, while the others stay in their revolution. With a
+  // motion word on offer and coded_ready high, every port must go on taking beats and every
+  // partition sending packets for three revolutions. The packets of partitions 0, 1 and 3, and
+  // those of partition 2 without the temporal predictor, are compared with the model. The
+  // temporal packets of partition 2 are held only to their header fields, since they depend
+  // on the motion word that a resynchronized partition uses. A core reset follows, and the
+  // workload scene is compared with the model until 16 columns past the temporal start, so that
+  // the first motion word after the reset must apply to revolution 1.
+  task automatic resync_twice();
+    bit live;
+    load_scene(1, "resync");
+    watchdog_ns = $realtime + (scene_timeout(1, 2) + 3 * 1024 * 64 / lanes + 40000) * clk_period + 4.0e6;
+    if (scene_columns[1] < 3 * 1024 || scene_zero_motion[1] != 0) begin
+      fail("resync_twice needs the resync scene over three revolutions with its motion words");
     end
-
-    // Two resynchronizations eight columns apart
-    resync_start(2, 8);
-    stop_check("two_ahead, twice", 1024, 1);
-    u_tap.reset_by_tms();
-    u_tap.move(1'b0);
-    u_tap.bist_request();
-    wait_bist("two_ahead: BIST after the stop", -1.0);
-
-    // Three resynchronizations four columns apart
-    resync_start(3, 4);
-    stop_check("two_ahead, three times", AHEAD_COLUMN + 8, 0);
-
-    // A core reset, then traffic into revolution 1 with its motion word
-    $display("two_ahead: core reset at %0.1f ns", $realtime);
+    $display("resync_twice: partition %0d resynchronized twice in revolution 0 from %0.1f ns", RESYNC_PARTITION,
+             $realtime);
     mid_cycle();
     core_reset_assert(1);
     start_scene(1, -1);
-    sink_unchecked = 1'b0;
-    resync_left[AHEAD_PARTITION] = 0;
+    sink_by_partition = 1'b1;
+    loose_partition = RESYNC_PARTITION;
+    for (int k = 0; k < 4; k++) begin
+      source_drop[k] = 1'b1;
+      source_gap[k] = 0;
+    end
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    ready_mode = READY_HIGH;
+    configure(1, 1'b1);
+    wait_scene_live("resync_twice", scene_timeout(1, 2), live);
+    sink_by_partition = 1'b0;
+    loose_partition = -1;
+
+    // A core reset, then traffic into revolution 1 with its motion word
+    $display("resync_twice: core reset at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(1);
+    load_scene(1, "workload");
+    start_scene(1, -1);
     for (int k = 0; k < 4; k++) begin
       source_drop[k] = 1'b1;
     end
@@ -1775,7 +1789,7 @@ module lfc_tb;
     core_reset_release();
     configure(1, 1'b1);
     wait_columns(TEMPORAL_COLUMNS + 16, scene_timeout(1, 2));
-    $display("two_ahead: %0d words of scene %s compared at %0.1f ns", sink_index, scene_name[sink_slot], $realtime);
+    $display("resync_twice: %0d words of scene %s compared at %0.1f ns", sink_index, scene_name[sink_slot], $realtime);
   endtask
 
   // Wait until every partition in a mask has started a column
@@ -2733,6 +2747,7 @@ module lfc_tb;
   // before it starts: that partition's headers must say spatial and its words follow the model
   // with temporal_off on it, while the other partitions use the temporal predictor. At azimuth
   // 110 of revolution 1, lane 0 carries over 102 held ones in partition 0 and 46 in partition 3.
+  // The offset scene follows.
   task automatic test_temporal_off();
     load_scene(0, "carry", $sformatf("expect_off%0d.hex", OFF_PARTITION));
     watchdog_ns = 4.0 * scene_timeout(0, 2) * clk_period + 1.0e6;
@@ -2761,6 +2776,32 @@ module lfc_tb;
       wait_status(k, {15'h0, k != OFF_PARTITION}, 16'h0001, "partition STATUS past the temporal start");
     end
     wait_scene(scene_timeout(0, 2));
+    largest_offset();
+  endtask
+
+  // After a core reset, the offset scene with temporal_off clear, its cosine table loaded and
+  // its motion word for revolution 1 with d = -32768 and s = 0, compared with the model. The
+  // offset is +32768 at azimuths 5 and 18, where every temporal prediction of revolution 1 is
+  // the interpolated range plus 32768, limited to 65535, and -32767 at azimuth 12.
+  task automatic largest_offset();
+    u_ring.write_check(OFF_PARTITION, CTRL_REGISTER, 16'h0000, "partition CTRL temporal_off clear");
+    temporal_off_set[OFF_PARTITION] = 1'b0;
+    $display("largest_offset: core reset at %0.1f ns", $realtime);
+    mid_cycle();
+    core_reset_assert(1);
+    load_scene(1, "offset");
+    watchdog_ns = $realtime + 4.0 * scene_timeout(1, 2) * clk_period + 2.0e6;
+    if (scene_load_cos[1] == 0 || scene_cos_valid[1] == 0 || scene_motion[1] != 1
+        || scene_columns[1] < TEMPORAL_COLUMNS + 16) begin
+      fail("largest_offset needs the offset scene with its table and motion word, 16 columns past column 1028");
+    end
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    configure(1, 1'b1);
+    ready_mode = READY_HIGH;
+    motion_enable = 1'b1;
+    start_scene(1, -1);
+    wait_scene(scene_timeout(1, 2));
   endtask
 
   // Shift phase output in scan shift and capture, set to 0 by the core reset in every mode
