@@ -127,9 +127,10 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        A revolution tag in the motion word and beside ``pixK_first`` is the planned fix,
        which adds block ports and needs its own review.
      - open; ``model/check_roundtrip.py`` prints how the mispairing shows after a reset that
-       the source does not see; ``test=motion`` ends the S7 stop with a core reset and a
-       source that restarts its count, and checks the workload scene against the model past
-       the temporal start, where the first word after the reset must apply to revolution 1
+       the source does not see; ``test=motion`` resets the core after the ``resync`` scene
+       with a source that restarts its count, and checks the workload scene against the model
+       past the temporal start, where the first word after the reset must apply to
+       revolution 1
    * - S3
      - No block port gave the shift phase, and the divider's start state was unknown, so the
        tester could change ``scan_in`` on a shift edge.
@@ -169,7 +170,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - None yet. The interface document states the stop and that only a core reset or a BIST
        run ends it. It belongs with S2, since a revolution tag would let the motion unit
        release words by revolution.
-     - open; ``test=motion`` marks two other azimuths of partition 2 in revolution 0, and the
-       block stops at the scene's next ``pixK_first`` at azimuth 0 until a BIST run; then
-       three marks stop it at the third until a core reset, and the workload scene follows
-       against the model
+     - open; ``test=motion`` streams the ``resync`` scene, which marks columns 8 and 208 of
+       partition 2 in revolution 0, and fails when a pixel port or a partition's packets
+       pause for 2,048 cycles. It fails on this design, where every port stops at column
+       1,024 with two words held.
