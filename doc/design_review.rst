@@ -127,9 +127,10 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        A revolution tag in the motion word and beside ``pixK_first`` is the planned fix,
        which adds block ports and needs its own review.
      - open; ``model/check_roundtrip.py`` prints how the mispairing shows after a reset that
-       the source does not see; ``test=motion`` follows a core reset with a source that
-       restarts its count, and checks the workload scene against the model past
-       the temporal start, where the first word after the reset must apply to revolution 1
+       the source does not see; ``test=motion`` resets the core after the ``resync`` scene
+       with a source that restarts its count, and checks the workload scene against the model
+       past the temporal start, where the first word after the reset must apply to
+       revolution 1
    * - S3
      - No block port gave the shift phase, and the divider's start state was unknown, so the
        tester could change ``scan_in`` on a shift edge.
@@ -170,5 +171,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        ``pixK_first`` after a core reset or BIST run, and a resynchronization restarts only
        the azimuth count. Every partition takes the word of the same column numbers, so the
        two held words serve all of them. The reference model and decoder follow the same rule.
-     - ``model/check_roundtrip.py`` (every stream resynchronized at column 300, then again at
-       its next ``pixK_first``)
+     - ``test=motion`` streams the ``resync`` scene, which marks columns 8 and 208 of
+       partition 2 in revolution 0, compares every packet with the model and fails when a
+       pixel port or a partition's packets pause for 2,048 cycles; ``model/check_roundtrip.py``
+       (every stream resynchronized at column 300, then again at its next ``pixK_first``)
