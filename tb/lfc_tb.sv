@@ -834,11 +834,8 @@ module lfc_tb;
   longint      packet_cycle [4] = '{4{0}};
 
   // Comparison packet by packet, each with the model's packet of its partition and column, for
-  // a scene in which a partition resynchronizes. The temporal packets of loose_partition are
-  // held only to the header fields above the word count.
+  // a scene in which a partition resynchronizes
   bit          sink_by_partition = 1'b0;
-  int          loose_partition = -1;
-  bit          sink_packet_loose = 1'b0;
 
   // Start comparing from the first word of a scene
   task automatic sink_restart(input int slot, input int next_slot);
@@ -937,29 +934,18 @@ module lfc_tb;
         sink_index = packet_start[sink_slot][partition][sink_columns[partition]];
       end
     end
-    if (sink_index >= scene_words[sink_slot] && !(sink_in_packet && sink_packet_loose)) begin
+    if (sink_index >= scene_words[sink_slot]) begin
       fail($sformatf("coded word %h beyond the %0d words of scene %s", data, scene_words[sink_slot], scene_name[sink_slot]));
       return;
     end
 
-    // Compare the word, or only the header fields of a loose packet
-    if (!sink_in_packet) begin
-      expected = word_store[sink_slot * MAX_WORDS + sink_index];
-      sink_packet_loose = sink_by_partition && int'(data[63:62]) == loose_partition && expected[51];
-    end
-    if (sink_packet_loose) begin
-      if (!sink_in_packet && data[63:51] != expected[63:51]) begin
-        fail($sformatf("scene %s word %0d: header %h, expected %h in bits 63:51", scene_name[sink_slot], sink_index, data,
-                       expected[63:0]));
-      end
-    end else begin
-      expected = word_store[sink_slot * MAX_WORDS + sink_index];
-      if (data != expected[63:0] || last != expected[64]) begin
-        fail($sformatf("scene %s word %0d (partition %0d azimuth %0d): got %h last %0d, expected %h last %0d",
-                       scene_name[sink_slot], sink_index, sink_in_packet ? sink_packet_partition : int'(data[63:62]),
-                       sink_in_packet ? sink_packet_azimuth : int'(data[61:52]), data, last, expected[63:0],
-                       expected[64]));
-      end
+    // Compare the word
+    expected = word_store[sink_slot * MAX_WORDS + sink_index];
+    if (data != expected[63:0] || last != expected[64]) begin
+      fail($sformatf("scene %s word %0d (partition %0d azimuth %0d): got %h last %0d, expected %h last %0d",
+                     scene_name[sink_slot], sink_index, sink_in_packet ? sink_packet_partition : int'(data[63:62]),
+                     sink_in_packet ? sink_packet_azimuth : int'(data[61:52]), data, last, expected[63:0],
+                     expected[64]));
     end
     sink_index++;
 
@@ -1744,12 +1730,10 @@ module lfc_tb;
   // Partition 2 is resynchronized at columns 8 and 208 of revolution 0, and again by the
   // scene's pixK_first of revolution 1, while the others stay in their revolution. With a
   // motion word on offer and coded_ready high, every port must go on taking beats and every
-  // partition sending packets for three revolutions. The packets of partitions 0, 1 and 3, and
-  // those of partition 2 without the temporal predictor, are compared with the model. The
-  // temporal packets of partition 2 are held only to their header fields, since they depend
-  // on the motion word that a resynchronized partition uses. A core reset follows, and the
-  // workload scene is compared with the model until 16 columns past the temporal start, so that
-  // the first motion word after the reset must apply to revolution 1.
+  // partition sending packets for three revolutions. Every packet is compared with the model,
+  // which gives a resynchronized partition the motion word of its column count. A core reset
+  // follows, and the workload scene is compared with the model until 16 columns past the
+  // temporal start, so that the first motion word after the reset must apply to revolution 1.
   task automatic resync_twice();
     bit live;
     load_scene(1, "resync");
@@ -1763,7 +1747,6 @@ module lfc_tb;
     core_reset_assert(1);
     start_scene(1, -1);
     sink_by_partition = 1'b1;
-    loose_partition = RESYNC_PARTITION;
     for (int k = 0; k < 4; k++) begin
       source_drop[k] = 1'b1;
       source_gap[k] = 0;
@@ -1774,7 +1757,6 @@ module lfc_tb;
     configure(1, 1'b1);
     wait_scene_live("resync_twice", scene_timeout(1, 2), live);
     sink_by_partition = 1'b0;
-    loose_partition = -1;
 
     // A core reset, then traffic into revolution 1 with its motion word
     $display("resync_twice: core reset at %0.1f ns", $realtime);
