@@ -111,7 +111,7 @@ module lfc_partition (
   lfc_pkg::lane_code_t [LANES-1:0] lane_code;
 
   logic                          column_credit;
-  logic                          packer_empty;
+  logic                          packer_drained;
   logic                          packer_valid;
   logic                          packer_ready;
   logic [63:0]                   packer_data;
@@ -155,7 +155,7 @@ module lfc_partition (
       hold_last  <= hold_q;
       start_q    <= mbist_start;
       part_id_q  <= part_id;
-      mbist_idle <= hold_q && !in_column && !pix_ready && !beat_valid && !predictor_busy && !bank_busy && packer_empty && !code_valid;
+      mbist_idle <= hold_q && !pix_ready && !beat_valid && !predictor_busy && !bank_busy && packer_drained && !code_valid;
       mbist_done <= engine_done;
       mbist_fail <= engine_fail;
     end
@@ -369,6 +369,7 @@ module lfc_partition (
     .restart         (restart),
     .part_id         (part_id_q),
     .column_valid    (column_start),
+    .column_open     (in_column),
     .column_azimuth  (column_azimuth),
     .column_temporal (column_temporal),
     .raw_valid       (raw_valid),
@@ -376,7 +377,7 @@ module lfc_partition (
     .raw_bits        (raw_bits),
     .lane_code       (lane_code),
     .column_credit   (column_credit),
-    .empty           (packer_empty),
+    .drained         (packer_drained),
     .code_valid      (packer_valid),
     .code_ready      (packer_ready),
     .code_data       (packer_data),

@@ -6,6 +6,7 @@ module packer (
   input  logic                                     restart,
   input  logic [1:0]                               part_id,
   input  logic                                     column_valid,
+  input  logic                                     column_open,
   input  logic [9:0]                               column_azimuth,
   input  logic                                     column_temporal,
   input  logic                                     raw_valid,
@@ -13,7 +14,7 @@ module packer (
   input  logic [17:0]                              raw_bits,
   input  lfc_pkg::lane_code_t [lfc_pkg::LANES-1:0] lane_code,
   output logic                                     column_credit,
-  output logic                                     empty,
+  output logic                                     drained,
   output logic                                     code_valid,
   input  logic                                     code_ready,
   output logic [63:0]                              code_data,
@@ -566,7 +567,9 @@ module packer (
     end
   end
 
-  assign empty = columns_held == 2'd0 && queue_count == '0;
+  // Count a column whose beats stopped under the BIST hold as gone, since it never completes
+  // and the restart after the run clears it
+  assign drained = columns_held == {1'b0, column_open} && queue_count == '0;
 
   // Slot and queue bounds
   assert property (@(posedge clk) !rst_n || !column_valid || column_credit);

@@ -273,9 +273,10 @@ module pixel_input (
   end
 
   // Pace the beats and gate each column start, taking an answer in the cycle it arrives
+  // The BIST hold closes the port at any beat, so a column cut by it is never finished.
   assign gate_valid    = next_valid || answer_valid || !next_word;
   assign gate_temporal = answer_valid ? answer_temporal : next_valid && next_temporal;
-  assign column_gate   = gate_valid && (!gate_temporal || bank_ready) && column_credit && !hold;
+  assign column_gate   = gate_valid && (!gate_temporal || bank_ready) && column_credit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,7 +286,7 @@ module pixel_input (
       ready_q <= 1'b0;
       pace    <= 3'd0;
     end else begin
-      ready_q <= !ready_q && !transfer && pace == 3'd0 && (!expect_start || column_gate);
+      ready_q <= !ready_q && !transfer && !hold && pace == 3'd0 && (!expect_start || column_gate);
       if (transfer) begin
         pace <= PACE_RELOAD;
       end else if (pace != 3'd0) begin
