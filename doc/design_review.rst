@@ -115,8 +115,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        column in progress. Queued words were sent as test data, and temporal prediction came
        back on with offsets from March data.
      - high
-     - BIST starts only when every packer and the output FIFO are empty. ``cos_valid`` is
-       cleared at the end of a run, and temporal prediction stays off until it is set again.
+     - BIST starts only when every packer has sent its complete packets and the output FIFO is
+       empty. ``cos_valid`` is cleared at the end of a run, and temporal prediction stays off
+       until it is set again.
      - ``test=bist_traffic``
    * - S2
      - A core reset alone loses the held motion words. The source's next word then applies

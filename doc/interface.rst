@@ -122,8 +122,9 @@ Pacing
 two coder lanes built (LANES = 2). A partition therefore takes one column every 64/LANES
 cycles, 32 at two lanes, while its packets leave at that rate. A source that is always valid
 sees ``pixK_ready`` high in one cycle of eight. ``pixK_ready`` is low in other cycles, during a
-core reset, while the partition waits for its motion word (see `Motion words`_), while BIST is
-requested, and when coded words back up from ``coded_ready``.
+core reset, while the partition waits for its motion word (see `Motion words`_), from a BIST
+request to the end of the run at any beat of a column (see `Memory BIST`_), and when coded words
+back up from ``coded_ready``.
 
 Framing
 -------
@@ -538,12 +539,15 @@ Memory BIST
 ===========
 
 A request closes every ``pixK_ready`` and ``motion_ready`` and waits until the block is idle.
-Each partition finishes its column in progress, the merger sends the packets that the fixed
-order still allows, and the output buffer drains through ``coded_ready``. The partitions need
-not be at the same azimuth when the request comes. The merger sends packets in the fixed
-order up to the first packet that a partition will never make, because it stopped before that
-column, and drops every later packet whole. The stream therefore ends on a packet boundary,
-possibly inside an azimuth. BIST then tests all 19 SRAMs at core speed.
+Within six core cycles of the falling edge of TCK in Update-DR, every ``pixK_ready`` and
+``motion_ready`` is low, whatever beat of a column the partition is at, and stays low until the
+run ends. A column that a partition has taken whole is still coded. A column of which it has
+taken only some beats is cut: its packet is never made, and what the partition holds of it is
+dropped. The partitions need not be at the same azimuth when the request comes. The merger
+sends packets in the fixed order up to the first packet that a partition will never make,
+because the column was cut or never begun, and drops every later packet whole. The output
+buffer drains through ``coded_ready``, so the stream ends on a packet boundary, possibly inside
+an azimuth. BIST then tests all 19 SRAMs at core speed.
 The test is March C- with solid data backgrounds:
 
   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
@@ -565,7 +569,9 @@ depend on where the request lands in the core or TCK cycle, and the testbench's
 
 At the end of a run, ``done`` is set, each failing SRAM's fail bit is set, ``cos_valid`` is
 cleared, the output buffer is empty, and every partition starts again as after a core reset:
-it waits for ``pixK_first``, its history is invalid and the motion word count restarts.
+it waits for ``pixK_first``, its history is invalid and the motion word count restarts. The
+beats of a cut column that the source offers after the run are dropped with the others before
+``pixK_first``.
 ``motion_ready`` rises again, so a word that was on offer during the run is taken as the first
 word after it and applies to revolution 1. Ring registers keep their values.
 
@@ -646,9 +652,9 @@ Where requests meet
    * - packets of the four partitions
      - fixed order 0, 1, 2, 3, never by arrival
    * - BIST request against traffic
-     - input and motion words stop, the columns in progress finish, packets drain in the
-       fixed order up to the first one that will never be made, later ones are dropped whole;
-       BIST starts when idle
+     - input and motion words stop at any beat; columns taken whole are coded, a column cut
+       inside is never made into a packet, packets drain in the fixed order up to the first one
+       that will never be made, and later ones are dropped whole; BIST starts when idle
    * - ``MBIST_START`` during a run
      - ignored
    * - ``MBIST_START`` and a core reset

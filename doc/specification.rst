@@ -188,10 +188,11 @@ partition number is tied at the top and has 1 ns.
      - ring bytes to the next node
    * - ``mbist_hold``
      - in
-     - level: stop taking beats, finish the column, send its packet
+     - level: stop taking beats at once, also inside a column, and send the packets of the
+       columns taken whole
    * - ``mbist_idle``
      - out
-     - level: held and empty
+     - level: held and empty, except for a cut column
    * - ``mbist_start``
      - in
      - level: run the March test of the four banks while high
@@ -211,13 +212,15 @@ partition number is tied at the top and has 1 ns.
      - in, out
      - the partition's four scan chains
 
-A BIST run goes as follows. The top raises ``mbist_hold``. Each partition stops taking beats,
-finishes its column, sends the packet and raises ``mbist_idle``. When every partition is idle
-and the output buffer is empty, the top raises ``mbist_start``. Each engine sets ``A_BIST_EN``
-with ``A_BIST_MEN`` low for a cycle, runs the March test on its four banks in parallel, clears
-``A_BIST_EN`` with ``A_BIST_MEN`` low for a cycle, and raises ``mbist_done``. The top then drops
-``mbist_start`` and ``mbist_hold``. On the fall of ``mbist_hold`` the partition restarts as
-after a core reset.
+A BIST run goes as follows. The top raises ``mbist_hold``. Each partition stops taking beats at
+once, also inside a column, codes the columns it has taken whole, sends their packets and raises
+``mbist_idle``. A column cut by the hold never completes. What it left in the predictor, the
+lanes and the packer is never sent and is cleared by the restart at the end of the run. When
+every partition is idle and the output buffer is empty, the top raises ``mbist_start``. Each
+engine sets ``A_BIST_EN`` with ``A_BIST_MEN`` low for a cycle, runs the March test on its four
+banks in parallel, clears ``A_BIST_EN`` with ``A_BIST_MEN`` low for a cycle, and raises
+``mbist_done``. The top then drops ``mbist_start`` and ``mbist_hold``. On the fall of
+``mbist_hold`` the partition restarts as after a core reset.
 
 The motion request for a column is made while the column before it is coded. The motion unit
 serves the partitions in turn and answers within 12 cycles unless the request waits for a
