@@ -113,7 +113,7 @@ partition-place-image: partition-place
 	$(PYTHON_EXE) $(PROJECT)/flow/common/layout_image.py $(PARTITION_REPORTS)/3_place.def \
 	  $(PARTITION_REPORTS)/3_place.png 1200 $(PARTITION_LEFS)
 	$(PYTHON) $(PROJECT)/flow/common/congestion_map.py $(PARTITION_REPORTS)/3_place.guide \
-	  $(PARTITION_REPORTS)/3_place_congestion.png Metal2:5.25 Metal3:8.5 Metal4:12.75 Metal5:14.45
+	  $(PARTITION_REPORTS)/3_place_congestion.png Metal2:5.25 Metal3:9.4 Metal4:12.75 Metal5:14.45
 
 # Hand-off: GDS, LEF, Liberty and SPEF per corner, the netlist and the netlist that LVS reads,
 # and one plain SDC per mode, written from the final database of a level
