@@ -22,6 +22,7 @@ module lfc_tb;
 
   // JTAG instructions
   localparam logic [3:0] IDCODE = 4'b0001;
+  localparam logic [3:0] MBIST_START = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
   localparam logic [3:0] BYPASS = 4'b1111;
 
@@ -92,6 +93,25 @@ module lfc_tb;
   // Core cycles for a BIST request to cross from the TAP and close the pixel ports
   localparam int BIST_CLOSE_CYCLES = 20;
 
+  // Every pixK_ready and motion_ready is low in each core cycle that starts more than this many
+  // cycles after the falling edge of TCK in Update-DR of a BIST request
+  localparam int BIST_CLOSE_LIMIT = 8;
+
+  // Core cycles within which a request must start its run once the block has only columns left
+  // that a source has begun and not finished
+  localparam int RUN_START_LIMIT = 4000;
+
+  // Packets of every partition sent before a request against traffic
+  localparam int BEGUN_PACKETS = 8;
+
+  // Core reset during a run started with TCK stopped: its point in the run, its length, the
+  // cycles for which the block must then stay available, and the wait with TCK stopped between
+  // the end of a run and the reset
+  localparam int RESET_INTO_RUN = 1000;
+  localparam real RUN_RESET_LENGTH = 250.0;
+  localparam int AVAILABLE_CYCLES = 2000;
+  localparam int STOPPED_WAIT_CYCLES = 30000;
+
   // Core cycles from the transfer of a late motion word to pixK_ready high at every partition
   // that waits for it at azimuth 0
   localparam int MOTION_WAKE_CYCLES = 12;
@@ -153,11 +173,14 @@ module lfc_tb;
     end
   end
 
+  // TCK stays low while tck_stopped is set and resumes on its own grid
+  bit tck_stopped = 1'b0;
+
   initial begin
     #13.13;
     forever begin
       #(JTAG_PERIOD / 2.0);
-      jtag_tck = ~jtag_tck;
+      jtag_tck = tck_stopped ? 1'b0 : ~jtag_tck;
     end
   end
 
@@ -513,6 +536,8 @@ module lfc_tb;
   int          source_pause_left    [4];
   bit          source_drop          [4];
   bit          source_stop          [4];
+  bit          source_cut           [4];
+  bit          source_held          [4];
   bit          source_random_first  [4];
   logic [31:0] source_random        [4];
   int          offered_mode         [4];
@@ -547,6 +572,8 @@ module lfc_tb;
       source_pause_left[k] = 0;
       source_drop[k] = 1'b0;
       source_stop[k] = 1'b0;
+      source_cut[k] = 1'b0;
+      source_held[k] = 1'b0;
       source_random_first[k] = 1'b0;
       source_random[k] = 32'h1234_5678 + k;
       offered_mode[k] = IDLE;
@@ -644,6 +671,14 @@ module lfc_tb;
       return;
     end
 
+    // Hold back beat 2 of a column, once beats 0 and 1 have been taken
+    if (source_cut[k] && source_index[k] >= scene_junk[source_slot[k]]
+        && (source_index[k] - scene_junk[source_slot[k]]) % 4 == 2) begin
+      source_held[k] = 1'b1;
+      pix_valid[k] <= 1'b0;
+      return;
+    end
+
     // Restart the scene after the beats that finish a cut column
     if (source_restart_after[k] == 0) begin
       source_restart_after[k] = -1;
@@ -712,6 +747,8 @@ module lfc_tb;
       source_next_slot[k] = next_slot;
       source_restart_after[k] = -1;
       source_stop[k] = 1'b0;
+      source_cut[k] = 1'b0;
+      source_held[k] = 1'b0;
     end
   endtask
 
@@ -1059,6 +1096,33 @@ module lfc_tb;
           ready_reopened_cycle[k] = cycle;
         end
         ready_high_cycle[k] = cycle;
+      end
+    end
+  end
+
+  // Closing of every pixel port and the motion port after a BIST request
+  // Counted from the core cycle in which the falling edge of TCK in Update-DR lands. A port that
+  // is high later than BIST_CLOSE_LIMIT cycles after it, and before a March test could have
+  // ended, is late; the first port high after that marks the end of the run.
+  bit         close_armed = 1'b0;
+  longint     close_from = 0;
+  longint     close_last_high = -1;
+  longint     close_late_cycle = -1;
+  longint     close_reopen_cycle = -1;
+
+  always @(posedge clk) begin
+    if (close_armed && cycle >= close_from && (pix_ready != 4'h0 || motion_ready)) begin
+      if (cycle <= close_from + BIST_CLOSE_LIMIT) begin
+        close_last_high = cycle;
+      end else if (cycle <= close_from + BIST_CLOSE_LIMIT + MARCH_CYCLES) begin
+        if (close_late_cycle < 0) begin
+          close_late_cycle = cycle;
+          fail($sformatf("pixK_ready %b and motion_ready %0d high %0d core cycles after the falling edge of TCK in Update-DR, the ports must close within %0d",
+                         pix_ready, motion_ready, cycle - close_from, BIST_CLOSE_LIMIT));
+        end
+      end else begin
+        close_reopen_cycle = cycle;
+        close_armed = 1'b0;
       end
     end
   end
@@ -1856,6 +1920,75 @@ module lfc_tb;
     u_tap.bypass_check("TAP instruction kept over a core reset");
   endtask
 
+  // From a TAP reset, request a run, go on to Run-Test/Idle and stop TCK low there
+  task automatic request_and_stop_in_idle(input string what);
+    real falling_at;
+    longint falling_cycle;
+    tap_reset_to_idle();
+    request_to_update(what, falling_at, falling_cycle);
+    u_tap.leave_update();
+    @(negedge jtag_tck);
+    tck_stopped = 1'b1;
+  endtask
+
+  // Pulse rst_n with TCK stopped: no run may follow, so the idle block must stay available, and
+  // MBIST_STATUS must read 0 once TCK runs again
+  task automatic reset_ends_request(input string what);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    mid_cycle();
+    rst_n = 1'b0;
+    #(RUN_RESET_LENGTH);
+    core_reset_end();
+    $display("%s: core reset of %0.0f ns ends at %0.1f ns", what, RUN_RESET_LENGTH, $realtime);
+    wait_cycles(RELEASE_CYCLES);
+    available_check(what, AVAILABLE_CYCLES);
+    restart_tck_status(running, done, fail_bits);
+    if (running || done || fail_bits != 19'h0) begin
+      fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h after the core reset, expected 0", what,
+                     running, done, fail_bits));
+      bist_settle(1'b0);
+    end
+  endtask
+
+  // Core resets with TCK stopped in Run-Test/Idle after a BIST request, one during the run and
+  // one after it has ended
+  task automatic stopped_tck_resets();
+    int waited;
+    $display("resets: core resets after BIST requests with TCK stopped, from %0.1f ns", $realtime);
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = IDLE;
+    end
+    sink_active = 1'b0;
+    mid_cycle();
+    rst_n = 1'b0;
+    motion_mode = IDLE;
+    motion_restart = 1'b1;
+    #(CORE_RESET_MINIMUM);
+    core_reset_end();
+    wait_cycles(RELEASE_CYCLES);
+    available_check("idle block after a core reset", 64);
+
+    // Reset during the run
+    request_and_stop_in_idle("reset during a run");
+    wait_cycles(BIST_CLOSE_CYCLES);
+    closed_check("reset during a run", RESET_INTO_RUN);
+    reset_ends_request("reset during a run");
+
+    // Reset long after the run, with TCK still stopped
+    request_and_stop_in_idle("reset after a run");
+    wait_cycles(BIST_CLOSE_CYCLES);
+    closed_check("reset after a run", MARCH_CYCLES - BIST_CLOSE_CYCLES);
+    waited = 0;
+    while (pix_ready == 4'h0 && waited < IDLE_RUN_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    available_check("after a run with TCK stopped", STOPPED_WAIT_CYCLES);
+    reset_ends_request("reset after a run");
+  endtask
+
   // Each reset alone in mid-traffic, with an access in the first cycle after it ends
   task automatic test_resets();
     int id;
@@ -1982,6 +2115,9 @@ module lfc_tb;
     u_ring.read_check(TOP_NODE, ID_REGISTER, 16'h4C46, 16'hFFFF, "ring after a TAP reset");
 
     wait_scene(scene_timeout(0, 4));
+
+    // Core resets that must end a BIST request made before TCK stopped
+    stopped_tck_resets();
   endtask
 
   // Minimum resets from a random start, alone and together, in mid-traffic
@@ -2506,6 +2642,116 @@ module lfc_tb;
     end
   endtask
 
+  // Watch the ports close after the falling edge of TCK in Update-DR, which lands in this cycle
+  task automatic close_watch_start(input longint from_cycle);
+    close_from = from_cycle;
+    close_last_high = -1;
+    close_late_cycle = -1;
+    close_reopen_cycle = -1;
+    close_armed = 1'b1;
+  endtask
+
+  task automatic close_watch_check(input string what);
+    close_armed = 1'b0;
+    if (close_late_cycle >= 0) begin
+      $display("%s: ports still open %0d core cycles after the falling edge of TCK in Update-DR", what,
+               close_late_cycle - close_from);
+    end else if (close_reopen_cycle < 0) begin
+      fail($sformatf("%s: the ports did not open again after the run", what));
+    end else begin
+      $display("%s: ports last high %0d and open again %0d core cycles after the falling edge of TCK in Update-DR", what,
+               close_last_high - close_from, close_reopen_cycle - close_from);
+    end
+  endtask
+
+  // Check that the idle block offers every pixel port in at least every other cycle and keeps
+  // motion_ready high, from the first cycle on
+  task automatic available_check(input string what, input int cycles);
+    logic [3:0] previous;
+    previous = 4'hF;
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if ((~pix_ready & ~previous) != 4'h0 || !motion_ready) begin
+        fail($sformatf("%s: pixK_ready %b after %b and motion_ready %0d, %0d cycles into a check of %0d cycles of an available idle block",
+                       what, pix_ready, previous, motion_ready, i, cycles));
+        return;
+      end
+      previous = pix_ready;
+    end
+  endtask
+
+  // Check that no port opens for a number of cycles
+  task automatic closed_check(input string what, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (pix_ready != 4'h0 || motion_ready) begin
+        fail($sformatf("%s: pixK_ready %b and motion_ready %0d high %0d cycles into a run", what, pix_ready,
+                       motion_ready, i));
+        return;
+      end
+    end
+  endtask
+
+  // Reset the TAP with jtag_trst_n and TMS high, and go to Run-Test/Idle
+  task automatic tap_reset_to_idle();
+    @(negedge jtag_tck);
+    jtag_trst_n = 1'b0;
+    #(JTAG_RESET_MINIMUM);
+    jtag_trst_n = 1'b1;
+    u_tap.leave_reset(TAP_RELEASE_CYCLES);
+    u_tap.move(1'b0);
+  endtask
+
+  // Load MBIST_START and scan a 1 up to the falling edge of TCK in Update-DR, returning the core
+  // cycle in which that edge lands
+  task automatic request_to_update(input string what, output real falling_at, output longint falling_cycle);
+    u_tap.scan_ir(MBIST_START);
+    u_tap.scan_dr_to_update(1, 64'h1, falling_at);
+    falling_cycle = cycle;
+    $display("%s: falling edge of TCK in Update-DR of MBIST_START at %0.1f ns, core cycle %0d", what, falling_at,
+             falling_cycle);
+  endtask
+
+  // Start TCK again after a stop in Update-DR or Run-Test/Idle, with TMS low, and read the status
+  task automatic restart_tck_status(output bit running, output bit done, output logic [18:0] fail_bits);
+    real captured_at;
+    tck_stopped = 1'b0;
+    u_tap.scan_ir(MBIST_STATUS);
+    u_tap.bist_status(running, done, fail_bits, captured_at);
+  endtask
+
+  // Poll MBIST_STATUS until a run that is pending or running has ended, so that the next step
+  // finds an idle block; with until_done clear, a status of 0 ends the wait at once
+  task automatic bist_settle(input bit until_done);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    real captured_at;
+    for (int i = 0; i < 2 * BIST_LIMIT_CYCLES / 100; i++) begin
+      u_tap.bist_status(running, done, fail_bits, captured_at);
+      if (!running && (done || !until_done)) begin
+        return;
+      end
+    end
+    fail("MBIST_STATUS never showed the end of a run");
+  endtask
+
+  // Poll MBIST_STATUS until the requested run shows running or done
+  task automatic wait_run_start(input int limit, output bit started);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    real captured_at;
+    longint start;
+    start = cycle;
+    started = 1'b0;
+    u_tap.scan_ir(MBIST_STATUS);
+    while (!started && cycle - start < limit) begin
+      u_tap.bist_status(running, done, fail_bits, captured_at);
+      started = running || done;
+    end
+  endtask
+
   // Request BIST and keep the output stalled: the run must wait for the queued words
   task automatic bist_with_output_stalled(input string what, output real close_time);
     bit running;
@@ -2527,6 +2773,42 @@ module lfc_tb;
     if (last_column_time > close_time) begin
       fail($sformatf("%s: a column started at %0.1f ns after the request closed the pixel ports", what,
                      last_column_time));
+    end
+  endtask
+
+  // From a TAP reset on the idle block, scan a 1 into MBIST_START and stop TCK low after the
+  // falling edge in Update-DR. The run must start with TCK stopped, close every port for the
+  // idle run's length and leave the block available, and MBIST_STATUS must read done once TCK
+  // runs again.
+  task automatic stopped_tck_run(input string what);
+    real falling_at;
+    longint falling_cycle;
+    longint opened;
+    int offset;
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    $display("%s: TAP reset at %0.1f ns", what, $realtime);
+    tap_reset_to_idle();
+    opened = ready_reopened_cycle[0];
+    request_to_update(what, falling_at, falling_cycle);
+    tck_stopped = 1'b1;
+    close_watch_start(falling_cycle);
+    wait_cycles(BIST_CLOSE_LIMIT + IDLE_RUN_CYCLES + 64);
+    if (ready_reopened_cycle[0] < falling_cycle) begin
+      fail($sformatf("%s: no run in %0d core cycles with TCK stopped, pix0_ready never closed", what,
+                     cycle - falling_cycle));
+    end
+    close_watch_check(what);
+    if (close_late_cycle < 0 && close_reopen_cycle >= 0) begin
+      idle_run_check(what, falling_cycle, opened, offset);
+    end
+    available_check(what, 64);
+    restart_tck_status(running, done, fail_bits);
+    if (running || !done || fail_bits != 19'h0) begin
+      fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h once TCK ran again, expected the run done",
+                     what, running, done, fail_bits));
+      bist_settle(1'b1);
     end
   endtask
 
@@ -2588,6 +2870,10 @@ module lfc_tb;
     wait_bist("first idle BIST", close_time);
     idle_run_time_check("first idle BIST", requested);
     idle_run_check("first idle BIST", requested_cycle, opened, first_offset);
+
+    // A run requested with TCK stopped after Update-DR; the instruction loaded in Update-IR is
+    // not checked the same way, since no instruction acts at the ports before a later TCK edge
+    stopped_tck_run("BIST with TCK stopped in Update-DR");
 
     // The second run also has a second request during the run that must be ignored, and the
     // scene's first motion word offered after the request; the block holds no word, but the
@@ -2652,6 +2938,52 @@ module lfc_tb;
     u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0001, "cos_valid after the quiet scene");
   endtask
 
+  // After a core reset, request BIST with TCK running against traffic, either with every
+  // source streaming or with source 3 holding back beat 2 of a column. Every port must close
+  // within BIST_CLOSE_LIMIT cycles of the falling edge of TCK in Update-DR, and the run must
+  // start. The stream stops on the packet boundary before the first column that a partition did
+  // not take whole, and after the run the scene must come out whole from its start, with no
+  // word of a begun column.
+  task automatic begun_column_run(input string what, input int slot, input bit hold_column);
+    real falling_at;
+    longint falling_cycle;
+    bit started;
+    mid_cycle();
+    core_reset_assert(slot);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    ready_mode = READY_HIGH;
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    wait_columns(BEGUN_PACKETS, scene_timeout(slot, 2));
+    if (hold_column) begin
+      source_cut[3] = 1'b1;
+      while (!source_held[3]) begin
+        @(posedge clk);
+      end
+      wait_cycles(2 * beat_interval());
+      $display("%s: pix3 holds back beat 2 of column %0d at %0.1f ns", what, scene_column[3], $realtime);
+    end
+    request_to_update(what, falling_at, falling_cycle);
+    close_watch_start(falling_cycle);
+    u_tap.leave_update();
+    wait_run_start(RUN_START_LIMIT, started);
+    if (!started) begin
+      fail($sformatf("%s: no run started within %0d core cycles of the request, with columns taken %0d %0d %0d %0d",
+                     what, RUN_START_LIMIT, columns_taken[0], columns_taken[1], columns_taken[2], columns_taken[3]));
+      source_cut[3] = 1'b0;
+    end
+    wait_bist(what, falling_at + (BIST_CLOSE_LIMIT + 1) * clk_period);
+    close_watch_check(what);
+
+    // Take no word until the scene starts again
+    sink_active = 1'b0;
+    wait_cycles(200);
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    wait_scene(scene_timeout(slot, 2));
+  endtask
+
   // BIST in the middle of revolution 2 with the temporal predictor on, then the scene again
   // from its start, which must stay spatial until 1,028 columns after the run
   task automatic test_bist_mid();
@@ -2659,6 +2991,7 @@ module lfc_tb;
     int dropped;
     int columns_before;
     load_scene(0, "motion");
+    load_scene(1, "short");
     watchdog_ns = 3.0 * scene_timeout(0, 2) * clk_period + 8.0e6;
     if (scene_columns[0] <= 2048 + MID_AZIMUTH || scene_load_cos[0] == 0 || scene_cos_valid[0] == 0
         || scene_motion[0] != 3) begin
@@ -2727,6 +3060,13 @@ module lfc_tb;
     configure(0, 1'b1);
     start_scene(0, -1, 1'b1);
     wait_scene(scene_timeout(0, 3));
+
+    // Requests against the short scene after a core reset, with zero_motion set, so that
+    // motion_ready is high until a request closes it
+    $display("bist_mid: requests against traffic on the short scene at %0.1f ns", $realtime);
+    configure(1, 1'b1);
+    begun_column_run("BIST with every source streaming", 1, 1'b0);
+    begun_column_run("BIST with a column begun on pix3", 1, 1'b1);
   endtask
 
   // Scene just past the temporal start with temporal_off set on one partition over the ring

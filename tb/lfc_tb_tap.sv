@@ -139,6 +139,26 @@ module lfc_tb_tap (
     move(1'b0);
   endtask
 
+  // Scan a data register from Run-Test/Idle and stop just after the falling edge of TCK in
+  // Update-DR, with TMS already low for the rising edge that leaves it
+  task automatic scan_dr_to_update(input int length, input logic [63:0] value, output real falling_at);
+    logic [63:0] captured;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift(length, value, captured);
+    move(1'b1);
+    @(negedge jtag_tck);
+    falling_at = $realtime;
+    jtag_tms <= 1'b0;
+  endtask
+
+  // Take the rising edge from Update-DR to Run-Test/Idle after scan_dr_to_update
+  task automatic leave_update();
+    @(posedge jtag_tck);
+    steps++;
+  endtask
+
   // Check the IDCODE register, from Test-Logic-Reset when from_reset is set
   task automatic idcode_check(input bit from_reset, input string what);
     logic [63:0] captured;
