@@ -95,7 +95,7 @@ module lfc_tb;
 
   // Every pixK_ready and motion_ready is low in each core cycle that starts more than this many
   // cycles after the falling edge of TCK in Update-DR of a BIST request
-  localparam int BIST_CLOSE_LIMIT = 8;
+  localparam int BIST_CLOSE_LIMIT = 6;
 
   // Core cycles within which a request must start its run once the block has only columns left
   // that a source has begun and not finished
