@@ -284,10 +284,9 @@ the range in the column taken 1023 - k columns before it, so that the two lie 1,
 columns back along the stream, at azimuths i and i1. This is the previous revolution at the
 shifted azimuth. At azimuths 0 to 3 with a negative shift it is the column a whole revolution
 before, not the one a few columns ago at the end of the current revolution. The interpolated
-range is ((8 - f) * P0 + f * P1) >> 3. The
-offset is o = (d * cos[a]) >> 15, an arithmetic shift, with cos[a] the signed 16-bit entry a of
-the cosine table, so o lies between -32,767 and +32,768. The temporal prediction is the interpolated range plus o, limited to 0 and
-65535.
+range is ((8 - f) * P0 + f * P1) >> 3. The offset is o = (d * cos[a]) >> 15, an arithmetic
+shift, with cos[a] the signed 16-bit entry a of the cosine table, so o lies between -32,767
+and +32,768. The temporal prediction is the interpolated range plus o, limited to 0 and 65535.
 
 Temporal enable. A partition counts the columns that it has coded since the last core reset,
 BIST run, resynchronization or dropped azimuth 0. The temporal predictor is used for a column
