@@ -104,6 +104,9 @@ module lfc_tb;
   // Packets of every partition sent before a request against traffic
   localparam int BEGUN_PACKETS = 8;
 
+  // Core cycles without a beat taken after which a stalled output has closed the pixel ports
+  localparam int BACKED_UP_CYCLES = 256;
+
   // Core reset during a run started with TCK stopped: its point in the run, its length, the
   // cycles for which the block must then stay available, and the wait with TCK stopped between
   // the end of a run and the reset
@@ -537,6 +540,7 @@ module lfc_tb;
   bit          source_drop          [4];
   bit          source_stop          [4];
   bit          source_cut           [4];
+  int          source_cut_beat      [4];
   bit          source_held          [4];
   bit          source_random_first  [4];
   logic [31:0] source_random        [4];
@@ -570,6 +574,7 @@ module lfc_tb;
       source_drop[k] = 1'b0;
       source_stop[k] = 1'b0;
       source_cut[k] = 1'b0;
+      source_cut_beat[k] = 2;
       source_held[k] = 1'b0;
       source_random_first[k] = 1'b0;
       source_random[k] = 32'h1234_5678 + k;
@@ -668,9 +673,9 @@ module lfc_tb;
       return;
     end
 
-    // Hold back beat 2 of a column, once beats 0 and 1 have been taken
+    // Hold back beat 2 of a column (or the beat set), once the beats before it have been taken
     if (source_cut[k] && source_index[k] >= scene_junk[source_slot[k]]
-        && (source_index[k] - scene_junk[source_slot[k]]) % 4 == 2) begin
+        && (source_index[k] - scene_junk[source_slot[k]]) % 4 == source_cut_beat[k]) begin
       source_held[k] = 1'b1;
       pix_valid[k] <= 1'b0;
       return;
@@ -2980,6 +2985,127 @@ module lfc_tb;
     wait_scene(scene_timeout(slot, 2));
   endtask
 
+  // After a core reset, keep coded_ready low until back-pressure closes every pixel port, so
+  // that each packer holds whole packets that the merger has no room for, then request BIST and
+  // let the output run. Every packet of a column taken whole must come out before the run, and
+  // after it the scene must come out whole from its start.
+  task automatic stalled_output_run(input string what, input int slot);
+    real close_time;
+    real started;
+    int waited;
+    mid_cycle();
+    core_reset_assert(slot);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    ready_mode = READY_LOW;
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    started = $realtime;
+
+    // Wait for the pixel ports to close
+    waited = 0;
+    while (waited < scene_timeout(slot, 1) && (last_accept_time < started || $realtime - last_accept_time
+                                                < BACKED_UP_CYCLES * clk_period)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= scene_timeout(slot, 1)) begin
+      fail($sformatf("%s: the pixel ports still took beats after %0d cycles with coded_ready low", what, waited));
+    end
+    $display("%s: pixel ports closed by back-pressure, columns taken %0d %0d %0d %0d", what, columns_taken[0],
+             columns_taken[1], columns_taken[2], columns_taken[3]);
+
+    bist_with_output_stalled(what, close_time);
+    ready_mode = READY_HIGH;
+    wait_bist(what, close_time);
+    if (sink_in_packet) begin
+      fail($sformatf("%s: the output stopped inside a packet before BIST", what));
+    end
+
+    // Take no word until the scene starts again
+    sink_active = 1'b0;
+    wait_cycles(200);
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    wait_scene(scene_timeout(slot, 2));
+  endtask
+
+  // After a core reset, with the sources aligned, hold back beat 3 of a column on pix1 while the
+  // other sources stop after that column, so that the merger waits for partition 1. Beat 3 comes
+  // one and a half TCK cycles before the falling edge of TCK in Update-DR of a BIST request, so
+  // partition 1 is still coding the column when the request closes its port. The packets of that
+  // column of every partition must come out before the run.
+  task automatic late_column_run(input string what, input int slot);
+    real falling_at;
+    longint falling_cycle;
+    int steps_before;
+    int column;
+    bit started;
+    mid_cycle();
+    core_reset_assert(slot);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 4; k++) begin
+      source_extra[k] = 0;
+    end
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    wait_columns(BEGUN_PACKETS, scene_timeout(slot, 2));
+
+    // Hold back beat 3 on pix1 and stop the other sources after the same column
+    source_cut_beat[1] = 3;
+    source_cut[1] = 1'b1;
+    while (!source_held[1]) begin
+      @(posedge clk);
+    end
+    column = scene_column[1];
+    for (int k = 0; k < 4; k++) begin
+      source_stop[k] = 1'b1;
+    end
+    wait_cycles(4 * beat_interval());
+    $display("%s: pix1 holds back beat 3 of column %0d, columns taken %0d %0d %0d %0d at %0.1f ns", what, column,
+             columns_taken[0], columns_taken[1], columns_taken[2], columns_taken[3], $realtime);
+    if (columns_taken[0] <= column || columns_taken[2] < column || columns_taken[3] < column) begin
+      fail($sformatf("%s: the other sources did not take column %0d before the request", what, column));
+    end
+
+    // Release beat 3 as the TAP enters Exit1-DR, four steps into the DR scan
+    u_tap.scan_ir(MBIST_START);
+    steps_before = u_tap.steps;
+    fork
+      u_tap.scan_dr_to_update(1, 64'h1, falling_at);
+      begin
+        wait (u_tap.steps == steps_before + 4);
+        source_cut[1] = 1'b0;
+      end
+    join
+    falling_cycle = cycle;
+    $display("%s: falling edge of TCK in Update-DR of MBIST_START at %0.1f ns, core cycle %0d", what, falling_at,
+             falling_cycle);
+    close_watch_start(falling_cycle);
+    u_tap.leave_update();
+    wait_cycles(BIST_CLOSE_LIMIT);
+    if (columns_taken[1] != column + 1) begin
+      fail($sformatf("%s: pix1 took %0d columns whole, expected %0d with beat 3 before the ports closed", what,
+                     columns_taken[1], column + 1));
+    end
+    wait_run_start(RUN_START_LIMIT, started);
+    if (!started) begin
+      fail($sformatf("%s: no run started within %0d core cycles of the request", what, RUN_START_LIMIT));
+    end
+    wait_bist(what, falling_at + (BIST_CLOSE_LIMIT + 1) * clk_period);
+    close_watch_check(what);
+    source_cut_beat[1] = 2;
+
+    // Take no word until the scene starts again
+    sink_active = 1'b0;
+    wait_cycles(200);
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    wait_scene(scene_timeout(slot, 2));
+  endtask
+
   // BIST in the middle of revolution 2 with the temporal predictor on, then the scene again
   // from its start, which must stay spatial until 1,028 columns after the run
   task automatic test_bist_mid();
@@ -3063,6 +3189,9 @@ module lfc_tb;
     configure(1, 1'b1);
     begun_column_run("BIST with every source streaming", 1, 1'b0);
     begun_column_run("BIST with a column begun on pix3", 1, 1'b1);
+
+    late_column_run("BIST as partition 1 codes the column due next", 1);
+    stalled_output_run("BIST with the packers full", 1);
   endtask
 
   // Scene just past the temporal start with temporal_off set on one partition over the ring
