@@ -17,7 +17,16 @@ PROJECT = Path(__file__).resolve().parent.parent
 BUILD = PROJECT / "build"
 SCRIPT = PROJECT / "scripts" / "flat_timing.tcl"
 
-MODES = ("func", "shift", "capture", "mbist")
+# The sign-off modes, and the transitions of scan_en, which only this check times
+MODES = ("func", "shift", "capture", "mbist", "scan_en")
+
+# Endpoint classes that the scan_en session must report for each change
+SCAN_EN_CLASSES = ("gates", "sampled", "shift_clk0 scan", "shift_clk1 scan", "shift_clk2 scan", "shift_clk3 scan")
+SCAN_EN_LINE = re.compile(r"^flat_timing: scan_en \S+: scan_en (rise|fall) ([^:]+): (\d+) endpoints, "
+                          r"setup (\S+) ns at (\S+) \(latest change (\S+) ns\), "
+                          r"hold (\S+) ns at (\S+) \(earliest change (\S+) ns\)$", re.MULTILINE)
+SCAN_EN_WINDOW = re.compile(r"^flat_timing: scan_en \S+: scan_en window: changes from (\S+) to (\S+) ns after the "
+                            r"rising edge of clk are met, the procedure allows (\S+) to (\S+) ns$", re.MULTILINE)
 CORNERS = ("slow", "fast")
 
 # File names of the sign-off command's extracted parasitics, slow with maximum and fast with
@@ -38,7 +47,8 @@ def fail(message):
 
 def arguments():
     parser = argparse.ArgumentParser(
-        description="Time lfc_top flat over four copies of lfc_partition, every mode at the slow and fast corners. "
+        description="Time lfc_top flat over four copies of lfc_partition, every mode and the transitions of scan_en "
+                    "at the slow and fast corners. "
                     "By default each level's netlist and each corner's parasitics come from the level's "
                     "signoff run in build/signoff/LEVEL (layout/final.v, parasitics/CORNER.spef).")
     parser.add_argument("--out", type=Path, default=BUILD / "flat-timing")
@@ -177,6 +187,10 @@ def session(mode, corner, inputs, out, threads, timeout):
     figures["worst"] = re.findall(r"^flat_timing: \S+ \S+: worst (.*)$", text, re.MULTILINE)
     figures["crossings"] = re.findall(r"^flat_timing: \S+ \S+: phase crossing (.*)$", text, re.MULTILINE)
     verdict = re.search(r"^flat_timing: \S+ \S+: status (PASS|FAIL)", text, re.MULTILINE)
+    if mode == "scan_en":
+        figures["scan_en"] = [match.groups() for match in SCAN_EN_LINE.finditer(text)]
+        window = SCAN_EN_WINDOW.search(text)
+        figures["scan_en_window"] = window.groups() if window else None
     if figures["seconds"] >= timeout:
         fail(f"{mode} {corner}: sta ran past {timeout} s ({log})")
     elif not verdict:
@@ -189,9 +203,23 @@ def session(mode, corner, inputs, out, threads, timeout):
             fail(f"{mode} {corner}: sta gave {verdict.group(1)} with status {status} ({log})")
     elif not found:
         fail(f"{mode} {corner}: sta passed without a result line ({log})")
-    else:
+    elif mode != "scan_en" or scan_en_complete(figures, corner, log):
         figures["status"] = "PASS"
     return figures
+
+
+def scan_en_complete(figures, corner, log):
+    """Fail on each change and endpoint class that the scan_en session did not report."""
+    complete = True
+    for transition in ("rise", "fall"):
+        for name in SCAN_EN_CLASSES:
+            if not any(row[0] == transition and row[1] == name for row in figures["scan_en"]):
+                fail(f"scan_en {corner}: no report of the {transition} at the {name} endpoints ({log})")
+                complete = False
+    if not figures["scan_en_window"]:
+        fail(f"scan_en {corner}: no report of the change window ({log})")
+        complete = False
+    return complete
 
 
 def constraints_digest(inputs):
@@ -231,6 +259,16 @@ def summary(rows, out, corner_seconds, inputs):
             lines.append(f"Worst paths in {row['mode']} at the {row['corner']} corner")
             lines += [f"  {entry}" for entry in row["worst"]]
             lines += [f"  phase crossing {entry}" for entry in row["crossings"]]
+            lines.append("")
+    for row in rows:
+        if row.get("scan_en"):
+            lines.append(f"Transitions of scan_en at the {row['corner']} corner (ns)")
+            lines.append(f"  {'change':6} {'endpoints':18} {'count':>6} {'setup':>8} {'latest':>8} {'hold':>8} {'earliest':>8}  worst setup endpoint")
+            for transition, name, count, setup, setup_pin, latest, hold, hold_pin, earliest in row["scan_en"]:
+                lines.append(f"  {transition:6} {name:18} {count:>6} {setup:>8} {latest:>8} {hold:>8} {earliest:>8}  {setup_pin}")
+            if row.get("scan_en_window"):
+                met_from, met_to, allowed_from, allowed_to = row["scan_en_window"]
+                lines.append(f"  met from {met_from} to {met_to} ns after the rising edge of clk; the procedure allows {allowed_from} to {allowed_to} ns")
             lines.append("")
     for corner, seconds in corner_seconds.items():
         lines.append(f"{corner} corner: {seconds / 60:.1f} minutes")

@@ -253,6 +253,163 @@ warnings $text "read_sdc $sdc"
 set_propagated_clock [all_clocks]
 say "constraints read ([elapsed])"
 
+# Transitions of scan_en. This mode leaves scan_en free and every other input unconstrained,
+# so only the paths from scan_en are judged, and the session ends here.
+if {$mode eq "scan_en"} {
+  foreach name {scan_en_earliest scan_en_latest} {
+    if {![info exists ::$name]} {
+      stop "$sdc sets no $name"
+    }
+  }
+  set earliest [set ::scan_en_earliest]
+  set latest [set ::scan_en_latest]
+
+  # Find the endpoints that the procedure needs: the phase gates and their copies, the sampling
+  # flop, and the scan enable of every scan flop (a flop with a scan data pin)
+  set gate_pins {}
+  foreach pin [get_pins */GATE] {
+    if {[regexp {u_scan_clocks\.g_phase\[[0-3]\]\.u_gate\.u_gate/GATE$} [get_full_name $pin]]} {
+      lappend gate_pins [get_full_name $pin]
+    }
+  }
+  set sampled_pins {}
+  foreach pin [get_pins */D] {
+    if {[regexp {^u_scan_clocks\.scan_en_sampled\S*/D$} [get_full_name $pin]]} {
+      lappend sampled_pins [get_full_name $pin]
+    }
+  }
+  set scan_pins {}
+  foreach pin [get_pins -hierarchical */SCD] {
+    lappend scan_pins [string cat [file dirname [get_full_name $pin]] /SCE]
+  }
+  say "scan_en endpoints expected: [llength $gate_pins] phase gates, [llength $sampled_pins] sampling flop, [llength $scan_pins] scan flops"
+  if {[llength $gate_pins] < 4 || [llength $sampled_pins] != 1 || ![llength $scan_pins]} {
+    stop "found [llength $gate_pins] phase gate enables, [llength $sampled_pins] sampling flops and [llength $scan_pins] scan flops"
+  }
+  set kind {}
+  foreach pin $gate_pins {
+    dict set kind $pin gates
+  }
+  dict set kind [lindex $sampled_pins 0] sampled
+  foreach pin $scan_pins {
+    dict set kind $pin scan
+  }
+
+  # Time each change apart, since the procedure gives a fall and a rise different cycles. For
+  # every endpoint take its worst path from scan_en, and group the endpoints by what they are
+  # and by the clock that checks them.
+  set required {gates sampled}
+  for {set k 0} {$k < 4} {incr k} {
+    lappend required "shift_clk$k scan"
+  }
+  set setup_worst 1e30
+  set hold_worst 1e30
+  set setup_total 0.0
+  set hold_total 0.0
+  set window_earliest -1e30
+  set window_latest 1e30
+  set fd [open $out/scan_en.rpt w]
+  puts $fd "Worst slack (ns) from scan_en, by change, check and endpoint class. The change window is $earliest to $latest ns after the rising edge of clk."
+  foreach transition {rise fall} {
+    set stats {}
+    set counts {}
+    set reached {}
+    foreach side {max min} {
+      set paths [find_timing_paths -${transition}_from [get_ports scan_en] -path_delay $side \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+      foreach path $paths {
+        set pin [get_full_name [get_property $path endpoint]]
+        set clock [get_name [get_property $path endpoint_clock]]
+        set slack [get_property $path slack]
+        set what [expr {[dict exists $kind $pin] ? [dict get $kind $pin] : "other"}]
+        set class [expr {$what in {gates sampled} ? $what : "$clock $what"}]
+        if {$what in {gates sampled} && $clock ne "clk" || $what eq "scan" && ![string match shift_clk* $clock]} {
+          fail "scan_en $transition reaches $pin on $clock"
+        }
+        dict set reached $side $pin 1
+        set key [list $class $side]
+        dict incr counts $key
+        if {![dict exists $stats $key] || $slack < [lindex [dict get $stats $key] 0]} {
+          dict set stats $key [list $slack $pin]
+        }
+        if {$side eq "max"} {
+          set setup_worst [expr {min($setup_worst, $slack)}]
+          set setup_total [expr {$setup_total + min(0.0, $slack)}]
+        } else {
+          set hold_worst [expr {min($hold_worst, $slack)}]
+          set hold_total [expr {$hold_total + min(0.0, $slack)}]
+        }
+      }
+    }
+
+    # Every expected endpoint must be timed, for setup and for hold
+    foreach side {max min} {
+      set missing {}
+      dict for {pin what} $kind {
+        if {![dict exists $reached $side $pin]} {
+          lappend missing $pin
+        }
+      }
+      if {[llength $missing]} {
+        fail "scan_en $transition: [llength $missing] endpoints untimed ($side), first [lrange $missing 0 4]"
+      }
+    }
+
+    # One line for each class, with the window that it leaves
+    set names [lsort -unique [lmap key [dict keys $stats] { lindex $key 0 }]]
+    foreach name $required {
+      if {$name ni $names} {
+        fail "scan_en $transition: no timed path to the $name endpoints"
+      }
+    }
+    foreach name $names {
+      if {![dict exists $stats [list $name max]] || ![dict exists $stats [list $name min]]} {
+        fail "scan_en $transition $name: timed for one check only"
+        continue
+      }
+      set count [dict get $counts [list $name max]]
+      lassign [dict get $stats [list $name max]] setup setup_pin
+      lassign [dict get $stats [list $name min]] hold hold_pin
+      set class_latest [expr {$latest + $setup}]
+      set class_earliest [expr {$earliest - $hold}]
+      set window_latest [expr {min($window_latest, $class_latest)}]
+      set window_earliest [expr {max($window_earliest, $class_earliest)}]
+      set line [format "scan_en %s %s: %d endpoints, setup %.3f ns at %s (latest change %.3f ns), hold %.3f ns at %s (earliest change %.3f ns)" \
+        $transition $name $count $setup $setup_pin $class_latest $hold $hold_pin $class_earliest]
+      say $line
+      puts $fd $line
+      if {$setup < 0} {
+        fail "scan_en $transition $name: setup slack [format %.3f $setup] ns at $setup_pin, so the latest change of $latest ns is too late"
+      }
+      if {$hold < 0} {
+        fail "scan_en $transition $name: hold slack [format %.3f $hold] ns at $hold_pin, so the earliest change of $earliest ns is too early"
+      }
+    }
+  }
+  set line [format "scan_en window: changes from %.3f to %.3f ns after the rising edge of clk are met, the procedure allows %.3f to %.3f ns" \
+    $window_earliest $window_latest $earliest $latest]
+  say $line
+  puts $fd $line
+  close $fd
+
+  # Write the worst paths of each change and check
+  file delete $out/scan_en_paths.rpt
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      report_checks -${transition}_from [get_ports scan_en] -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 >> $out/scan_en_paths.rpt
+    }
+  }
+
+  say [format "result setup_wns=%.3f setup_tns=%.3f hold_wns=%.3f hold_tns=%.3f" $setup_worst $setup_total $hold_worst $hold_total]
+  if {[llength $failures]} {
+    say "status FAIL ([llength $failures] failures, [elapsed])"
+    exit 1
+  }
+  say "status PASS ([elapsed])"
+  exit 0
+}
+
 # Judge the constraints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
