@@ -187,10 +187,12 @@ def session(mode, corner, inputs, out, threads, timeout):
     figures["worst"] = re.findall(r"^flat_timing: \S+ \S+: worst (.*)$", text, re.MULTILINE)
     figures["crossings"] = re.findall(r"^flat_timing: \S+ \S+: phase crossing (.*)$", text, re.MULTILINE)
     verdict = re.search(r"^flat_timing: \S+ \S+: status (PASS|FAIL)", text, re.MULTILINE)
+    complete = True
     if mode == "scan_en":
         figures["scan_en"] = [match.groups() for match in SCAN_EN_LINE.finditer(text)]
         window = SCAN_EN_WINDOW.search(text)
         figures["scan_en_window"] = window.groups() if window else None
+        complete = not verdict or scan_en_complete(figures, corner, log)
     if figures["seconds"] >= timeout:
         fail(f"{mode} {corner}: sta ran past {timeout} s ({log})")
     elif not verdict:
@@ -203,7 +205,7 @@ def session(mode, corner, inputs, out, threads, timeout):
             fail(f"{mode} {corner}: sta gave {verdict.group(1)} with status {status} ({log})")
     elif not found:
         fail(f"{mode} {corner}: sta passed without a result line ({log})")
-    elif mode != "scan_en" or scan_en_complete(figures, corner, log):
+    elif complete:
         figures["status"] = "PASS"
     return figures
 

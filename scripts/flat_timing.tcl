@@ -401,7 +401,9 @@ if {$mode eq "scan_en"} {
     }
   }
 
-  say [format "result setup_wns=%.3f setup_tns=%.3f hold_wns=%.3f hold_tns=%.3f" $setup_worst $setup_total $hold_worst $hold_total]
+  say [format "result setup_wns=%s setup_tns=%.3f hold_wns=%s hold_tns=%.3f" \
+    [expr {$setup_worst < 1e29 ? [format %.3f $setup_worst] : "none"}] $setup_total \
+    [expr {$hold_worst < 1e29 ? [format %.3f $hold_worst] : "none"}] $hold_total]
   if {[llength $failures]} {
     say "status FAIL ([llength $failures] failures, [elapsed])"
     exit 1
