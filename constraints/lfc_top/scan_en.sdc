@@ -44,21 +44,54 @@ set scan_en_latest 3.9
 set_input_delay -clock clk -max $scan_en_latest [get_ports scan_en]
 set_input_delay -clock clk -min $scan_en_earliest [get_ports scan_en]
 
-# The phase gates and scan_en_sampled keep one core cycle. Gate 0 must take a fall before the
-# edge that ends the cycle, or phase 0 shifts once more, and a rise, or phase 0 misses its first
-# shift. The sampling flop must take either change on that edge, or the capture pulses come a
-# cycle late. Gates 1 to 3 would have up to three cycles more, but they stand beside gate 0.
-
-# After a rise, phase k pulses first on the (k+1)th rising edge of clk, because the change is
-# made in the cycle in which scan_phase is 0. Give each phase's scan enables that many cycles,
-# and keep hold on the edge that starts the cycle.
-for {set k 1} {$k < 4} {incr k} {
-  set_multicycle_path -setup -start [expr {$k + 1}] -rise_from [get_ports scan_en] -to [get_clocks shift_clk$k]
-  set_multicycle_path -hold -start $k -rise_from [get_ports scan_en] -to [get_clocks shift_clk$k]
+# Cycles of the procedure. scan_en changes only in the cycle that begins with the shift edge of
+# phase 3, where scan_phase turns 0. Counting that rising edge of clk as edge 0, the slot of
+# phase k is edge k - 3 before the change and edge k + 1 after it. Gate k opens in its slot
+# while scan_en is 1, and in the capture window, on edges 3 and 4 after a fall, while it is 0.
+# The table gives the first edge that must see the new value (setup) and the last edge that
+# must still see the old one (hold):
+# - after a rise, gate k must open in its slot, where phase k's flops shift
+# - after a fall, gate k must stay closed in its slot and open for both capture pulses, which
+#   only the new value does outside its own slot: first on edge 1, 2, 4 and 3 for gates 0 to 3
+# - after a fall, no flop pulses before the launch on edge 3
+# - gate k must keep the old value in its slot before the change, and so must phase k's flops
+#   before a fall. Before a rise the flops pulsed last on the capture edge, edge -4.
+# - scan_en_sampled samples on every edge, so it keeps one cycle for setup and edge 0 for hold
+#   endpoints  rise setup  rise hold  fall setup  fall hold
+set scan_en_cycles {
+  gate0        1           -3         1           -3
+  gate1        2           -2         2           -2
+  gate2        3           -1         4           -1
+  gate3        4            0         3            0
+  phase0       1           -4         3           -3
+  phase1       2           -4         3           -2
+  phase2       3           -4         3           -1
+  phase3       4           -4         3            0
 }
 
-# After a fall, no phase pulses until the launch pulse on the third rising edge of clk, which
-# every phase receives. Give every phase three cycles, and keep hold on the edge that starts
-# the cycle, which is the last shift edge of phase 3.
-set_multicycle_path -setup -start 3 -fall_from [get_ports scan_en] -to [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
-set_multicycle_path -hold -start 2 -fall_from [get_ports scan_en] -to [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+# Set each endpoint's cycles. A phase stands for every endpoint on its clock, the scan enables,
+# the flops' data inputs and the SRAM pins that scan_en reaches, since each of them takes the
+# capture pulses and shifts or stops with its phase. The hold multiplier counts from the setup
+# edge, so it is the setup cycles less one less the hold edge.
+set gate_enables {}
+foreach pin [get_pins */GATE] {
+  if {[regexp {u_scan_clocks\.g_phase\[([0-3])\]\.u_gate\.u_gate/GATE$} [get_full_name $pin] -> k]} {
+    dict lappend gate_enables $k [get_full_name $pin]
+  }
+}
+foreach {endpoints rise_setup rise_hold fall_setup fall_hold} $scan_en_cycles {
+  regexp {^(gate|phase)([0-3])$} $endpoints -> what k
+  if {$what eq "gate"} {
+    set to [get_pins [dict get $gate_enables $k]]
+  } else {
+    set to [get_clocks shift_clk$k]
+  }
+  foreach {transition setup hold} [list rise $rise_setup $rise_hold fall $fall_setup $fall_hold] {
+    if {$setup != 1} {
+      set_multicycle_path -setup -start $setup -${transition}_from [get_ports scan_en] -to $to
+    }
+    if {$setup - 1 - $hold != 0} {
+      set_multicycle_path -hold -start [expr {$setup - 1 - $hold}] -${transition}_from [get_ports scan_en] -to $to
+    }
+  }
+}
