@@ -265,9 +265,11 @@ def summary(rows, out, corner_seconds, inputs):
     for row in rows:
         if row.get("scan_en"):
             lines.append(f"Transitions of scan_en at the {row['corner']} corner (ns)")
-            lines.append(f"  {'change':6} {'endpoints':18} {'count':>6} {'setup':>8} {'latest':>8} {'hold':>8} {'earliest':>8}  worst setup endpoint")
+            lines.append(f"  {'change':6} {'endpoints':18} {'count':>6} {'setup':>8} {'latest':>8} {'hold':>8} {'earliest':>8}  "
+                         f"worst setup and hold endpoints")
             for transition, name, count, setup, setup_pin, latest, hold, hold_pin, earliest in row["scan_en"]:
-                lines.append(f"  {transition:6} {name:18} {count:>6} {setup:>8} {latest:>8} {hold:>8} {earliest:>8}  {setup_pin}")
+                lines.append(f"  {transition:6} {name:18} {count:>6} {setup:>8} {latest:>8} {hold:>8} {earliest:>8}  "
+                             f"{setup_pin}, {hold_pin}")
             if row.get("scan_en_window"):
                 met_from, met_to, allowed_from, allowed_to = row["scan_en_window"]
                 lines.append(f"  met from {met_from} to {met_to} ns after the rising edge of clk; the procedure allows {allowed_from} to {allowed_to} ns")

@@ -38,9 +38,10 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.0 [current_design]
 
 # Change window of the procedure, from the rising edge of clk at the port, at which the tester
-# times it. These are the test description's figures.
-set scan_en_earliest 0.0
-set scan_en_latest 3.9
+# times it: from 3.7 ns after that edge to 4.0 ns before the next one. These are the test
+# description's figures.
+set scan_en_earliest 3.7
+set scan_en_latest [expr {9.708 - 4.0}]
 set_input_delay -clock clk -max $scan_en_latest [get_ports scan_en]
 set_input_delay -clock clk -min $scan_en_earliest [get_ports scan_en]
 
