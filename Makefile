@@ -166,8 +166,8 @@ handoff: partition-handoff top-handoff
 	$(scan_chains)
 	$(MAKE) --no-print-directory manifest
 
-# Flat timing of the top over four copies of the partition, every mode at both corners, one
-# sta session at a time. It reads each level's final netlist and SPEF. Before those exist,
+# Flat timing of the top over four copies of the partition, every mode and the changes of
+# scan_en at both corners, one sta session at a time. It reads each level's final netlist and SPEF. Before those exist,
 # FLAT_TIMING_ARGS can name databases (--top-odb, --partition-odb) whose parasitics are estimated.
 FLAT_TIMING_CORES ?= 3
 FLAT_TIMING_ARGS ?=

@@ -90,7 +90,7 @@ Ports
      - 1 in scan shift and scan capture
    * - ``scan_en``
      - in
-     - static in a mode
+     - ``clk``, in the window of the test description's scan procedure
      - 1 in scan shift, 0 in capture
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out

@@ -319,11 +319,62 @@ reaches ``scan_out`` within the shift budget. Raise ``scan_en`` in the next cycl
 each chain before its first shift edge, and the next load shifts in at the same time. The phase
 counter runs on while ``scan_en`` is low, so ``scan_phase`` stays valid.
 
-``scan_en`` is a constant in both the shift and the capture constraints, so no timing run checks
-its own transitions. After the fall, two edges without pulses come before the launch. After the
-rise, the first shift edge (phase 0) comes one core cycle less 3.9 ns later. If the ``scan_en``
-network needs longer, stop ``clk`` low after the rise for as long as it needs. The phase gates
+Timing of ``scan_en``
+---------------------
+
+Make each change of ``scan_en`` within the window of the table, counted at the block's pins
+from the rising edge of ``clk`` that starts the cycle. A change that comes too early reaches
+phase gate 3, the phase-3 flops or the flop that samples ``scan_en`` within the hold time of
+that edge. It spoils the last shift of phase 3 before a fall, gives phase 3 an extra shift edge
+at a rise, or opens the capture window a cycle early. A change that comes too late misses phase
+gate 0 at the edge that ends the cycle, so that phase 0 shifts once more after a fall, or
+misses its first shift edge after a rise.
+
+If your tester cannot make the change by the latest time, stop ``clk`` low after the change, so
+that the next rising edge comes at least the time of the last row after it. The phase gates
 pass no pulse while ``clk`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - procedure
+     - met, slow corner
+     - met, fast corner
+   * - earliest change after the rising edge of ``clk``
+     - 3.7 ns
+     - 2.765 ns
+     - 1.137 ns
+   * - latest change after the rising edge of ``clk``
+     - 5.708 ns
+     - 6.622 ns
+     - 8.021 ns
+   * - least time from the change to the next rising edge of ``clk``
+     - 4.0 ns
+     - 3.086 ns
+     - 1.687 ns
+
+``make flat-timing`` times both changes at both corners in a session of its own (``scan_en``,
+with ``constraints/lfc_top/scan_en.sdc``), with the procedure's window as the input delay of
+``scan_en``, and fails if any endpoint misses it. The endpoints are the enables of the phase
+gates, the sampling flop, the scan enable of every scan flop, and the other pins on a phase clock
+that ``scan_en`` reaches (the data input of ``u_fifo.landing`` and the enables of the top's
+SRAMs). Each is timed against the edges that this procedure gives it. Phase gate 0 and the
+sampling flop must see the new value on the edge that ends the cycle, and gate K on the first
+later edge on which its enable depends on ``scan_en``. After a rise, the flops of phase K must
+see it on the first shift edge of phase K, K+1 edges after the change. After a fall, every flop
+must see it on the launch pulse, three edges after the change. Hold is kept on the last edge on
+which each endpoint still depends on the old value.
+
+The measured figures are those of run 032, which rebuilt release 1.0 (commit 4feed51) to its
+hand-off views with netlists equal to the released ones and ran ``make flat-timing`` on its
+final netlists and extracted parasitics. At both corners the earliest time is set by the hold of
+``u_scan_clocks.scan_en_sampled``, whose clock arrives through the top's clock tree 4.5 ns after
+the edge at the slow corner, while ``scan_en`` reaches it in 1.7 ns. The latest time is set by
+the setup of the copy of phase gate 0 that the clock tree builder made. The procedure's window
+lies at least 0.9 ns inside the measured one at each end, so that a new layout of the same
+floorplan can move either end by that much.
 
 Logic that is not scanned
 -------------------------

@@ -34,3 +34,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 030,2026-12-26,lfc_top,signoff,0.403,0.000,0.062,0,0,337908,a2449ec,"same make signoff: the repair's antenna round buffered 27 gates and left 0 violations; whole top run SIGNOFF FAIL on record alone (excepted endpoints 9596 against 9594 of run 029, recorded again in 99c732f), 29 passed with antenna, electrical, slack, DRC, LVS, IR 0.33% and gatesim; every own check passes, the strict antenna check at 200.4 at most; signoff run --release of the top on 99c732f on this build SIGNOFF PASS, 30 checks"
 031,2026-12-26,lfc_partition,signoff,0.213,0.000,0.086,0,0,821346,4feed51,"make -j4 signoff from a clean clone of the release commit with an empty build folder, 303 minutes; final databases equal run 030's by MD5; whole signoff run SIGNOFF PASS, 30 checks, record 20 of 20 on the record of run 030's build; shift variant power and ir pass (26.32 mW, IR 0.015%); signoff run --release SIGNOFF PASS"
 031,2026-12-26,lfc_top,signoff,0.403,0.000,0.062,0,0,337908,4feed51,"same make signoff: whole top run SIGNOFF PASS, 30 checks, record 20 of 20; shift variant power and ir pass (241.8 mW, IR 0.325%); every own check passes, flat timing in four modes at both corners (setup +0.320 ns, hold +0.062 ns), strict antenna check at 200.4 at most; signoff run --release SIGNOFF PASS, 30 checks; release 1.0"
+032,2026-12-26,lfc_top,views,,,,,,,4feed51,"rebuild of 4feed51 to the views of both levels at four threads from an empty build folder, netlists, LEFs and slow Liberty equal to release 1.0's hand-off; flat timing repeats run 031's four modes; the scan_en session meets changes 2.765 to 6.622 ns after the edge (slow) and 1.137 to 8.021 ns (fast), and passes the scan procedure's window of 3.7 to 5.708 ns with setup +0.914 ns and hold +0.935 ns"

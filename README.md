@@ -53,6 +53,7 @@ stage is final.
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.213 ns, hold +0.086 ns | 031, 4feed51 |
 | top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.403 ns, hold +0.062 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.320 ns and hold +0.062 ns | 031, 4feed51 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
+| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.765 to 6.622 ns after the edge at the slow corner and from 1.137 to 8.021 ns at the fast one (`make flat-timing`, session `scan_en`, on release 1.0's layout rebuilt) | 032, 4feed51 |
 | hold buffers | under 10% of cell area | 0.3% in the partition (148 cells), 3.6% in the top (722 cells), 0.6% in the block (`make targets-check`) | 031, 4feed51 |
 | scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,831 of 28,726), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 031, 4feed51 |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% on VDD and 0.033% on VSS at 57.09 mW; top 0.334% on VDD and 0.329% on VSS at 252.04 mW, each partition counted at its run's power | 031, 4feed51 |
@@ -97,7 +98,7 @@ sign-off.
 | `make views-check` | reads the hand-off views as chip integration does: LEF against GDS, Liberty against the netlist and the SDC, the SDC against the specification's clocks and port budgets |
 | `make scan-check` | traces and shifts every scan chain (`SCAN_STAGE=6_final` for the final databases, where it also holds the hand-off's chain description to the simulation flop by flop) and counts the scan flops on each shift edge |
 | `make gate-sim` | JTAG, memory BIST of all 19 SRAMs, the BIST pattern `tests/cases/mbist.svf` (clean and with one stuck bit in each SRAM) and the scan flush, in a gate-level simulation of the block's netlists (`GATE_STAGE`) |
-| `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners, from the netlist of each level's `signoff run` and its extracted parasitics at that corner (`build/signoff/LEVEL`), with the platform's cell Liberty as in the flow and sign-off |
+| `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners and the changes of `scan_en` against the scan procedure's window (`constraints/lfc_top/scan_en.sdc`), from the netlist of each level's `signoff run` and its extracted parasitics at that corner (`build/signoff/LEVEL`), with the platform's cell Liberty as in the flow and sign-off |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
 | `make antenna-check` | runs a copy of the kit's antenna deck that counts no diode or driver, written at run time, on the top's final GDS with the partitions merged in, and fails on any gate above a cumulative ratio of 220 (the rule's 200 is listed), on any other item, and on a missing report |
 | `make targets-check` | partition utilization (54% within half a point), channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
