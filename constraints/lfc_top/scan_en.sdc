@@ -1,9 +1,9 @@
 # Transitions of scan_en
 
 # Only flat timing reads this file. Every sign-off mode holds scan_en constant, so here it is
-# free and timed as the scan procedure changes it (test description, Capture): it falls and
-# rises only in a cycle in which scan_phase is 0, within a window after the rising edge of clk
-# at the port.
+# free and timed as the scan procedure changes it (test description, Timing of scan_en): it
+# falls and rises only in a cycle in which scan_phase is 0, within a window after the rising
+# edge of clk at the port.
 
 # Test mode, with the ring clock mux on the phases as in shift
 set_case_analysis 1 [get_ports test_mode]
