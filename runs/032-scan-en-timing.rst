@@ -25,17 +25,20 @@ hand-off's at least in their ``*DATE`` line, and the timing models timed on them
 Flat timing read each level's netlist written from its ``6_final.odb`` with the antenna diodes
 (as ``scripts/flat_timing.py`` writes it) and the views' SPEF at each corner, which is the
 flow's extraction with its capacitance scaled by 1.12 and 0.88 as sign-off takes it, in place
-of sign-off's own extraction. The four modes repeat run 031's figures exactly::
+of sign-off's own extraction. The last ``make flat-timing``, with the window below, passed in
+17.7 minutes at four threads, and its four modes repeat run 031's figures exactly::
 
   mode     corner  setup WNS   setup TNS   hold WNS    hold TNS    status
   func     slow        0.320       0.000      0.216       0.000    PASS
   shift    slow        1.976       0.000      0.322       0.000    PASS
   capture  slow        0.322       0.000      0.235       0.000    PASS
   mbist    slow        0.320       0.000      0.216       0.000    PASS
+  scan_en  slow        0.914       0.000      0.935       0.000    PASS
   func     fast        3.400       0.000      0.062       0.000    PASS
   shift    fast        3.400       0.000      0.094       0.000    PASS
   capture  fast        3.400       0.000      0.062       0.000    PASS
   mbist    fast        3.400       0.000      0.062       0.000    PASS
+  scan_en  fast        2.313       0.000      2.563       0.000    PASS
 
 The scan_en session
 -------------------
