@@ -2,6 +2,45 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 repairs six faults of release 1.0 and times the changes of ``scan_en``. The block's
+ports are unchanged. The partition's ``mot_ans_offset`` grows from 16 to 17 bits, so both
+levels are laid out again. Release 1.1 is not yet signed off, and until its ``make signoff``
+from a clean clone passes, the figures of the README's targets table are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - fault of release 1.0
+     - repair
+     - check that fails on release 1.0
+   * - the offset o = +32,768 (d = cos[a] = -32,768) reached the predictor as -32,768
+     - o travels in 17 bits from the motion unit to the predictor
+     - ``test=temporal_off``, ``offset`` scene
+   * - the TAP acted on Update-IR and Update-DR at the rising edge of TCK that leaves the state
+     - every update stage acts on the falling edge of TCK in its state
+     - ``test=bist_traffic``, a request with TCK held low after Update-DR
+   * - a BIST request waited for good while a source stopped inside a column
+     - the request closes every port at any beat, and the begun column is cut
+     - ``test=bist_mid``
+   * - a partition resynchronized twice stopped the block (design review S7)
+     - each partition takes the motion word of the columns that it has coded
+     - ``test=motion``, ``resync`` scene
+   * - with TCK stopped after a BIST request, each later core reset started another run
+     - a request is taken once, whatever TCK and ``rst_n`` do
+     - ``test=resets``
+   * - a ring reset at the commit of a core-side write could load part of the command
+     - the command is taken from flops that the ring reset does not clear
+     - none: zero-delay simulation and the sign-off checks cannot show it; the top's sign-off
+       configuration states the path with its reason
+   * - no timing run checked the changes of ``scan_en``
+     - ``make flat-timing`` times them against the scan procedure's window, which the test
+       description now gives
+     - the ``scan_en`` session fails on the window that release 1.0's procedure implied
+
 Release 1.0
 ===========
 
@@ -93,9 +132,9 @@ and ``doc/test.rst`` how to run scan and memory BIST.
 Known open items
 ----------------
 
-- Design review item S2 (``doc/design_review.rst``): a core reset alone loses the motion
-  words that the block holds. ``doc/integration.rst`` gives the rule that the chip must follow
-  until a later release removes it.
+- Design review items S2 and S7 (``doc/design_review.rst``), of which release 1.1 closes S7.
+  For S2, a core reset alone loses the motion words that the block holds, and
+  ``doc/integration.rst`` gives the rule that the chip must follow.
 - ``signoff/pending`` keeps two rows that sign-off cannot judge. ``coverage_bist_fail``:
   sign-off's netlist runs plant no stuck bit, which ``make gate-sim`` does for each of the
   19 SRAMs. ``coverage_cosine_command``: an empty default item that serves no function and
