@@ -16,9 +16,13 @@ mutants and the record; both shift-power variants pass power and ir. Every own c
 `targets-check`, `latency`, `scan-check`, `views-check`, `gate-sim`, the strict
 `antenna-check` and `flat-timing` (four modes at both corners, setup +0.320 ns, hold
 +0.062 ns). `signoff run --release` on run 031's build, from a clone of 4feed51, gave SIGNOFF
-PASS at both levels. The commits after 4feed51 hold run records and documents only.
-`signoff/pending` lists what sign-off cannot judge, with its figure, and the Open section
-below the rest.
+PASS at both levels. `signoff/pending` lists what sign-off cannot judge, with its figure,
+and the Open section below the rest.
+
+Release 1.1, on main, repairs six faults of release 1.0 and times the changes of `scan_en`
+(`doc/release_notes.rst`). It changes the RTL of both levels, so both are laid out again, and
+it is not yet signed off. Run 033 lays it out. The targets table gives release 1.0's figures,
+each with its run and commit, until a `make signoff` of release 1.1 from a clean clone passes.
 
 ![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 031)](runs/img/031-block.png)
 
@@ -66,17 +70,34 @@ stage is final.
 
 ## Open
 
-- Release 1.0 (4feed51, run 031) is signed off. What follows stays open in it.
+- Release 1.1 is not signed off: its `make signoff` from a clean clone of the final commit,
+  with an empty build folder, is still to run.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
-  serves no function and goes at the next RTL release. `coverage_bist_fail`: sign-off's
-  netlist runs plant no stuck bit, which `make gate-sim` does.
+  serves no function, and release 1.1 keeps it, since it changes the RTL only for its repairs.
+  `coverage_word_distance`: the motion unit's answer item for a request two or more words ahead
+  is reached by no run once each partition takes the word of its column count.
+  `coverage_bist_fail`: sign-off's netlist runs plant no stuck bit, which `make gate-sim` does.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
   fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
   writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
-- Mutants that survive the design's own bench: 3 of 30 and 2 of 20 in the partition, 3 of 30
-  and 3 of 20 at the top, named in each sign-off run.
-- Design review items S2 and S7 stay open (`doc/design_review.rst`); the integration notes give
-  the rules that the chip must follow until they are removed.
+- Mutants that survive the design's own bench, on release 1.1's RTL (`signoff run --only
+  mutants` at commit b2a02de): 1 of 30 and 3 of 20 in the partition, 4 of 30 and 3 of 20 at
+  the top. The bench caught the top's `drained` stuck at 1 from commit edaa3bf on. In the
+  partition, `mot_req_word` stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes
+  no output under any input that the interface allows, by reading of the RTL: a column that
+  asks for word 1 is always answered in the cycle after its start.
+- Design review item S2 stays open (`doc/design_review.rst`); the integration notes give the
+  rule that the chip must follow until it is removed.
+- A core reset that meets the edge on which the top's ring node sends the status byte of a
+  core-side write can return that byte with both `ack` and `err` set or with neither, because
+  the node's ring-side view of the core reset and its `STATUS` bit 1 are not synchronized to
+  `ring_clk`. The command itself is safe, since the core reset also clears it.
+- The TAP ignores an Update-DR of `MBIST_START` while the handshake of the previous request is
+  open, which includes the first TCK cycles after TCK restarts when a request was left with TCK
+  stopped (the interface says so).
+- `test=resets` checks a core reset during a run and one after a run with TCK stopped; a reset
+  before the core has taken the request, or while the block drains, is measured only by a
+  scratch bench that is not in the repository.
 
 ## Tools
 
