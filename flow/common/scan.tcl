@@ -60,6 +60,24 @@ proc keep_off_end {flops patterns} {
   error "every flop of the chain is a synchronizer's first stage"
 }
 
+# Move a flop of another clock domain off the start of a chain, where its scan input would
+# come straight from a port timed against the core clock, as a crossing in the functional mode
+proc keep_off_start {flops patterns} {
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set name [[lindex $flops $index] getName]
+    set other_domain 0
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set other_domain 1
+      }
+    }
+    if { !$other_domain } {
+      return [concat [list [lindex $flops $index]] [lreplace $flops $index $index]]
+    }
+  }
+  error "every flop of the chain is in another clock domain"
+}
+
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if { $bterm eq "NULL" } {

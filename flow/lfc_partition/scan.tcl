@@ -11,6 +11,7 @@ set chain 0
 foreach band [split_in_bands $flops 4] {
   set ordered [snake_order $band [expr { 2 * $spacing }]]
   set ordered [keep_off_end $ordered {*.sync_stage1* *.rst_stage1*}]
+  set ordered [keep_off_start $ordered {u_ring_node.* u_ring_reset.*}]
   stitch_chain $ordered "scan_in\[$chain\]" "scan_out\[$chain\]" scan_en
   incr chain
 }
