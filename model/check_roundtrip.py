@@ -221,9 +221,10 @@ def check_core_reset(scene):
 
 
 def check_motion_wait(scene):
-    """Withhold the last motion word: the model must stop at the revolution that needs it."""
+    """Withhold the last motion word that the scene uses: the model must stop at its columns."""
+    used = (scene.columns - 1) // 1024
     try:
-        encode(scene.beats, scene.config(motion_words=scene.motion_words[:-1]))
+        encode(scene.beats, scene.config(motion_words=scene.motion_words[:used - 1]))
     except lfc_model.MissingMotionWord:
         return
     raise CheckFailure("the model coded a revolution without its motion word")
