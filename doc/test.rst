@@ -597,11 +597,13 @@ and core cycles. Core cycles count the rising edges of ``clk`` up to the one tha
 signal, or up to the TCK edge of the capture. A status capture is taken on a rising TCK edge,
 so its TCK cycles end in a half.
 
-The figures come from a simulation of the RTL of the idle block with TCK at 25 MHz and
-``clk`` at 9.708 ns, in which the falling edge of the request was stepped in 0.1 ns steps over
+The figures come from a simulation, not kept in the repository, of the RTL of commit 2908b54 on
+the idle block with TCK at 25 MHz and ``clk`` at 9.708 ns, in which the falling edge of the request was stepped in 0.1 ns steps over
 eight core cycles (777 requests), and in which a Capture-DR could come on any rising TCK edge.
 The upper ends of the core-cycle ranges came from the request that met a ``clk`` edge, which
-the synchronizer takes one core cycle later.
+the synchronizer takes one core cycle later. The request logic of commit 1ea0fc9 takes a
+request on the same core edge, and the same simulation of it at one request phase gave the
+first ``pixK_ready`` after 10,257 core cycles.
 
 .. list-table::
    :header-rows: 1

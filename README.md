@@ -29,7 +29,7 @@ each with its run and commit, until a `make signoff` of release 1.1 from a clean
 ## RTL freeze
 
 The RTL is frozen at commit 84337fe. From here an RTL change needs a reason from a report, a
-review or a failing test. The last changes before the freeze hold the top's functional
+review or a failing test; release 1.1 changes it for its six repairs alone. The last changes before the freeze hold the top's functional
 assertions to functional mode, because the gate-level scan run loads their registers with
 patterns (run 010). At the freeze the partition had 815,613 um2 of standard cells after the
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
