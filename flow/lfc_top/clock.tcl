@@ -90,35 +90,43 @@ foreach tie $ties {
 puts "Clock repair: $new_ties tie cells added for shared tie nets"
 
 # Split every clock buffer that drives more than eight loads, which the kit's fanout limit
-# forbids, into two of the same size side by side, each with half the loads in x order. The
-# tree's root buffers got sixteen at a buffer distance of 400 um.
+# forbids, into buffers of the same size side by side, each with at most eight of the loads in
+# x order. The tree's root buffers got sixteen to thirty-two at a buffer distance of 400 um.
+# A split adds loads to the net above, so the buffers are checked again until none is over.
 set max_fanout 8
 set splits 0
-set buffers {}
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-    lappend buffers $inst
+set over 1
+while { $over } {
+  set over 0
+  foreach buffer [$block getInsts] {
+    if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set out [output_iterm $buffer]
+    set net [$out getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set loads [loads_of $net $out]
+    if { [llength $loads] <= $max_fanout } {
+      continue
+    }
+    set loads [lsort -command [list apply {{a b} {
+      expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
+    }}] $loads]
+    set groups [expr { ([llength $loads] + $max_fanout - 1) / $max_fanout }]
+    lassign [$buffer getLocation] x y
+    for {set group 1} {$group < $groups} {incr group} {
+      set first [expr { $group * [llength $loads] / $groups }]
+      set last [expr { ($group + 1) * [llength $loads] / $groups - 1 }]
+      set name clkbuf_split_$splits
+      add_clock_buffer $name [$buffer getMaster] clknet_split_$splits $x $y \
+        [[input_iterm $buffer] getNet] [lrange $loads $first $last]
+      incr splits
+    }
+    puts "Clock repair: [$buffer getName] drove [llength $loads] loads, split in $groups"
+    set over 1
   }
-}
-foreach buffer $buffers {
-  set out [output_iterm $buffer]
-  set net [$out getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set loads [loads_of $net $out]
-  if { [llength $loads] <= $max_fanout } {
-    continue
-  }
-  set loads [lsort -command [list apply {{a b} {
-    expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
-  }}] $loads]
-  set name clkbuf_split_$splits
-  lassign [$buffer getLocation] x y
-  add_clock_buffer $name [$buffer getMaster] clknet_split_$splits $x $y \
-    [[input_iterm $buffer] getNet] [lrange $loads [expr { [llength $loads] / 2 }] end]
-  puts "Clock repair: [$buffer getName] drove [llength $loads] loads, split with $name"
-  incr splits
 }
 
 # Drive each partition's clock pin from a clock buffer beside the cell that drove it. The
