@@ -4,34 +4,34 @@ lfc_partition,bench_heavy_column_cycles,32
 lfc_partition,bench_shift_power_end_ns,201734
 lfc_partition,bench_shift_power_start_ns,191793
 lfc_partition,bench_throttled_column_cycles,49.371
-lfc_partition,cell_area_um2,821346
+lfc_partition,cell_area_um2,823778
 lfc_partition,core_area_um2,2.56597e+06
 lfc_partition,die_area_um2,2.62603e+06
-lfc_partition,excepted_endpoints,96
+lfc_partition,excepted_endpoints,84
 lfc_partition,exceptions,19
-lfc_partition,hold_slack_ns,0.08563
+lfc_partition,hold_slack_ns,0.075922
 lfc_partition,max_delays_ns,59.708
 lfc_partition,period_ns,9.708
-lfc_partition,power_mw,57.0923
-lfc_partition,setup_slack_ns,0.212529
-lfc_partition,synth_cells,50326
-lfc_partition,timed_endpoints,68490
-lfc_partition,wire_length_um,2.9383e+06
+lfc_partition,power_mw,57.4532
+lfc_partition,setup_slack_ns,-0.062347
+lfc_partition,synth_cells,50332
+lfc_partition,timed_endpoints,68622
+lfc_partition,wire_length_um,3.05958e+06
 lfc_top,bench_column_cycles,32
 lfc_top,bench_heavy_column_cycles,32
 lfc_top,bench_shift_power_end_ns,201734
 lfc_top,bench_shift_power_start_ns,191793
 lfc_top,bench_throttled_column_cycles,49.371
-lfc_top,cell_area_um2,337908
+lfc_top,cell_area_um2,338602
 lfc_top,core_area_um2,1.31457e+07
 lfc_top,die_area_um2,1.32508e+07
-lfc_top,excepted_endpoints,9596
+lfc_top,excepted_endpoints,9574
 lfc_top,exceptions,37
-lfc_top,hold_slack_ns,0.061859
+lfc_top,hold_slack_ns,0.055729
 lfc_top,max_delays_ns,98.54
 lfc_top,period_ns,9.708
-lfc_top,power_mw,252.045
-lfc_top,setup_slack_ns,0.402907
-lfc_top,synth_cells,10983
-lfc_top,timed_endpoints,27619
-lfc_top,wire_length_um,2.7301e+06
+lfc_top,power_mw,253.247
+lfc_top,setup_slack_ns,0.383635
+lfc_top,synth_cells,11099
+lfc_top,timed_endpoints,27605
+lfc_top,wire_length_um,2.75668e+06
