@@ -35,3 +35,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 031,2026-12-26,lfc_partition,signoff,0.213,0.000,0.086,0,0,821346,4feed51,"make -j4 signoff from a clean clone of the release commit with an empty build folder, 303 minutes; final databases equal run 030's by MD5; whole signoff run SIGNOFF PASS, 30 checks, record 20 of 20 on the record of run 030's build; shift variant power and ir pass (26.32 mW, IR 0.015%); signoff run --release SIGNOFF PASS"
 031,2026-12-26,lfc_top,signoff,0.403,0.000,0.062,0,0,337908,4feed51,"same make signoff: whole top run SIGNOFF PASS, 30 checks, record 20 of 20; shift variant power and ir pass (241.8 mW, IR 0.325%); every own check passes, flat timing in four modes at both corners (setup +0.320 ns, hold +0.062 ns), strict antenna check at 200.4 at most; signoff run --release SIGNOFF PASS, 30 checks; release 1.0"
 032,2026-12-26,lfc_top,views,,,,,,,4feed51,"rebuild of 4feed51 to the views of both levels at four threads from an empty build folder, netlists, LEFs and slow Liberty equal to release 1.0's hand-off; flat timing repeats run 031's four modes; the scan_en session meets changes 2.765 to 6.622 ns after the edge (slow) and 1.137 to 8.021 ns (fast), and passes the scan procedure's window of 3.7 to 5.708 ns with setup +0.914 ns and hold +0.935 ns"
+033,2026-12-27,lfc_partition,signoff,-0.062,-0.062,0.076,0,0,823778,9103924,"first layout of release 1.1, make -j4 signoff from a clone of 7d6a0d0 whose partition global route stopped (GRT-0232, one cell over by one track after repair_design), then of 9103924 with Metal3 at 0.45; signoff run SIGNOFF FAIL, 28 passed, slack missing setup by 0.062 ns in func and mbist from scan_in[2] to the ring flop that headed chain 2 (fixed in 200dcb6), record against release 1.0's figures; views-check failed on the same pin"
+033,2026-12-27,lfc_top,signoff,0.384,0.000,0.056,0,0,338602,9103924,"same make signoff: signoff run SIGNOFF FAIL, 27 passed, electrical over the fanout limit on the split root of u_merger.clk (16 loads, fixed in 7f755db), levels (the partition's run failed), record against release 1.0's figures; crossings, slack 78 of 78, gatesim, LVS and IR pass"

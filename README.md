@@ -21,8 +21,16 @@ and the Open section below the rest.
 
 Release 1.1, on main, repairs six faults of release 1.0 and times the changes of `scan_en`
 (`doc/release_notes.rst`). It changes the RTL of both levels, so both are laid out again, and
-it is not yet signed off. Run 033 lays it out. The targets table gives release 1.0's figures,
-each with its run and commit, until a `make signoff` of release 1.1 from a clean clone passes.
+it is not yet signed off. Its first layout, run 033, gave SIGNOFF FAIL at both levels on two
+faults of the flow, which commits 200dcb6 and 7f755db mend: a partition scan chain that
+started on a ring-domain flop (`slack` 0.062 ns short in two modes, and `views-check`), and a
+split of the top's clock tree that left 16 loads on a buffer (`electrical`). Apart from these,
+`levels` and `record`, every check of both runs passed, `flat-timing` with its new `scan_en`
+session among them. The top taken again from its placed database with 7f755db passed
+`electrical`, `slack`, `clocks` and `constrained`. A partition rebuilt with 200dcb6 starts
+every chain on a core-domain flop and met the flow's constraints after two rounds of repair
+(setup +0.216 ns), and its sign-off has not run. The targets table gives release 1.0's figures, each
+with its run and commit, until a `make signoff` of release 1.1 from a clean clone passes.
 
 ![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 031)](runs/img/031-block.png)
 
@@ -71,7 +79,8 @@ stage is final.
 ## Open
 
 - Release 1.1 is not signed off: its `make signoff` from a clean clone of the final commit,
-  with an empty build folder, is still to run.
+  with an empty build folder, is still to run. `runs/signoff.csv` holds run 033's figures, so
+  that run's `record` check holds its layout to them within 2%.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function, and release 1.1 keeps it, since it changes the RTL only for its repairs.
   `coverage_word_distance`: the motion unit's answer item for a request two or more words ahead
