@@ -2939,6 +2939,23 @@ module lfc_tb;
     u_ring.read_check(TOP_NODE, STATUS_REGISTER, 16'h0000, 16'h0001, "cos_valid after the quiet scene");
   endtask
 
+  // Reset the core alone for a phase of its own
+  task automatic reset_core(input int slot);
+    mid_cycle();
+    core_reset_assert(slot);
+    #(CORE_RESET_MINIMUM);
+    core_reset_release();
+  endtask
+
+  // Take no word until the scene starts again after a BIST run, then expect it whole
+  task automatic scene_after_run(input int slot);
+    sink_active = 1'b0;
+    wait_cycles(200);
+    start_scene(slot, -1);
+    motion_mode = JUNK;
+    wait_scene(scene_timeout(slot, 2));
+  endtask
+
   // After a core reset, request BIST with TCK running against traffic, either with every
   // source streaming or with source 3 holding back beat 2 of a column. Every port must close
   // within BIST_CLOSE_LIMIT cycles of the falling edge of TCK in Update-DR, and the run must
@@ -2949,10 +2966,7 @@ module lfc_tb;
     real falling_at;
     longint falling_cycle;
     bit started;
-    mid_cycle();
-    core_reset_assert(slot);
-    #(CORE_RESET_MINIMUM);
-    core_reset_release();
+    reset_core(slot);
     ready_mode = READY_HIGH;
     start_scene(slot, -1);
     motion_mode = JUNK;
@@ -2977,12 +2991,7 @@ module lfc_tb;
     wait_bist(what, falling_at + (BIST_CLOSE_LIMIT + 1) * clk_period);
     close_watch_check(what);
 
-    // Take no word until the scene starts again
-    sink_active = 1'b0;
-    wait_cycles(200);
-    start_scene(slot, -1);
-    motion_mode = JUNK;
-    wait_scene(scene_timeout(slot, 2));
+    scene_after_run(slot);
   endtask
 
   // After a core reset, keep coded_ready low until back-pressure closes every pixel port, so
@@ -2993,10 +3002,7 @@ module lfc_tb;
     real close_time;
     real started;
     int waited;
-    mid_cycle();
-    core_reset_assert(slot);
-    #(CORE_RESET_MINIMUM);
-    core_reset_release();
+    reset_core(slot);
     ready_mode = READY_LOW;
     start_scene(slot, -1);
     motion_mode = JUNK;
@@ -3022,12 +3028,7 @@ module lfc_tb;
       fail($sformatf("%s: the output stopped inside a packet before BIST", what));
     end
 
-    // Take no word until the scene starts again
-    sink_active = 1'b0;
-    wait_cycles(200);
-    start_scene(slot, -1);
-    motion_mode = JUNK;
-    wait_scene(scene_timeout(slot, 2));
+    scene_after_run(slot);
   endtask
 
   // After a core reset, with the sources aligned, hold back beat 3 of a column on pix1 while the
@@ -3041,10 +3042,7 @@ module lfc_tb;
     int steps_before;
     int column;
     bit started;
-    mid_cycle();
-    core_reset_assert(slot);
-    #(CORE_RESET_MINIMUM);
-    core_reset_release();
+    reset_core(slot);
     ready_mode = READY_HIGH;
     for (int k = 0; k < 4; k++) begin
       source_extra[k] = 0;
@@ -3098,12 +3096,7 @@ module lfc_tb;
     close_watch_check(what);
     source_cut_beat[1] = 2;
 
-    // Take no word until the scene starts again
-    sink_active = 1'b0;
-    wait_cycles(200);
-    start_scene(slot, -1);
-    motion_mode = JUNK;
-    wait_scene(scene_timeout(slot, 2));
+    scene_after_run(slot);
   endtask
 
   // BIST in the middle of revolution 2 with the temporal predictor on, then the scene again
