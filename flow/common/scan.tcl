@@ -42,18 +42,20 @@ proc snake_order {flops column_width} {
   return [lmap item $sorted { lindex $item 2 }]
 }
 
+proc name_matches {name patterns} {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Move a synchronizer's first stage off the end of a chain, where its scan output would
 # leave the level straight from a flop that samples another clock
 proc keep_off_end {flops patterns} {
   for {set index [expr { [llength $flops] - 1 }]} {$index >= 0} {incr index -1} {
-    set name [[lindex $flops $index] getName]
-    set first_stage 0
-    foreach pattern $patterns {
-      if { [string match $pattern $name] } {
-        set first_stage 1
-      }
-    }
-    if { !$first_stage } {
+    if { ![name_matches [[lindex $flops $index] getName] $patterns] } {
       return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
     }
   }
@@ -64,14 +66,7 @@ proc keep_off_end {flops patterns} {
 # come straight from a port timed against the core clock, as a crossing in the functional mode
 proc keep_off_start {flops patterns} {
   for {set index 0} {$index < [llength $flops]} {incr index} {
-    set name [[lindex $flops $index] getName]
-    set other_domain 0
-    foreach pattern $patterns {
-      if { [string match $pattern $name] } {
-        set other_domain 1
-      }
-    }
-    if { !$other_domain } {
+    if { ![name_matches [[lindex $flops $index] getName] $patterns] } {
       return [concat [list [lindex $flops $index]] [lreplace $flops $index $index]]
     }
   }
