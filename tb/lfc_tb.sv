@@ -115,6 +115,10 @@ module lfc_tb;
   localparam int AVAILABLE_CYCLES = 2000;
   localparam int STOPPED_WAIT_CYCLES = 30000;
 
+  // Core cycles for which the block must stay available after a reset that ends a request before
+  // its run, longer than a run of the idle block
+  localparam int NO_RUN_CYCLES = IDLE_RUN_CYCLES + 64;
+
   // Core cycles from the transfer of a late motion word to pixK_ready high at every partition
   // that waits for it at azimuth 0
   localparam int MOTION_WAKE_CYCLES = 12;
@@ -1921,36 +1925,47 @@ module lfc_tb;
     u_tap.bypass_check("TAP instruction kept over a core reset");
   endtask
 
+  // Go on from Update-DR to Run-Test/Idle and stop TCK low there
+  task automatic stop_tck_in_idle();
+    u_tap.leave_update();
+    @(negedge jtag_tck);
+    tck_stopped = 1'b1;
+  endtask
+
   // From a TAP reset, request a run, go on to Run-Test/Idle and stop TCK low there
   task automatic request_and_stop_in_idle(input string what);
     real falling_at;
     longint falling_cycle;
     tap_reset_to_idle();
     request_to_update(what, falling_at, falling_cycle);
-    u_tap.leave_update();
-    @(negedge jtag_tck);
-    tck_stopped = 1'b1;
+    stop_tck_in_idle();
   endtask
 
-  // Pulse rst_n with TCK stopped: no run may follow, so the idle block must stay available, and
-  // MBIST_STATUS must read 0 once TCK runs again
-  task automatic reset_ends_request(input string what);
+  // Check that no run follows a request that a core reset ended: the idle block must stay
+  // available, and MBIST_STATUS must read 0 once TCK runs again
+  task automatic no_run_check(input string what, input int cycles);
     bit running;
     bit done;
     logic [18:0] fail_bits;
-    mid_cycle();
-    rst_n = 1'b0;
-    #(RUN_RESET_LENGTH);
-    core_reset_end();
-    $display("%s: core reset of %0.0f ns ends at %0.1f ns", what, RUN_RESET_LENGTH, $realtime);
-    wait_cycles(RELEASE_CYCLES);
-    available_check(what, AVAILABLE_CYCLES);
+    available_check(what, cycles);
     restart_tck_status(running, done, fail_bits);
     if (running || done || fail_bits != 19'h0) begin
       fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h after the core reset, expected 0", what,
                      running, done, fail_bits));
       bist_settle(1'b0);
     end
+    $display("%s: MBIST_STATUS read running %0d done %0d at %0.1f ns", what, running, done, $realtime);
+  endtask
+
+  // Pulse rst_n with TCK stopped: no run may follow
+  task automatic reset_ends_request(input string what);
+    mid_cycle();
+    rst_n = 1'b0;
+    #(RUN_RESET_LENGTH);
+    core_reset_end();
+    $display("%s: core reset of %0.0f ns ends at %0.1f ns", what, RUN_RESET_LENGTH, $realtime);
+    wait_cycles(RELEASE_CYCLES);
+    no_run_check(what, AVAILABLE_CYCLES);
   endtask
 
   // Core resets with TCK stopped in Run-Test/Idle after a BIST request, one during the run and
@@ -1988,6 +2003,105 @@ module lfc_tb;
     end
     available_check("after a run with TCK stopped", STOPPED_WAIT_CYCLES);
     reset_ends_request("reset after a run");
+  endtask
+
+  // From a TAP reset, hold rst_n low over a BIST request and stop TCK in Run-Test/Idle after it.
+  // With after_rise negative, rst_n rises once TCK has stopped. Otherwise it rises after_rise
+  // core cycles before the falling edge of TCK in Update-DR. The release is timed from the rising
+  // edge into Exit1-DR, one and a half TCK cycles ahead of that falling edge, so after_rise can
+  // be at most six. With watch set, the closing of the ports is watched from the falling edge on.
+  task automatic request_near_release(input string what, input int after_rise, input bit watch,
+                                      output longint falling_cycle);
+    real falling_at;
+    real rise_at;
+    real lead;
+    int steps_before;
+    lead = 1.5 * JTAG_PERIOD - after_rise * clk_period;
+    if (after_rise >= 0 && lead < 0.0) begin
+      fail($sformatf("%s: the bench can release rst_n at most %0.1f ns before Update-DR", what, 1.5 * JTAG_PERIOD));
+      lead = 0.0;
+    end
+    tap_reset_to_idle();
+    mid_cycle();
+    rst_n = 1'b0;
+    motion_restart = 1'b1;
+    u_tap.scan_ir(MBIST_START);
+
+    // Release rst_n from the rising edge of TCK into Exit1-DR
+    rise_at = -1.0;
+    steps_before = u_tap.steps;
+    fork
+      u_tap.scan_dr_to_update(1, 64'h1, falling_at);
+      begin
+        wait (u_tap.steps == steps_before + 4);
+        if (after_rise >= 0) begin
+          #(lead);
+          core_reset_end();
+          rise_at = $realtime;
+        end
+      end
+    join
+    falling_cycle = cycle;
+    if (watch) begin
+      close_watch_start(falling_cycle);
+    end
+    stop_tck_in_idle();
+
+    // Report where the request landed
+    if (after_rise < 0) begin
+      $display("%s: falling edge of TCK in Update-DR of MBIST_START at %0.1f ns with rst_n low", what, falling_at);
+      mid_cycle();
+      core_reset_end();
+      $display("%s: rst_n rose at %0.1f ns with TCK stopped", what, $realtime);
+    end else begin
+      $display("%s: rst_n rose at %0.1f ns, falling edge of TCK in Update-DR of MBIST_START %0.2f core cycles later",
+               what, rise_at, (falling_at - rise_at) / clk_period);
+      if (falling_at - rise_at < after_rise * clk_period - 0.01 || falling_at - rise_at > after_rise * clk_period + 0.01) begin
+        fail($sformatf("%s: the falling edge of TCK in Update-DR came %0.3f ns after rst_n rose, the bench meant %0.3f ns",
+                       what, falling_at - rise_at, after_rise * clk_period));
+      end
+    end
+    wait_cycles(RELEASE_CYCLES);
+  endtask
+
+  // Check that a request taken after a core reset runs with TCK stopped: every port closes for a
+  // whole run and opens again, and MBIST_STATUS reads done once TCK runs again
+  task automatic taken_run_check(input string what, input longint falling_cycle);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    wait_cycles(BIST_CLOSE_LIMIT + IDLE_RUN_CYCLES + 64);
+    close_watch_check(what);
+    if (ready_reopened_cycle[0] <= falling_cycle || ready_reopened_cycle[0] - ready_closed_cycle[0] < MARCH_CYCLES) begin
+      fail($sformatf("%s: no run with TCK stopped, pix0_ready last low from cycle %0d to %0d and the request came in cycle %0d",
+                     what, ready_closed_cycle[0], ready_reopened_cycle[0], falling_cycle));
+    end
+    available_check(what, 64);
+    restart_tck_status(running, done, fail_bits);
+    if (running || !done || fail_bits != 19'h0) begin
+      fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h once TCK ran again, expected the run done",
+                     what, running, done, fail_bits));
+      bist_settle(1'b0);
+    end
+  endtask
+
+  // BIST requests whose Update-DR comes while rst_n is low, or 0, 1 and 3 core cycles after it
+  // rises, each with TCK stopped after it. The core must take the last one alone.
+  task automatic early_request_resets();
+    longint falling_cycle;
+    $display("resets: BIST requests around the end of a core reset with TCK stopped, from %0.1f ns", $realtime);
+
+    // Expect no run from these requests
+    request_near_release("Update-DR with rst_n low", -1, 1'b0, falling_cycle);
+    no_run_check("Update-DR with rst_n low", NO_RUN_CYCLES);
+    request_near_release("Update-DR 0 core cycles after rst_n rose", 0, 1'b0, falling_cycle);
+    no_run_check("Update-DR 0 core cycles after rst_n rose", NO_RUN_CYCLES);
+    request_near_release("Update-DR 1 core cycle after rst_n rose", 1, 1'b0, falling_cycle);
+    no_run_check("Update-DR 1 core cycle after rst_n rose", NO_RUN_CYCLES);
+
+    // Expect a run from this one
+    request_near_release("Update-DR 3 core cycles after rst_n rose", 3, 1'b1, falling_cycle);
+    taken_run_check("Update-DR 3 core cycles after rst_n rose", falling_cycle);
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it ends
@@ -2119,6 +2233,9 @@ module lfc_tb;
 
     // Core resets that must end a BIST request made before TCK stopped
     stopped_tck_resets();
+
+    // Request BIST around the end of a core reset
+    early_request_resets();
   endtask
 
   // Minimum resets from a random start, alone and together, in mid-traffic
