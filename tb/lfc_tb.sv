@@ -119,6 +119,9 @@ module lfc_tb;
   // its run, longer than a run of the idle block
   localparam int NO_RUN_CYCLES = IDLE_RUN_CYCLES + 64;
 
+  // Core cycles of a stalled drain before the core reset that ends it
+  localparam int RESET_INTO_DRAIN = 1000;
+
   // Core cycles from the transfer of a late motion word to pixK_ready high at every partition
   // that waits for it at azimuth 0
   localparam int MOTION_WAKE_CYCLES = 12;
@@ -2104,6 +2107,52 @@ module lfc_tb;
     taken_run_check("Update-DR 3 core cycles after rst_n rose", falling_cycle);
   endtask
 
+  // Core reset while the block drains for a BIST run, with TCK stopped after the request. The
+  // output stays stalled, so the output buffer cannot empty and the run cannot start. The ports
+  // must open as after any core reset, no run may follow, and MBIST_STATUS must read 0.
+  task automatic drain_reset();
+    string what;
+    what = "reset in the drain";
+    $display("resets: core reset while the block drains for BIST, from %0.1f ns", $realtime);
+
+    // Queue words behind a stalled output
+    reset_core(0);
+    ready_mode = READY_LOW;
+    start_scene(0, -1);
+    motion_mode = JUNK;
+    wait_queued(QUEUED_WORDS, scene_timeout(0, 1));
+    sources_stop();
+    $display("%s: request with %0d words queued and coded_ready low at %0.1f ns", what, words_queued(), $realtime);
+
+    // Request and let the drain stall
+    request_and_stop_in_idle(what);
+    wait_cycles(BIST_CLOSE_CYCLES);
+    closed_check(what, RESET_INTO_DRAIN);
+    if (!coded_valid || sink_index != 0) begin
+      fail($sformatf("%s: coded_valid %0d with %0d words out after %0d cycles of a stalled drain, expected every word held",
+                     what, coded_valid, sink_index, RESET_INTO_DRAIN));
+    end
+    $display("%s: ports closed and %0d words held after %0d cycles of the drain at %0.1f ns", what, words_queued(),
+             RESET_INTO_DRAIN, $realtime);
+
+    // Reset with the output still stalled. The reset empties the output buffer, so the sink must
+    // get no word after it.
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = IDLE;
+      source_drop[k] = 1'b1;
+    end
+    sink_active = 1'b0;
+    mid_cycle();
+    rst_n = 1'b0;
+    motion_restart = 1'b1;
+    #(RUN_RESET_LENGTH);
+    core_reset_end();
+    ready_mode = READY_HIGH;
+    $display("%s: core reset of %0.0f ns ends at %0.1f ns", what, RUN_RESET_LENGTH, $realtime);
+    wait_cycles(RELEASE_CYCLES);
+    no_run_check(what, NO_RUN_CYCLES);
+  endtask
+
   // Each reset alone in mid-traffic, with an access in the first cycle after it ends
   task automatic test_resets();
     int id;
@@ -2234,8 +2283,9 @@ module lfc_tb;
     // Core resets that must end a BIST request made before TCK stopped
     stopped_tck_resets();
 
-    // Request BIST around the end of a core reset
+    // Request BIST around the end of a core reset, then reset the core in the drain before a run
     early_request_resets();
+    drain_reset();
   endtask
 
   // Minimum resets from a random start, alone and together, in mid-traffic
