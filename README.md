@@ -104,9 +104,12 @@ stage is final.
 - The TAP ignores an Update-DR of `MBIST_START` while the handshake of the previous request is
   open, which includes the first TCK cycles after TCK restarts when a request was left with TCK
   stopped (the interface says so).
-- `test=resets` checks a core reset during a run and one after a run with TCK stopped; a reset
-  before the core has taken the request, or while the block drains, is measured only by a
-  scratch bench that is not in the repository.
+- `test=resets` checks every phase of a BIST request against a core reset, with TCK stopped
+  after the request and at one point of the core cycle per phase: an Update-DR while `rst_n` is
+  low and 0, 1 and 3 core cycles after it rises, a reset while the block drains behind a stalled
+  `coded_ready`, one during the run and one after it. No run resets the core in the drain with
+  TCK running, or places an Update-DR 2 core cycles after the rise, where the interface leaves
+  the outcome open.
 
 ## Tools
 
