@@ -31,8 +31,11 @@ run_at() {
     return 2
   fi
   echo "latency: building the bench with the limit at $value"
+
+  # Compile at -O0. The bench's timing code is one 16 MB C++ file, which gcc took over 15
+  # minutes to compile at -O1 on a loaded machine, while the workload runs in seconds either way.
   if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$threads" -CFLAGS -O1 --top-module lfc_tb -o bench \
+      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$threads" -CFLAGS -O0 --top-module lfc_tb -o bench \
       -Mdir "$folder/obj" "$folder/rtl/lfc_pkg.sv" $(ls "$folder"/rtl/*.sv | grep -v lfc_pkg.sv) \
       tb/cells/kit_cell_models.sv "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
