@@ -7,8 +7,11 @@ Release 1.1
 
 Release 1.1 repairs six faults of release 1.0 and times the changes of ``scan_en``. The block's
 ports are unchanged. The partition's ``mot_ans_offset`` grows from 16 to 17 bits, so both
-levels are laid out again. Release 1.1 is not yet signed off, and until its ``make signoff``
-from a clean clone passes, the figures of the README's targets table are those of release 1.0.
+levels are laid out again. Release 1.1 is not yet signed off. Its layout (run 034) passed
+every check of sign-off at both levels but two. The record still held the earlier layout's
+figures, and has since been renewed from run 034, and the top's ``levels`` check follows the
+partition's verdict. The README's targets table gives run 034's figures. One ``make signoff``
+of the final commit from a clean clone is still to run.
 
 .. list-table::
    :header-rows: 1

@@ -21,18 +21,24 @@ and the Open section below the rest.
 
 Release 1.1, on main, repairs six faults of release 1.0 and times the changes of `scan_en`
 (`doc/release_notes.rst`). It changes the RTL of both levels, so both are laid out again, and
-it is not yet signed off. Its first layout, run 033, gave SIGNOFF FAIL at both levels on two
-faults of the flow, which commits 200dcb6 and 7f755db mend: a partition scan chain that
-started on a ring-domain flop (`slack` 0.062 ns short in two modes, and `views-check`), and a
-split of the top's clock tree that left 16 loads on a buffer (`electrical`). Apart from these,
-`levels` and `record`, every check of both runs passed, `flat-timing` with its new `scan_en`
-session among them. The top taken again from its placed database with 7f755db passed
-`electrical`, `slack`, `clocks` and `constrained`. A partition rebuilt with 200dcb6 starts
-every chain on a core-domain flop and met the flow's constraints after two rounds of repair
-(setup +0.216 ns), and its sign-off has not run. The targets table gives release 1.0's figures, each
-with its run and commit, until a `make signoff` of release 1.1 from a clean clone passes.
+it is not yet signed off. Run 034, `make -j4 signoff` from a clean clone of 7980f43 with an
+empty build folder, laid out both levels with the two flow mends that run 033 called for: no
+partition scan chain starts on a ring-domain flop, and the top's clock repair splits a buffer
+into groups of eight loads. Every check of sign-off passed at both levels except `record`,
+which still held run 033's figures (partition setup -0.062 ns against +0.302 ns now, excepted
+endpoints 84 against 80 in the partition and 9,574 against 9,536 at the top), and the top's
+`levels`, which follows the partition's verdict. Commits 0e241ec and 14a2416 record both levels
+from run 034's build. Every own check passed except `latency` and `targets-check`, because the
+latency bench's build ran past its 15-minute time-out beside another run. Commit 5f05085
+compiles that bench at -O0, and both checks then passed on run 034's build. Run 035, the same
+command from a clean clone of 0e241ec, rebuilt both levels' databases exactly as run 034 did
+(the same `6_final.odb` by MD5, and GDS that differ only in time stamps). Its partition
+sign-off gave SIGNOFF PASS, 30 checks, the record among them. Its top sign-off, which still
+compared with run 033's top record, and its own checks had not ended when this was written.
+Release 1.1 is signed off once `make signoff` of its final commit passes from
+a clean clone, which is still to run. The targets table gives run 034's figures.
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 031)](runs/img/031-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 034)](runs/img/034-block.png)
 
 ## RTL freeze
 
@@ -54,33 +60,37 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.213 ns and top setup +0.403 ns in every mode (`signoff` slack, whole runs) | 031, 4feed51 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.302 ns and top setup +0.268 ns in every mode (`signoff` slack, whole runs) | 034, 7980f43 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
-| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check, 28b192d |
+| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check on run 034's build, 5f05085 |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (818,336 um2 of standard cells, antenna diodes left out, `make targets-check`) | 031, 4feed51 |
-| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 031, 4feed51 |
-| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 031, 4feed51 |
-| channels between partitions | 40 um at most | 39.84 um | 031, 4feed51 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.213 ns, hold +0.086 ns | 031, 4feed51 |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.403 ns, hold +0.062 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.320 ns and hold +0.062 ns | 031, 4feed51 |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.3% (820,640 um2 of standard cells, antenna diodes left out, `make targets-check`) | 034, 5f05085 |
+| partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 034, 7980f43 |
+| block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 034, 7980f43 |
+| channels between partitions | 40 um at most | 39.84 um | 034, 7980f43 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.302 ns, hold +0.074 ns | 034, 7980f43 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.268 ns, hold +0.073 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.268 ns and hold +0.073 ns | 034, 7980f43 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.765 to 6.622 ns after the edge at the slow corner and from 1.137 to 8.021 ns at the fast one (`make flat-timing`, session `scan_en`, on release 1.0's layout rebuilt) | 032, 4feed51 |
-| hold buffers | under 10% of cell area | 0.3% in the partition (148 cells), 3.6% in the top (722 cells), 0.6% in the block (`make targets-check`) | 031, 4feed51 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,831 of 28,726), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 031, 4feed51 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.058% on VDD and 0.033% on VSS at 57.09 mW; top 0.334% on VDD and 0.329% on VSS at 252.04 mW, each partition counted at its run's power | 031, 4feed51 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.015% at 26.32 mW; top 0.325% on VDD and 0.322% on VSS at 241.8 mW, with each partition counted at its functional power, which is what the tool takes for a block | 031, 4feed51 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 27 of 30 and 17 of 20; the same by the design's own bench alone in `signoff run --release` | 031, 4feed51 |
-| sign-off verdict | SIGNOFF PASS | partition and top SIGNOFF PASS, 30 checks each, in run 031's `make signoff` from a clean clone, and in `signoff run --release` on its build | 031, 4feed51 |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.94% and 99.86% with the extra bench; by the design's own bench alone (`--release`) partition 99.83% and 99.78%, top 99.49% and 99.30% (714 of 719 branches) | 031, 4feed51 |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 031, 4feed51 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 031, 4feed51 |
+| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.692 to 7.147 ns after the edge at the slow corner and from 1.098 to 8.253 ns at the fast one (`make flat-timing`, session `scan_en`) | 034, 7980f43 |
+| hold buffers | under 10% of cell area | 0.3% in the partition (140 cells), 3.0% in the top (597 cells), 0.5% in the block (`make targets-check`) | 034, 5f05085 |
+| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,846 of 28,791), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 034, 7980f43 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% on VDD and 0.034% on VSS at 57.50 mW; top 0.336% on VDD and 0.331% on VSS at 253.05 mW, each partition counted at its run's power | 034, 7980f43 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.016% at 26.53 mW; top 0.328% on VDD and 0.324% on VSS at 243.3 mW, with each partition counted at its functional power, which is what the tool takes for a block | 034, 7980f43 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 034, 7980f43 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (29 passed, `record` failed on run 033's figures) and top SIGNOFF FAIL (28 passed, `record` and `levels` failed); both levels are recorded from this build since | 034, 7980f43 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.83% and 99.72% with the extra bench (`signoff/pending` gives the points missed); `signoff run --release` was not run | 034, 7980f43 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 034, 7980f43 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 034, 7980f43 |
 
 ## Open
 
 - Release 1.1 is not signed off: its `make signoff` from a clean clone of the final commit,
-  with an empty build folder, is still to run. `runs/signoff.csv` holds run 033's figures, so
-  that run's `record` check holds its layout to them within 2%.
+  with an empty build folder, is still to run. `runs/signoff.csv` holds run 034's figures, and
+  the flow's inputs are unchanged since run 034, whose layout run 035 repeated exactly.
+- The bench runs that reset the core in each phase of a BIST request (commits 8648124 and
+  a572d0b) came after runs 034 and 035. `signoff run --only bench` passed with them (17 of 17),
+  and so did CI at 5f05085 (coverage and mutants of the top), but no gate-level run has taken
+  them yet.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function, and release 1.1 keeps it, since it changes the RTL only for its repairs.
   `coverage_word_distance`: the motion unit's answer item for a request two or more words ahead
@@ -136,7 +146,7 @@ sign-off.
 | `make antenna-check` | runs a copy of the kit's antenna deck that counts no diode or driver, written at run time, on the top's final GDS with the partitions merged in, and fails on any gate above a cumulative ratio of 220 (the rule's 200 is listed), on any other item, and on a missing report |
 | `make targets-check` | partition utilization (54% within half a point), channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
 | `make release-image` | draws the block from both levels' final databases: partitions, channels, SRAMs and placed cell area |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 031 ran it from a clean clone in 303 minutes |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 034 ran it from a clean clone in 252 minutes |
 
 ## Layout of the repository
 
