@@ -17,6 +17,8 @@ How it ran
   exceptions,placement,routing,power,slack,constrained,size --record`` on run 034's partition,
   in another clone of 7980f43 with its own ``--out``. Commit 0e241ec holds those figures.
 - 04:35: run 035 started on a clean clone of 0e241ec, beside run 034's sign-off.
+- 06:46 to 06:53: the same recording on run 034's top, once the partition's report was in
+  place, which the top's power reads. Commit 14a2416 holds those figures.
 - The latency bench was built beside the other runs in both, and both builds stopped at the
   check's 900-second time-out (below).
 
@@ -30,8 +32,9 @@ Stage ends of run 034::
   top        synth 04:17  floorplan 04:17  gplace 04:20  place 04:21  cts 04:23
              grt 04:26  route 04:38  final 04:56  views 04:57
 
-Run 035's partition database ``6_final.odb`` equals run 034's by MD5. Its GDS differs only in
-the time stamps of the BGNLIB record and of the 202 BGNSTR records.
+Run 035's ``6_final.odb`` equals run 034's by MD5 at both levels. Its GDS files differ only in
+the time stamps of the BGNLIB record and of the BGNSTR records (202 in the partition, 415 at the
+top).
 
 Scan chains and clock repair
 ----------------------------
