@@ -2070,22 +2070,13 @@ module lfc_tb;
   // Check that a request taken after a core reset runs with TCK stopped: every port closes for a
   // whole run and opens again, and MBIST_STATUS reads done once TCK runs again
   task automatic taken_run_check(input string what, input longint falling_cycle);
-    bit running;
-    bit done;
-    logic [18:0] fail_bits;
     wait_cycles(BIST_CLOSE_LIMIT + IDLE_RUN_CYCLES + 64);
     close_watch_check(what);
     if (ready_reopened_cycle[0] <= falling_cycle || ready_reopened_cycle[0] - ready_closed_cycle[0] < MARCH_CYCLES) begin
       fail($sformatf("%s: no run with TCK stopped, pix0_ready last low from cycle %0d to %0d and the request came in cycle %0d",
                      what, ready_closed_cycle[0], ready_reopened_cycle[0], falling_cycle));
     end
-    available_check(what, 64);
-    restart_tck_status(running, done, fail_bits);
-    if (running || !done || fail_bits != 19'h0) begin
-      fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h once TCK ran again, expected the run done",
-                     what, running, done, fail_bits));
-      bist_settle(1'b0);
-    end
+    run_done_check(what, 1'b0);
   endtask
 
   // BIST requests whose Update-DR comes while rst_n is low, or 0, 1 and 3 core cycles after it
@@ -2888,6 +2879,21 @@ module lfc_tb;
     u_tap.bist_status(running, done, fail_bits, captured_at);
   endtask
 
+  // Check that the block is available and, once TCK runs again, that MBIST_STATUS shows the run
+  // done; after a miss, settle the block as bist_settle does with settle_until_done
+  task automatic run_done_check(input string what, input bit settle_until_done);
+    bit running;
+    bit done;
+    logic [18:0] fail_bits;
+    available_check(what, 64);
+    restart_tck_status(running, done, fail_bits);
+    if (running || !done || fail_bits != 19'h0) begin
+      fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h once TCK ran again, expected the run done",
+                     what, running, done, fail_bits));
+      bist_settle(settle_until_done);
+    end
+  endtask
+
   // Poll MBIST_STATUS until a run that is pending or running has ended, so that the next step
   // finds an idle block; with until_done clear, a status of 0 ends the wait at once
   task automatic bist_settle(input bit until_done);
@@ -2953,9 +2959,6 @@ module lfc_tb;
     longint falling_cycle;
     longint opened;
     int offset;
-    bit running;
-    bit done;
-    logic [18:0] fail_bits;
     $display("%s: TAP reset at %0.1f ns", what, $realtime);
     tap_reset_to_idle();
     opened = ready_reopened_cycle[0];
@@ -2971,13 +2974,7 @@ module lfc_tb;
     if (close_late_cycle < 0 && close_reopen_cycle >= 0) begin
       idle_run_check(what, falling_cycle, opened, offset);
     end
-    available_check(what, 64);
-    restart_tck_status(running, done, fail_bits);
-    if (running || !done || fail_bits != 19'h0) begin
-      fail($sformatf("%s: MBIST_STATUS read running %0d done %0d fail %h once TCK ran again, expected the run done",
-                     what, running, done, fail_bits));
-      bist_settle(1'b1);
-    end
+    run_done_check(what, 1'b1);
   endtask
 
   // TAP instructions, two BIST runs of the idle block, and BIST with temporal prediction on and
