@@ -600,7 +600,7 @@ synchronizers are bypassed, so the reset pins act directly.
 
 While ``rst_n`` is low, and for up to three core cycles after it rises, ``pixK_ready``,
 ``motion_ready`` and ``coded_valid`` are low. The ring nodes answer core-side registers with
-``err`` while ``rst_n`` is low and for up to three ``ring_clk`` cycles after it rises, so a
+``err`` while ``rst_n`` is low and for up to four ``ring_clk`` cycles after it rises, so a
 frame that starts after ``rst_n`` rises is answered by the core. The first transfer after a
 reset may come in the first cycle that ``ready`` is high.
 

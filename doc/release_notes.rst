@@ -5,13 +5,14 @@ Release notes
 Release 1.1
 ===========
 
-Release 1.1 repairs six faults of release 1.0 and times the changes of ``scan_en``. The block's
+Release 1.1 repairs eight faults of release 1.0 and times the changes of ``scan_en``. The block's
 ports are unchanged. The partition's ``mot_ans_offset`` grows from 16 to 17 bits, so both
-levels are laid out again. Release 1.1 is not yet signed off. Its layout (run 034) passed
-every check of sign-off at both levels but two. The record still held the earlier layout's
-figures, and has since been renewed from run 034, and the top's ``levels`` check follows the
-partition's verdict. The README's targets table gives run 034's figures. One ``make signoff``
-of the final commit from a clean clone is still to run.
+levels are laid out again. Release 1.1 is not yet signed off. Run 034 laid out the first six
+repairs and passed every check of sign-off at both levels but the record, which held the
+earlier layout's figures, and the top's ``levels``, which follows the partition's verdict. The
+two repairs of a core reset against a status read change the RTL of both levels again, and
+one ``make signoff`` of the final commit from a clean clone is still to run. The README's
+targets table gives run 034's figures.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +40,16 @@ of the final commit from a clean clone is still to run.
      - the command is taken from flops that the ring reset does not clear
      - none: zero-delay simulation and the sign-off checks cannot show it; the top's sign-off
        configuration states the path with its reason
+   * - a core reset at the edge on which the top's ring node sends a core-side write's status
+       byte could set both ``ack`` and ``err`` or neither, and one at a ``STATUS`` read could
+       give a word count that was never held
+     - the status bits, the commit and the ``STATUS`` read take the core reset and the pending
+       command from ``ring_clk`` flops, and the status bits read 0 while the core is in reset
+     - none: zero-delay simulation cannot show it
+   * - a core reset at a Capture-DR of ``MBIST_STATUS`` could show ``done`` with some fail bits
+       already cleared, which reads as a pass
+     - ``done`` is shown only when two TCK samples have it, with the earlier sample's fail bits
+     - none: zero-delay simulation cannot show it
    * - no timing run checked the changes of ``scan_en``
      - ``make flat-timing`` times them against the scan procedure's window, which the test
        description now gives

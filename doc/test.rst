@@ -505,9 +505,11 @@ two rising edges of ``jtag_tck`` after the release. TDO changes on the falling e
      - captures 0
 
 ``MBIST_STATUS`` is loaded in Capture-DR. The bits shifted in are ignored. The status reaches
-the TCK domain through a two-flop synchronizer, so it is up to two TCK cycles old. The fail
-bits settle before ``done`` rises, so a capture that shows ``done`` also shows the final fail
-bits. The status reads 0 from a request until its test starts, and after ``jtag_trst_n`` until
+the TCK domain through a two-flop synchronizer, so ``running`` is up to two TCK cycles old.
+``done`` and the fail bits are up to three TCK cycles old, because a capture shows ``done`` only
+when two samples a TCK cycle apart both have it, with the fail bits of the earlier sample. The
+fail bits settle before ``done`` rises, so a capture that shows ``done`` also shows the final
+fail bits, even when a core reset clears them and ``done`` at once. The status reads 0 from a request until its test starts, and after ``jtag_trst_n`` until
 the next request. A request during a test is ignored. A core reset ends a request at any
 point, before the test, during the drain or during the test, whether TCK runs or not, and the
 status then reads 0. The interface lists the exact cases.

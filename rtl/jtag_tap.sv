@@ -52,6 +52,7 @@ module jtag_tap (
   logic        acknowledge_tck;
   logic [20:0] status_tck;
   logic [20:0] status_view;
+  logic [19:0] status_previous;
 
   // TAP reset
   lfc_reset_sync u_tap_reset (
@@ -225,8 +226,21 @@ module jtag_tap (
   );
 
   // Fail bits change only while running is high and done rises a core cycle after the last of
-  // them, so a capture that sees done also sees settled fail bits.
-  assign status_view = status_valid ? status_tck : 21'd0;
+  // them, so a sample that has done also has settled fail bits. A core reset clears done and the
+  // fail bits at once, asynchronously, so the sample taken at that edge can have done with some
+  // fail bits cleared; the next sample, a TCK cycle later, has done clear. The view therefore
+  // gives the previous sample's done and fail bits, and done only when the current sample has it
+  // too, so that done is never seen with a mixture of fail bits.
+  always_ff @(posedge jtag_tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      status_previous <= 20'd0;
+    end else begin
+      status_previous <= status_tck[19:0];
+    end
+  end
+
+  assign status_view = status_valid ?
+    {status_tck[20], status_previous[19] & status_tck[19], status_previous[18:0]} : 21'd0;
 
   // Data registers
   always_ff @(posedge jtag_tck or negedge tap_rst_n) begin

@@ -29,6 +29,8 @@ module ring_node #(
   localparam logic [7:0] ADDRESS_COS_VALID = 8'h05;
 
   logic        ring_core_rst_n;
+  logic        core_reset_ring;
+  logic        core_refuse;
   logic        frame_skip;
   logic        byte_valid;
   logic [2:0]  frame_position;
@@ -51,6 +53,7 @@ module ring_node #(
   logic        ctrl_bit;
   logic [3:0]  status_core;
   logic [3:0]  status_ring;
+  logic [3:0]  status_read;
   logic [1:0]  words_held;
 
   // Ring side view of the core reset
@@ -129,6 +132,22 @@ module ring_node #(
 
   assign frame_match = (frame_node == node_id_q);
 
+  // Take the core reset view and the pending command into flops that change only on ring_clk
+  // edges. The core reset asserts the view and clears the command half asynchronously, and the
+  // two status bits, the commit and the STATUS read each take the decision from one of these
+  // flops, so that a core reset at any time gives a status byte with exactly one of ack and err.
+  // The ring reset sets both, as a core in reset refuses core-side writes, and no frame is served
+  // before they load again.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      core_reset_ring <= 1'b1;
+      core_refuse     <= 1'b1;
+    end else begin
+      core_reset_ring <= !ring_core_rst_n;
+      core_refuse     <= command_pending || !ring_core_rst_n;
+    end
+  end
+
   // Decode the address
   assign frame_readable      = (frame_address == ADDRESS_ID) || (frame_address == ADDRESS_CTRL) || (frame_address == ADDRESS_STATUS);
   assign frame_ring_writable = (frame_address == ADDRESS_CTRL);
@@ -141,7 +160,7 @@ module ring_node #(
     end else if (frame_ring_writable) begin
       frame_error = 1'b0;
     end else if (frame_core_writable) begin
-      frame_error = command_pending || !ring_core_rst_n;
+      frame_error = core_refuse;
     end else begin
       frame_error = 1'b1;
     end
@@ -159,13 +178,17 @@ module ring_node #(
 
   // Read data
   assign id_value   = TOP ? 16'h4C46 : {13'h0A00, node_id_q};
-  assign words_held = {status_ring[3], status_ring[2] & !status_ring[3]};
+  // The core reset clears every status bit at once, so the synchronized bits can pass through a
+  // mixture of old and new values, such as a word count that never was; they read 0 while the
+  // core reset view is set, which it is before any of them has changed
+  assign status_read = core_reset_ring ? 4'd0 : status_ring;
+  assign words_held  = {status_read[3], status_read[2] & !status_read[3]};
 
   always_comb begin
     case (frame_address)
       ADDRESS_ID:     read_data = id_value;
       ADDRESS_CTRL:   read_data = {15'd0, ctrl_bit};
-      ADDRESS_STATUS: read_data = {10'd0, words_held, 1'b0, status_ring[1], !ring_core_rst_n, status_ring[0]};
+      ADDRESS_STATUS: read_data = {10'd0, words_held, 1'b0, status_read[1], core_reset_ring, status_read[0]};
       default:        read_data = 16'd0;
     endcase
   end

@@ -84,7 +84,7 @@ reason = "the control bit is a level written over the ring and read in the core 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.status_core"]
-reason = "status bits are independent levels registered in the core domain and read over the ring"
+reason = "status bits are independent levels registered in the core domain and read over the ring; a core reset clears them at once, and the node reads them as 0 while its ring_clk copy of the core reset view is set"
 
 # Port budgets. The motion request ready passes logic inside the partition before its
 # registers, so it has half the cycle on each side.

@@ -124,7 +124,7 @@ reason = "the command's register and data are held from the request until the sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.status_core", "u_ring.g_command.command_acknowledge"]
-reason = "status bits are levels, the word count in Gray code, and the acknowledge closes the four-phase command handshake"
+reason = "status bits are levels, the word count in Gray code, and the acknowledge closes the four-phase command handshake. A core reset clears the status bits at once, and the node reads them as 0 while its ring_clk copy of the core reset view is set, which is before any of them has passed the synchronizer"
 
 # TAP to core
 [[crossing]]
@@ -136,7 +136,7 @@ reason = "the BIST request is a four-phase handshake held until the synchronized
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.mbist_acknowledge", "u_mbist.running", "u_mbist.done", "u_mbist.fail"]
-reason = "the acknowledge closes the BIST handshake, and the fail bits change only while running is high and settle a core cycle before done rises, so a TAP capture that sees done also sees settled fail bits"
+reason = "the acknowledge closes the BIST handshake, and the fail bits change only while running is high and settle a core cycle before done rises. A core reset clears done and the fail bits at once, so the TAP shows done only when two samples a TCK cycle apart have it, with the earlier sample's fail bits, and a capture that sees done sees settled fail bits"
 
 # Ring hops between the top node and partitions 1 and 2
 [[crossing]]

@@ -45,6 +45,7 @@ module lfc_tb;
   // Clocks
   localparam real RING_PERIOD = 50.0;
   localparam real JTAG_PERIOD = 40.0;
+  localparam real DONE_VIEW_AGE = 3.0 * JTAG_PERIOD;
 
   // Columns of the first revolution left out of the throughput figure while the pipeline fills
   localparam int STARTUP_COLUMNS = 16;
@@ -2702,7 +2703,9 @@ module lfc_tb;
   // Wait for the end of a BIST run and check its result
   // The port checks look back from each status capture: no column may start between the
   // closing of the ports and a capture that shows the run not done, and no beat or coded word
-  // may pass between the first and the last capture that show it running.
+  // may pass between the first and the last capture that show it running. A capture shows done
+  // up to three TCK cycles after the core sets it, and the ports open within two core cycles of
+  // that, so a column or motion word taken in that time before a capture is allowed.
   task automatic wait_bist(input string what, input real close_time, input bit cos_after = 1'b0,
                            input bit write_during_run = 1'b0);
     bit running;
@@ -2710,6 +2713,7 @@ module lfc_tb;
     logic [18:0] fail_bits;
     real captured_at;
     real running_from;
+    real done_age_start;
     bit reported;
     int dropped;
     running_from = -1.0;
@@ -2717,12 +2721,13 @@ module lfc_tb;
     u_tap.scan_ir(MBIST_STATUS);
     for (int i = 0; i < 400; i++) begin
       u_tap.bist_status(running, done, fail_bits, captured_at);
-      if (!done && close_time >= 0.0 && last_column_time > close_time && last_column_time < captured_at && !reported) begin
+      done_age_start = captured_at - DONE_VIEW_AGE - 2.0 * clk_period;
+      if (!done && close_time >= 0.0 && last_column_time > close_time && last_column_time < done_age_start && !reported) begin
         fail($sformatf("%s: a column started at %0.1f ns after the request closed the pixel ports", what,
                        last_column_time));
         reported = 1'b1;
       end
-      if (!done && close_time >= 0.0 && motion_taken_time > close_time && motion_taken_time < captured_at && !reported) begin
+      if (!done && close_time >= 0.0 && motion_taken_time > close_time && motion_taken_time < done_age_start && !reported) begin
         fail($sformatf("%s: a motion word was taken at %0.1f ns between the request and the end of the run", what,
                        motion_taken_time));
         reported = 1'b1;

@@ -19,7 +19,7 @@ mutants and the record; both shift-power variants pass power and ir. Every own c
 PASS at both levels. `signoff/pending` lists what sign-off cannot judge, with its figure,
 and the Open section below the rest.
 
-Release 1.1, on main, repairs six faults of release 1.0 and times the changes of `scan_en`
+Release 1.1, on main, repairs eight faults of release 1.0 and times the changes of `scan_en`
 (`doc/release_notes.rst`). It changes the RTL of both levels, so both are laid out again, and
 it is not yet signed off. Run 034, `make -j4 signoff` from a clean clone of 7980f43 with an
 empty build folder, laid out both levels with the two flow mends that run 033 called for: no
@@ -35,15 +35,17 @@ command from a clean clone of 0e241ec, rebuilt both levels' databases exactly as
 (the same `6_final.odb` by MD5, and GDS that differ only in time stamps). Its partition
 sign-off gave SIGNOFF PASS, 30 checks, the record among them. Its top sign-off, which still
 compared with run 033's top record, and its own checks had not ended when this was written.
-Release 1.1 is signed off once `make signoff` of its final commit passes from
-a clean clone, which is still to run. The targets table gives run 034's figures.
+The last two repairs of release 1.1, a core reset against the top ring node's status byte and
+against a capture of `MBIST_STATUS`, change the RTL of both levels after run 034. Release 1.1
+is signed off once `make signoff` of its final commit passes from a clean clone, which is
+still to run. The targets table gives run 034's figures.
 
 ![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 034)](runs/img/034-block.png)
 
 ## RTL freeze
 
 The RTL is frozen at commit 84337fe. From here an RTL change needs a reason from a report, a
-review or a failing test; release 1.1 changes it for its six repairs alone. The last changes before the freeze hold the top's functional
+review or a failing test; release 1.1 changes it for its eight repairs alone. The last changes before the freeze hold the top's functional
 assertions to functional mode, because the gate-level scan run loads their registers with
 patterns (run 010). At the freeze the partition had 815,613 um2 of standard cells after the
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
@@ -107,10 +109,6 @@ stage is final.
   asks for word 1 is always answered in the cycle after its start.
 - Design review item S2 stays open (`doc/design_review.rst`); the integration notes give the
   rule that the chip must follow until it is removed.
-- A core reset that meets the edge on which the top's ring node sends the status byte of a
-  core-side write can return that byte with both `ack` and `err` set or with neither, because
-  the node's ring-side view of the core reset and its `STATUS` bit 1 are not synchronized to
-  `ring_clk`. The command itself is safe, since the core reset also clears it.
 - The TAP ignores an Update-DR of `MBIST_START` while the handshake of the previous request is
   open, which includes the first TCK cycles after TCK restarts when a request was left with TCK
   stopped (the interface says so).
