@@ -43,7 +43,7 @@ endef
 help:
 	@echo "Levels: partition (lfc_partition) and top (lfc_top)."
 	@echo "Stages: LEVEL-synth -floorplan -gplace -place -cts -route -final -views"
-	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, antenna-check, views-check, signoff"
+	@echo "Checks: ci-flow (partition through placement, then its checks), scan-check, gate-sim, targets-check, flat-timing, antenna-check, views-check, signoff; bist-timing measures the BIST request timing"
 
 include $(PROJECT)/flow/lfc_partition/rules.mk
 -include $(PROJECT)/flow/lfc_top/rules.mk
@@ -190,6 +190,12 @@ gate-sim:
 .PHONY: latency
 latency:
 	LATENCY_BUILD=$(BUILD)/latency bash $(PROJECT)/tests/latency/run.sh
+
+# BIST request timing on the RTL: a request against a core reset, and the idle run's length,
+# swept over the phases of TCK and clk (about 20 minutes at three jobs)
+.PHONY: bist-timing
+bist-timing:
+	BIST_TIMING_BUILD=$(BUILD)/bist_timing bash $(PROJECT)/tests/bist_timing/run.sh
 
 # Strict antenna check of the top's final GDS, partitions merged in, with a copy of the kit's
 # deck that counts no diode or driver: the kit's deck counts one that only a higher metal

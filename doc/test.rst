@@ -599,13 +599,9 @@ and core cycles. Core cycles count the rising edges of ``clk`` up to the one tha
 signal, or up to the TCK edge of the capture. A status capture is taken on a rising TCK edge,
 so its TCK cycles end in a half.
 
-The figures come from a simulation, not kept in the repository, of the RTL of commit 2908b54 on
-the idle block with TCK at 25 MHz and ``clk`` at 9.708 ns, in which the falling edge of the request was stepped in 0.1 ns steps over
-eight core cycles (777 requests), and in which a Capture-DR could come on any rising TCK edge.
-The upper ends of the core-cycle ranges came from the request that met a ``clk`` edge, which
-the synchronizer takes one core cycle later. The request logic of commit 1ea0fc9 takes a
-request on the same core edge, and the same simulation of it at one request phase gave the
-first ``pixK_ready`` after 10,257 core cycles.
+The figures are those of the release's RTL on the idle block with TCK at 25 MHz and ``clk`` at
+9.708 ns. The falling edge of the request is stepped in 0.1 ns steps over eight core cycles
+(777 requests), and a Capture-DR may come on any rising TCK edge (``make bist-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -617,18 +613,18 @@ first ``pixK_ready`` after 10,257 core cycles.
      - 10,257 to 10,262
      - 2,489.5 to 2,490.5
    * - the first ``pixK_ready`` high after the test
-     - 10,256 to 10,258
+     - 10,256 to 10,257
      -
    * - the first status capture that reads ``done``
-     - 10,262 to 10,266
-     - 2,490.5 to 2,491.5
+     - 10,266 to 10,270
+     - 2,491.5 to 2,492.5
    * - the final status capture of the pattern
-     - about 11,378
+     - 11,378 to 11,379
      - 2,761.5
 
 Every ``pixK_ready`` stays low for 10,253 core cycles around the test, at every request phase
-of that simulation and in sign-off's runs of the pattern bench ``lfc_tb_bist`` on the RTL. The
-pattern's final read comes 270 TCK cycles after the latest first capture that reads ``done``.
+of the sweep and in sign-off's runs of the pattern bench ``lfc_tb_bist`` on the RTL. The
+pattern's final read comes 269 TCK cycles after the latest first capture that reads ``done``.
 ``done`` is set at most 10,256 core cycles after the request and can be read at most 160 ns
 later, so the pattern holds for a core clock period of up to 10.7 ns. For a slower core clock,
 lengthen the last ``RUNTEST`` in proportion.
