@@ -60,6 +60,13 @@ foreach inst [$block getInsts] {
 # the scan chains after placement met their flops directly.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
+# Route every net globally again before a later round. The detailed router writes no guides, so
+# a net that the round before rerouted can keep guides that reach only some of its pins, and
+# the resizer then stops on it (RSZ-0074 at the partition's fanout19184/X in run 036).
+if { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 } {
+  global_route -allow_congestion
+}
 global_route -start_incremental
 proc logic_pins {net} {
   set found {}
