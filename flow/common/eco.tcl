@@ -60,13 +60,6 @@ foreach inst [$block getInsts] {
 # the scan chains after placement met their flops directly.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-
-# Route every net globally again before a later round. The detailed router writes no guides, so
-# a net that the round before rerouted can keep guides that reach only some of its pins, and
-# the resizer then stops on it (RSZ-0074 at the partition's fanout19184/X in run 036).
-if { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 } {
-  global_route -allow_congestion
-}
 global_route -start_incremental
 proc logic_pins {net} {
   set found {}
@@ -180,7 +173,13 @@ puts "ECO: $slew_buffers slew buffers at drivers"
 
 # Repair setup, then hold with the level's margin above sign-off's fast corner
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+# The resizer's rebuffering builds a net's tree from its global route and stops on a net whose
+# route reaches only some of its pins (RSZ-0074 at the partition's fanout19184/X in the second
+# round of run 036, also after a fresh global route), so repair again without new buffers.
+if { [catch { repair_timing -setup -setup_margin 0.15 -repair_tns 100 } message] } {
+  puts "ECO: setup repair stopped ($message), repairing again by sizing, pin swaps and buffer removal"
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach corner {slow fast} {
   puts [format "ECO repaired: %s setup %.3f ns hold %.3f ns" $corner \
