@@ -173,12 +173,14 @@ puts "ECO: $slew_buffers slew buffers at drivers"
 
 # Repair setup, then hold with the level's margin above sign-off's fast corner
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02 }]
-# The resizer's rebuffering builds a net's tree from its global route and stops on a net whose
-# route reaches only some of its pins (RSZ-0074 at the partition's fanout19184/X in the second
-# round of run 036, also after a fresh global route), so repair again without new buffers.
+# The resizer builds a rebuffered or unbuffered net's tree from its global route and stops on
+# a net whose route reaches only some of its pins (RSZ-0074 at the partition's fanout19184/X in
+# the second round of run 036, also after a fresh global route), so repair again by sizing and
+# pin swaps alone.
 if { [catch { repair_timing -setup -setup_margin 0.15 -repair_tns 100 } message] } {
-  puts "ECO: setup repair stopped ($message), repairing again by sizing, pin swaps and buffer removal"
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  puts "ECO: setup repair stopped ($message), repairing again by sizing and pin swaps"
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin
 foreach corner {slow fast} {
