@@ -4,19 +4,19 @@ lfc_partition,bench_heavy_column_cycles,32
 lfc_partition,bench_shift_power_end_ns,201734
 lfc_partition,bench_shift_power_start_ns,191793
 lfc_partition,bench_throttled_column_cycles,49.371
-lfc_partition,cell_area_um2,823906
+lfc_partition,cell_area_um2,822446
 lfc_partition,core_area_um2,2.56597e+06
 lfc_partition,die_area_um2,2.62603e+06
-lfc_partition,excepted_endpoints,80
+lfc_partition,excepted_endpoints,112
 lfc_partition,exceptions,19
-lfc_partition,hold_slack_ns,0.074009
+lfc_partition,hold_slack_ns,0.07429
 lfc_partition,max_delays_ns,59.708
 lfc_partition,period_ns,9.708
-lfc_partition,power_mw,57.5014
-lfc_partition,setup_slack_ns,0.301762
-lfc_partition,synth_cells,50332
-lfc_partition,timed_endpoints,68620
-lfc_partition,wire_length_um,3.06031e+06
+lfc_partition,power_mw,57.0605
+lfc_partition,setup_slack_ns,0.117442
+lfc_partition,synth_cells,50091
+lfc_partition,timed_endpoints,68628
+lfc_partition,wire_length_um,3.08537e+06
 lfc_top,bench_column_cycles,32
 lfc_top,bench_heavy_column_cycles,32
 lfc_top,bench_shift_power_end_ns,201734
