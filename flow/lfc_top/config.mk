@@ -85,6 +85,11 @@ export SRAM_PIN_HALO = 5
 # and setup is repaired once the long links are buffered.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
+
+# Place without the routability loop. Its estimate counted 69% of the top's tiles overflowed,
+# inflated the cells by 117% and diverged (GPL-0305, run 038), while the top's cells fill only
+# a small part of the strip beside the partitions and its global route has no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/repair.tcl
 
