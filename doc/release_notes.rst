@@ -7,12 +7,12 @@ Release 1.1
 
 Release 1.1 repairs eight faults of release 1.0 and times the changes of ``scan_en``. The block's
 ports are unchanged. The partition's ``mot_ans_offset`` grows from 16 to 17 bits, so both
-levels are laid out again. Release 1.1 is not yet signed off. Run 034 laid out the first six
-repairs and passed every check of sign-off at both levels but the record, which held the
-earlier layout's figures, and the top's ``levels``, which follows the partition's verdict. The
-two repairs of a core reset against a status read change the RTL of both levels again, and
-one ``make signoff`` of the final commit from a clean clone is still to run. The README's
-targets table gives run 034's figures.
+levels are laid out again. Release 1.1 is not yet signed off. Run 038 laid out both levels
+with all eight repairs. Its partition passed every check of sign-off but the record, which held
+the earlier layout's figures and has since been renewed from run 038, as has the top's. Its top
+failed ``clocks`` on the skew of ``clk`` at the port registers, which needs a mend of the top's
+flow and a new top layout. One ``make signoff`` of the final commit from a clean clone is still
+to run. The README's targets table gives run 038's figures where that run measured them.
 
 .. list-table::
    :header-rows: 1

@@ -41,3 +41,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 034,2026-12-27,lfc_top,signoff,0.268,0.000,0.073,0,0,336569,7980f43,"same make signoff: signoff run SIGNOFF FAIL, 28 passed, levels (the partition's verdict) and record (excepted endpoints 9,536 against 9,574, renewed in 14a2416); electrical 37 of 37 after the clock split into groups of eight; flat timing passes, scan_en changes met 2.692 to 7.147 ns (slow); latency and targets-check failed on the latency bench's build time-out, both pass at 5f05085 on this build"
 035,2026-12-27,lfc_partition,signoff,0.302,0.000,0.074,0,0,823906,0e241ec,"make -j4 signoff from a clean clone of 0e241ec (partition record renewed from run 034) with an empty build folder; 6_final.odb of both levels equal to run 034's by MD5; partition signoff run SIGNOFF PASS, 30 checks, record 20 of 20; the top's sign-off and the own checks had not ended when the session stopped, and its latency check had failed on the bench's build time-out"
 037,2026-12-27,lfc_top,rtl-sim,,,,,,,13e0dc4,"make bist-timing: 24,861 Verilator cases in 20 min; a request after a core reset that met an open handshake is ignored up to 7 running TCK cycles after rst_n rises and taken from 8; idle run: first done capture 10,266 to 10,270 core cycles (2,491.5 to 2,492.5 TCK), pixK_ready closed 10,253 cycles at all 777 phases"
+036,2026-12-27,lfc_partition,final,-0.052,-0.052,0.074,0,0,822420,13e0dc4,"release 1.1 with the status repairs, make -j4 signoff from a clean clone with an empty build folder; the ECO's second round stopped on RSZ-0074 (fanout19184/X, route to 1 of 5 pins), so round 1 stood; signoff run --only slack: one endpoint u_packer.step_select[8] to queue_data[50] at -0.052 ns; stopped in the top's global placement"
+038,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,60b5bc4,"make -j4 signoff in run 036's clone and build, from the partition's final stage on; round 2 repaired by sizing and pin swaps after RSZ-0074; signoff run SIGNOFF FAIL, 29 passed, record failed on run 034's excepted endpoints (112 against 80), renewed in 5604430; coverage 100% and 100%, mutants 28 of 30 and 17 of 20, gatesim 24 of 24 with test=resets; IR 0.041% at 57.06 mW"

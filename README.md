@@ -21,26 +21,23 @@ and the Open section below the rest.
 
 Release 1.1, on main, repairs eight faults of release 1.0 and times the changes of `scan_en`
 (`doc/release_notes.rst`). It changes the RTL of both levels, so both are laid out again, and
-it is not yet signed off. Run 034, `make -j4 signoff` from a clean clone of 7980f43 with an
-empty build folder, laid out both levels with the two flow mends that run 033 called for: no
-partition scan chain starts on a ring-domain flop, and the top's clock repair splits a buffer
-into groups of eight loads. Every check of sign-off passed at both levels except `record`,
-which still held run 033's figures (partition setup -0.062 ns against +0.302 ns now, excepted
-endpoints 84 against 80 in the partition and 9,574 against 9,536 at the top), and the top's
-`levels`, which follows the partition's verdict. Commits 0e241ec and 14a2416 record both levels
-from run 034's build. Every own check passed except `latency` and `targets-check`, because the
-latency bench's build ran past its 15-minute time-out beside another run. Commit 5f05085
-compiles that bench at -O0, and both checks then passed on run 034's build. Run 035, the same
-command from a clean clone of 0e241ec, rebuilt both levels' databases exactly as run 034 did
-(the same `6_final.odb` by MD5, and GDS that differ only in time stamps). Its partition
-sign-off gave SIGNOFF PASS, 30 checks, the record among them. Its top sign-off, which still
-compared with run 033's top record, and its own checks had not ended when this was written.
-The last two repairs of release 1.1, a core reset against the top ring node's status byte and
-against a capture of `MBIST_STATUS`, change the RTL of both levels after run 034. Release 1.1
-is signed off once `make signoff` of its final commit passes from a clean clone, which is
-still to run. The targets table gives run 034's figures.
+it is not yet signed off. Runs 036 and 038 laid out both levels with all eight repairs
+(`runs/038-release-1.1-layout.rst`): `make -j4 signoff` from a clean clone of 13e0dc4 with an
+empty build folder, then the same command in that clone at later commits, on its build folder,
+from the partition's final stage on. They brought two flow mends: the second ECO round repairs
+by sizing and pin swaps alone where the resizer stops on a net whose global route misses pins
+(RSZ-0074, 60b5bc4), and the top is placed without the routability loop, which diverged
+(5607fb7). The partition's sign-off gave SIGNOFF FAIL with 29 checks passed, and only `record`
+failed, on run 034's count of excepted endpoints (112 against 80). The top's sign-off had not ended when this was
+written. Every check that had ended passed but `clocks`, which failed on the skew of `clk` at
+the top's port registers (49 of 326 over the 0.5 ns limit, up to 0.895 ns at the slow corner),
+and its mutants had not ended. Of the own checks, `flat-timing` and `antenna-check` had not
+ended, and every other passed. Commits 5604430 and bcb0b07 record both levels from run 038's
+build. Release 1.1 is signed off once the top's port skew is mended and `make signoff` of its
+final commit passes from a clean clone. The targets table gives run 038's figures where that
+run measured them, and run 034's elsewhere.
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 034)](runs/img/034-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 038)](runs/img/038-block.png)
 
 ## RTL freeze
 
@@ -62,37 +59,41 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.302 ns and top setup +0.268 ns in every mode (`signoff` slack, whole runs) | 034, 7980f43 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.251 ns in every mode (`signoff` slack, whole runs) | 038, 60b5bc4 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
-| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check on run 034's build, 5f05085 |
+| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check on run 038's build, 60b5bc4 |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.3% (820,640 um2 of standard cells, antenna diodes left out, `make targets-check`) | 034, 5f05085 |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (819,142 um2 of standard cells, antenna diodes left out, `make targets-check`) | 038, 60b5bc4 |
 | partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 034, 7980f43 |
 | block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 034, 7980f43 |
-| channels between partitions | 40 um at most | 39.84 um | 034, 7980f43 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.302 ns, hold +0.074 ns | 034, 7980f43 |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.268 ns, hold +0.073 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.268 ns and hold +0.073 ns | 034, 7980f43 |
+| channels between partitions | 40 um at most | 39.84 um | 038, 60b5bc4 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 038, 60b5bc4 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.251 ns, hold +0.054 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`) was not run on this layout; on run 034's it passed at setup +0.268 ns and hold +0.073 ns | 038, 5607fb7 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
 | `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.692 to 7.147 ns after the edge at the slow corner and from 1.098 to 8.253 ns at the fast one (`make flat-timing`, session `scan_en`) | 034, 7980f43 |
-| hold buffers | under 10% of cell area | 0.3% in the partition (140 cells), 3.0% in the top (597 cells), 0.5% in the block (`make targets-check`) | 034, 5f05085 |
-| scan flops on one shift edge | 40% at most | 27.3% (`shift_clk1`, 7,846 of 28,791), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 034, 7980f43 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% on VDD and 0.034% on VSS at 57.50 mW; top 0.336% on VDD and 0.331% on VSS at 253.05 mW, each partition counted at its run's power | 034, 7980f43 |
+| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 3.9% in the top (803 cells), 0.6% in the block (`make targets-check`) | 038, 60b5bc4 |
+| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 038, 60b5bc4 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.37% on VDD and 0.33% on VSS at 252.15 mW, each partition counted at its run's power | 038, 5607fb7 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.016% at 26.53 mW; top 0.328% on VDD and 0.324% on VSS at 243.3 mW, with each partition counted at its functional power, which is what the tool takes for a block | 034, 7980f43 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 034, 7980f43 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (29 passed, `record` failed on run 033's figures) and top SIGNOFF FAIL (28 passed, `record` and `levels` failed); both levels are recorded from this build since | 034, 7980f43 |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.83% and 99.72% with the extra bench (`signoff/pending` gives the points missed); `signoff run --release` was not run | 034, 7980f43 |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 034, 7980f43 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 034, 7980f43 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20 (run 038); top 27 of 30 and 17 of 20 in run 034, and not yet drawn on this layout | 038, 60b5bc4 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (29 passed, `record` failed on run 034's figures, since renewed); top: every check that ended passed but `clocks`, which failed on port skew (0.895 ns against 0.5 ns at the slow corner, 49 of 326 port registers of `clk`), and its mutants had not ended | 038, 5607fb7 |
+| coverage | 90% of lines and branches | partition 100% and 100% (99.8% and 99.8% by the design's own bench); top 99.4% and 99.2% by the design's own bench; `signoff run --release` was not run | 038, 5607fb7 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 038, 5607fb7 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 038, 5607fb7 |
 
 ## Open
 
-- Release 1.1 is not signed off: its `make signoff` from a clean clone of the final commit,
-  with an empty build folder, is still to run. `runs/signoff.csv` holds run 034's figures, and
-  the flow's inputs are unchanged since run 034, whose layout run 035 repeated exactly.
-- The bench runs that reset the core in each phase of a BIST request (commits 8648124 and
-  a572d0b) came after runs 034 and 035. `signoff run --only bench` passed with them (17 of 17),
-  and so did CI at 5f05085 (coverage and mutants of the top), but no gate-level run has taken
-  them yet.
+- Release 1.1 is not signed off. The top of run 038 fails `clocks` on port skew: 49 of the 326
+  registers at the ports of `clk` arrive more than 0.5 ns from the mean, the worst
+  `u_motion.words_held[0]` at 3.54 ns against 4.435 ns at the slow corner. Run 034's top, placed
+  with the routability loop, passed that check. The mend, a new top layout and `make signoff`
+  of the final commit from a clean clone are still to come, and `flat-timing`, `antenna-check`
+  and the top's mutants were not run to the end on run 038's layout.
+- The bench runs that reset the core in each phase of a BIST request passed at gate level in
+  run 038's `gatesim` of both levels (synthesised and final netlists, `test=resets`).
+- Zero-delay simulation cannot show the races that release 1.1's last two repairs mend (the top
+  ring node's status byte and the `MBIST_STATUS` capture against a core reset), and no check of
+  the project shows them; the repairs stand on reading of the RTL.
 - `coverage_cosine_command` in `signoff/pending`: the empty default item of the cosine command
   serves no function, and release 1.1 keeps it, since it changes the RTL only for its repairs.
   `coverage_word_distance`: the motion unit's answer item for a request two or more words ahead
@@ -101,12 +102,13 @@ stage is final.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
   fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
   writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
-- Mutants that survive the design's own bench, on release 1.1's RTL (`signoff run --only
-  mutants` at commit b2a02de): 1 of 30 and 3 of 20 in the partition, 4 of 30 and 3 of 20 at
-  the top. The bench caught the top's `drained` stuck at 1 from commit edaa3bf on. In the
-  partition, `mot_req_word` stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes
-  no output under any input that the interface allows, by reading of the RTL: a column that
-  asks for word 1 is always answered in the cycle after its start.
+- Mutants that survive the design's own bench in run 038's partition sign-off: 2 of 30 and 3
+  of 20 in control logic, listed in `runs/038-release-1.1-layout.rst`; the top's draw on release
+  1.1's RTL (`signoff run --only mutants` at commit b2a02de) left 4 of 30 and 3 of 20. The bench
+  caught the top's `drained` stuck at 1 from commit edaa3bf on. In the partition, `mot_req_word`
+  stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes no output under any input
+  that the interface allows, by reading of the RTL: a column that asks for word 1 is always
+  answered in the cycle after its start.
 - Design review item S2 stays open (`doc/design_review.rst`); the integration notes give the
   rule that the chip must follow until it is removed.
 - The TAP ignores an Update-DR of `MBIST_START` while the handshake of the previous request is
@@ -141,6 +143,7 @@ sign-off.
 | `make gate-sim` | JTAG, memory BIST of all 19 SRAMs, the BIST pattern `tests/cases/mbist.svf` (clean and with one stuck bit in each SRAM) and the scan flush, in a gate-level simulation of the block's netlists (`GATE_STAGE`) |
 | `make flat-timing` | times the top with four copies of the partition in sta, every mode at both corners and the changes of `scan_en` against the scan procedure's window (`constraints/lfc_top/scan_en.sdc`), from the netlist of each level's `signoff run` and its extracted parasitics at that corner (`build/signoff/LEVEL`), with the platform's cell Liberty as in the flow and sign-off |
 | `make latency` | measures the largest port-to-lane latency: the workload run with the RTL's assertion at its limit and at one cycle less |
+| `make bist-timing` | sweeps a BIST request against a core reset and the idle run's length over the phases of TCK and `clk` on the RTL, the source of the interface's request bounds and the test description's run-length table (about 20 minutes) |
 | `make antenna-check` | runs a copy of the kit's antenna deck that counts no diode or driver, written at run time, on the top's final GDS with the partitions merged in, and fails on any gate above a cumulative ratio of 220 (the rule's 200 is listed), on any other item, and on a missing report |
 | `make targets-check` | partition utilization (54% within half a point), channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
 | `make release-image` | draws the block from both levels' final databases: partitions, channels, SRAMs and placed cell area |
