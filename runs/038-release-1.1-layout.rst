@@ -84,13 +84,9 @@ The top's recording from this build (commit bcb0b07): setup +0.251 ns, hold +0.0
 342,608 um2, wire length 2.779 m. A first recording, with the partition's record-only report in
 place, counted no partition power (23.9 mW) and was not kept.
 
-The top's ``signoff run`` started at 13:46 and had not ended at 14:45, when the session's runs
-were stopped. Every check that had ended passed but ``clocks``: size, design, structure,
-antenna, placement, crossings (17 of 17), grid, routing, equiv, bench (17 of 17), parasitics,
-electrical (37 of 37), slack (78 of 78), corners, LVS (12 of 12), coverage (99.4% and 99.2% by
-the design's own bench), macros, power, DRC, constrained, exceptions, sdc, IR (0.37% on VDD,
-0.33% on VSS), rtl and gatesim (24 of 24, ``test=resets`` among them). The shift variant passed
-power and ir (242.21 mW). ``clocks`` failed on port skew::
+The top's ``signoff run`` from 13:46 to 14:41: SIGNOFF FAIL, 27 passed; ``record`` failed on
+run 034's excepted endpoints (9,640 against 9,536, renewed in bcb0b07), ``levels`` on the
+partition's verdict, and ``clocks`` on port skew::
 
   fail port_skew/func/slow_1p08V_125C/clk: 0.89491 ns (at most 0.5),
     u_motion.words_held[0]$_DFF_PN0_/CLK at 3.54, mean 4.435; 49 of 326 port registers over
@@ -98,12 +94,29 @@ power and ir (242.21 mW). ``clocks`` failed on port skew::
 
 and the same in capture and mbist. Run 034's top, placed with the routability loop, passed
 ``clocks``. The cause was not traced: the registers' places and the tree's branches to them were
-not read.
+not read. Every other check passed: crossings (17 of 17), bench (17 of 17), electrical (37 of
+37), slack (78 of 78), LVS (12 of 12), DRC (main rules), coverage (99.4% and 99.2% by the
+design's own bench), IR (0.37% on VDD, 0.33% on VSS), gatesim (24 of 24, ``test=resets`` among
+them) and mutants (27 of 30 and 17 of 20). The shift variant passed power and ir (242.21 mW).
 
-Own checks on run 038's build: ``latency``, ``gate-sim``, ``scan-check`` (24 chains, 27.2% of
-28,797 scan flops on ``shift_clk1``), ``views-check`` and ``targets-check`` (partition 54.2%,
-channels 39.84 um, hold buffers 0.2%, 3.9% and 0.6%) passed. ``antenna-check`` and
-``flat-timing`` had not ended when the runs were stopped.
+Surviving mutants at the top: ``u_part1.u_ring_reset.rst_stage2`` never reset
+(``rtl/lfc_reset_sync.sv:14``), ``push_state != PUSH_IDLE`` stuck at 0 (``rtl/packer.sv:357``),
+``u_part0.u_bank_control.done_valid`` never reset (``rtl/bank_control.sv:64``), and in control
+logic ``!test_mode`` stuck at 1 and ``test_mode`` stuck at 0 in ``sram_men``
+(``rtl/bank_control.sv:160``) and ``answer_valid`` stuck at 0 in ``read_start``
+(``rtl/bank_control.sv:94``).
+
+Own checks on run 038's build, all passed: ``latency`` (10 cycles), ``gate-sim``, ``scan-check``
+(24 chains, 27.2% of 28,797 scan flops on ``shift_clk1``), ``views-check``, ``targets-check``
+(partition 54.2%, channels 39.84 um, hold buffers 0.2%, 3.9% and 0.6%), ``antenna-check`` (no
+gate above 220) and ``flat-timing``::
+
+  flat_timing: capture slow: result setup_wns=0.251 setup_tns=0.000 hold_wns=0.328 hold_tns=0.000
+  flat_timing: func fast: result setup_wns=3.435 setup_tns=0.000 hold_wns=0.037 hold_tns=0.000
+  flat_timing: scan_en slow: scan_en window: changes from 2.268 to 6.361 ns after the rising
+    edge of clk are met, the procedure allows 3.700 to 5.708 ns
+
+Flat hold at the fast corner is 0.037 ns against the top's own +0.054 ns.
 
 Next
 ----

@@ -43,3 +43,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 037,2026-12-27,lfc_top,rtl-sim,,,,,,,13e0dc4,"make bist-timing: 24,861 Verilator cases in 20 min; a request after a core reset that met an open handshake is ignored up to 7 running TCK cycles after rst_n rises and taken from 8; idle run: first done capture 10,266 to 10,270 core cycles (2,491.5 to 2,492.5 TCK), pixK_ready closed 10,253 cycles at all 777 phases"
 036,2026-12-27,lfc_partition,final,-0.052,-0.052,0.074,0,0,822420,13e0dc4,"release 1.1 with the status repairs, make -j4 signoff from a clean clone with an empty build folder; the ECO's second round stopped on RSZ-0074 (fanout19184/X, route to 1 of 5 pins), so round 1 stood; signoff run --only slack: one endpoint u_packer.step_select[8] to queue_data[50] at -0.052 ns; stopped in the top's global placement"
 038,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,60b5bc4,"make -j4 signoff in run 036's clone and build, from the partition's final stage on; round 2 repaired by sizing and pin swaps after RSZ-0074; signoff run SIGNOFF FAIL, 29 passed, record failed on run 034's excepted endpoints (112 against 80), renewed in 5604430; coverage 100% and 100%, mutants 28 of 30 and 17 of 20, gatesim 24 of 24 with test=resets; IR 0.041% at 57.06 mW"
+038,2026-12-27,lfc_top,signoff,0.251,0.000,0.054,0,0,342608,5607fb7,"same run, top placed without the routability loop after GPL-0305 and built by make -j2 top-handoff; signoff run SIGNOFF FAIL, 27 passed, clocks (port skew of clk 0.895 ns against 0.5 at the slow corner, 49 of 326 port registers), levels (the partition's verdict) and record (excepted endpoints 9,640 against 9,536, renewed in bcb0b07); mutants 27 of 30 and 17 of 20; every own check passed, flat timing setup +0.251 ns, hold +0.037 ns"

@@ -28,11 +28,10 @@ from the partition's final stage on. They brought two flow mends: the second ECO
 by sizing and pin swaps alone where the resizer stops on a net whose global route misses pins
 (RSZ-0074, 60b5bc4), and the top is placed without the routability loop, which diverged
 (5607fb7). The partition's sign-off gave SIGNOFF FAIL with 29 checks passed, and only `record`
-failed, on run 034's count of excepted endpoints (112 against 80). The top's sign-off had not ended when this was
-written. Every check that had ended passed but `clocks`, which failed on the skew of `clk` at
-the top's port registers (49 of 326 over the 0.5 ns limit, up to 0.895 ns at the slow corner),
-and its mutants had not ended. Of the own checks, `flat-timing` and `antenna-check` had not
-ended, and every other passed. Commits 5604430 and bcb0b07 record both levels from run 038's
+failed, on run 034's count of excepted endpoints (112 against 80). The top's sign-off gave SIGNOFF FAIL with 27 checks passed. `record` failed on
+run 034's excepted endpoints (9,640 against 9,536), `levels` on the partition's verdict, and
+`clocks` on the skew of `clk` at the top's port registers (49 of 326 over the 0.5 ns limit, up
+to 0.895 ns at the slow corner). Every own check passed, `flat-timing` among them. Commits 5604430 and bcb0b07 record both levels from run 038's
 build. Release 1.1 is signed off once the top's port skew is mended and `make signoff` of its
 final commit passes from a clean clone. The targets table gives run 038's figures where that
 run measured them, and run 034's elsewhere.
@@ -68,15 +67,15 @@ stage is final.
 | block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 034, 7980f43 |
 | channels between partitions | 40 um at most | 39.84 um | 038, 60b5bc4 |
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 038, 60b5bc4 |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.251 ns, hold +0.054 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`) was not run on this layout; on run 034's it passed at setup +0.268 ns and hold +0.073 ns | 038, 5607fb7 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.251 ns, hold +0.054 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.251 ns and hold +0.037 ns | 038, 5607fb7 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.692 to 7.147 ns after the edge at the slow corner and from 1.098 to 8.253 ns at the fast one (`make flat-timing`, session `scan_en`) | 034, 7980f43 |
+| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.268 to 6.361 ns after the edge at the slow corner and from 0.977 to 8.057 ns at the fast one (`make flat-timing`, session `scan_en`) | 038, 5607fb7 |
 | hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 3.9% in the top (803 cells), 0.6% in the block (`make targets-check`) | 038, 60b5bc4 |
 | scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 038, 60b5bc4 |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.37% on VDD and 0.33% on VSS at 252.15 mW, each partition counted at its run's power | 038, 5607fb7 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.016% at 26.53 mW; top 0.328% on VDD and 0.324% on VSS at 243.3 mW, with each partition counted at its functional power, which is what the tool takes for a block | 034, 7980f43 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20 (run 038); top 27 of 30 and 17 of 20 in run 034, and not yet drawn on this layout | 038, 60b5bc4 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (29 passed, `record` failed on run 034's figures, since renewed); top: every check that ended passed but `clocks`, which failed on port skew (0.895 ns against 0.5 ns at the slow corner, 49 of 326 port registers of `clk`), and its mutants had not ended | 038, 5607fb7 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 038, 5607fb7 |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (29 passed, `record` failed on run 034's figures, since renewed); top SIGNOFF FAIL (27 passed; `record`, since renewed, `levels` and `clocks` on port skew failed) | 038, 5607fb7 |
 | coverage | 90% of lines and branches | partition 100% and 100% (99.8% and 99.8% by the design's own bench); top 99.4% and 99.2% by the design's own bench; `signoff run --release` was not run | 038, 5607fb7 |
 | DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 038, 5607fb7 |
 | BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 038, 5607fb7 |
@@ -87,8 +86,7 @@ stage is final.
   registers at the ports of `clk` arrive more than 0.5 ns from the mean, the worst
   `u_motion.words_held[0]` at 3.54 ns against 4.435 ns at the slow corner. Run 034's top, placed
   with the routability loop, passed that check. The mend, a new top layout and `make signoff`
-  of the final commit from a clean clone are still to come, and `flat-timing`, `antenna-check`
-  and the top's mutants were not run to the end on run 038's layout.
+  of the final commit from a clean clone are still to come.
 - The bench runs that reset the core in each phase of a BIST request passed at gate level in
   run 038's `gatesim` of both levels (synthesised and final netlists, `test=resets`).
 - Zero-delay simulation cannot show the races that release 1.1's last two repairs mend (the top
@@ -102,10 +100,9 @@ stage is final.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
   fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
   writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
-- Mutants that survive the design's own bench in run 038's partition sign-off: 2 of 30 and 3
-  of 20 in control logic, listed in `runs/038-release-1.1-layout.rst`; the top's draw on release
-  1.1's RTL (`signoff run --only mutants` at commit b2a02de) left 4 of 30 and 3 of 20. The bench
-  caught the top's `drained` stuck at 1 from commit edaa3bf on. In the partition, `mot_req_word`
+- Mutants that survive the design's own bench in run 038's sign-off: 2 of 30 and 3 of 20 in
+  control logic in the partition, 3 of 30 and 3 of 20 at the top, listed in
+  `runs/038-release-1.1-layout.rst`. In the partition, `mot_req_word`
   stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes no output under any input
   that the interface allows, by reading of the RTL: a column that asks for word 1 is always
   answered in the cycle after its start.
