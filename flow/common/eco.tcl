@@ -178,6 +178,9 @@ set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_M
 # the second round of run 036, also after a fresh global route), so repair again by sizing and
 # pin swaps alone.
 if { [catch { repair_timing -setup -setup_margin 0.15 -repair_tns 100 } message] } {
+  if { ![string match *RSZ-0074* $message] } {
+    error $message
+  }
   puts "ECO: setup repair stopped ($message), repairing again by sizing and pin swaps"
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
