@@ -122,5 +122,6 @@ Next
 ----
 
 Mend the top's port skew, lay out the top again, and run ``make signoff`` of the final commit
-from a clean clone. In the same clone path with this build folder, the partition's stages are up
-to date for the final commit.
+from a clean clone. Commit d6650d2 narrows the ECO's fallback to RSZ-0074 alone, so in the same
+clone path with this build folder the partition's stages are up to date through routing, and its
+final stage reruns.

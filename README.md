@@ -24,7 +24,8 @@ Release 1.1, on main, repairs eight faults of release 1.0 and times the changes 
 it is not yet signed off. Runs 036 and 038 laid out both levels with all eight repairs
 (`runs/038-release-1.1-layout.rst`): `make -j4 signoff` from a clean clone of 13e0dc4 with an
 empty build folder, then the same command in that clone at later commits, on its build folder,
-from the partition's final stage on. They brought two flow mends: the second ECO round repairs
+from the partition's final stage on, with the top built by `make -j2 top-handoff` and signed off
+by a second `make signoff` that took the partition's runs as done. They brought two flow mends: the second ECO round repairs
 by sizing and pin swaps alone where the resizer stops on a net whose global route misses pins
 (RSZ-0074, 60b5bc4), and the top is placed without the routability loop, which diverged
 (5607fb7). The partition's sign-off gave SIGNOFF FAIL with 29 checks passed, and only `record`
@@ -58,20 +59,20 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.251 ns in every mode (`signoff` slack, whole runs) | 038, 60b5bc4 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.251 ns in every mode (`signoff` slack, whole runs) | 038, 5607fb7 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
 | pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check on run 038's build, 60b5bc4 |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
 | partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (819,142 um2 of standard cells, antenna diodes left out, `make targets-check`) | 038, 60b5bc4 |
 | partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 034, 7980f43 |
 | block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 034, 7980f43 |
-| channels between partitions | 40 um at most | 39.84 um | 038, 60b5bc4 |
+| channels between partitions | 40 um at most | 39.84 um | 038, 5607fb7 |
 | partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 038, 60b5bc4 |
 | top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.251 ns, hold +0.054 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.251 ns and hold +0.037 ns | 038, 5607fb7 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
 | `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.268 to 6.361 ns after the edge at the slow corner and from 0.977 to 8.057 ns at the fast one (`make flat-timing`, session `scan_en`) | 038, 5607fb7 |
-| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 3.9% in the top (803 cells), 0.6% in the block (`make targets-check`) | 038, 60b5bc4 |
-| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 038, 60b5bc4 |
+| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 3.9% in the top (803 cells), 0.6% in the block (`make targets-check`) | 038, 5607fb7 |
+| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 038, 5607fb7 |
 | static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.37% on VDD and 0.33% on VSS at 252.15 mW, each partition counted at its run's power | 038, 5607fb7 |
 | static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.016% at 26.53 mW; top 0.328% on VDD and 0.324% on VSS at 243.3 mW, with each partition counted at its functional power, which is what the tool takes for a block | 034, 7980f43 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 038, 5607fb7 |
