@@ -162,6 +162,156 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Delay each gated branch of the core clock whose registers are clocked early against the
+# mean of all the top's registers. The tree builder left the branch behind the phase 0 gate,
+# which clocks u_motion, 0.8 ns early in run 038 (316 registers 0.69 to 0.90 ns off the mean
+# after the tree), and sign-off's port skew failed at 0.895 ns (slow corner) on 49 of its port
+# registers, whose budgets count from the mean. A branch is the registers behind one cell
+# that is not a buffer, found by walking up from each register's clock pin through the
+# buffers. Buffers go in at the cell's output, one at a time, until the branch's mean gap,
+# counted in the last buffer's delay and averaged over the corners, is at most one half.
+# A branch that also clocks a partition is left alone, since its pin gets its own delay below.
+proc format_gaps {gaps} {
+  return [join [lmap {corner gap} $gaps { format "%s %+.3f" $corner $gap }] ", "]
+}
+
+# The output pin of the first cell above a register's clock pin that is not a buffer
+proc branch_root {iterm} {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return $driver
+    }
+    set net [[input_iterm $inst] getNet]
+    if { $net eq "NULL" } {
+      return NULL
+    }
+  }
+}
+
+# 1 if a clock net reaches a partition's clock pin through buffers
+proc reaches_partition {net} {
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { $master eq "lfc_partition" } {
+      return 1
+    }
+    if { [string match sg13g2_buf_* $master] && [reaches_partition [[output_iterm $inst] getNet]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# {corner ns}: the global mean less the branch's mean, positive where the branch is early
+proc branch_gaps {root} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set sums {}
+  set count 0
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [branch_root $iterm] ne $root } {
+      continue
+    }
+    incr count
+    dict for {corner time} $corners {
+      dict set sums $corner [expr { [dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time }]
+    }
+  }
+  if { $count == 0 } {
+    error "Clock repair: no register of clk behind [[$root getInst] getName]"
+  }
+  return [dict map {corner sum} $sums { expr { 1e9 * ([dict get $means $corner] - $sum / $count) } }]
+}
+
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set roots {}
+dict for {pin corners} $clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" } {
+    continue
+  }
+  set root [branch_root $iterm]
+  if { $root ne "NULL" } {
+    dict incr roots $root
+  }
+}
+# Delaying one branch moves the mean, so the branches are measured again in a second pass,
+# and in more until a pass adds no buffer
+set branch_buffers 0
+set left_alone {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+set pass_buffers 0
+dict for {root registers} $roots {
+  set name [[$root getInst] getName]
+  if { [dict exists $left_alone $root] } {
+    continue
+  }
+  set gaps [branch_gaps $root]
+  set worst [tcl::mathfunc::max {*}[lmap {corner gap} $gaps { expr { abs($gap) } }]]
+  if { $worst <= 0.2 } {
+    continue
+  }
+  puts "Clock repair: pass $pass, $registers registers behind $name ([[[$root getInst] getMaster] getName]) off the mean by [format_gaps $gaps] ns"
+  if { [reaches_partition [$root getNet]] } {
+    puts "Clock repair: $name also clocks a partition, left as it is"
+    dict set left_alone $root 1
+    continue
+  }
+  set steps [dict map {corner gap} $gaps { expr { 0.1 } }]
+  set count 0
+  while { 1 } {
+    set units [tcl::mathop::+ {*}[lmap {corner gap} $gaps { expr { $gap / [dict get $steps $corner] } }]]
+    set units [expr { $units / [llength $gaps] }]
+    if { $units <= 0.5 } {
+      break
+    }
+    if { $count >= 16 } {
+      error "Clock repair: registers behind $name still early by [format_gaps $gaps] ns after $count buffers"
+    }
+    set net [$root getNet]
+    lassign [[$root getInst] getLocation] x y
+    set buffer_name [string map {. _ [ _ ] _ \\ {}} $name]_delay_${pass}_$count
+    add_clock_buffer $buffer_name [[ord::get_db] findMaster sg13g2_buf_16] ${buffer_name}_net $x $y \
+      $net [loads_of $net $root]
+    estimate_parasitics -placement
+    # The walk up from the registers passes the new buffer and still ends at the cell. The
+    # first buffer can take the branch earlier, since it relieves the weak gate of its wire:
+    # the step of a buffer that gains less than 0.02 ns keeps the last estimate.
+    set new_gaps [branch_gaps $root]
+    foreach corner [dict keys $gaps] {
+      set step [expr { [dict get $gaps $corner] - [dict get $new_gaps $corner] }]
+      if { $step >= 0.02 } {
+        dict set steps $corner $step
+      }
+    }
+    puts "Clock repair: $buffer_name, registers behind $name now [format_gaps $new_gaps] ns off"
+    set gaps $new_gaps
+    incr count
+    incr branch_buffers
+    incr pass_buffers
+  }
+  puts "Clock repair: registers behind $name delayed by $count buffers, now [format_gaps $gaps] ns off"
+}
+if { $pass_buffers == 0 } {
+  break
+}
+}
+puts "Clock repair: $branch_buffers buffers delay early branches"
+estimate_parasitics -placement
+
 # Move each register of the core clock whose clock arrives more than 0.45 ns from the mean
 # onto the net of its own branch, between the clock port and its leaf, that is nearest the
 # mean. The tree builder balanced the few registers on the ungated clock, the scan phase
@@ -272,9 +422,6 @@ proc partition_clock_gap {inst corners means} {
   return $gaps
 }
 
-proc format_gaps {gaps} {
-  return [join [lmap {corner gap} $gaps { format "%s %+.3f" $corner $gap }] ", "]
-}
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set delay_buffers 0
