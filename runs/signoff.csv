@@ -22,16 +22,16 @@ lfc_top,bench_heavy_column_cycles,32
 lfc_top,bench_shift_power_end_ns,201734
 lfc_top,bench_shift_power_start_ns,191793
 lfc_top,bench_throttled_column_cycles,49.371
-lfc_top,cell_area_um2,342608
+lfc_top,cell_area_um2,346182
 lfc_top,core_area_um2,1.31457e+07
 lfc_top,die_area_um2,1.32508e+07
-lfc_top,excepted_endpoints,9640
+lfc_top,excepted_endpoints,9636
 lfc_top,exceptions,37
-lfc_top,hold_slack_ns,0.053563
+lfc_top,hold_slack_ns,0.055022
 lfc_top,max_delays_ns,98.54
 lfc_top,period_ns,9.708
-lfc_top,power_mw,252.148
-lfc_top,setup_slack_ns,0.25091
+lfc_top,power_mw,252.544
+lfc_top,setup_slack_ns,0.262504
 lfc_top,synth_cells,11012
-lfc_top,timed_endpoints,27785
-lfc_top,wire_length_um,2.7792e+06
+lfc_top,timed_endpoints,27783
+lfc_top,wire_length_um,2.77128e+06
