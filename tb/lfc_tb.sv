@@ -270,6 +270,11 @@ module lfc_tb;
   assign #(INPUT_HOLD) port_scan_en = scan_en;
   assign #(INPUT_HOLD) port_scan_in = scan_in;
 
+  // Give the bank models the test mode that reaches the block
+  always @(port_test_mode) begin
+    kit_sram_bench::test_mode = port_test_mode === 1'b1;
+  end
+
   lfc_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -3417,7 +3422,8 @@ module lfc_tb;
     wait_scene(scene_timeout(1, 2));
   endtask
 
-  // Shift phase output in scan shift and capture, set to 0 by the core reset in every mode
+  // Shift phase output in scan shift and capture, set to 0 by the core reset in every mode, and
+  // the banks disabled from the first cycle of test mode
   task automatic test_scan();
     int wrong;
     load_scene(0, "short");
@@ -3431,10 +3437,17 @@ module lfc_tb;
     check_phase_held("functional mode");
     core_reset_release();
 
+    // Enter shift with beats in flight. In the RTL a beat taken just before the change is still
+    // written to its bank on the shift phases, which the bank models flag unless the banks are
+    // disabled in test mode.
+    configure(0, 1'b1);
+    ready_mode = READY_HIGH;
+    start_scene(0, -1);
+    beats_in_flight(4'b0011, 64);
+
     // Shift: the phase steps 0, 1, 2, 3 from the release of the reset. The ring monitor stops
     // here, because in a netlist the chains shift whatever the flops hold through ring_out.
     $display("scan: shift mode at %0.1f ns", $realtime);
-    mid_cycle();
     u_ring.armed = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -3543,6 +3556,34 @@ module lfc_tb;
     wait_scene(scene_timeout(0, 3));
   endtask
 
+  // Wait for a core cycle in which every partition of a mask takes a beat of a column, then
+  // close every pixel source at once and return in the middle of the next cycle
+  task automatic beats_in_flight(input logic [3:0] partitions, input int columns);
+    int waited;
+    bit taken;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #1;
+      waited++;
+      taken = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (partitions[k] && (last_accept[k] != cycle - 1 || scene_column[k] < 1)) begin
+          taken = 1'b0;
+        end
+      end
+    end while (!taken && waited < columns * 64 / lanes);
+    if (!taken) begin
+      fail($sformatf("no cycle in %0d in which partitions %b took a beat together", waited, partitions));
+    end
+    for (int k = 0; k < 4; k++) begin
+      source_mode[k] = IDLE;
+      pix_valid[k] = 1'b0;
+    end
+    $display("scan: beats taken by partitions %b at %0.1f ns, pixel sources closed", partitions, $realtime);
+    #(clk_period * 0.45 - 1.0);
+  endtask
+
   // Shift a number of steps of four edges, one on each phase, with every scan input at 0, or
   // at 1 and 0 in turn from step to step
   task automatic shift_steps(input int steps, input bit alternate);
@@ -3620,6 +3661,9 @@ module lfc_tb;
   // End the run with its verdict
   task automatic finish_run();
     int total;
+    if (kit_sram_bench::test_mode_accesses != 0) begin
+      fail($sformatf("partition banks enabled on %0d clock edges in test mode", kit_sram_bench::test_mode_accesses));
+    end
     total = errors + u_ring.errors + u_tap.errors;
     $display("test %s: %0d words compared, %0d ring frames, %0d errors", test_name, words_received,
              u_ring.frames_returned, total);

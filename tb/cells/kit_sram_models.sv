@@ -1,5 +1,12 @@
 // Kit SRAM models with a stuck read bit
 
+// Test mode as the block bench drives it, and the bank accesses seen while it is set. Benches
+// that never set test_mode leave the check idle.
+package kit_sram_bench;
+  bit test_mode = 1'b0;
+  int test_mode_accesses = 0;
+endpackage
+
 // Stick one read data bit in the SRAM whose instance path holds every comma-separated name of
 // +stuck_sram (such as u_part2,u_bank1). +stuck_bit picks the bit (0 by default) and
 // +stuck_value its level (0 by default). Without +stuck_sram the data passes unchanged.
@@ -116,6 +123,17 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     .core_data (core_dout),
     .read_data (A_DOUT)
   );
+
+  // Flag every enabled edge in test mode, since the partition banks must stay disabled then
+  always @(posedge A_CLK) begin
+    if (kit_sram_bench::test_mode && (A_MEN || A_BIST_MEN)) begin
+      kit_sram_bench::test_mode_accesses++;
+      if (kit_sram_bench::test_mode_accesses <= 8) begin
+        $display("ERROR at %0.1f ns: %m enabled in test mode (A_MEN %b, A_BIST_MEN %b, A_WEN %b, A_REN %b, A_ADDR %0d)",
+                 $realtime, A_MEN, A_BIST_MEN, A_WEN, A_REN, A_ADDR);
+      end
+    end
+  end
 
 endmodule
 
