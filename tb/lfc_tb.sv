@@ -563,6 +563,7 @@ module lfc_tb;
   longint      last_accept          [4];
   bit          accepted_any         [4];
   int          accepted_beats       [4];
+  int          accepted_position    [4];
   int          new_columns          [4];
   int          scene_column         [4];
   int          columns_taken        [4];
@@ -597,6 +598,7 @@ module lfc_tb;
       last_accept[k] = 0;
       accepted_any[k] = 1'b0;
       accepted_beats[k] = 0;
+      accepted_position[k] = -1;
       new_columns[k] = 0;
       scene_column[k] = -1;
       columns_taken[k] = 0;
@@ -626,10 +628,12 @@ module lfc_tb;
     last_accept[k] = cycle;
     accepted_any[k] = 1'b1;
     accepted_beats[k]++;
+    accepted_position[k] = -1;
     last_accept_time = $realtime;
     if (offered_mode[k] == SCENE && offered_index[k] >= scene_junk[offered_slot[k]]) begin
       position = (offered_index[k] - scene_junk[offered_slot[k]]) % 4;
       column = (offered_index[k] - scene_junk[offered_slot[k]]) / 4;
+      accepted_position[k] = position;
       if (position == 0) begin
         new_columns[k]++;
         scene_column[k] = column;
@@ -3437,13 +3441,22 @@ module lfc_tb;
     check_phase_held("functional mode");
     core_reset_release();
 
-    // Enter shift with beats in flight. In the RTL a beat taken just before the change is still
-    // written to its bank on the shift phases, which the bank models flag unless the banks are
-    // disabled in test mode.
-    configure(0, 1'b1);
-    ready_mode = READY_HIGH;
-    start_scene(0, -1);
-    beats_in_flight(4'b0011, 64);
+    // Enter shift four times, with beat j of a column in flight in every partition. In the RTL
+    // a beat taken just before the change is still written to bank j on the shift phases,
+    // which the bank models flag unless the banks are disabled in test mode.
+    for (int beat = 0; beat < 4; beat++) begin
+      configure(0, 1'b1);
+      ready_mode = READY_HIGH;
+      start_scene(0, -1);
+      beats_in_flight(4'b1111, beat, 64);
+      if (beat < 3) begin
+        u_ring.armed = 1'b0;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        wait_cycles(4 * PHASE_STEPS);
+        functional_again($sformatf("the return from shift with beat %0d in flight", beat));
+      end
+    end
 
     // Shift: the phase steps 0, 1, 2, 3 from the release of the reset. The ring monitor stops
     // here, because in a netlist the chains shift whatever the flops hold through ring_out.
@@ -3536,6 +3549,16 @@ module lfc_tb;
 
     // Functional mode again, from a core and a ring reset, since the shift left patterns in
     // the flops of both domains, with a scene compared
+    functional_again("the return to functional mode");
+    configure(0, 1'b1);
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    start_scene(0, -1);
+    wait_scene(scene_timeout(0, 3));
+  endtask
+
+  // Leave test mode under a core and a ring reset
+  task automatic functional_again(input string what);
     $display("scan: functional mode again at %0.1f ns", $realtime);
     mid_cycle();
     core_reset_assert(0);
@@ -3544,21 +3567,16 @@ module lfc_tb;
     scan_en = 1'b0;
     #(CORE_RESET_MINIMUM);
     #(RING_RESET_MINIMUM);
-    check_phase_held("the return to functional mode");
+    check_phase_held(what);
     ring_rst_n = 1'b1;
     core_reset_release();
     wait_ring_cycles(8);
     u_ring.armed = 1'b1;
-    configure(0, 1'b1);
-    ready_mode = READY_RANDOM;
-    ready_permille = 800;
-    start_scene(0, -1);
-    wait_scene(scene_timeout(0, 3));
   endtask
 
-  // Wait for a core cycle in which every partition of a mask takes a beat of a column, then
+  // Wait for a core cycle in which every partition of a mask takes beat j of a column, then
   // close every pixel source at once and return in the middle of the next cycle
-  task automatic beats_in_flight(input logic [3:0] partitions, input int columns);
+  task automatic beats_in_flight(input logic [3:0] partitions, input int beat, input int columns);
     int waited;
     bit taken;
     waited = 0;
@@ -3568,19 +3586,19 @@ module lfc_tb;
       waited++;
       taken = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        if (partitions[k] && (last_accept[k] != cycle - 1 || scene_column[k] < 1)) begin
+        if (partitions[k] && (last_accept[k] != cycle - 1 || accepted_position[k] != beat)) begin
           taken = 1'b0;
         end
       end
     end while (!taken && waited < columns * 64 / lanes);
     if (!taken) begin
-      fail($sformatf("no cycle in %0d in which partitions %b took a beat together", waited, partitions));
+      fail($sformatf("no cycle in %0d in which partitions %b took beat %0d together", waited, partitions, beat));
     end
     for (int k = 0; k < 4; k++) begin
       source_mode[k] = IDLE;
       pix_valid[k] = 1'b0;
     end
-    $display("scan: beats taken by partitions %b at %0.1f ns, pixel sources closed", partitions, $realtime);
+    $display("scan: beat %0d taken by partitions %b at %0.1f ns, pixel sources closed", beat, partitions, $realtime);
     #(clk_period * 0.45 - 1.0);
   endtask
 
