@@ -1,8 +1,8 @@
 name,figure,value
 lfc_partition,bench_column_cycles,32
 lfc_partition,bench_heavy_column_cycles,32
-lfc_partition,bench_shift_power_end_ns,201734
-lfc_partition,bench_shift_power_start_ns,191793
+lfc_partition,bench_shift_power_end_ns,210073
+lfc_partition,bench_shift_power_start_ns,200132
 lfc_partition,bench_throttled_column_cycles,49.371
 lfc_partition,cell_area_um2,822446
 lfc_partition,core_area_um2,2.56597e+06
@@ -19,8 +19,8 @@ lfc_partition,timed_endpoints,68628
 lfc_partition,wire_length_um,3.08537e+06
 lfc_top,bench_column_cycles,32
 lfc_top,bench_heavy_column_cycles,32
-lfc_top,bench_shift_power_end_ns,201734
-lfc_top,bench_shift_power_start_ns,191793
+lfc_top,bench_shift_power_end_ns,210073
+lfc_top,bench_shift_power_start_ns,200132
 lfc_top,bench_throttled_column_cycles,49.371
 lfc_top,cell_area_um2,346182
 lfc_top,core_area_um2,1.31457e+07
