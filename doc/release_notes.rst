@@ -7,12 +7,8 @@ Release 1.1
 
 Release 1.1 repairs eight faults of release 1.0 and times the changes of ``scan_en``. The block's
 ports are unchanged. The partition's ``mot_ans_offset`` grows from 16 to 17 bits, so both
-levels are laid out again. Release 1.1 is not yet signed off. Run 038 laid out both levels
-with all eight repairs. Its partition passed every check of sign-off but the record, which held
-the earlier layout's figures and has since been renewed from run 038, as has the top's. Its top
-failed ``clocks`` on the skew of ``clk`` at the port registers, which needs a mend of the top's
-flow and a new top layout. One ``make signoff`` of the final commit from a clean clone is still
-to run. The README's targets table gives run 038's figures where that run measured them.
+levels are laid out again. Release 1.1 is commit 3b2905c. Its partition is signed off by run 039
+and its top by run 040, and every own check passed.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +50,70 @@ to run. The README's targets table gives run 038's figures where that run measur
      - ``make flat-timing`` times them against the scan procedure's window, which the test
        description now gives
      - the ``scan_en`` session fails on the window that release 1.0's procedure implied
+
+Build
+-----
+
+Run 039 rebuilt the top from its clock tree stage at 79ccb35, whose tree delays each gated
+branch of ``clk`` that comes early against the mean of the top's registers (the motion unit's
+branch had been 0.8 ns early, and the top of run 038 failed the port skew of ``clk``). It then
+ran ``make -j4 signoff`` on a clean clone of 4af238b, on the build folder of runs 036 and 038,
+where the stage stamps found every stage of both levels up to date
+(``runs/039-release-1.1-signoff.rst``). The partition passed, and the top failed ``record``
+alone, on the earlier layout's count of excepted endpoints. Commit 3b2905c renews the top's
+record from that build, and run 040 ran ``make -j4 signoff`` again in the same clone at 3b2905c,
+with the partition's runs of run 039 taken as done. No ``make signoff`` from an empty build
+folder has run on the release 1.1 RTL.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - step
+     - verdict
+     - figures
+   * - ``signoff run`` on ``lfc_partition`` (run 039)
+     - SIGNOFF PASS
+     - 30 checks passed; setup +0.117 ns, hold +0.074 ns, 57.06 mW, IR 0.041%, coverage
+       100% and 100%, mutants 29 of 30 and 17 of 20, antenna, DRC and LVS clean, record 20 of 20
+   * - ``lfc_partition_shift`` (power and ir, run 039)
+     - SIGNOFF PARTIAL, both passed
+     - 26.63 mW, IR 0.013%
+   * - ``signoff run`` on ``lfc_top`` (run 040)
+     - SIGNOFF PASS
+     - 30 checks passed; setup +0.263 ns, hold +0.055 ns, 252.54 mW, IR 0.366%, port skew of
+       ``clk`` 0.165 ns, coverage 99.83% and 99.72%, mutants 27 of 30 and 17 of 20, antenna,
+       DRC and LVS clean, record 20 of 20
+   * - ``lfc_top_shift`` (power and ir, run 040)
+     - SIGNOFF PARTIAL, both passed
+     - 242.32 mW, IR 0.349%
+   * - ``latency``
+     - PASS
+     - 10 cycles from port to lane
+   * - ``targets-check``
+     - PASS
+     - partition 54.2%, channels 39.84 um, strip 11.91:1, hold buffers 0.2%, 4.6% and 0.7%
+   * - ``scan-check``
+     - PASS
+     - 24 chains against the chain description, 27.2% of scan flops on ``shift_clk1``
+   * - ``gate-sim``
+     - PASS
+     - JTAG, BIST of the 19 SRAMs, the SVF pattern with 19 stuck-bit runs, scan flush
+   * - ``views-check``
+     - PASS
+     -
+   * - ``antenna-check``
+     - PASS
+     - no gate above 220
+   * - ``flat-timing``
+     - PASS
+     - four modes at both corners; setup +0.230 ns, hold +0.055 ns; ``scan_en`` changes from
+       2.470 to 6.523 ns after the edge at the slow corner
+
+``signoff run --release`` was not run on release 1.1.
 
 Release 1.0
 ===========

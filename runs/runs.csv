@@ -44,3 +44,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 036,2026-12-27,lfc_partition,final,-0.052,-0.052,0.074,0,0,822420,13e0dc4,"release 1.1 with the status repairs, make -j4 signoff from a clean clone with an empty build folder; the ECO's second round stopped on RSZ-0074 (fanout19184/X, route to 1 of 5 pins), so round 1 stood; signoff run --only slack: one endpoint u_packer.step_select[8] to queue_data[50] at -0.052 ns; stopped in the top's global placement"
 038,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,60b5bc4,"make -j4 signoff in run 036's clone and build, from the partition's final stage on; round 2 repaired by sizing and pin swaps after RSZ-0074; signoff run SIGNOFF FAIL, 29 passed, record failed on run 034's excepted endpoints (112 against 80), renewed in 5604430; coverage 100% and 100%, mutants 28 of 30 and 17 of 20, gatesim 24 of 24 with test=resets; IR 0.041% at 57.06 mW"
 038,2026-12-27,lfc_top,signoff,0.251,0.000,0.054,0,0,342608,5607fb7,"same run, top placed without the routability loop after GPL-0305 and built by make -j2 top-handoff; signoff run SIGNOFF FAIL, 27 passed, clocks (port skew of clk 0.895 ns against 0.5 at the slow corner, 49 of 326 port registers), levels (the partition's verdict) and record (excepted endpoints 9,640 against 9,536, renewed in bcb0b07); mutants 27 of 30 and 17 of 20; every own check passed, flat timing setup +0.251 ns, hold +0.037 ns"
+039,2026-12-27,lfc_top,cts,,,,,,,79ccb35,"trial in a scratch build on run 038's placement: 12 buffers after the phase 0 gate (u_motion, 0.793 ns early at the slow corner) and 5 after the phase 2 gate (u_fifo, 0.303 ns early after the first pass); at global route every register of clk within -0.22 to +0.35 ns of the mean, setup +0.013 ns, no overflow"
+039,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,4af238b,"make -j4 signoff in a clean clone on the build of runs 036 and 038, every stage up to date after the partition's final stage reran at cc58204 with the same views; signoff run SIGNOFF PASS, 30 checks, record 20 of 20; coverage 100% and 100%, mutants 29 of 30 and 17 of 20; IR 0.041% at 57.06 mW"
+039,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,4af238b,"same run, top built again from the tree stage at 79ccb35; signoff run SIGNOFF FAIL, 29 passed, record alone failed on excepted endpoints (9,636 against 9,640), renewed in 3b2905c; clocks 44 of 44 with port skew of clk 0.165 ns; every own check passed, flat timing setup +0.230 ns, hold +0.055 ns"
+040,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,3b2905c,"make -j4 -o signoff-run-lfc_partition -o signoff-run-lfc_partition_shift signoff in run 039's clone and build; top signoff run SIGNOFF PASS, 30 checks, record 20 of 20, mutants 27 of 30 and 17 of 20, IR 0.366% at 252.54 mW; every own check passed; make ended with every run and check passed"

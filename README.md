@@ -19,25 +19,23 @@ mutants and the record; both shift-power variants pass power and ir. Every own c
 PASS at both levels. `signoff/pending` lists what sign-off cannot judge, with its figure,
 and the Open section below the rest.
 
-Release 1.1, on main, repairs eight faults of release 1.0 and times the changes of `scan_en`
-(`doc/release_notes.rst`). It changes the RTL of both levels, so both are laid out again, and
-it is not yet signed off. Runs 036 and 038 laid out both levels with all eight repairs
-(`runs/038-release-1.1-layout.rst`): `make -j4 signoff` from a clean clone of 13e0dc4 with an
-empty build folder, then the same command in that clone at later commits, on its build folder,
-from the partition's final stage on, with the top built by `make -j2 top-handoff` and signed off
-by a second `make signoff` that took the partition's runs as done. They brought two flow mends: the second ECO round repairs
-by sizing and pin swaps alone where the resizer stops on a net whose global route misses pins
-(RSZ-0074, 60b5bc4), and the top is placed without the routability loop, which diverged
-(5607fb7). The partition's sign-off gave SIGNOFF FAIL with 29 checks passed, and only `record`
-failed, on run 034's count of excepted endpoints (112 against 80). The top's sign-off gave SIGNOFF FAIL with 27 checks passed. `record` failed on
-run 034's excepted endpoints (9,640 against 9,536), `levels` on the partition's verdict, and
-`clocks` on the skew of `clk` at the top's port registers (49 of 326 over the 0.5 ns limit, up
-to 0.895 ns at the slow corner). Every own check passed, `flat-timing` among them. Commits 5604430 and bcb0b07 record both levels from run 038's
-build. Release 1.1 is signed off once the top's port skew is mended and `make signoff` of its
-final commit passes from a clean clone. The targets table gives run 038's figures where that
-run measured them, and run 034's elsewhere.
+Release 1.1 is commit 3b2905c. It repairs eight faults of release 1.0 and times the changes of
+`scan_en` (`doc/release_notes.rst`), and both levels were laid out again with the repairs
+(runs 036 and 038, `runs/038-release-1.1-layout.rst`). Run 039 mended the top's clock tree,
+whose phase 0 branch had left the motion unit's port registers 0.8 ns early, and built the top
+again from its tree stage (79ccb35). It then ran `make -j4 signoff` in a clean clone of 4af238b,
+on the build folder of runs 036 and 038, where the stage stamps found every stage up to date
+(`runs/039-release-1.1-signoff.rst`). The partition gave SIGNOFF PASS (30 checks), and the top
+SIGNOFF FAIL on `record` alone, which held run 038's count of excepted endpoints. After the top's
+record was renewed from that build, run 040 ran `make -j4 signoff` in the same clone at 3b2905c
+with the partition's runs of run 039 taken as done (`-o`). The top gave SIGNOFF PASS (30 checks),
+among them `clocks` (port skew of `clk` 0.165 ns against the 0.5 ns limit), slack (setup
++0.263 ns, hold +0.055 ns), DRC, LVS, IR, gate-level simulation and mutants, and every own
+check passed, `flat-timing` among them (setup +0.230 ns, hold +0.055 ns). Both shift-power
+variants pass power and ir. No single `make signoff` has yet run from an empty build folder on
+the release 1.1 RTL, and `signoff run --release` was not run.
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 038)](runs/img/038-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 039)](runs/img/039-block.png)
 
 ## RTL freeze
 
@@ -48,7 +46,7 @@ patterns (run 010). At the freeze the partition had 815,613 um2 of standard cell
 tree, repair and scan (run 011), fill and antenna diodes excluded, which was 57.7% of its core
 less the banks. The partition was then widened to 2,823.84 by 941.22 um, and its rebuilt cells
 (815,504 um2) fill 52.9% against the specification's 54% (run 013), and 815,544 um2 after the
-clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027, 330,761 um2 in run 029 and 331,752 um2 in runs 030 and 031 (`make targets-check`).
+clock repair of run 015, which run 017 repeats from an empty build folder. Run 027 sized the partition for those cells at 54%, 2,801.28 by 937.44 um, and its 818,129 um2 fill 54.2%. The top has 335,292 um2 of its own cells (run 018), 334,301 um2 after its rebuild (run 021), 333,409 um2 in run 022, 334,701 um2 in run 024 and 338,117 um2 in run 026, with a buffer at each scan output, 330,186 um2 in run 027, 330,761 um2 in run 029, 331,752 um2 in runs 030 and 031 and 339,955 um2 in run 039 (`make targets-check`).
 
 ## Targets
 
@@ -59,37 +57,36 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.251 ns in every mode (`signoff` slack, whole runs) | 038, 5607fb7 |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.263 ns in every mode (`signoff` slack, whole runs) | 039 and 040, 3b2905c |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
-| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check on run 038's build, 60b5bc4 |
+| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check in run 040, 3b2905c |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (819,142 um2 of standard cells, antenna diodes left out, `make targets-check`) | 038, 60b5bc4 |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (819,142 um2 of standard cells, antenna diodes left out, `make targets-check`) | 040, 3b2905c |
 | partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 034, 7980f43 |
 | block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 034, 7980f43 |
-| channels between partitions | 40 um at most | 39.84 um | 038, 5607fb7 |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 038, 60b5bc4 |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.251 ns, hold +0.054 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.251 ns and hold +0.037 ns | 038, 5607fb7 |
+| channels between partitions | 40 um at most | 39.84 um | 040, 3b2905c |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 039, 4af238b |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.263 ns, hold +0.055 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.230 ns and hold +0.055 ns | 040, 3b2905c |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.268 to 6.361 ns after the edge at the slow corner and from 0.977 to 8.057 ns at the fast one (`make flat-timing`, session `scan_en`) | 038, 5607fb7 |
-| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 3.9% in the top (803 cells), 0.6% in the block (`make targets-check`) | 038, 5607fb7 |
-| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 038, 5607fb7 |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.37% on VDD and 0.33% on VSS at 252.15 mW, each partition counted at its run's power | 038, 5607fb7 |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.016% at 26.53 mW; top 0.328% on VDD and 0.324% on VSS at 243.3 mW, with each partition counted at its functional power, which is what the tool takes for a block | 034, 7980f43 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 038, 5607fb7 |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL (29 passed, `record` failed on run 034's figures, since renewed); top SIGNOFF FAIL (27 passed; `record`, since renewed, `levels` and `clocks` on port skew failed) | 038, 5607fb7 |
-| coverage | 90% of lines and branches | partition 100% and 100% (99.8% and 99.8% by the design's own bench); top 99.4% and 99.2% by the design's own bench; `signoff run --release` was not run | 038, 5607fb7 |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 038, 5607fb7 |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 038, 5607fb7 |
+| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.470 to 6.523 ns after the edge at the slow corner and from 1.054 to 8.101 ns at the fast one (`make flat-timing`, session `scan_en`) | 040, 3b2905c |
+| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 4.6% in the top (957 cells), 0.7% in the block (`make targets-check`) | 040, 3b2905c |
+| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 040, 3b2905c |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.366% on VDD and 0.329% on VSS at 252.54 mW, each partition counted at its run's power | 039 and 040, 3b2905c |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.011% on VDD and 0.013% on VSS at 26.63 mW; top 0.349% on VDD and 0.322% on VSS at 242.32 mW, with each partition counted at its functional power, which is what the tool takes for a block | 039 and 040, 3b2905c |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 039 and 040, 3b2905c |
+| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (30 checks, run 039); top SIGNOFF PASS (30 checks, run 040, after run 039's top failed `record` alone on the earlier layout's excepted endpoints) | 039 and 040, 3b2905c |
+| coverage | 90% of lines and branches | partition 100% and 100% (99.8% and 99.8% by the design's own bench); top 99.83% and 99.72% (99.4% and 99.2% by the design's own bench); `signoff run --release` was not run | 039 and 040, 3b2905c |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 039 and 040, 3b2905c |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 040, 3b2905c |
 
 ## Open
 
-- Release 1.1 is not signed off. The top of run 038 fails `clocks` on port skew: 49 of the 326
-  registers at the ports of `clk` arrive more than 0.5 ns from the mean, the worst
-  `u_motion.words_held[0]` at 3.54 ns against 4.435 ns at the slow corner. Run 034's top, placed
-  with the routability loop, passed that check. The mend, a new top layout and `make signoff`
-  of the final commit from a clean clone are still to come.
+- Release 1.1's sign-off is split over two `make signoff` invocations in one clone and build
+  folder (runs 039 and 040), with the top's record renewed between them. One uninterrupted
+  `make signoff` of the final commit, ideally from an empty build folder (about four hours),
+  and `signoff run --release` are still to run.
 - The bench runs that reset the core in each phase of a BIST request passed at gate level in
-  run 038's `gatesim` of both levels (synthesised and final netlists, `test=resets`).
+  the `gatesim` of both levels (synthesised and final netlists, `test=resets`, runs 039 and 040).
 - Zero-delay simulation cannot show the races that release 1.1's last two repairs mend (the top
   ring node's status byte and the `MBIST_STATUS` capture against a core reset), and no check of
   the project shows them; the repairs stand on reading of the RTL.
@@ -101,9 +98,14 @@ stage is final.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
   fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
   writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
-- Mutants that survive the design's own bench in run 038's sign-off: 2 of 30 and 3 of 20 in
-  control logic in the partition, 3 of 30 and 3 of 20 at the top, listed in
-  `runs/038-release-1.1-layout.rst`. In the partition, `mot_req_word`
+- Mutants that survive the design's own bench in the release's sign-off: 1 of 30 and 3 of 20 in
+  control logic in the partition (run 039), 3 of 30 and 3 of 20 at the top (run 040), listed in
+  `runs/039-release-1.1-signoff.rst`. Since the release, `test=scan` enters shift with a beat of
+  a column in flight in every partition, and the bank models flag any enabled clock edge while
+  `test_mode` is set. That catches the top's two `sram_men` survivors (`signoff run --only
+  bench,mutants` on 83fca2d: top 27 of 30 and 19 of 20, partition unchanged). The other
+  survivors are reasoned, not proved, to change no port behaviour that the interface fixes. In
+  the partition, `mot_req_word`
   stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes no output under any input
   that the interface allows, by reading of the RTL: a column that asks for word 1 is always
   answered in the cycle after its start.
