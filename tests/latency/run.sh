@@ -32,13 +32,13 @@ run_at() {
   fi
   echo "latency: building the bench with the limit at $value"
 
-  # Compile at -O0. The bench's timing code is one 16 MB C++ file, which gcc took over 15
+  # Compile at -O0, with the bench's own SRAM models around the kit's cores, as sign-off builds
+  # the bench. The bench's timing code is one 16 MB C++ file, which gcc took over 15
   # minutes to compile at -O1 on a loaded machine, while the workload runs in seconds either way.
   if ! timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$threads" -CFLAGS -O0 --top-module lfc_tb -o bench \
       -Mdir "$folder/obj" "$folder/rtl/lfc_pkg.sv" $(ls "$folder"/rtl/*.sv | grep -v lfc_pkg.sv) \
-      tb/cells/kit_cell_models.sv "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x16_c2_bm_bist.v" \
-      "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+      tb/cells/kit_cell_models.sv tb/cells/kit_sram_models.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
       "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" tb/lfc_tb_ring.sv tb/lfc_tb_tap.sv tb/lfc_tb.sv \
       >"$folder/build.log" 2>&1; then
     echo "latency: the build with the limit at $value failed, see $folder/build.log"
