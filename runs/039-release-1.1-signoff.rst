@@ -132,6 +132,31 @@ Run 040 ran every own check again on the same databases, with the same figures, 
 
   signoff: every run and check passed
 
+Runs 041 and 042
+----------------
+
+Run 041 is ``make -j4 signoff`` in the same clone and build at 4e95c05, which adds a check to
+``test=scan`` (the partition banks must stay disabled in test mode, 83fca2d) and renews the
+bench figures that it moves (693edc4). It ran from 18:39 to 20:15 without a break. Both levels
+gave SIGNOFF PASS with 30 checks: the partition with mutants 29 of 30 and 17 of 20, the top with
+mutants 27 of 30 and 19 of 20 (the two ``sram_men`` survivors now caught), slack, clocks and
+record as in runs 039 and 040. ``scan-check``, ``flat-timing`` (the same figures), ``gate-sim``,
+``antenna-check`` and ``views-check`` passed. ``latency`` failed, and ``targets-check`` with it,
+since it reads the latency figure::
+
+  latency: the build with the limit at 10 failed, see .../build/latency/limit_10/build.log
+  %Error: tb/lfc_tb.sv:275:5: Package/class for ':: reference' not found: 'kit_sram_bench'
+
+The latency check built the bench with the kit's SRAM macro models, whereas sign-off builds it
+with the bench's own models around the kit's cores, where the new package lies. d5fc770 builds
+it as sign-off does. Run 042 is ``make -o ... signoff`` in the same clone at d5fc770 with every
+step of run 041 but these two taken as done. Both passed (10 cycles, and the bench fails at 9),
+and the run ended::
+
+  signoff: every run and check passed
+
+``make manifest HANDOFF_RUN=042`` wrote ``runs/release-views.rst`` from that hand-off folder.
+
 Surviving mutants
 -----------------
 
@@ -146,9 +171,17 @@ Top: ``u_part1.u_ring_reset.rst_stage2`` never reset (``rtl/lfc_reset_sync.sv:14
 ``u_part0.u_bank_control.done_valid`` never reset (``rtl/bank_control.sv:64``), and in control
 logic ``!test_mode`` stuck at 1 and ``test_mode`` stuck at 0 in ``sram_men``
 (``rtl/bank_control.sv:160``) and ``answer_valid`` stuck at 0 in ``read_start``
-(``rtl/bank_control.sv:94``).
+(``rtl/bank_control.sv:94``). Run 041's bench catches the two in ``sram_men``. The others are
+reasoned, not proved, to change no port behaviour that the interface fixes: ``rst_stage2``
+delays the clear of partition 1's ``temporal_off`` by at most one ``ring_clk`` cycle after a ring
+reset, ``done_valid`` is a shift register that clears itself within the five clock edges of any
+reset of the minimum length, ``prepared`` is high whenever ``push_state`` is not idle, and the
+late read start of bank 1 still returns its data before beat 1 of the next column.
 
 Not run
 -------
 
-``signoff run --release`` was not run on this build.
+``signoff run --release`` was not run on this build, and no run of release 1.1 started from an
+empty build folder. Run 041's ``gatesim`` was the first gate-level run of the new ``test=scan``
+check in sign-off; before it, ``signoff run --only gatesim`` on both levels in a scratch clone
+of that test passed 24 of 24.

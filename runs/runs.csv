@@ -48,3 +48,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 039,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,4af238b,"make -j4 signoff in a clean clone on the build of runs 036 and 038, every stage up to date after the partition's final stage reran at cc58204 with the same views; signoff run SIGNOFF PASS, 30 checks, record 20 of 20; coverage 100% and 100%, mutants 29 of 30 and 17 of 20; IR 0.041% at 57.06 mW"
 039,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,4af238b,"same run, top built again from the tree stage at 79ccb35; signoff run SIGNOFF FAIL, 29 passed, record alone failed on excepted endpoints (9,636 against 9,640), renewed in 3b2905c; clocks 44 of 44 with port skew of clk 0.165 ns; every own check passed, flat timing setup +0.230 ns, hold +0.055 ns"
 040,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,3b2905c,"make -j4 -o signoff-run-lfc_partition -o signoff-run-lfc_partition_shift signoff in run 039's clone and build; top signoff run SIGNOFF PASS, 30 checks, record 20 of 20, mutants 27 of 30 and 17 of 20, IR 0.366% at 252.54 mW; every own check passed; make ended with every run and check passed"
+041,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,4e95c05,"make -j4 signoff without a break in run 039's clone and build, main with the test=scan bank check; signoff run SIGNOFF PASS, 30 checks, mutants 29 of 30 and 17 of 20"
+041,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,4e95c05,"same run; signoff run SIGNOFF PASS, 30 checks, mutants 27 of 30 and 19 of 20; own checks passed but latency (bench build: package kit_sram_bench not found) and targets-check, which reads it"
+042,2026-12-27,lfc_top,signoff,,,,,,,d5fc770,"make -o (every step of run 041 but latency and targets-check) signoff in the same clone after the latency script's mend; latency 10 cycles, targets-check passed; every run and check passed"

@@ -32,8 +32,13 @@ with the partition's runs of run 039 taken as done (`-o`). The top gave SIGNOFF 
 among them `clocks` (port skew of `clk` 0.165 ns against the 0.5 ns limit), slack (setup
 +0.263 ns, hold +0.055 ns), DRC, LVS, IR, gate-level simulation and mutants, and every own
 check passed, `flat-timing` among them (setup +0.230 ns, hold +0.055 ns). Both shift-power
-variants pass power and ir. No single `make signoff` has yet run from an empty build folder on
-the release 1.1 RTL, and `signoff run --release` was not run.
+variants pass power and ir. Run 041 then ran `make -j4 signoff` without a break in the same
+clone at 4e95c05, with a new check in `test=scan`. Both levels gave SIGNOFF PASS and every own
+check passed except `latency`, whose bench build missed the new package of the SRAM models, and
+`targets-check`, which reads its figure. Commit d5fc770 mends the latency script, and run 042
+ran those two checks again at that commit. Both passed, and run 042 ended with every run and
+check passed. No `make signoff` has run from an empty
+build folder on the release 1.1 RTL, and `signoff run --release` was not run.
 
 ![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 039)](runs/img/039-block.png)
 
@@ -82,9 +87,9 @@ stage is final.
 ## Open
 
 - Release 1.1's sign-off is split over two `make signoff` invocations in one clone and build
-  folder (runs 039 and 040), with the top's record renewed between them. One uninterrupted
-  `make signoff` of the final commit, ideally from an empty build folder (about four hours),
-  and `signoff run --release` are still to run.
+  folder (runs 039 and 040), with the top's record renewed between them, and main's over runs
+  041 and 042. A `make signoff` of the final commit from an empty build folder (about four
+  hours) and `signoff run --release` are still to run.
 - The bench runs that reset the core in each phase of a BIST request passed at gate level in
   the `gatesim` of both levels (synthesised and final netlists, `test=resets`, runs 039 and 040).
 - Zero-delay simulation cannot show the races that release 1.1's last two repairs mend (the top
