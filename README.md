@@ -107,8 +107,8 @@ stage is final.
   control logic in the partition (run 039), 3 of 30 and 3 of 20 at the top (run 040), listed in
   `runs/039-release-1.1-signoff.rst`. Since the release, `test=scan` enters shift with a beat of
   a column in flight in every partition, and the bank models flag any enabled clock edge while
-  `test_mode` is set. That catches the top's two `sram_men` survivors (`signoff run --only
-  bench,mutants` on 83fca2d: top 27 of 30 and 19 of 20, partition unchanged). The other
+  `test_mode` is set. That catches the top's two `sram_men` survivors (run 041 at 4e95c05: top
+  27 of 30 and 19 of 20, partition unchanged). The other
   survivors are reasoned, not proved, to change no port behaviour that the interface fixes. In
   the partition, `mot_req_word`
   stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes no output under any input
