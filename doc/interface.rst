@@ -654,17 +654,17 @@ Where requests meet
        that will never be made, and later ones are dropped whole; BIST starts when idle
    * - ``MBIST_START`` during a run
      - ignored. So is a request whose Update-DR comes within six running TCK cycles of the
-       previous request's, or, when ``rst_n`` was low after that Update-DR, within seven running
-       TCK cycles after ``rst_n`` rises, because the TAP still waits for the previous
-       acknowledge.
+       previous request's, because the TAP still waits for the previous acknowledge. When
+       ``rst_n`` was low after that Update-DR, a request within seven running TCK cycles after
+       ``rst_n`` rises may be ignored for the same reason.
    * - ``MBIST_START`` and a core reset
      - The core takes a request three or four core cycles after the falling edge of TCK in
        its Update-DR. A core reset ends the request in every phase, whether TCK runs or is
        stopped, and ``MBIST_STATUS`` then reads 0. A request that the core has not taken
        when the reset comes starts no run. This includes a request whose Update-DR comes
        while ``rst_n`` is low or less than two core cycles after it rises, while one that
-       comes three or more core cycles after the rise is taken, unless the TAP still waits for
-       the previous acknowledge, as above. A reset while the block
+       comes three or more core cycles after the rise is taken, except that it may be ignored
+       as above. A reset while the block
        drains for a run opens the ports as after any core reset, and no run follows. A reset
        during the test ends the test, and no run follows.
 
