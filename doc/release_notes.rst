@@ -7,8 +7,8 @@ Release 1.1
 
 Release 1.1 repairs eight faults of release 1.0 and times the changes of ``scan_en``. The block's
 ports are unchanged. The partition's ``mot_ans_offset`` grows from 16 to 17 bits, so both
-levels are laid out again. Release 1.1 is commit 3b2905c. Its partition is signed off by run 039
-and its top by run 040, and every own check passed.
+levels are laid out again. Release 1.1 is commit 172e125, signed off at both levels by run 043,
+and every own check passed.
 
 .. list-table::
    :header-rows: 1
@@ -54,16 +54,13 @@ and its top by run 040, and every own check passed.
 Build
 -----
 
-Run 039 rebuilt the top from its clock tree stage at 79ccb35, whose tree delays each gated
-branch of ``clk`` that comes early against the mean of the top's registers (the motion unit's
-branch had been 0.8 ns early, and the top of run 038 failed the port skew of ``clk``). It then
-ran ``make -j4 signoff`` on a clean clone of 4af238b, on the build folder of runs 036 and 038,
-where the stage stamps found every stage of both levels up to date
-(``runs/039-release-1.1-signoff.rst``). The partition passed, and the top failed ``record``
-alone, on the earlier layout's count of excepted endpoints. Commit 3b2905c renews the top's
-record from that build, and run 040 ran ``make -j4 signoff`` again in the same clone at 3b2905c,
-with the partition's runs of run 039 taken as done. No ``make signoff`` from an empty build
-folder has run on the release 1.1 RTL.
+Run 043 is ``make -j4 signoff`` on a fresh clone of 172e125 with an empty build folder
+(``runs/043-clean-make-signoff.rst``). It built both levels to GDS and their hand-off views, ran
+``signoff run`` on both levels and their shift-power variants and every own check, and ended
+with every run and check passed. Its final databases are byte for byte those of the build of
+runs 039 to 042, in which the top's clock tree delays each gated branch of ``clk`` that comes
+early against the mean of the top's registers (79ccb35), and its hand-off views differ from that
+build's only in dates and in the order of some Liberty groups.
 
 Verdicts
 --------
@@ -75,19 +72,19 @@ Verdicts
    * - step
      - verdict
      - figures
-   * - ``signoff run`` on ``lfc_partition`` (run 039)
+   * - ``signoff run`` on ``lfc_partition`` (run 043)
      - SIGNOFF PASS
      - 30 checks passed; setup +0.117 ns, hold +0.074 ns, 57.06 mW, IR 0.041%, coverage
        100% and 100%, mutants 29 of 30 and 17 of 20, antenna, DRC and LVS clean, record 20 of 20
-   * - ``lfc_partition_shift`` (power and ir, run 039)
+   * - ``lfc_partition_shift`` (power and ir, run 043)
      - SIGNOFF PARTIAL, both passed
      - 26.63 mW, IR 0.013%
-   * - ``signoff run`` on ``lfc_top`` (run 040)
+   * - ``signoff run`` on ``lfc_top`` (run 043)
      - SIGNOFF PASS
      - 30 checks passed; setup +0.263 ns, hold +0.055 ns, 252.54 mW, IR 0.366%, port skew of
-       ``clk`` 0.165 ns, coverage 99.83% and 99.72%, mutants 27 of 30 and 17 of 20, antenna,
+       ``clk`` 0.165 ns, coverage 99.83% and 99.72%, mutants 27 of 30 and 19 of 20, antenna,
        DRC and LVS clean, record 20 of 20
-   * - ``lfc_top_shift`` (power and ir, run 040)
+   * - ``lfc_top_shift`` (power and ir, run 043)
      - SIGNOFF PARTIAL, both passed
      - 242.32 mW, IR 0.349%
    * - ``latency``
@@ -113,7 +110,10 @@ Verdicts
      - four modes at both corners; setup +0.230 ns, hold +0.055 ns; ``scan_en`` changes from
        2.470 to 6.523 ns after the edge at the slow corner
 
-``signoff run --release`` was not run on release 1.1.
+``signoff run --release`` on run 043's build gave SIGNOFF PASS at both levels, 30 checks each.
+By the design's bench alone, as a release counts them, coverage is 99.83% of lines and 99.78% of
+branches in the partition and 99.38% and 99.17% at the top, and mutants are 29 of 30 and 17 of
+20 in the partition and 27 of 30 and 19 of 20 at the top.
 
 Release 1.0
 ===========

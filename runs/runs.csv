@@ -51,3 +51,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 041,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,4e95c05,"make -j4 signoff without a break in run 039's clone and build, main with the test=scan bank check; signoff run SIGNOFF PASS, 30 checks, mutants 29 of 30 and 17 of 20"
 041,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,4e95c05,"same run; signoff run SIGNOFF PASS, 30 checks, mutants 27 of 30 and 19 of 20; own checks passed but latency (bench build: package kit_sram_bench not found) and targets-check, which reads it"
 042,2026-12-27,lfc_top,signoff,,,,,,,d5fc770,"make -o (every step of run 041 but latency and targets-check) signoff in the same clone after the latency script's mend; latency 10 cycles, targets-check passed; every run and check passed"
+043,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,172e125,"make -j4 signoff in a fresh clone with an empty build folder, 137 minutes, ended with every run and check passed; signoff run SIGNOFF PASS, 30 checks, mutants 29 of 30 and 17 of 20; every stage's results equal the kept build's from synthesis to the routed database"
+043,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,172e125,"same run; signoff run SIGNOFF PASS, 30 checks, record 20 of 20, port skew of clk 0.165 ns, mutants 27 of 30 and 19 of 20, IR 0.366% at 252.54 mW; every own check passed, flat timing setup +0.230 ns, hold +0.055 ns"
+044,2026-12-27,lfc_partition,signoff,0.117,0.000,0.074,0,0,822446,172e125,"make -j4 signoff in run 039's clone and build, every stage up to date, 96 minutes; signoff run SIGNOFF PASS with the same figures as run 043"
+044,2026-12-27,lfc_top,signoff,0.263,0.000,0.055,0,0,346182,172e125,"same run; signoff run SIGNOFF PASS with the same figures as run 043; every run and check passed"

@@ -19,28 +19,20 @@ mutants and the record; both shift-power variants pass power and ir. Every own c
 PASS at both levels. `signoff/pending` lists what sign-off cannot judge, with its figure,
 and the Open section below the rest.
 
-Release 1.1 is commit 3b2905c. It repairs eight faults of release 1.0 and times the changes of
-`scan_en` (`doc/release_notes.rst`), and both levels were laid out again with the repairs
-(runs 036 and 038, `runs/038-release-1.1-layout.rst`). Run 039 mended the top's clock tree,
-whose phase 0 branch had left the motion unit's port registers 0.8 ns early, and built the top
-again from its tree stage (79ccb35). It then ran `make -j4 signoff` in a clean clone of 4af238b,
-on the build folder of runs 036 and 038, where the stage stamps found every stage up to date
-(`runs/039-release-1.1-signoff.rst`). The partition gave SIGNOFF PASS (30 checks), and the top
-SIGNOFF FAIL on `record` alone, which held run 038's count of excepted endpoints. After the top's
-record was renewed from that build, run 040 ran `make -j4 signoff` in the same clone at 3b2905c
-with the partition's runs of run 039 taken as done (`-o`). The top gave SIGNOFF PASS (30 checks),
-among them `clocks` (port skew of `clk` 0.165 ns against the 0.5 ns limit), slack (setup
-+0.263 ns, hold +0.055 ns), DRC, LVS, IR, gate-level simulation and mutants, and every own
-check passed, `flat-timing` among them (setup +0.230 ns, hold +0.055 ns). Both shift-power
-variants pass power and ir. Run 041 then ran `make -j4 signoff` without a break in the same
-clone at 4e95c05, with a new check in `test=scan`. Both levels gave SIGNOFF PASS and every own
-check passed except `latency`, whose bench build missed the new package of the SRAM models, and
-`targets-check`, which reads its figure. Commit d5fc770 mends the latency script, and run 042
-ran those two checks again at that commit. Both passed, and run 042 ended with every run and
-check passed. No `make signoff` has run from an empty
-build folder on the release 1.1 RTL, and `signoff run --release` was not run.
+Release 1.1 is commit 172e125, signed off at both levels by run 043: `make -j4 signoff` from a
+fresh clone of that commit with an empty build folder (`runs/043-clean-make-signoff.rst`). It
+repairs eight faults of release 1.0 and times the changes of `scan_en`
+(`doc/release_notes.rst`). The partition and the top each gave SIGNOFF PASS (30 checks), among
+them slack (partition setup +0.117 ns and hold +0.074 ns, top setup +0.263 ns and hold +0.055
+ns), `clocks` (port skew of `clk` 0.165 ns against the 0.5 ns limit), DRC, LVS, IR, gate-level
+simulation, mutants and the record; both shift-power variants pass power and ir. Every own check
+passes, `flat-timing` among them (setup +0.230 ns, hold +0.055 ns). The final databases of both
+levels are byte for byte those of the build of runs 039 to 042, and the hand-off views differ
+from that build's only in dates and in the order of some Liberty groups; run 044, the same
+command on that build, gave the same figures. `signoff run --release` on run 043's build gave
+SIGNOFF PASS at both levels (30 checks each).
 
-![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 039)](runs/img/039-block.png)
+![Markdale-LFC: partitions 0 to 3, the 40 um channels, the 19 SRAMs and placed cell area (run 043)](runs/img/043-block.png)
 
 ## RTL freeze
 
@@ -62,36 +54,32 @@ stage is final.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.263 ns in every mode (`signoff` slack, whole runs) | 039 and 040, 3b2905c |
+| core clock | 103 MHz (9.708 ns) | partition setup +0.117 ns and top setup +0.263 ns in every mode (`signoff` slack, whole runs) | 043, 172e125 |
 | throughput | one column every 64/LANES cycles per partition | 32.000 cycles at LANES = 2 (`FIGURE column_cycles`, `test=workload`), within the locked goal of 32 | bench, 84337fe |
-| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check in run 040, 3b2905c |
+| pixel latency, port to lane | 10 cycles | 10 cycles: the RTL assertion holds at 10 in `test=workload` and fires at 9 (`make latency`) | own check in run 043, 172e125 |
 | partition cells at the first synthesis, without ABC buffers | 17,000 planned | 39,478 at LANES = 2, 43,313 at LANES = 4 | 001, b9fd0f3 |
-| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (819,142 um2 of standard cells, antenna diodes left out, `make targets-check`) | 040, 3b2905c |
+| partition utilization | 54% of the core less the SRAMs, final, within half a point | 54.2% (819,142 um2 of standard cells, antenna diodes left out, `make targets-check`) | 043, 172e125 |
 | partition outline | 2,630,000 um2 at most (locked goal) | 2,801.28 by 937.44 um, 2,626,032 um2 (2.99:1); the `goals` check passes | 034, 7980f43 |
 | block outline | 13,280,000 um2 at most (locked goal) | 12,564.48 by 1,054.62 um, 13,250,821 um2 (11.91:1); the `goals` check passes | 034, 7980f43 |
-| channels between partitions | 40 um at most | 39.84 um | 040, 3b2905c |
-| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 039, 4af238b |
-| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.263 ns, hold +0.055 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.230 ns and hold +0.055 ns | 040, 3b2905c |
+| channels between partitions | 40 um at most | 39.84 um | 043, 172e125 |
+| partition setup and hold, every mode, both corners | signed off | every item of `slack` passes (72): setup +0.117 ns, hold +0.074 ns | 043, 172e125 |
+| top setup and hold, every mode, both corners | signed off | every item of `slack` passes (78): setup +0.263 ns, hold +0.055 ns at the fast corner. Flat timing across the hierarchy (`make flat-timing`, four modes at both corners) passes at setup +0.230 ns and hold +0.055 ns | 043, 172e125 |
 | bank clock advance, partition | 0.8 to 1.0 ns at the slow corner, at least 0.35 ns at the fast one | 0.878 to 0.897 ns and 0.413 to 0.426 ns after the tree | 027, 3654fc3 |
-| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.470 to 6.523 ns after the edge at the slow corner and from 1.054 to 8.101 ns at the fast one (`make flat-timing`, session `scan_en`) | 040, 3b2905c |
-| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 4.6% in the top (957 cells), 0.7% in the block (`make targets-check`) | 040, 3b2905c |
-| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 040, 3b2905c |
-| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.366% on VDD and 0.329% on VSS at 252.54 mW, each partition counted at its run's power | 039 and 040, 3b2905c |
-| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.011% on VDD and 0.013% on VSS at 26.63 mW; top 0.349% on VDD and 0.322% on VSS at 242.32 mW, with each partition counted at its functional power, which is what the tool takes for a block | 039 and 040, 3b2905c |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 27 of 30 and 17 of 20 | 039 and 040, 3b2905c |
-| sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (30 checks, run 039); top SIGNOFF PASS (30 checks, run 040, after run 039's top failed `record` alone on the earlier layout's excepted endpoints) | 039 and 040, 3b2905c |
-| coverage | 90% of lines and branches | partition 100% and 100% (99.8% and 99.8% by the design's own bench); top 99.83% and 99.72% (99.4% and 99.2% by the design's own bench); `signoff run --release` was not run | 039 and 040, 3b2905c |
-| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 039 and 040, 3b2905c |
-| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 040, 3b2905c |
+| `scan_en` changes, both corners | within the test description's window, 3.7 ns after a rising edge of `clk` to 4.0 ns before the next | met from 2.470 to 6.523 ns after the edge at the slow corner and from 1.054 to 8.101 ns at the fast one (`make flat-timing`, session `scan_en`) | 043, 172e125 |
+| hold buffers | under 10% of cell area | 0.2% in the partition (123 cells), 4.6% in the top (957 cells), 0.7% in the block (`make targets-check`) | 043, 172e125 |
+| scan flops on one shift edge | 40% at most | 27.2% (`shift_clk1`, 7,847 of 28,797), final netlists; all 24 chains shift through and match the hand-off's chain description flop by flop (`make scan-check SCAN_STAGE=6_final`) | 043, 172e125 |
+| static IR drop, functional workload | 2% at 1.25 times the power, shared 1.0% partition and 0.6% top | partition 0.041% at 57.06 mW; top 0.366% on VDD and 0.329% on VSS at 252.54 mW, each partition counted at its run's power | 043, 172e125 |
+| static IR drop, shift workload | the same, at 1.25 times the shift power at 50% toggle | partition 0.011% on VDD and 0.013% on VSS at 26.63 mW; top 0.349% on VDD and 0.322% on VSS at 242.32 mW, with each partition counted at its functional power, which is what the tool takes for a block | 043, 172e125 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 27 of 30 and 19 of 20 | 043, 172e125 |
+| sign-off verdict | SIGNOFF PASS | partition and top SIGNOFF PASS (30 checks each) in one `make signoff` from an empty build folder; `signoff run --release` on that build: SIGNOFF PASS at both levels | 043, 172e125 |
+| coverage | 90% of lines and branches | partition 100% and 100% (99.83% and 99.78% by the design's own bench, `signoff run --release`); top 99.83% and 99.72% (99.38% and 99.17% by the design's own bench) | 043, 172e125 |
+| DRC and LVS | clean | partition DRC (main and extra rules) and LVS pass; top DRC (main rules) and LVS (12 of 12 items, the partitions as black boxes judged by their own run) pass; the top and a release leave out the kit's extra rules above 10,000 cells | 043, 172e125 |
+| BIST and JTAG on the final netlist | pass in simulation | pass: IDCODE, register lengths, BIST of all 19 SRAMs, the SVF pattern `tests/cases/mbist.svf` clean and with one stuck bit in each SRAM, each run naming its own fail bit (`make gate-sim`) | 043, 172e125 |
 
 ## Open
 
-- Release 1.1's sign-off is split over two `make signoff` invocations in one clone and build
-  folder (runs 039 and 040), with the top's record renewed between them, and main's over runs
-  041 and 042. A `make signoff` of the final commit from an empty build folder (about four
-  hours) and `signoff run --release` are still to run.
 - The bench runs that reset the core in each phase of a BIST request passed at gate level in
-  the `gatesim` of both levels (synthesised and final netlists, `test=resets`, runs 039 and 040).
+  the `gatesim` of both levels (synthesised and final netlists, `test=resets`, run 043).
 - Zero-delay simulation cannot show the races that release 1.1's last two repairs mend (the top
   ring node's status byte and the `MBIST_STATUS` capture against a core reset), and no check of
   the project shows them; the repairs stand on reading of the RTL.
@@ -103,22 +91,19 @@ stage is final.
 - Frames shorter than five bytes are sent to the ring only while the core is quiet, in one
   fixed order; short reads of unmapped or write-only addresses and of `STATUS`, and short
   writes to `COS_ADDR` and `COS_DATA`, are not checked (`test=ring`).
-- Mutants that survive the design's own bench in the release's sign-off: 1 of 30 and 3 of 20 in
-  control logic in the partition (run 039), 3 of 30 and 3 of 20 at the top (run 040), listed in
-  `runs/039-release-1.1-signoff.rst`. Since the release, `test=scan` enters shift with a beat of
-  a column in flight in every partition, and the bank models flag any enabled clock edge while
-  `test_mode` is set. That catches the top's two `sram_men` survivors (run 041 at 4e95c05: top
-  27 of 30 and 19 of 20, partition unchanged). The other
-  survivors are reasoned, not proved, to change no port behaviour that the interface fixes. In
-  the partition, `mot_req_word`
-  stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes no output under any input
-  that the interface allows, by reading of the RTL: a column that asks for word 1 is always
-  answered in the cycle after its start.
+- Mutants that survive the design's own bench in the release's sign-off (run 043): 1 of 30 and
+  3 of 20 in control logic in the partition, 3 of 30 and 1 of 20 at the top, listed in
+  `runs/043-clean-make-signoff.rst`. They are reasoned, not proved, to change no port behaviour
+  that the interface fixes (`runs/039-release-1.1-signoff.rst`, Surviving mutants). In the
+  partition, `mot_req_word` stuck at 0 after a first request (`rtl/pixel_input.sv:194`) changes
+  no output under any input that the interface allows, by reading of the RTL: a column that asks
+  for word 1 is always answered in the cycle after its start.
 - Design review item S2 stays open (`doc/design_review.rst`); the integration notes give the
   rule that the chip must follow until it is removed.
 - The TAP ignores an Update-DR of `MBIST_START` while the handshake of the previous request is
   open, which includes the first TCK cycles after TCK restarts when a request was left with TCK
-  stopped (the interface says so).
+  stopped. When `rst_n` was low after the previous request's Update-DR, it may ignore one within
+  seven running TCK cycles after `rst_n` rises (the interface says so).
 - `test=resets` checks every phase of a BIST request against a core reset, with TCK stopped
   after the request and at one point of the core cycle per phase: an Update-DR while `rst_n` is
   low and 0, 1 and 3 core cycles after it rises, a reset while the block drains behind a stalled
@@ -152,7 +137,7 @@ sign-off.
 | `make antenna-check` | runs a copy of the kit's antenna deck that counts no diode or driver, written at run time, on the top's final GDS with the partitions merged in, and fails on any gate above a cumulative ratio of 220 (the rule's 200 is listed), on any other item, and on a missing report |
 | `make targets-check` | partition utilization (54% within half a point), channels, strip and partition aspect, hold buffers and the latency (`TARGETS_STAGE`) |
 | `make release-image` | draws the block from both levels' final databases: partitions, channels, SRAMs and placed cell area |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 034 ran it from a clean clone in 252 minutes |
+| `make signoff` | rebuilds every level from a clean checkout to GDS and its views, runs `signoff run` on both levels and their shift-power variants (`--only power,ir`, whose verdict is PARTIAL when both pass), then the project's own checks, and fails unless each passes. Each step is a make target, so `make -j4 signoff` runs the partition's sign-off beside the top's flow. Run 043 ran it from a fresh clone with an empty build folder in 137 minutes |
 
 ## Layout of the repository
 
