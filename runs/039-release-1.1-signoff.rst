@@ -181,7 +181,7 @@ late read start of bank 1 still returns its data before beat 1 of the next colum
 Not run
 -------
 
-``signoff run --release`` was not run on this build, and no run of release 1.1 started from an
-empty build folder. Run 041's ``gatesim`` was the first gate-level run of the new ``test=scan``
+``signoff run --release`` was not run on this build. Run 043 (``runs/043-clean-make-signoff.rst``)
+is release 1.1's run from an empty build folder, with the release runs. Run 041's ``gatesim`` was the first gate-level run of the new ``test=scan``
 check in sign-off; before it, ``signoff run --only gatesim`` on both levels in a scratch clone
 of that test passed 24 of 24.
