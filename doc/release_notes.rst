@@ -11,11 +11,11 @@ wider than 5 um over more than 50 um (45 places), and each supply spine was one 
 60 um wide, where the extra rule Slt.c.TM2 asks for a slit above 30 um (12 spines). Commit
 2b72e95 sets the straps 5 um apart and draws each spine as two bars of 27 um, 6 um apart, so
 each supply tap is two pin shapes of 27 by 60 um (the integration notes, Supply). The block's
-outline and signal pins are as in release 1.1, and the top is laid out again from its
-floorplan. The own check ``grid-drc`` runs the kit's decks with the recommended and extra rules
-on Metal5 to TopMetal2 of the top. Run 045, ``make -j4 signoff`` from a fresh clone of 2b72e95 with an empty build
-folder, gave SIGNOFF PASS at both levels; the top's static drop is 0.380% on VDD and 0.364% on
-VSS, against its share of 0.6%.
+outline and signal pins are as in release 1.1, and the top is laid out again from its floorplan.
+The own check ``grid-drc`` runs the kit's decks with the recommended and extra rules on Metal5
+to TopMetal2 of the top. Run 045, ``make -j4 signoff`` from a fresh clone of 2b72e95 with an
+empty build folder, gave SIGNOFF PASS at both levels; the top's static drop is 0.380% on VDD and
+0.364% on VSS, against its share of 0.6%.
 
 Release 1.1
 ===========
